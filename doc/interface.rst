@@ -1,0 +1,267 @@
+===================================
+Monviso-STE interface specification
+===================================
+
+Monviso-STE has an AXI4 read master and an AXI4-Stream master on the engine clock
+``clk``, and an AHB-Lite register slave on ``hclk``. The two clocks are asynchronous.
+This note gives every port and register and what is seen at them, including the
+outcome wherever two requests meet. The pixel function, the beat order and the
+crossing protocol are given in the specification, sections Function and Clocks,
+resets and modes.
+
+Every output is driven by a register.
+
+Ports
+=====
+
+North edge
+----------
+
+The pins run in this order, which is the port order of the abutting network
+interface.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 54
+
+   "Name", "Dir", "Width", "Clock", "Meaning"
+   "m_axi_arid", "out", "4", "clk", "always 0"
+   "m_axi_araddr", "out", "40", "clk", "burst address"
+   "m_axi_arlen", "out", "8", "clk", "always 7 (8 beats)"
+   "m_axi_arsize", "out", "3", "clk", "always 4 (16 bytes)"
+   "m_axi_arburst", "out", "2", "clk", "always 1 (INCR)"
+   "m_axi_arlock", "out", "1", "clk", "always 0"
+   "m_axi_arcache", "out", "4", "clk", "AXI_ATTR.ARCACHE captured at the frame start"
+   "m_axi_arprot", "out", "3", "clk", "AXI_ATTR.ARPROT captured at the frame start"
+   "m_axi_arqos", "out", "4", "clk", "AXI_ATTR.ARQOS captured at the frame start"
+   "m_axi_arvalid", "out", "1", "clk", "read address valid"
+   "m_axi_arready", "in", "1", "clk", "read address ready"
+   "m_axi_rid", "in", "4", "clk", "not used"
+   "m_axi_rdata", "in", "128", "clk", "read data"
+   "m_axi_rresp", "in", "2", "clk", "read response, any value other than 0 (OKAY) is an error"
+   "m_axi_rlast", "in", "1", "clk", "last beat, checked by an assertion only"
+   "m_axi_rvalid", "in", "1", "clk", "read data valid"
+   "m_axi_rready", "out", "1", "clk", "read data ready"
+   "m_axis_tvalid", "out", "1", "clk", "beat valid"
+   "m_axis_tready", "in", "1", "clk", "beat ready"
+   "m_axis_tdata", "out", "64", "clk", "4 pixels, pixel i in bits 16i+11:16i, bits 16i+15:16i+12 zero"
+   "m_axis_tlast", "out", "1", "clk", "last beat of an output tile"
+   "m_axis_tuser", "out", "1", "clk", "first beat of a frame"
+
+West edge
+---------
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   "Name", "Dir", "Width", "Clock", "Meaning"
+   "clk", "in", "1", "", "engine clock, 909 ps"
+   "rst_n", "in", "1", "async", "engine reset, active low, asserts asynchronously, released on clk"
+   "hclk", "in", "1", "", "AHB clock, 2.0 ns"
+   "hresetn", "in", "1", "hclk", "AHB reset, active low, released synchronously to hclk"
+   "s_ahb_hsel", "in", "1", "hclk", "slave select"
+   "s_ahb_haddr", "in", "12", "hclk", "byte address in the 4 KB window"
+   "s_ahb_htrans", "in", "2", "hclk", "transfer type"
+   "s_ahb_hwrite", "in", "1", "hclk", "1 for a write"
+   "s_ahb_hsize", "in", "3", "hclk", "transfer size, only 2 (word) is accepted"
+   "s_ahb_hwdata", "in", "32", "hclk", "write data"
+   "s_ahb_hready", "in", "1", "hclk", "previous transfer complete"
+   "s_ahb_hrdata", "out", "32", "hclk", "read data"
+   "s_ahb_hreadyout", "out", "1", "hclk", "transfer done"
+   "s_ahb_hresp", "out", "1", "hclk", "1 for ERROR"
+   "irq", "out", "1", "hclk", "interrupt, level, active high"
+   "scan_en", "in", "1", "static", "scan shift enable and clock-gate test enable, 0 in func"
+   "test_mode", "in", "1", "static", "1 in scan, makes the engine reset follow rst_n, 0 in func"
+   "scan_in", "in", "16", "clk, hclk", "chain inputs, chains 0 to 14 on clk and chain 15 on hclk"
+   "scan_out", "out", "16", "clk, hclk", "chain outputs, tied to 0 in the RTL and stitched in the layout"
+
+AXI4 read master
+================
+
+A frame of TW x TH tiles is read as 8*TW*TH bursts, one per tile block row, in tile
+raster order. Burst n (n = 0 to 8*TW*TH-1) belongs to tile t = n div 8, with
+tx = t mod TW and ty = t div TW, and to block row br = n mod 8 of that tile. Its
+address is::
+
+   ARADDR = BASE + ((8*ty + br)*16*TW + 16*tx)*8
+
+Every burst is 128 bytes at a 128-byte aligned address, so it never crosses a 4 KB
+boundary. Each burst is issued exactly once, in order of n.
+
+* ARID is 0, so responses return in order. ARLEN is 7, ARSIZE 4, ARBURST INCR and
+  ARLOCK 0.
+* At most 8 bursts are outstanding.
+* Once ARVALID is 1, it and the AR signals stay unchanged until ARREADY is 1.
+* RREADY can be low for any number of cycles, which happens while the beat staging
+  is full.
+* An RRESP other than OKAY sets STATUS.AXI_ERROR once for the frame (and
+  IRQ_STATUS.ERROR). The data of that beat is used, so the frame completes.
+* RID is not used. RLAST is checked by an assertion and not used for data.
+
+The burst for a block row is issued only while the fetch buffer has room, so a slow
+stream or a late memory delays bursts but changes neither their order nor their
+addresses.
+
+AXI4-Stream master
+==================
+
+A frame gives exactly W*H/4 beats (W = 64*TW, H = 32*TH), in the order and format of
+the specification, section Output stream.
+
+* Once TVALID is 1, it and the beat stay unchanged until TREADY is 1.
+* TREADY can be low for any number of cycles. No beat is lost or repeated, and with
+  TREADY held at 1 the master can send a beat every cycle.
+* TLAST is 1 on the last beat of every output tile, and TUSER[0] on the first beat of
+  every frame.
+* A frame is finished when its last beat is accepted.
+
+AHB-Lite slave
+==============
+
+A transfer is taken when HSEL, HREADY and HTRANS[1] are 1 (NONSEQ or SEQ). IDLE and
+BUSY transfers get a zero-wait OKAY and do nothing.
+
+* Only HSIZE = 2 with HADDR[1:0] = 0 is accepted. Any other size, or a misaligned
+  address, gets a two-cycle ERROR response (HREADYOUT 0 and HRESP 1, then HREADYOUT
+  1 and HRESP 1) and nothing is written.
+* Reads never wait. Writes complete without wait states, except a write to BASE_LOW
+  to KERNEL4 while a start is pending (see Start).
+* Word addresses from 0x034 to 0xFFC read 0 and ignore writes, with OKAY. Unused bits
+  of a register read 0 and ignore writes.
+
+Registers
+=========
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 9 12 7 16 9 11 36
+
+   "Offset", "Name", "Bits", "Field", "Access", "Reset", "Meaning"
+   "0x000", "CONTROL", "0", "START", "W, reads 0", "0", "writing 1 starts a frame, writing 0 does nothing"
+   "0x004", "STATUS", "0", "BUSY", "RO", "live", "a start is pending or the engine is busy"
+   "", "", "1", "DONE", "W1C", "0", "a frame finished"
+   "", "", "2", "START_ERROR", "W1C", "0", "a start was written while BUSY was 1"
+   "", "", "3", "AXI_ERROR", "W1C", "0", "a read response in a frame was not OKAY"
+   "", "", "4", "ENGINE_RESET", "RO", "live", "the engine domain is in reset, or its end has not yet reached hclk"
+   "0x008", "IRQ_STATUS", "0", "DONE", "W1C", "0", "sets when STATUS.DONE sets"
+   "", "", "1", "ERROR", "W1C", "0", "sets when STATUS.START_ERROR or STATUS.AXI_ERROR sets"
+   "0x00C", "IRQ_ENABLE", "0", "DONE", "RW", "0", "enables IRQ_STATUS.DONE onto irq"
+   "", "", "1", "ERROR", "RW", "0", "enables IRQ_STATUS.ERROR onto irq"
+   "0x010", "BASE_LOW", "31:7", "base[31:7]", "RW", "0", "frame base, bits 6:0 read 0 (128-byte aligned)"
+   "0x014", "BASE_HIGH", "7:0", "base[39:32]", "RW", "0", "frame base, upper bits"
+   "0x018", "GEOMETRY", "4:0", "width_tiles-1", "RW", "0", "TW = value + 1 (1 to 32)"
+   "", "", "22:16", "height_tiles-1", "RW", "0", "TH = value + 1 (1 to 128)"
+   "0x01C", "AXI_ATTR", "3:0", "ARCACHE", "RW", "0x3", "ARCACHE of every burst"
+   "", "", "6:4", "ARPROT", "RW", "0", "ARPROT of every burst"
+   "", "", "11:8", "ARQOS", "RW", "0", "ARQOS of every burst"
+   "0x020", "KERNEL0", "11:0", "c(0,0)", "RW", "0x100", "kernel coefficient"
+   "", "", "27:16", "c(0,1)", "RW", "0", "kernel coefficient"
+   "0x024", "KERNEL1", "11:0", "c(0,2)", "RW", "0", "kernel coefficient"
+   "", "", "27:16", "c(1,0)", "RW", "0", "kernel coefficient"
+   "0x028", "KERNEL2", "11:0", "c(1,1)", "RW", "0", "kernel coefficient"
+   "", "", "27:16", "c(1,2)", "RW", "0", "kernel coefficient"
+   "0x02C", "KERNEL3", "11:0", "c(2,0)", "RW", "0", "kernel coefficient"
+   "", "", "27:16", "c(2,1)", "RW", "0", "kernel coefficient"
+   "0x030", "KERNEL4", "11:0", "c(2,2)", "RW", "0", "kernel coefficient"
+
+The reset word values are 0x00000003 for AXI_ATTR, 0x00000100 for KERNEL0 (the
+identity kernel, so out(y, x) = p(y, x)) and 0 elsewhere, apart from the live STATUS
+bits. Kernel coefficients are 12-bit two's complement with 8 fraction bits. W1C bits
+clear when written with 1 and ignore 0.
+
+``irq`` is 1 while any bit of IRQ_STATUS AND IRQ_ENABLE is 1. It is a registered
+output and follows those bits one ``hclk`` cycle later at most.
+
+Start and completion
+====================
+
+A write of 1 to CONTROL.START is judged in this order:
+
+1. If STATUS.ENGINE_RESET is 1, the transfer gets the two-cycle ERROR response and
+   nothing else changes.
+2. If BUSY is 1 (a start pending or the engine busy), the write gets OKAY, is
+   ignored and sets START_ERROR and IRQ_STATUS.ERROR.
+3. Otherwise the start is pending from the next cycle. BUSY reads 1 from the next
+   transfer until the frame has finished, with no gap between the pending flag
+   clearing and the engine busy arriving.
+
+BUSY is the pending flag OR the synchronized engine busy. The pending flag clears
+when the engine has captured and validated the configuration (a few cycles of each
+clock) or when STATUS.ENGINE_RESET is seen. A write to BASE_LOW to KERNEL4 while the
+start is pending gets wait states (HREADYOUT 0) until the pending flag clears, then
+completes. Reads and writes to CONTROL, STATUS, IRQ_STATUS and IRQ_ENABLE never wait.
+
+The frame uses the configuration captured at its start. Configuration writes while it
+runs change only the registers and take effect at the next start.
+
+STATUS.DONE and IRQ_STATUS.DONE set when the last beat of the frame has been
+accepted on the stream and that event has crossed to ``hclk``, a few cycles later.
+BUSY and DONE cross separately, so the order in which BUSY falls and DONE sets is
+free within two ``hclk`` cycles. Software waits for DONE or the interrupt, not for
+BUSY alone.
+
+GEOMETRY values give TW from 1 to 32 and TH from 1 to 128, so every register value
+is a legal frame.
+
+Where requests meet
+===================
+
+These cases decide an order between two requests on one address or resource. None of
+them changes the data.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   "Requests", "Outcome"
+   "stencil read and buffered reconstruction write on one window bank", "The stencil read wins. The write waits in the 8-entry write buffer, which writes up to two words a cycle into banks the stencil is not reading. When the buffer is full, reconstruction stalls. A slot is rewritten only after the stencil has released it, and read only after its block rows have drained."
+   "line-store read and write", "They never meet on a store in the same cycle, by construction. Reads are made in the first output rows of a tile (coded row c with c-2 < 0) and for the side-register load of a first-column tile (the specification, section First-column prefetch). Writes are made in the tile's last output row (c = 29), and an assertion checks that no store is read and written in one cycle. A patch is rewritten only after its last read."
+   "fetch-buffer write and reconstruction read", "The read wins and the write waits. While the beat staging is full, RREADY is low. A block row is read only after it is completely written and rewritten only after it has been read."
+   "start while BUSY", "OKAY, ignored, sets START_ERROR."
+   "start while ENGINE_RESET", "ERROR response, nothing changes."
+   "configuration write while a start is pending", "Wait states until the pending flag clears, then the write completes."
+   "W1C write and a hardware set of the same bit in one cycle", "The hardware set wins and the bit reads 1."
+   "write followed directly by a read of the same register", "The read returns the written value."
+   "end of a frame and the next start", "A start is accepted only once BUSY reads 0. BUSY falling and DONE setting come in either order within two ``hclk`` cycles."
+   "last beat accepted and an engine reset within a few cycles", "DONE may or may not be set, depending on whether the done event crossed before the reset cleared it."
+
+Resets
+======
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Engine reset alone
+------------------
+
+From the first ``clk`` edge after ``rst_n`` falls until the engine reset ends (two
+``clk`` edges after ``rst_n`` rises), ARVALID, RREADY and TVALID are 0. ``clk`` must run
+during the reset.
+
+* The frame in progress stops, and all engine state is cleared. It gives no DONE.
+* AXI drops outstanding reads only when both ends reset, so the network interface must
+  be reset with the engine. Read data that arrives after the engine reset without it
+  is outside this specification.
+* The registers keep their values. STATUS.ENGINE_RESET reads 1 from shortly after
+  ``rst_n`` falls until the end of the reset has crossed to ``hclk``, and BUSY reads 0
+  once the engine's busy level has crossed.
+* A start pending when the reset is seen is dropped, with no frame and no DONE. A
+  configuration write held in wait states completes.
+* A START written while ENGINE_RESET reads 1 gets ERROR. Once it reads 0, the next
+  START is accepted normally and the frame begins with TUSER[0] on its first beat.
+* After the reset the AXI and stream ports stay idle until the next frame starts.
+
+AHB reset alone
+---------------
+
+While ``hresetn`` is 0, HREADYOUT is 1, HRESP is OKAY, ``irq`` is 0 and every transfer
+is ignored. A transfer in progress when ``hresetn`` falls is abandoned.
+
+* The registers return to their reset values and the pending flag clears.
+* A transfer in the first cycle after ``hresetn`` rises is accepted.
+* The engine finishes the frame in progress with its captured configuration, and the
+  AXI and stream ports go on unchanged.
+* A done event or an AXI error that crosses during the reset is lost. BUSY still reads
+  the live engine state.
+* If ``hresetn`` is asserted while the engine captures a start, the engine discards the
+  capture and no frame starts.

@@ -1,0 +1,722 @@
+=========================
+Monviso-STE specification
+=========================
+
+Monviso-STE is the compressed-frame stencil engine of the camera SoC. It reads a
+frame of 12-bit pixels, coded as one 64-bit word per 4x4 block, over an AXI4 read
+port. It rebuilds the pixels tile by tile, applies a symmetric 5x5 kernel in four
+lanes and sends the result on a 64-bit AXI4-Stream. A 32-bit AHB-Lite port sets the
+frame geometry, the kernel and the start.
+
+The block is flat in ASAP7. The top module and the sign-off level are both
+``monviso``, with about 51,000 standard cells and 11 SRAM macros. The engine clock
+``clk`` runs at 1.1 GHz (909 ps) and is closed at SS (0.63 V, 100 C), with hold also
+closed at FF. The AHB port runs on ``hclk`` at 500 MHz, asynchronous to ``clk``.
+
+Ports and registers are given in the interface specification. This note fixes the
+function, the schedule, the clocking, the floorplan and the power grid.
+
+Design
+======
+
+Data flow
+---------
+
+A tile is 64 x 32 pixels, that is 16 x 8 blocks or 1 KB of coded data. Each unit
+works one tile ahead of the next:
+
+1. The fetch unit reads tile t+2 over AXI4 into the fetch buffer, one 128-byte
+   burst per block row.
+2. Reconstruction reads tile t+1 from the fetch buffer, one block every 4 cycles,
+   and writes four pixels a cycle into the window banks through a write buffer.
+3. The stencil reads tile t from the banks, five rows a cycle, and its four lanes
+   compute four output pixels a cycle for the output FIFO and the stream master.
+
+Output tiles are offset from coded tiles by 2 rows up and 4 columns left. The rows
+above a tile then come from the line stores and the columns on its left from the
+seam flops, so every block is fetched and decoded exactly once. Output beats stay
+aligned to 4-pixel columns.
+
+At full rate the engine needs 1 KB of coded data per 512 cycles, which is 64 AXI
+beats of 16 bytes, one R beat in eight cycles.
+
+Units
+-----
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   "Unit", "Clock", "Contents"
+   "fetch", "clk", "AXI4 read master, beat staging, fetch-buffer port and flow-control counters"
+   "reconstruction", "clk", "block select and unpack, dequantizer, vertical and horizontal inverse transform passes, rounding and clamp"
+   "window access", "clk", "bank addressing, write buffer, row select, seam flops, line-store access, first-column side register"
+   "stencil", "clk", "tile scheduler, stencil control, four lanes, output FIFO, stream master"
+   "control", "hclk, clk", "AHB-Lite registers, start and done crossings, shadow configuration, reset synchronizer"
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``sram_fetch_buffer``,
+``sram_window_bank``, ``sram_line_store``, ``clock_gate``, ``sync_bit``,
+``reset_sync``).
+
+Memories
+--------
+
+Every macro has one port and a read latency of one cycle. Read data is never used in
+the cycle after a cycle without a read.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 18 20 8 54
+
+   "Memory", "Macro", "Count", "Organization"
+   "fetch buffer", "fakeram7_64x256", "1", "64 words of 256 bits, 16 block rows of 4 words (two tiles). Word q of block row n is at address {n[3:0], q[1:0]}."
+   "window banks", "fakeram_256x64", "8", "256 words of 64 bits, 4 pixels of one row in bits 47:0 (the rest zero), 4 tile slots of 64 words. Word k of tile row r in slot s is in bank (r + k) mod 8 at address s*64 + r*2 + k[3]."
+   "line stores", "fakeram7_256x256", "2", "256 words of 256 bits. Patch p (4 columns x 4 rows, frame columns 4p to 4p+3) is in store p[0] at address p[8:1], patch row i (top first) in bits 48i+47:48i. 512 patches cover 2,048 columns."
+
+The bank rotation puts five consecutive rows of one word in five different banks,
+and moves the stencil's five busy banks on by one each cycle.
+
+The seam flops hold columns 58 to 63 of the previous tile for rows -4 to 31, which is
+36 x 6 x 12 = 2,592 bits. Each seam row has its own clock gate, because ASAP7 has no
+enable flop and 2,592 hold multiplexers would not fit the window access unit.
+
+Function
+========
+
+The function is fixed bit-exactly here. The reference model and the RTL follow it.
+
+Frame and coded blocks
+----------------------
+
+A frame is W x H pixels with W = 64*TW (TW = 1 to 32 tiles) and H = 32*TH (TH = 1 to
+128 tile rows). Pixels are 12-bit unsigned.
+
+The coded frame holds one 64-bit block per 4x4 pixel block, row-major over the block
+grid. Block (R, C), with R = 0 to H/4-1 and C = 0 to W/4-1, is at byte address
+BASE + (R*(W/4) + C)*8, little-endian (block bit i is bit i mod 8 of byte i div 8).
+BASE is 128-byte aligned. Tile (tx, ty) holds blocks R = 8ty to 8ty+7 and C = 16tx to
+16tx+15. Pixel (y, x) of the frame is pixel P[y mod 4][x mod 4] of block
+(y div 4, x div 4).
+
+Block format
+------------
+
+Fields are listed from bit 0. All AC fields are two's complement.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 20 40 20
+
+   "Bits", "Field", "Width"
+   "3:0", "step index s", "4"
+   "15:4", "DC, unsigned", "12"
+   "21:16", "AC1", "6"
+   "27:22", "AC2", "6"
+   "31:28", "AC3", "4"
+   "35:32", "AC4", "4"
+   "39:36", "AC5", "4"
+   "42:40", "AC6", "3"
+   "45:43", "AC7", "3"
+   "48:46", "AC8", "3"
+   "51:49", "AC9", "3"
+   "53:52", "AC10", "2"
+   "55:54", "AC11", "2"
+   "57:56", "AC12", "2"
+   "59:58", "AC13", "2"
+   "61:60", "AC14", "2"
+   "63:62", "AC15", "2"
+
+Zigzag position k maps to coefficient X[u][v], with u the vertical frequency (row)
+and v the horizontal frequency (column):
+
+.. csv-table::
+   :header-rows: 1
+
+   "k", "0", "1", "2", "3", "4", "5", "6", "7", "8", "9", "10", "11", "12", "13", "14", "15"
+   "(u, v)", "0,0", "0,1", "1,0", "2,0", "1,1", "0,2", "0,3", "1,2", "2,1", "3,0", "3,1", "2,2", "1,3", "2,3", "3,2", "3,3"
+
+Position 0 is the DC term and position k (1 to 15) is ACk.
+
+Dequantizer
+-----------
+
+The step table is indexed by s:
+
+.. csv-table::
+   :header-rows: 1
+
+   "s", "0", "1", "2", "3", "4", "5", "6", "7", "8", "9", "10", "11", "12", "13", "14", "15"
+   "STEP[s]", "1", "2", "3", "4", "6", "8", "11", "16", "22", "32", "45", "64", "90", "128", "181", "256"
+
+X[0][0] = DC*16, unsigned and at most 65,520. The coefficient at zigzag position k
+(k = 1 to 15) is ACk*STEP[s], signed, with magnitude at most 32*256 = 8,192.
+
+Inverse transform
+-----------------
+
+The 1-D transform maps (d0, d1, d2, d3) to (f0, f1, f2, f3), where ``>>>`` is an
+arithmetic shift (floor)::
+
+   e0 = d0 + d2
+   e1 = d0 - d2
+   e2 = (d1 >>> 1) - d3
+   e3 = d1 + (d3 >>> 1)
+   f0 = e0 + e3
+   f1 = e1 + e2
+   f2 = e1 - e2
+   f3 = e0 - e3
+
+The vertical pass comes first. For each column v it maps (X[0][v], X[1][v], X[2][v],
+X[3][v]) to (Y[0][v], Y[1][v], Y[2][v], Y[3][v]). The horizontal pass then maps each
+row (Y[u][0], Y[u][1], Y[u][2], Y[u][3]) to (Z[u][0], Z[u][1], Z[u][2], Z[u][3]). The
+order matters because of the floor shifts.
+
+Each pixel is rounded and clamped::
+
+   P[u][v] = clamp((Z[u][v] + 8) >>> 4, 0, 4095)
+
+P[u][v] is row u, column v of the block. The intermediate values stay within
+``|Y| < 2^17`` and ``|Z| < 2^18``, so 18-bit and 19-bit signed values suffice.
+
+Stencil
+-------
+
+The kernel has 9 signed 12-bit coefficients c(a, b) with ``a = |dy|`` and ``b = |dx|`` in
+0 to 2, and 8 fraction bits (256 is 1.0). For every frame pixel (y, x)::
+
+   S = sum over dy = -2..2, dx = -2..2 of c(|dy|, |dx|) * p(y+dy, x+dx)
+   out(y, x) = clamp((S + 128) >>> 8, 0, 4095)
+
+Here P(y, x) is the reconstructed frame pixel, and pixels outside the frame repeat
+the nearest edge pixel::
+
+   p(y, x) = P(clamp(y, 0, H-1), clamp(x, 0, W-1))
+
+A lane first adds the pixels that share a coefficient into 9 sums of at most 4
+pixels (14-bit unsigned), then makes 9 multiplications of 14 x 12 bits and adds them
+in a tree. ``|S| < 2^28``, so a 29-bit signed sum suffices and nothing overflows.
+
+Output stream
+-------------
+
+Output tile (tx, ty) covers rows y0 to y1 and columns x0 to x1:
+
+* y0 = max(0, 32ty-2), y1 = H-1 for ty = TH-1 and 32ty+29 otherwise,
+* x0 = max(0, 64tx-4), x1 = W-1 for tx = TW-1 and 64tx+59 otherwise.
+
+Output tiles therefore change size at the frame edges:
+
+.. csv-table::
+   :header-rows: 1
+
+   "Position", "Rows", "Position", "Columns"
+   "first tile row", "30", "first tile column", "60"
+   "middle tile rows", "32", "middle tile columns", "64"
+   "last tile row", "34", "last tile column", "68"
+   "single tile row (TH = 1)", "32", "single tile column (TW = 1)", "64"
+
+Tiles go out in raster order (ty outer, tx inner). Within a tile, rows go top to
+bottom and each row left to right in beats of 4 pixels (x0 is a multiple of 4). In a
+beat, ``tdata[16i+11:16i]`` is pixel i, with pixel 0 leftmost, and
+``tdata[16i+15:16i+12]`` is zero. ``tlast`` is 1 on the last beat of every output
+tile, and ``tuser[0]`` is 1 on the first beat of a frame. A frame gives exactly
+W*H/4 beats.
+
+Throughput and schedule
+=======================
+
+Lane count
+----------
+
+We use four lanes. The bank word and the stream beat both hold 4 pixels, and
+reconstruction makes 4 pixels a cycle. Three lanes would need 2048/3 = 683 cycles
+per tile against 512 and could not take a bank word each cycle. A fifth lane can
+never be fed, because the stream carries 4 pixels a beat and eight single-port banks
+deliver one 4-pixel word per row a cycle. It would be logic added only to reach a
+size. ``LANES`` stays a named parameter at 4. If the first synthesis is far from
+51,000 cells, the planned size is corrected and the design is neither padded nor
+cut.
+
+Cycles per tile
+---------------
+
+A tile has 2,048 pixels, so four pixels a cycle give 512 cycles per tile. Each output
+row centred on coded row c of its tile reads window rows c-2 to c+2.
+
+* Middle tile column. Beat j (0 to 15) gives output columns 4j-4 to 4j-1 of the
+  coded tile and needs words j-2, j-1 and j. Word j of the five rows is read from the
+  banks in cycle j, and words -2 and -1 come from the seam flops. A row takes 16
+  cycles.
+* First tile column (tx = 0, TW > 1). Beat b (0 to 14) gives columns 4b to 4b+3 and
+  needs words b-1, b and b+1, with word -1 the edge copy of column 0. Word 0 of the
+  five rows is held in a side register, so beat b reads word b+1 and a row takes 15
+  cycles.
+* Last tile column (tx = TW-1, TW > 1). Beats 0 to 16 take 17 cycles with 16 reads.
+  Beat 16 uses word 15 and edge copies of column 63, and its cycle has no bank read.
+* Single tile column (TW = 1). Beats 0 to 15 use the side register and leave one
+  read cycle idle, 16 cycles per row.
+
+Over a tile row the mean is (15*32 + 16*32*(TW-2) + 17*32)/TW = 512 cycles per tile
+for TW >= 2, and 16*32 = 512 for TW = 1, when the stencil never waits.
+
+The output rows of a tile, given by the coded row c they are centred on, depend on
+the tile row:
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   "Tile row", "Coded rows c", "Window rows outside 0 to 31"
+   "first (ty = 0)", "0 to 29", "rows -2 and -1 copies of row 0"
+   "middle", "-2 to 29", "rows -4 to -1 from the line stores"
+   "last (ty = TH-1)", "-2 to 31", "rows -4 to -1 from the line stores, rows 32 and 33 copies of row 31"
+   "single (TH = 1)", "0 to 31", "rows -2, -1, 32 and 33 edge copies"
+
+The first tile row has 30 rows and the last 34, so a whole frame also averages 32
+rows and 512 cycles per tile. The testbench prints ``FIGURE tile_cycles N``, the mean
+cycles per tile over the interior tile rows (ty = 1 to TH-2) of the sustained run,
+measured on the stream from the first beat of the first interior tile row to the
+first beat of the last tile row. The target is 512.
+
+Line stores and seam
+--------------------
+
+The line stores are read one patch a cycle in the output rows with c-2 < 0 and by the
+side-register load of a first-column tile. The stencil writes a tile's own bottom
+patches (rows 28 to 31) during its last output row (c = 29), while those four rows
+pass through the slot registers. The last tile row writes nothing. A patch is
+therefore rewritten only after its last read, and reconstruction never touches the
+line stores.
+
+A seam row is captured from words 14 and 15 when that row is read for the last time
+in the current tile.
+
+First-column prefetch
+---------------------
+
+The side register holds word 0 of five consecutive rows and shifts by one row for
+each output row. An output row centred on c therefore needs one new bank read, word
+0 of row c+3, for the row after it. Rows from the line stores and edge copies need no
+bank read.
+
+The read is made during row c in any cycle in which its bank, (c+3) mod 8, is free of
+stencil reads. In a first-column row that bank is free while the stencil reads words
+6, 7, 8, 14 and 15, so there are five chances per row. The read may only be made once
+block row min((c+3) div 4, 7) of the tile is complete, which is the next row's own
+start condition. If it is not complete, the next row waits and the stencil takes a
+bubble.
+
+The first row of a first-column tile loads all of its side register in the idle read
+cycle at the end of the preceding tile's last row (a last-column or single-column
+row), and only once the new tile's block row 0 is complete. That load reads one
+line-store patch and up to three bank words in distinct banks. The first tile of a
+frame loads it in a cycle of its own before its first row.
+
+This refines the first plan, which read word 0 of all five rows during words 12 to 14
+of the previous row. That scheme read row c+3 while only the block rows up to
+(c+2) div 4 were known to be complete, so with a slow memory it could read a bank
+word before reconstruction had written it. Reading only the new row, under its own
+condition, closes that case and takes one bank cycle per row instead of five, which
+leaves more free bank cycles for the write buffer.
+
+Tile scheduler
+--------------
+
+The scheduler counts, for each bank slot, the block rows that are completely written,
+meaning their last word has left the write buffer. The output row centred on coded
+row c may start only when block rows up to min((c+2) div 4, 7) of its tile are
+complete. Rows below 0 (line-store rows or edge copies) and rows above 31 (edge
+copies) wait for nothing more. The upper limit 7 keeps rows 30 and 31 of the last tile row from waiting for a block row
+8 that does not exist.
+
+Without bank conflicts a block is in the banks at most 24 cycles after its
+fetch-buffer read. The seam lookahead uses this bound. Twenty-four cycles before the
+stencil reaches the end of a tile, the scheduler checks from the reconstruction's
+block-read count whether the next tile's first block row has been read. If so, it
+prepares the next tile's addresses and selects so that the next tile's first read
+follows the current tile's last read without a gap. Where the lookahead and the
+block-row count disagree (a row held in the write buffer by conflicts), the count
+wins and the stencil takes a bubble.
+
+A bank slot is released when the stencil finishes its tile. Reconstruction waits
+with tile t while t minus the released tiles is 4 or more. A fetch-buffer block row
+is freed when reconstruction has read its 16 blocks.
+
+Reconstruction latency and write buffer
+---------------------------------------
+
+The architecture fixes a bound of 24 cycles from the fetch-buffer read of a block to
+its last row written into a bank, without bank conflicts. We plan 18:
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 50 15
+
+   "Stage", "Cycles"
+   "fetch-buffer read and block select", "2"
+   "unpack", "1"
+   "dequantize", "2"
+   "vertical pass (4 columns, then transpose)", "4 + 1"
+   "horizontal pass (4 rows)", "4 + 1"
+   "round and clamp", "1"
+   "write buffer (minimum)", "1"
+   "bank write", "1"
+   "total", "18"
+
+The latency from the fetch-buffer read to the last row word at the reconstruction
+output is a fixed parameter, checked by an assertion, and the 24-cycle bound is a
+second assertion. This leaves 6 cycles of margin for pipeline stages added in
+timing closure.
+
+Stencil reads always win a bank. Reconstruction's writes go through a shared write
+buffer of 8 entries, which writes up to two words a cycle into banks the stencil is
+not reading. The buffer asserts back-pressure on reconstruction when full.
+
+A behavioural count of this schedule over every phase between the two pipelines
+needed at most 5 entries and a wait of at most 9 cycles for middle-column rows. A
+conflict can therefore hold a row up to 18 + 9 = 27 cycles, beyond the bound, which is
+why the scheduler gates on drained block rows. The 15- and 17-cycle rows of the edge
+columns make the phase between the pipelines drift across a tile row, and the prefetch
+takes one bank cycle per first-column row, so both raise the count and leave less of
+the 8 entries spare. An assertion reports the occupancy, and the sustained run must
+show no back-pressure in steady state, because reconstruction has no spare rate to
+catch up. If it does, the buffer is made deeper.
+
+Fetch latency
+-------------
+
+The fetch unit may issue the burst for block row n while n minus the freed block
+rows is below 16 and fewer than 8 bursts are outstanding. Reconstruction consumes a
+block row every 64 cycles, so 8 outstanding bursts cover a read latency of up to
+8*64 = 512 cycles (about 465 ns) at full rate. A longer latency slows the frame but
+never corrupts it, because every consumer waits on a count.
+
+Clocks, resets and modes
+========================
+
+Clocks and modes
+----------------
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 12 20 20 48
+
+   "Clock", "func", "shift", "Domain"
+   "``clk``", "909 ps (1.1 GHz)", "10 ns", "engine"
+   "``hclk``", "2.0 ns (500 MHz)", "10 ns", "AHB-Lite registers and crossings, asynchronous to ``clk``"
+
+``func`` is normal operation with ``scan_en`` and ``test_mode`` at 0. ``shift`` is
+scan shift at 100 MHz with ``scan_en`` and ``test_mode`` at 1. The two clocks are
+asynchronous in both modes and every path between them goes through a crossing
+below.
+
+Clock gates are the kit's ICG cell behind the ``clock_gate`` wrapper, with the test
+enable on ``scan_en``. They gate each lane (enabled while it holds valid data), each
+bank (enabled by that bank's access in the cycle) and each seam row. We plan the
+macro clock pins to arrive up to 50 ps ahead of the registers that drive the macro
+inputs. The SRAM models have 50 ps of input hold, so this avoids hundreds of hold
+buffers in the pin channels.
+
+Resets
+------
+
+``rst_n`` resets the engine domain. It asserts asynchronously and releases through
+``reset_sync``, two flops on ``clk`` with an asynchronous clear (the kit's DFFASRHQN
+cell). These are the only asynchronous-reset flops, and they are left out of scan. In
+``test_mode`` the synchronizer output follows ``rst_n`` directly, so scan capture
+controls the reset. All other engine flops use the synchronous reset ``rst`` from the
+synchronizer, so ``clk`` must run for the reset to take effect.
+
+``hresetn`` resets the AHB domain. AHB releases it synchronously to ``hclk``, so it
+is used directly as that domain's synchronous reset, and a transfer in the first cycle
+after it is accepted.
+
+There are no other asynchronous resets and no latches outside the clock-gate cells.
+
+Clock-domain crossings
+----------------------
+
+Every crossing is a four-phase level handshake. Each level resets to 0, and the
+receiver acts only on a rising edge of the synchronized level. The "previous" flop of
+every receiving edge detector loads the synchronized input during its own domain's
+reset, so a reset of either side never creates an event. Levels cross through
+``sync_bit``, two flops without reset.
+
+Start (hclk to clk):
+
+* A start sets ``pending`` and the level ``start_req``. ``start_req`` clears when the
+  synchronized ``start_ack`` is 1, and ``hresetn`` clears it.
+* On a rising edge of the synchronized ``start_req`` the engine copies the
+  configuration registers into shadow registers. The registers are static then,
+  because configuration writes wait while ``pending`` is set.
+* The engine then validates the capture for 4 ``clk`` cycles. If the synchronized
+  ``start_req`` is still 1, the frame starts and ``start_ack`` rises. If it fell (an
+  AHB reset during the capture), the capture is discarded and no frame starts.
+* ``start_ack`` falls when the synchronized ``start_req`` is 0, and is 0 in engine
+  reset.
+* ``pending`` clears when the synchronized ``start_ack`` is 1, or when
+  STATUS.ENGINE_RESET is 1. The second case also completes a configuration write
+  held in wait states.
+
+Done (clk to hclk):
+
+* ``done_req`` rises when the last beat of the frame is accepted on the stream, falls
+  when the synchronized ``done_ack`` is 1, and clears in engine reset.
+* ``done_ack`` is the registered synchronized ``done_req``. It follows the level every
+  cycle, also during ``hresetn``. STATUS.DONE sets when the synchronized ``done_req``
+  is 1 while ``done_ack`` is still 0, outside ``hresetn``.
+
+Engine reset status (clk to hclk). ``engine_reset_flag`` is 1 while ``rst`` is
+asserted and stays 1 after the reset until the synchronized ``engine_reset_ack`` is 1.
+``engine_reset_ack`` is the registered synchronized flag on ``hclk``, following it every
+cycle, also during ``hresetn``. STATUS.ENGINE_RESET reads the synchronized flag. Because
+the flag waits for the acknowledge, a short engine reset is never missed.
+
+The engine busy level crosses through ``sync_bit`` and is read live. A sticky AXI error
+flag on ``clk`` crosses as a level, STATUS.AXI_ERROR sets on its rising edge, and the
+flag clears at the next frame start. The configuration is a qualified crossing,
+enabled by the synchronized ``start_req`` edge.
+
+A handshake takes about two ``hclk`` and two ``clk`` cycles each way, which is far
+shorter than the shortest frame (512 beats), so a level is always back at 0 before its
+next event.
+
+A reset of the engine domain alone stops the frame and clears all engine state,
+including the FIFOs, the buffers and ``done_req``. ARVALID, RREADY and TVALID stay low
+until it ends. The registers keep their values, ``pending`` clears, and a new start
+is needed. A start dropped this way leaves no frame and no DONE. AXI drops
+outstanding reads only when both ends reset, so the network interface must be reset
+with the engine.
+
+A reset of the AHB domain alone returns the registers to their defaults and clears
+``pending``. The engine finishes the frame in progress with its shadow copy. A done
+event during that reset is lost, and BUSY still reads the live engine state.
+
+Scan
+----
+
+The design has full scan with 16 chains, each on one clock. Chains 0 to 14 are on
+``clk`` and chain 15 on ``hclk``, so no chain crosses domains. No chain ends on the
+first stage of a synchronizer. ASAP7 scan flops have only a QN output, so each stage
+inverts and the shift simulation checks the expected polarity at ``scan_out``. The
+RTL ties ``scan_out`` to 0 and the chains are stitched in the layout.
+
+The block is flat, so there is no hierarchical timing to merge and the whole IR-drop
+limit belongs to this level.
+
+Timing targets
+==============
+
+The limits below are the specification's. None is relaxed, and every timing
+exception carries a written reason.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   "Target", "Limit"
+   "setup uncertainty", "27 ps"
+   "hold uncertainty", "8 ps at SS and FF"
+   "on-chip variation", "5% derate"
+   "AXI4 read (``m_axi_*``)", "360 ps input and output delay"
+   "AXI4-Stream outputs (``m_axis_tvalid``, ``tdata``, ``tlast``, ``tuser``)", "410 ps output delay"
+   "``m_axis_tready``", "360 ps input delay"
+   "AHB-Lite (``s_ahb_*``)", "1,000 ps each way"
+   "SLVT cells", "at most 32% of cells, LVT unrestricted"
+   "routing layers", "signals on M1 to M7, M8 and M9 power only"
+   "static IR drop", "at most 3% of the supply per rail at 1.25 times peak-workload power"
+
+Every output port is driven straight from a register, and every input port reaches a
+register through a short path. TREADY drives only the load enable of the
+output register and a two-entry skid buffer, so the FIFO and the stencil see
+registered signals and the stream still moves one beat a cycle.
+
+Bank read path
+--------------
+
+The architecture fixes that window-bank read data passes its bank select into a slot
+register in the same cycle. Selects and addresses are computed one cycle ahead and
+registered. Each slot selects one of nine sources (eight banks and the line-store
+patch row), and the wire runs up to the 158 um length of the bank row.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   "Item", "ps"
+   "clock period", "909"
+   "setup uncertainty", "-27"
+   "available", "882"
+   "SRAM clock to output (library figure)", "218"
+   "9-way one-hot select, two gate levels at SS", "110"
+   "wire and two repeaters over up to 158 um", "130"
+   "slot register setup", "40"
+   "skew allowance between the gated bank clock and the register tree", "50"
+   "5% derate on the 458 ps of path delay", "23"
+   "total", "571"
+   "slack", "311"
+
+The SRAM figure comes from a typical-only model, so the budget is an estimate. The
+slack of about a third of the cycle covers a slower macro model and longer detours
+around the line stores.
+
+Floorplan
+=========
+
+Outline and utilization
+-----------------------
+
+Starting utilization is 53%, defined as the standard-cell area of the scan netlist
+over the placeable area, that is the core less the macros, their halos and the pin
+channels. With about 51,000 instances at about 0.14 um\ :sup:`2` each (a scan flop is
+0.36 um\ :sup:`2`, an inverter 0.044 um\ :sup:`2`), the cells take about 7,000
+um\ :sup:`2`.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 70 20
+
+   "Item", "um\ :sup:`2`"
+   "placeable area, 7,000 / 0.53", "13,200"
+   "macros, 1,556 + 8 x 702 + 2 x 2,793", "12,760"
+   "bank pin channels, 4 x 6 um x 42 um", "1,008"
+   "line-store and fetch-buffer pin channels, 4 um x (2 x 84 + 46.8) um", "859"
+   "2 um halos on the other macro edges that face logic", "910"
+   "core", "28,740"
+
+At 1.4:1 a core of 28,740 um\ :sup:`2` is 200.6 x 143.3 um, so our first estimate is
+200 x 143 um (28,600 um\ :sup:`2`), with the core equal to the die. The sign-off
+figure ``utilisation_pct`` counts the macros too, (7,000 + 12,760)/28,600 = 69%, so
+it reads much higher. The README gives both.
+
+The outline is fixed at RTL freeze. The final numbers come from the first placed run
+of the scan netlist, with its real cell area, by the same arithmetic.
+
+Macro placement
+---------------
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 35 20 10 35
+
+   "Macro", "Size (um)", "Count", "Place"
+   "fakeram7_64x256 (fetch buffer)", "33.25 x 46.8", "1", "north edge, west part"
+   "fakeram_256x64 (window bank)", "16.72 x 42.0", "8", "one row along the south edge"
+   "fakeram7_256x256 (line store)", "33.25 x 84.0", "2", "west and east edges, above the bank row"
+
+Every macro has its pins on M4 along one vertical edge (the west edge in R0). The
+orientation is R0 or MY only, chosen so that the pin edge faces the logic.
+
+* The eight banks form one row along the south edge, as four mirrored pairs whose pin
+  edges face a shared 6 um channel. The row is 8 x 16.72 + 4 x 6 = 158 um long and
+  42 um high, centred, so 21 um remain at each end.
+* Above the bank row a band across the width holds the slot registers and select
+  multiplexers, with the lane array in the centre above it.
+* The two line stores sit against the west and east edges from 44 to 128 um, pins
+  towards the centre (the west one in MY).
+* The fetch buffer sits at the north edge, just east of the west line store, under the
+  west end of the ``m_axi_r*`` pins. Fetch and reconstruction lie between it and the banks.
+* The output FIFO and the stream master sit in the east part of the north edge, under
+  the ``m_axis_*`` pins.
+* The AHB registers, the crossings, the reset synchronizer and the scheduler sit in
+  the south-west corner next to the west end of the bank row.
+
+Pins
+----
+
+The north edge holds all 276 AXI and stream pins (71 on the AR channel, 137 on R and
+68 on the stream), in the order of the abutting network interface, which is by AXI channel
+and then in the order of the port table. They are on M5, whose vertical tracks have a
+pitch of 48 nm. At a pin pitch of 0.672 um (14 tracks) the row spans 275 x 0.672 =
+185 um, leaving about 7.5 um at each corner of the 200 um edge. One layer is enough,
+and M7 stays free for the signals that cross the north part of the block.
+
+The west edge holds 125 pins on M4 (horizontal, 48 nm pitch). The west line store
+blocks M1 to M4 from 44 to 128 um, so the pins avoid that span. The clocks, resets,
+AHB port and ``irq`` (91 pins) sit beside the bank row at 0.432 um (9 tracks) over
+39 um. The 34 scan pins sit above the line store at 0.336 um (7 tracks) over 11 um.
+
+The pin order is kept in the repository and delivered with the hand-off views.
+
+Power grid
+==========
+
+Supply enters from bumps on a 50 um pitch over the whole block, VDD and VSS
+alternating, on M9. A 200 x 143 um block has about 4 x 3 = 12 bump sites, six per
+rail.
+
+* M8 and M9 carry power only, with straps under every bump row and column.
+* Each bump is modelled as feed points over its pad footprint on the M9 straps, not
+  as one point.
+* Below M8 the grid has M1 rails and straps on M5, M6 and M7, with M2 or M3 added
+  where the drop requires. The macros' M4 power pins connect through the M5 straps
+  that cross them.
+* The lane array draws the peak current, so the grid is denser over it and its
+  placement density is capped to keep routing tracks free. The cap is set in the
+  floorplan script, and the rest of the logic must still fit.
+
+IR budget
+---------
+
+The limit is 3% of the supply per rail at 1.25 times the peak-workload power. Static
+drop scales with current, so this is 3% / 1.25 = 2.4% at the workload's own power.
+The peak workload is full-rate streaming of a high-texture frame through a dense
+kernel, with activity from the testbench's sustained run.
+
+The macros at full rate draw 8 x 3 mW (256x64) + 2 x 6 mW (256x256) + 5 mW (64x256)
+= 41 mW, which is 1.43 W/mm\ :sup:`2` over 0.0286 mm\ :sup:`2`. The cells add about
+24 mW until the first power run on the sustained workload gives their figure, so we
+expect about 65 mW, or 2.3 W/mm\ :sup:`2`. On this kit a single feed point per bump
+measured 2.7% at 1.6 W/mm\ :sup:`2`, and alternating rails double the area each bump
+feeds, so spread feeds and a dense upper grid are needed from the first floorplan.
+
+We split the 2.4% as follows:
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   "Part", "Drop"
+   "bump spreading, feed points to the M8 straps (M9, M8)", "1.0%"
+   "grid below M8, down to the M1 rails and the macro pins", "1.4%"
+   "total at the workload", "2.4%"
+
+The lower grid gets the larger share because the lane array's M1 rails carry the
+densest current. The drop is first analysed on the floorplan with the macro figures,
+before placement, and each part is checked against its share. The figures that rest on
+the macro powers are estimates.
+
+Cell count at first synthesis
+=============================
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   "Unit", "Planned", "Measured"
+   "stencil lane (each)", "7,000", "to be filled from the first synthesis run"
+   "stencil, four lanes with output FIFO and stream master", "30,000", "to be filled from the first synthesis run"
+   "reconstruction", "10,000", "to be filled from the first synthesis run"
+   "window access, with a clock gate per seam row", "6,700", "to be filled from the first synthesis run"
+   "fetch and control", "5,000", "to be filled from the first synthesis run"
+   "total", "51,700", "to be filled from the first synthesis run"
+
+A lane is mostly its 9 multipliers of 14 x 12 bits, about 600 cells each, with the
+pre-adders, the adder tree and about 6 pipeline stages, so about 7,000 cells. Four
+lanes and about 2,000 cells of output FIFO and stream master make the 30,000. The window access flops alone
+are about 3,700, of which the seam holds 2,592.
+
+Main risks
+==========
+
+* The north edge holds all 276 AXI and stream pins, and the fetch and stream paths
+  must reach a stencil set among eight banks and two line stores.
+* The bank read path must fit an SRAM read, a 9-way select and up to 158 um of wire in
+  one 909 ps cycle. The budget above rests on a typical-only SRAM model.
+* The lane array is the densest logic and sits under the tracks that the grid needs.
+* Static IR needs spread bump feeds and a dense upper grid from the first floorplan to
+  stay within 2.4% at the workload.
+* SLVT is limited to 32% of cells. The lanes and the bank read path are where it will
+  be spent.
+* A slow or stalling memory makes the stencil wait on block rows. Every wait is gated
+  by a count, and the write-buffer occupancy is checked by an assertion.
