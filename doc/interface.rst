@@ -125,8 +125,10 @@ BUSY transfers get a zero-wait OKAY and do nothing.
 * Only HSIZE = 2 with HADDR[1:0] = 0 is accepted. Any other size, or a misaligned
   address, gets a two-cycle ERROR response (HREADYOUT 0 and HRESP 1, then HREADYOUT
   1 and HRESP 1) and nothing is written.
-* Reads never wait. Writes complete without wait states, except a write to BASE_LOW
-  to KERNEL4 while a start is pending (see Start).
+* Reads never wait. A write to CONTROL takes one wait state, because the ERROR for a
+  start during an engine reset depends on HWDATA, which arrives in the data phase.
+  Other writes complete without wait states, except a write to BASE_LOW to KERNEL4
+  while a start is pending (see Start).
 * Word addresses from 0x034 to 0xFFC read 0 and ignore writes, with OKAY. Unused bits
   of a register read 0 and ignore writes.
 
@@ -186,11 +188,15 @@ A write of 1 to CONTROL.START is judged in this order:
    transfer until the frame has finished, with no gap between the pending flag
    clearing and the engine busy arriving.
 
-BUSY is the pending flag OR the synchronized engine busy. The pending flag clears
-when the engine has captured and validated the configuration (a few cycles of each
-clock) or when STATUS.ENGINE_RESET is seen. A write to BASE_LOW to KERNEL4 while the
+BUSY is the pending flag OR the synchronized engine busy OR the synchronized start
+acknowledge. The acknowledge term covers the cycle in which the pending flag has
+cleared but the engine busy level, which crosses through its own synchronizer, has
+not yet arrived. The pending flag is also the start request level that crosses to
+``clk``. It clears when the engine has captured and validated the configuration (a
+few cycles of each clock) or when STATUS.ENGINE_RESET is seen, so a start that an
+engine reset dropped never leaves the request high. A write to BASE_LOW to KERNEL4 while the
 start is pending gets wait states (HREADYOUT 0) until the pending flag clears, then
-completes. Reads and writes to CONTROL, STATUS, IRQ_STATUS and IRQ_ENABLE never wait.
+completes. Reads, and writes to STATUS, IRQ_STATUS and IRQ_ENABLE, never wait.
 
 The frame uses the configuration captured at its start. Configuration writes while it
 runs change only the registers and take effect at the next start.

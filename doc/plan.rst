@@ -444,8 +444,11 @@ reset, so a reset of either side never creates an event. Levels cross through
 
 Start (hclk to clk):
 
-* A start sets ``pending`` and the level ``start_req``. ``start_req`` clears when the
-  synchronized ``start_ack`` is 1, and ``hresetn`` clears it.
+* A start sets ``pending``, which is itself the level ``start_req`` that crosses to
+  ``clk``. It clears when the synchronized ``start_ack`` is 1, when STATUS.ENGINE_RESET
+  is 1, and in ``hresetn``. Clearing it on the engine reset matters: the engine's edge
+  register has loaded the high level during its reset, so a request left high would
+  hide every later start.
 * On a rising edge of the synchronized ``start_req`` the engine copies the
   configuration registers into shadow registers. The registers are static then,
   because configuration writes wait while ``pending`` is set.
@@ -454,9 +457,10 @@ Start (hclk to clk):
   AHB reset during the capture), the capture is discarded and no frame starts.
 * ``start_ack`` falls when the synchronized ``start_req`` is 0, and is 0 in engine
   reset.
-* ``pending`` clears when the synchronized ``start_ack`` is 1, or when
-  STATUS.ENGINE_RESET is 1. The second case also completes a configuration write
-  held in wait states.
+* The engine-reset case also completes a configuration write held in wait states.
+* BUSY reads ``pending`` OR the synchronized engine busy OR the synchronized
+  ``start_ack``, because the busy level crosses through its own synchronizer and can
+  arrive one ``hclk`` cycle after ``pending`` has cleared.
 
 Done (clk to hclk):
 
@@ -467,7 +471,9 @@ Done (clk to hclk):
   is 1 while ``done_ack`` is still 0, outside ``hresetn``.
 
 Engine reset status (clk to hclk). ``engine_reset_flag`` is 1 while ``rst`` is
-asserted and stays 1 after the reset until the synchronized ``engine_reset_ack`` is 1.
+asserted, stays 1 for at least 8 ``clk`` cycles after the reset, and then until the
+synchronized ``engine_reset_ack`` is 1. The 8-cycle hold lets an acknowledge still high
+from an earlier reset fall first, so a short reset is seen on ``hclk``.
 ``engine_reset_ack`` is the registered synchronized flag on ``hclk``, following it every
 cycle, also during ``hresetn``. STATUS.ENGINE_RESET reads the synchronized flag. Because
 the flag waits for the acknowledge, a short engine reset is never missed.
@@ -495,11 +501,25 @@ event during that reset is lost, and BUSY still reads the live engine state.
 Scan
 ----
 
-The design has full scan with 16 chains, each on one clock. Chains 0 to 14 are on
-``clk`` and chain 15 on ``hclk``, so no chain crosses domains. No chain ends on the
-first stage of a synchronizer. ASAP7 scan flops have only a QN output, so each stage
-inverts and the shift simulation checks the expected polarity at ``scan_out``. The
-RTL ties ``scan_out`` to 0 and the chains are stitched in the layout.
+Every flop except the two reset synchronizer flops becomes a mux-D scan flop of the
+same threshold voltage and drive after the floorplan, with its enable on ``scan_en``.
+The flops form 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold
+the flops clocked by ``clk``, directly or through a clock gate, and chain 15 holds the
+``hclk`` flops, so no chain crosses a clock domain and no lockup latch is needed. The
+``clk`` chains differ in length by at most two flops.
+
+The chains are stitched by location after the first global placement. Each ``clk``
+chain covers one horizontal band of the core in an even number of passes, so both of
+its ends lie near the west edge with the scan ports. A synchronizer's first stage is
+always followed by its own second stage, so no chain ends on it. ASAP7 scan flops have
+only an inverted output, so every stage inverts and a chain of odd length returns the
+complement of the bits shifted in. The RTL ties ``scan_out`` to 0 and the stitch
+rewires those outputs.
+
+In shift mode ``test_mode`` and ``scan_en`` are held at 1, both clocks run at 10 ns, and
+``scan_en`` also enables every clock gate. The flush test shifts a marker with the chain
+number followed by 0011 repeated through every chain, and checks each ``scan_out`` from
+the cycle after the chain length. It tests shift only, not capture.
 
 The block is flat, so there is no hierarchical timing to merge and the whole IR-drop
 limit belongs to this level.
