@@ -1,0 +1,46 @@
+include = "signoff/monviso.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/monviso.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/monviso_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/monviso_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rid"]
+reason = "ARID is always 0 and AXI returns reads of one ID in order, so RID carries nothing"
+
+[power]
+workload = "test=workload"
