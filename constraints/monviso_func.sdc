@@ -1,0 +1,81 @@
+# CLOCKS
+create_clock -name clk -period 909 [get_ports clk]
+create_clock -name hclk -period 2000 [get_ports hclk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The SRAM macros have a typical view only, so their derates are doubled.
+set srams [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64 */fakeram7_256x256}]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late -cell_delay 1.10 $srams
+
+# TEST CONTROLS
+# Scan shift is off in functional operation, so the scan muxes pass functional data.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode is off, so the engine reset comes from the reset synchronizer and not from rst_n directly.
+set_case_analysis 0 [get_ports test_mode]
+
+# PORT DRIVERS AND LOADS
+# The driving cell names a kit cell, so it is left out of the timing views written for integration.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set engine [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# AXI4 read
+set axi_inputs [get_ports -filter "direction == input" m_axi_*]
+set axi_outputs [get_ports -filter "direction == output" m_axi_*]
+set_input_delay {*}$engine -max 360 $axi_inputs
+set_input_delay {*}$engine -min 0 $axi_inputs
+set_output_delay {*}$engine -max 360 $axi_outputs
+set_output_delay {*}$engine -min 0 $axi_outputs
+
+# AXI4-Stream
+set stream_outputs [get_ports -filter "direction == output" m_axis_*]
+set_input_delay {*}$engine -max 360 [get_ports m_axis_tready]
+set_input_delay {*}$engine -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$engine -max 410 $stream_outputs
+set_output_delay {*}$engine -min 0 $stream_outputs
+
+# AHB-Lite, its reset and the interrupt
+set ahb_inputs [concat [get_ports -filter "direction == input" s_ahb_*] [get_ports hresetn]]
+set ahb_outputs [concat [get_ports -filter "direction == output" s_ahb_*] [get_ports irq]]
+set_input_delay {*}$fabric -max 1000 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 1000 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# Scan ports
+# The chains are idle in functional operation. Zero budgets keep the ports timed without an exception.
+set_input_delay {*}$engine -max 0 [get_ports scan_in]
+set_input_delay {*}$engine -min 0 [get_ports scan_in]
+set_output_delay {*}$engine -max 0 [get_ports scan_out]
+set_output_delay {*}$engine -min 0 [get_ports scan_out]
+
+# ENGINE RESET
+# rst_n asserts asynchronously and its release is synchronized by the two-flop reset
+# synchronizer, so it has no fixed relation to clk. The bound of one engine period keeps the
+# release at both synchronizer flops within one cycle. Hold needs a launching clock, which
+# this input does not have.
+set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# CLOCK CROSSINGS
+# clk and hclk are asynchronous. Every path between them ends in a two-flop synchronizer of a
+# four-phase handshake level, or in a shadow register that loads configuration held static
+# for several cycles under a synchronized enable. The bound of one engine period keeps the
+# bits of a word within one capture cycle; hold is not defined between unrelated clocks.
+set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# Same as above, from the AHB side into the engine.
+set_max_delay -ignore_clock_latency 909 -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
