@@ -330,13 +330,21 @@ copies) wait for nothing more. The upper limit 7 keeps rows 30 and 31 of the las
 8 that does not exist.
 
 Without bank conflicts a block is in the banks at most 24 cycles after its
-fetch-buffer read. The seam lookahead uses this bound. Twenty-four cycles before the
-stencil reaches the end of a tile, the scheduler checks from the reconstruction's
-block-read count whether the next tile's first block row has been read. If so, it
-prepares the next tile's addresses and selects so that the next tile's first read
-follows the current tile's last read without a gap. Where the lookahead and the
-block-row count disagree (a row held in the write buffer by conflicts), the count
-wins and the stencil takes a bubble.
+fetch-buffer read. The plan used this bound for a seam lookahead that would prepare
+the next tile's first read 24 cycles before the end of a tile. We dropped it. The
+drained block-row count already gates every row start at the stencil's issue stage,
+and the count was to win wherever the two disagreed, so a prediction could never
+start a row earlier. The reconstruction's block-read count now feeds only an
+assertion that a block row drains after its 16 blocks were read, and within 34
+cycles of that.
+
+The first output row of a frame waits until the first three tiles of the frame are
+drained, or all of them in a frame of one or two tiles. Reconstruction and the
+stencil both run at 512 cycles per tile, so a stencil that follows closely never
+regains the lead that the 30-row first tile row gives away, and the interior figure
+then read 513 to 516 cycles per tile at widths of 2 to 8 tiles. The rule costs about
+1,540 cycles of latency per frame and no throughput. The block-row gate above remains
+the condition that keeps the data correct.
 
 A bank slot is released when the stencil finishes its tile. Reconstruction waits
 with tile t while t minus the released tiles is 4 or more. A fetch-buffer block row
@@ -363,10 +371,12 @@ its last row written into a bank, without bank conflicts. We plan 18:
    "bank write", "1"
    "total", "18"
 
-The latency from the fetch-buffer read to the last row word at the reconstruction
-output is a fixed parameter, checked by an assertion, and the 24-cycle bound is a
-second assertion. This leaves 6 cycles of margin for pipeline stages added in
-timing closure.
+The built pipeline is shorter than planned. The +8 rounding offset is folded into the
+DC term and the transpose uses one register array whose shift direction alternates
+from block to block, so the last row word of a block leaves reconstruction 13 cycles
+after its fetch-buffer read (the parameter ``RECON_LATENCY``, checked by an
+assertion). With the write buffer's one cycle and the bank write, a block without
+conflicts is in the banks 15 cycles after its read, 9 cycles inside the bound.
 
 Stencil reads always win a bank. Reconstruction's writes go through a shared write
 buffer of 8 entries, which writes up to two words a cycle into banks the stencil is
@@ -376,11 +386,12 @@ A behavioural count of this schedule over every phase between the two pipelines
 needed at most 5 entries and a wait of at most 9 cycles for middle-column rows. A
 conflict can therefore hold a row up to 18 + 9 = 27 cycles, beyond the bound, which is
 why the scheduler gates on drained block rows. The 15- and 17-cycle rows of the edge
-columns make the phase between the pipelines drift across a tile row, and the prefetch
-takes one bank cycle per first-column row, so both raise the count and leave less of
-the 8 entries spare. An assertion reports the occupancy, and the sustained run must
-show no back-pressure in steady state, because reconstruction has no spare rate to
-catch up. If it does, the buffer is made deeper.
+columns make the phase between the pipelines drift across a tile row, and each
+first-column row starts three banks further on, so some banks stay busy for 7 of 8
+cycles. In the unit bench the occupancy reached 8 and the longest wait 10 cycles, and
+reconstruction was held 2 to 6 cycles a frame. The three-tile lead above absorbs
+that, so throughput stays at 512. Assertions bound the occupancy at 8 and the wait at
+10 cycles.
 
 Fetch latency
 -------------

@@ -16,6 +16,34 @@ sdc = ["constraints/monviso_func.sdc"]
 name = "shift"
 sdc = ["constraints/monviso_shift.sdc"]
 
+# PORTS THAT THE LOCKED LIMITS DO NOT NAME
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
