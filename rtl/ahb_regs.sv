@@ -129,12 +129,12 @@ module ahb_regs (
   logic       control_decision;
   logic       config_hold;
 
+  // The address phase is sampled also during hresetn, when the master drives IDLE. A
+  // transfer whose address phase ends at the edge that releases hresetn is then taken on
+  // either side of that edge, so a simulator that applies the release before or after the
+  // clocked processes gives one result.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      data_valid <= 1'b0;
-      data_write <= 1'b0;
-      data_word <= '0;
-    end else if (s_ahb_hready) begin
+    if (s_ahb_hready || !hresetn) begin
       data_valid <= transfer & access_legal;
       data_write <= s_ahb_hwrite;
       data_word <= address_word;

@@ -168,10 +168,28 @@ module fetch (
     end
   end
 
+  // READ DATA STAGE
+  // R is registered before it reaches the staging. RREADY is high only while this stage is
+  // empty or drains into the staging in the same cycle, so a beat accepted just before
+  // RREADY falls is held here and never lost.
+  logic         read_valid;
+  logic         read_valid_next;
+  logic [127:0] read_data;
+  logic [1:0]   read_response;
+  logic         read_last;
+
+  always_ff @(posedge clk) begin
+    if (m_axi_rready) begin
+      read_data <= m_axi_rdata;
+      read_response <= m_axi_rresp;
+      read_last <= m_axi_rlast;
+    end
+  end
+
   // BEAT STAGING
-  // Two beats form one buffer word. RREADY drops while a complete word waits for the
-  // buffer port, which reconstruction reads take first.
-  logic         beat_accept;
+  // Two beats form one buffer word. A word waits for the buffer port, which reconstruction
+  // reads take first, and the next beat waits in the read data stage meanwhile.
+  logic         take;
   logic [2:0]   beat_index;
   logic [3:0]   receive_row;
   logic         word_full;
@@ -179,32 +197,34 @@ module fetch (
   logic [5:0]   word_address;
   logic         write_fire;
 
-  assign beat_accept = m_axi_rvalid & m_axi_rready;
-  assign burst_end = beat_accept & (beat_index == 3'd7);
   assign write_fire = word_full & ~fb_rd_en;
+  assign take = read_valid & (~word_full | write_fire);
+  assign burst_end = take & (beat_index == 3'd7);
+  assign read_valid_next = m_axi_rready ? m_axi_rvalid : (read_valid & ~take);
 
   always_comb begin
     word_full_next = word_full;
     if (write_fire) begin
       word_full_next = 1'b0;
     end
-    if (beat_accept && beat_index[0]) begin
+    if (take && beat_index[0]) begin
       word_full_next = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_accept && !beat_index[0]) begin
-      fb_wdata[127:0] <= m_axi_rdata;
+    if (take && !beat_index[0]) begin
+      fb_wdata[127:0] <= read_data;
     end
-    if (beat_accept && beat_index[0]) begin
-      fb_wdata[255:128] <= m_axi_rdata;
+    if (take && beat_index[0]) begin
+      fb_wdata[255:128] <= read_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
       m_axi_rready <= 1'b0;
+      read_valid <= 1'b0;
       beat_index <= '0;
       receive_row <= '0;
       word_full <= 1'b0;
@@ -212,12 +232,13 @@ module fetch (
       outstanding <= '0;
       fb_rows_written <= '0;
     end else begin
-      m_axi_rready <= ~word_full_next;
+      read_valid <= read_valid_next;
+      m_axi_rready <= ~read_valid_next | ~word_full_next;
       word_full <= word_full_next;
-      if (beat_accept) begin
+      if (take) begin
         beat_index <= beat_index + 3'd1;
       end
-      if (beat_accept && beat_index[0]) begin
+      if (take && beat_index[0]) begin
         word_address <= {receive_row, beat_index[2:1]};
       end
       if (burst_end) begin
@@ -239,7 +260,7 @@ module fetch (
     if (rst) begin
       axi_error <= 1'b0;
     end else begin
-      axi_error <= beat_accept & (m_axi_rresp != 2'b00);
+      axi_error <= take & (read_response != 2'b00);
     end
   end
 
@@ -254,11 +275,11 @@ module fetch (
     else $error("ARVALID dropped or ARADDR changed before ARREADY");
 
   assert property (@(posedge clk) disable iff (rst)
-    beat_accept |-> m_axi_rlast == (beat_index == 3'd7))
+    take |-> read_last == (beat_index == 3'd7))
     else $error("RLAST not on beat 8 of a burst");
 
   assert property (@(posedge clk) disable iff (rst)
-    beat_accept |-> outstanding != 4'd0)
+    take |-> outstanding != 4'd0)
     else $error("read beat without an outstanding burst");
 
   assert property (@(posedge clk) disable iff (rst)
@@ -278,7 +299,7 @@ module fetch (
     else $error("frame base not 128-byte aligned");
 
   assert property (@(posedge clk) disable iff (rst)
-    frame_start |-> !issuing && outstanding == 4'd0 && !word_full)
+    frame_start |-> !issuing && outstanding == 4'd0 && !word_full && !read_valid)
     else $error("frame start while the previous frame is still fetched");
 
 endmodule

@@ -9,7 +9,7 @@ package monviso_pkg;
   localparam int KERNEL_BITS = 9 * COEF_BITS;
 
   // PIPELINE DEPTHS
-  localparam int LANE_LATENCY = 6;         // stencil lane, input to output pixel
+  localparam int LANE_LATENCY = 8;         // stencil lane, input to output pixel
 
   // FRAME LIMITS
   localparam int MAX_WIDTH_TILES = 32;

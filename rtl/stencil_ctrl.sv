@@ -114,9 +114,19 @@ module stencil_ctrl (
     return below[4:2];
   endfunction
 
-  assign slot_count = complete_rows[4 * slot +: 4];
+  // Counts are selected by a case on the two-bit slot, so every index is a constant
+  function automatic logic [3:0] slot_rows(input logic [15:0] counts, input logic [1:0] index);
+    case (index)
+      2'd0: return counts[3:0];
+      2'd1: return counts[7:4];
+      2'd2: return counts[11:8];
+      default: return counts[15:12];
+    endcase
+  endfunction
+
+  assign slot_count = slot_rows(complete_rows, slot);
   assign next_slot = slot + 2'd1;
-  assign next_slot_count = complete_rows[4 * next_slot +: 4];
+  assign next_slot_count = slot_rows(complete_rows, next_slot);
   // The frame's first tile starts only once the first three tiles (or all, in a smaller
   // frame) are drained. The first tile row's 30-row tiles run faster than reconstruction
   // and use up to two tiles of that lead, so the stencil still never waits in the tile rows
@@ -125,7 +135,7 @@ module stencil_ctrl (
   logic [3:0] lead_count;
 
   assign lead_slot = (single && cfg_height_tiles == 8'd1) ? 2'd0 : (((cfg_width_tiles == 6'd2 && cfg_height_tiles == 8'd1) || (single && cfg_height_tiles == 8'd2)) ? 2'd1 : 2'd2);
-  assign lead_count = complete_rows[4 * lead_slot +: 4];
+  assign lead_count = slot_rows(complete_rows, lead_slot);
   assign gate_row = (slot_count > {1'b0, gate_block_row(row)}) && !(first_col && first_tile_row && lead_count != 4'd8);
   assign gate_next_row = (slot_count > {1'b0, gate_block_row(row + 7'sd1)});
   assign gate_next_tile = (next_slot_count != 4'd0);
@@ -145,6 +155,9 @@ module stencil_ctrl (
 
   // READ PLANS
   // Each slot reads either a bank (one-hot bank, address) or the line store.
+  // Bank fields are written through a compare with every bank index, not through a
+  // variable part-select. Synthesis writes such a target as a select at a negative offset,
+  // which the simulator reads as zero for every bank but bank 0.
   logic [44:0]       main_select;
   logic [63:0]       main_address;
   logic [7:0]        main_banks;
@@ -188,9 +201,13 @@ module stencil_ctrl (
         main_line = 1'b1;
       end else begin
         bank_index = position[2:0] + word[2:0];
-        main_select[9 * i + 32'(bank_index)] = 1'b1;
-        main_banks[bank_index] = 1'b1;
-        main_address[8 * bank_index +: 8] = {slot, position[4:0], word[3]};
+        for (int b = 0; b < 8; b++) begin
+          if (bank_index == 3'(b)) begin
+            main_select[9 * i + b] = 1'b1;
+            main_banks[b] = 1'b1;
+            main_address[8 * b +: 8] = {slot, position[4:0], word[3]};
+          end
+        end
         main_any_bank = 1'b1;
         main_top_block = position[4:2];
       end
@@ -211,9 +228,13 @@ module stencil_ctrl (
         load_select[9 * i + 8] = 1'b1;
         load_line = 1'b1;
       end else begin
-        load_select[9 * i + 32'(load_position[2:0])] = 1'b1;
-        load_banks[load_position[2:0]] = 1'b1;
-        load_address[8 * load_position[2:0] +: 8] = {load_slot, load_position[4:0], 1'b0};
+        for (int b = 0; b < 8; b++) begin
+          if (load_position[2:0] == 3'(b)) begin
+            load_select[9 * i + b] = 1'b1;
+            load_banks[b] = 1'b1;
+            load_address[8 * b +: 8] = {load_slot, load_position[4:0], 1'b0};
+          end
+        end
         load_any_bank = 1'b1;
         load_top_block = load_position[4:2];
       end
@@ -273,9 +294,9 @@ module stencil_ctrl (
           prefetch_alone = gate_row;
         end
       end else begin
-        beat_allowed = credit_available && (!row_start || gate_row) && !(has_read && main_line && store_busy[word[0]]);
+        beat_allowed = credit_available && (!row_start || gate_row) && !(has_read && main_line && (word[0] ? store_busy[1] : store_busy[0]));
         issue_beat = beat_allowed;
-        if (beat_allowed && side_mode && !prefetch_done && beat >= 5'd6 && !at_row_last && prefetch_needed && gate_next_row && !(has_read && main_banks[next_new_bank])) begin
+        if (beat_allowed && side_mode && !prefetch_done && beat >= 5'd6 && !at_row_last && prefetch_needed && gate_next_row && !(has_read && (|(main_banks & (8'd1 << next_new_bank))))) begin
           prefetch_in_row = 1'b1;
         end
         if (beat_allowed && right_edge && at_row_last && last_col && !last_tile && gate_next_tile && !store_busy[0]) begin

@@ -11,13 +11,14 @@ module stencil_lane (
 );
 
   localparam int LATENCY = monviso_pkg::LANE_LATENCY;
-  localparam int DATA_STAGES = 6;          // pre-add, two multiply, two adder tree, clamp
+  localparam int DATA_STAGES = 8;          // pre-add, two multiply, four adder tree, clamp
 
   logic [LATENCY-1:0] stage_valid;
   logic               gated_clk;
   logic [119:0]       sums;
   logic [233:0]       products;
   logic [20:0]        rounded;
+  logic [107:0]       lane_kernel;
 
   // VALID PIPELINE
   always_ff @(posedge clk) begin
@@ -37,6 +38,14 @@ module stencil_lane (
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
+
+  // KERNEL COPY
+  // Every lane has its own copy, so the kernel registers do not fan out to all four lanes.
+  // It loads with the pre-add stage, so the frame's kernel is in place when the first window
+  // of the frame reaches the multiply. The kernel is static during a frame.
+  always_ff @(posedge gated_clk) begin
+    lane_kernel <= kernel;
+  end
 
   // PRE-ADD
   lane_preadd preadd (
@@ -60,7 +69,7 @@ module stencil_lane (
     ) multiply (
       .clk         (gated_clk),
       .sample      (sums[SAMPLE_OFFSET[k] +: BITS]),
-      .coefficient (kernel[12 * k +: 12]),
+      .coefficient (lane_kernel[12 * k +: 12]),
       .product     (product)
     );
 
