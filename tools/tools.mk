@@ -2,6 +2,7 @@
 SYNTH := gatesyn
 EQUIV := eqcheck
 PNR := laypnr
+PNR_BATCH := $(PNR) -exit
 SIM := poppy
 
 FLOW_HOME ?= /opt/orfs/flow
