@@ -1,0 +1,79 @@
+# Clock tree, routing, GDS, hand-off views and ECO, from the placed checkpoint.
+# The tool runs through $(PNR_BATCH), which tools/tools.mk defines.
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PNR_DIR ?= $(BUILD)/pnr
+HANDOFF_DIR ?= $(BUILD)/handoff
+PNR_LOGS ?= $(PNR_DIR)/logs
+PNR_REPORTS ?= $(PNR_DIR)/reports
+KLAYOUT_PYTHON ?= python3
+MACROS := fakeram_256x64 fakeram7_256x256 fakeram7_64x256
+
+PLACED_ODB := $(PNR_DIR)/2_place.odb
+CTS_ODB := $(PNR_DIR)/4_cts.odb
+ROUTE_ODB := $(PNR_DIR)/5_route.odb
+FINAL_ODB := $(PNR_DIR)/6_final.odb
+FINAL_DEF := $(PNR_DIR)/6_final.def
+FINAL_GDS := $(PNR_DIR)/6_final.gds
+ECO_ODB := $(PNR_DIR)/7_eco.odb
+HANDOFF_VIEWS := $(foreach corner,slow fast,$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+
+# Sign-off's extracted parasitics for the ECO, one file a corner; without them it extracts its own
+ECO_SPEF_SLOW ?=
+ECO_SPEF_FAST ?=
+
+ROUTE_ENV := PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(FUNC_SDC) REPORTS_DIR=$(PNR_REPORTS)
+
+.PHONY: cts route final handoff eco
+
+cts: $(CTS_ODB)
+route: $(FINAL_ODB)
+final: $(FINAL_GDS)
+handoff: $(HANDOFF_VIEWS)
+eco: $(ECO_ODB)
+
+# CLOCK TREE
+$(CTS_ODB): $(PLACED_ODB) flow/cts.tcl $(FUNC_SDC) scripts/clock_report.py
+	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
+	$(ROUTE_ENV) ODB_IN=$< ODB_OUT=$@ $(PNR_BATCH) flow/cts.tcl > $(PNR_LOGS)/4_cts.log 2>&1 \
+	    || { tail -n 20 $(PNR_LOGS)/4_cts.log; exit 1; }
+	grep -h "^CTS " $(PNR_LOGS)/4_cts.log
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/clock_report.py --tool "$(PNR_BATCH)" --odb $@ --sdc $(FUNC_SDC) \
+	    --log $(PNR_LOGS)/4_cts_clock.log > $(PNR_REPORTS)/4_cts_clock.txt
+	cat $(PNR_REPORTS)/4_cts_clock.txt
+
+# ROUTING AND FILL
+$(FINAL_ODB): $(CTS_ODB) flow/route.tcl $(FUNC_SDC) scripts/clock_report.py
+	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
+	$(ROUTE_ENV) ODB_IN=$< ROUTE_ODB=$(ROUTE_ODB) ODB_OUT=$@ $(PNR_BATCH) flow/route.tcl > $(PNR_LOGS)/5_route.log 2>&1 \
+	    || { tail -n 20 $(PNR_LOGS)/5_route.log; exit 1; }
+	grep -h "^ROUTE " $(PNR_LOGS)/5_route.log
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/clock_report.py --tool "$(PNR_BATCH)" --odb $@ --sdc $(FUNC_SDC) \
+	    --spef $(PNR_REPORTS)/6_final.spef --log $(PNR_LOGS)/6_final_clock.log > $(PNR_REPORTS)/6_final_clock.txt
+	cat $(PNR_REPORTS)/6_final_clock.txt
+
+$(FINAL_DEF): $(FINAL_ODB)
+
+# GDS
+# The kit's cell layouts are merged in place; the SRAM models ship no layout and stay black boxes.
+$(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py
+	$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $< --top $(TOP) --platform $(PLATFORM_DIR) \
+	    --macros $(MACROS) --out $@ > $(PNR_LOGS)/6_gds.log 2>&1 \
+	    || { tail -n 20 $(PNR_LOGS)/6_gds.log; exit 1; }
+	cat $(PNR_LOGS)/6_gds.log
+
+# HAND-OFF VIEWS
+# One timing session a corner, each with its own Liberty model and SPEF. The slow session also
+# writes the LEF abstract, the netlist and the SDC.
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_ODB) flow/finish.tcl $(FUNC_SDC)
+	@mkdir -p $(PNR_LOGS) $(HANDOFF_DIR)
+	$(ROUTE_ENV) ODB_IN=$< HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$* $(PNR_BATCH) flow/finish.tcl \
+	    > $(PNR_LOGS)/6_handoff_$*.log 2>&1 || { tail -n 20 $(PNR_LOGS)/6_handoff_$*.log; exit 1; }
+
+# ECO
+$(ECO_ODB): $(FINAL_ODB) flow/eco.tcl $(FUNC_SDC)
+	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
+	$(ROUTE_ENV) ODB_IN=$< ODB_OUT=$@ \
+	    $(if $(ECO_SPEF_SLOW),ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST)) \
+	    $(PNR_BATCH) flow/eco.tcl > $(PNR_LOGS)/7_eco.log 2>&1 || { tail -n 20 $(PNR_LOGS)/7_eco.log; exit 1; }
+	grep -h "^ECO " $(PNR_LOGS)/7_eco.log
