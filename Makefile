@@ -27,6 +27,8 @@ endef
 
 # STAGES
 include tools/tools.mk
+include flow/flow.mk
+include flow/route.mk
 
 .PHONY: synth equiv early count FORCE
 .DELETE_ON_ERROR:

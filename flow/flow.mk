@@ -1,0 +1,116 @@
+# LAYOUT THROUGH PLACEMENT
+# Each stage reads the checkpoint of the one before (ODB_IN) and writes its own (ODB_OUT), with a
+# DEF copy beside it. A stage reruns when the sums of its inputs change.
+PNR_DIR ?= $(BUILD)/pnr
+PNR_REPORTS ?= $(PNR_DIR)/reports
+PNR_LOGS ?= $(PNR_DIR)/logs
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PIN_ORDER := flow/pin_order.csv
+OPENROAD ?= openroad
+
+# Floorplan and placement settings
+CORE_UTILIZATION ?= 53
+PLACE_DENSITY ?= 0.62
+
+# Scan: 1 puts the flop swap after the floorplan and the chain stitch after global placement
+# as stages of their own; 0 leaves both out
+SCAN ?= 1
+SCAN_SWAP_TCL ?= flow/scan_swap.tcl
+SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
+PINS_INPUT := $(PNR_DIR)/$(if $(filter 1,$(SCAN)),1_scan,1_floorplan).odb
+DETAIL_INPUT := $(PNR_DIR)/$(if $(filter 1,$(SCAN)),2_stitch,2_global).odb
+
+PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) \
+           SYNTH_NETLIST_FILES=$(NETLIST) SDC_FUNC=$(FUNC_SDC) PIN_ORDER=$(PIN_ORDER) \
+           BUMPS_FILE=$(PNR_DIR)/bumps.csv SCAN_CHAINS_FILE=$(PNR_DIR)/scan_chains.txt \
+           CORE_UTILIZATION=$(CORE_UTILIZATION) PLACE_DENSITY=$(PLACE_DENSITY)
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach ram,fakeram_256x64 fakeram7_256x256 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(ram).lef)
+
+# Run a stage script: $(1) script, $(2) input checkpoint or empty, $(3) log name, $(4) more settings
+define pnr_run
+	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
+	$(PNR_ENV) $(4) ODB_IN=$(2) ODB_OUT=$@ $(PNR_BATCH) $(1) > $(PNR_LOGS)/$(3).log 2>&1 \
+	    || { tail -n 20 $(PNR_LOGS)/$(3).log; exit 1; }
+endef
+
+# Run a hook script (scan swap, scan stitch) as a stage of its own: $(1) hook, $(2) input, $(3) log name
+define pnr_hook
+	@mkdir -p $(PNR_LOGS)
+	printf 'set_thread_count 8\nread_db %s\nsource %s\nwrite_db %s\nwrite_def %s\n' \
+	    $(2) $(1) $@ $(@:.odb=.def) > $(@:.odb=.tcl)
+	$(PNR_ENV) $(PNR_BATCH) $(@:.odb=.tcl) > $(PNR_LOGS)/$(3).log 2>&1 \
+	    || { tail -n 20 $(PNR_LOGS)/$(3).log; exit 1; }
+endef
+
+.PHONY: floorplan place ir_placed picture check_floorplan layout
+
+floorplan: $(PNR_DIR)/1_pdn.odb
+place: $(PNR_DIR)/2_place.odb
+ir_placed: $(PNR_REPORTS)/ir_placed.rpt
+picture: $(PNR_DIR)/layout.png
+layout: place ir_placed picture check_floorplan
+
+# FLOORPLAN
+$(PNR_DIR)/1_floorplan.sha256: $(NETLIST) FORCE
+	$(call write_stamp,sha256sum $(NETLIST) flow/floorplan.tcl; echo $(CORE_UTILIZATION))
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha256
+	$(call pnr_run,flow/floorplan.tcl,,1_floorplan)
+	grep -h "^FLOORPLAN" $(PNR_LOGS)/1_floorplan.log
+
+$(PNR_DIR)/1_scan.sha256: $(PNR_DIR)/1_floorplan.odb FORCE
+	$(call write_stamp,sha256sum $(PNR_DIR)/1_floorplan.odb $(SCAN_SWAP_TCL))
+
+$(PNR_DIR)/1_scan.odb: $(PNR_DIR)/1_scan.sha256
+	$(call pnr_hook,$(SCAN_SWAP_TCL),$(PNR_DIR)/1_floorplan.odb,1_scan)
+
+$(PNR_DIR)/1_pins.sha256: $(PINS_INPUT) FORCE
+	$(call write_stamp,sha256sum $(PINS_INPUT) flow/pins.tcl $(PIN_ORDER))
+
+$(PNR_DIR)/1_pins.odb: $(PNR_DIR)/1_pins.sha256
+	$(call pnr_run,flow/pins.tcl,$(PINS_INPUT),1_pins)
+
+$(PNR_DIR)/1_pdn.sha256: $(PNR_DIR)/1_pins.odb FORCE
+	$(call write_stamp,sha256sum $(PNR_DIR)/1_pins.odb flow/pdn.tcl)
+
+$(PNR_DIR)/1_pdn.odb: $(PNR_DIR)/1_pdn.sha256
+	$(call pnr_run,flow/pdn.tcl,$(PNR_DIR)/1_pins.odb,1_pdn)
+
+# PLACEMENT
+$(PNR_DIR)/2_global.sha256: $(PNR_DIR)/1_pdn.odb FORCE
+	$(call write_stamp,sha256sum $(PNR_DIR)/1_pdn.odb flow/place.tcl $(FUNC_SDC); echo $(PLACE_DENSITY))
+
+$(PNR_DIR)/2_global.odb: $(PNR_DIR)/2_global.sha256
+	$(call pnr_run,flow/place.tcl,$(PNR_DIR)/1_pdn.odb,2_global,PLACE_STEP=global)
+
+$(PNR_DIR)/2_stitch.sha256: $(PNR_DIR)/2_global.odb FORCE
+	$(call write_stamp,sha256sum $(PNR_DIR)/2_global.odb $(SCAN_STITCH_TCL))
+
+$(PNR_DIR)/2_stitch.odb: $(PNR_DIR)/2_stitch.sha256
+	$(call pnr_hook,$(SCAN_STITCH_TCL),$(PNR_DIR)/2_global.odb,2_stitch)
+
+$(PNR_DIR)/2_place.sha256: $(DETAIL_INPUT) FORCE
+	$(call write_stamp,sha256sum $(DETAIL_INPUT) flow/place.tcl $(FUNC_SDC))
+
+$(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_place.sha256
+	$(call pnr_run,flow/place.tcl,$(DETAIL_INPUT),2_place,PLACE_STEP=detail)
+	cat $(PNR_REPORTS)/2_place_timing.rpt
+	grep -h "^PLACE\|GRT-0096\|^Total " $(PNR_LOGS)/2_place.log
+
+# STATIC IR ON THE PLACED DESIGN
+$(PNR_REPORTS)/ir_placed.rpt: $(PNR_DIR)/2_place.odb flow/ir_placed.tcl
+	$(call pnr_run,flow/ir_placed.tcl,$(PNR_DIR)/2_place.odb,ir_placed)
+	cat $@
+
+# PICTURE
+$(PNR_DIR)/layout.png: $(PNR_DIR)/2_place.odb flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PNR_DIR)/2_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_LOGS)/picture.log 2>&1 \
+	    || { tail -n 20 $(PNR_LOGS)/picture.log; exit 1; }
+
+# FLOORPLAN TARGETS
+check_floorplan: $(PNR_DIR)/2_place.odb
+	python3 scripts/check_floorplan.py --def $(PNR_DIR)/2_place.def --netlist $(NETLIST) \
+	    $(addprefix --lef ,$(LEF_FILES)) --pin-order $(PIN_ORDER) --flow flow
