@@ -15,4 +15,8 @@ set options {}
 foreach layer {M1 M2 M3 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.125 {*}$options $::env(IMAGE_FILE)
+set resolution 0.125
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(IMAGE_FILE)

@@ -77,3 +77,13 @@ $(ECO_ODB): $(FINAL_ODB) flow/eco.tcl $(FUNC_SDC)
 	    $(if $(ECO_SPEF_SLOW),ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST)) \
 	    $(PNR_BATCH) flow/eco.tcl > $(PNR_LOGS)/7_eco.log 2>&1 || { tail -n 20 $(PNR_LOGS)/7_eco.log; exit 1; }
 	grep -h "^ECO " $(PNR_LOGS)/7_eco.log
+
+# PICTURE OF THE ROUTED LAYOUT
+# At 0.25 um a pixel the die fits the README at about 870 pixels.
+$(PNR_DIR)/layout_final.png: $(PNR_DIR)/6_final.odb flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PNR_DIR)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_LOGS)/picture_final.log 2>&1 \
+	    || { tail -n 20 $(PNR_LOGS)/picture_final.log; exit 1; }
+
+picture_final: $(PNR_DIR)/layout_final.png
+.PHONY: picture_final

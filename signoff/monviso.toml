@@ -1,4 +1,4 @@
-include = "signoff/monviso.limits.toml"
+include = ["signoff/monviso.limits.toml", "signoff/monviso_bumps.toml"]
 design = "design.json"
 patience = 3
 
@@ -72,3 +72,5 @@ reason = "ARID is always 0 and AXI returns reads of one ID in order, so RID carr
 
 [power]
 workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
