@@ -7,6 +7,8 @@ module reset_sync (
 );
 
   logic [1:0] release_stages;
+  logic       test_mode_n;
+  logic       test_reset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -16,7 +18,19 @@ module reset_sync (
     end
   end
 
-  // Scan capture needs the reset under port control, so test mode bypasses the flops
-  assign rst = test_mode ? !rst_n : !release_stages[1];
+  // TEST BYPASS
+  // Scan capture needs the reset under port control, so test mode passes rst_n straight
+  // through. The gate is a library cell that synthesis and layout keep, so that test_mode
+  // held at 0 blocks rst_n in timing and crossing analysis instead of merging into the
+  // reset logic.
+  assign test_mode_n = !test_mode;
+
+  NOR2x1_ASAP7_75t_R test_reset_gate (
+    .A (test_mode_n),
+    .B (rst_n),
+    .Y (test_reset)
+  );
+
+  assign rst = test_reset | !release_stages[1];
 
 endmodule

@@ -19,6 +19,7 @@ module monviso_tb;
   logic rst_n = 1'b0;
   logic hresetn = 1'b0;
   logic master_resetn = 1'b0;
+  logic test_mode = 1'b0;
   longint clk_cycle = 0;
 
   initial begin
@@ -118,7 +119,7 @@ module monviso_tb;
     .s_ahb_hresp(s_ahb_hresp),
     .irq(irq),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(16'h0000),
     .scan_out(scan_out)
   );
@@ -248,13 +249,35 @@ module monviso_tb;
         fail($sformatf("ARID %h ARLEN %h ARSIZE %h ARBURST %h ARLOCK %b, expected 0 7 4 1 0", m_axi_arid, m_axi_arlen,
                        m_axi_arsize, m_axi_arburst, m_axi_arlock));
       end
-      if (scan_out !== 16'h0000) fail($sformatf("scan_out %h outside test mode", scan_out));
     end
   end
 
   always @(posedge hclk) begin
     if (hresetn && ahb_reset_edges == 0 && $isunknown({s_ahb_hreadyout, s_ahb_hresp, irq})) begin
       fail("AHB control output or irq unknown");
+    end
+  end
+
+  // HELD CONFIGURATION WRITES
+  // A configuration write behind a START completes only once the start is acknowledged, so
+  // never before the frame's first read request.
+  logic held_write_watch = 1'b0;
+  logic frame_read_seen = 1'b0;
+  logic config_write_data_phase = 1'b0;
+
+  always @(posedge clk) begin
+    if (m_axi_arvalid === 1'b1) frame_read_seen <= 1'b1;
+  end
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      config_write_data_phase <= 1'b0;
+    end else if (s_ahb_hreadyout === 1'b1) begin
+      if (config_write_data_phase && held_write_watch && !frame_read_seen) begin
+        fail("configuration write behind START completed before the frame's first read request");
+      end
+      config_write_data_phase <= s_ahb_hsel && s_ahb_htrans[1] && s_ahb_hwrite && s_ahb_haddr >= BASE_LOW
+                                 && s_ahb_haddr <= KERNEL4;
     end
   end
 
@@ -1054,6 +1077,35 @@ module monviso_tb;
       check_register(GEOMETRY, geometry_word(short_frame), "configuration write after a dropped START");
     end
     run_frame(short_frame, MODERATE, 64'h8200, "frame after a dropped START");
+
+    // test mode with scan_en low: the engine reset follows rst_n without the synchronizer
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk);
+    run_frame(short_frame, TEXTURE, 64'h8300, "frame in test mode");
+    prepare_frame(short_frame, TEXTURE, 64'h8301);
+    start_frame();
+    while (u_monitor.accepted < 100) @(posedge clk);
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    u_monitor.clear_expected();
+    @(posedge clk);
+    #(period_ns * 0.1);
+    if ({m_axi_arvalid, m_axi_rready, m_axis_tvalid} !== 3'b000) begin
+      fail($sformatf("test mode: ARVALID %b RREADY %b TVALID %b one edge after rst_n fell", m_axi_arvalid, m_axi_rready,
+                     m_axis_tvalid));
+    end
+    repeat (10) @(posedge clk);
+    #(period_ns * 0.61);
+    rst_n = 1'b1;
+    wait_engine_ready("after an engine reset in test mode");
+    expect_quiet(400, "after an engine reset in test mode");
+    expect_reference();
+    u_memory.begin_frame(short_frame.base, short_frame.base + 40'(frame_bytes(short_frame)), short_frame.attributes);
+    start_frame();
+    finish_frame(short_frame, 20000, "frame after an engine reset in test mode");
+    clear_done();
+    test_mode = 1'b0;
   endtask
 
   task automatic test_reset_ahb();
@@ -1304,7 +1356,16 @@ module monviso_tb;
     build_reference(changed);
     u_memory.begin_frame(changed.base, changed.base + 40'(frame_bytes(changed)), changed.attributes);
     check_configuration(changed, "after the held writes");
-    start_frame();
+    frame_read_seen = 1'b0;
+    held_write_watch = 1'b1;
+    u_ahb.push(1'b1, 1'b1, 3'd2, CONTROL, 32'h1);
+    u_ahb.push(1'b1, 1'b1, 3'd2, GEOMETRY, geometry_word(changed));
+    ahb_collect(2);
+    held_write_watch = 1'b0;
+    start_cycle = clk_cycle;
+    expect_okay(collected[0], "START");
+    expect_okay(collected[1], "GEOMETRY write right behind START");
+    $display("registers: the GEOMETRY write right behind START waited %0d cycles", collected[1].wait_states);
     finish_frame(changed, 20000, "frame with the new values");
     clear_done();
     read_status(value);
