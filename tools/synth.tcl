@@ -43,6 +43,7 @@ set_keep_hierarchy -all -across
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc_file
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_dont_touch [get_cells -hierarchical *test_reset_gate]
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages
