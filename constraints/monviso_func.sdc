@@ -55,11 +55,18 @@ set_output_delay {*}$fabric -max 1000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Scan ports
-# The chains are idle in functional operation. Zero budgets keep the ports timed without an exception.
-set_input_delay {*}$engine -max 0 [get_ports scan_in]
-set_input_delay {*}$engine -min 0 [get_ports scan_in]
-set_output_delay {*}$engine -max 0 [get_ports scan_out]
-set_output_delay {*}$engine -min 0 [get_ports scan_out]
+# The chains are idle in functional operation. The AXI budget keeps the ports timed without an exception.
+# Chain 15 holds the hclk registers, so its ports count from hclk.
+set engine_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set engine_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$engine -max 360 $engine_scan_in
+set_input_delay {*}$engine -min 0 $engine_scan_in
+set_output_delay {*}$engine -max 360 $engine_scan_out
+set_output_delay {*}$engine -min 0 $engine_scan_out
+set_input_delay {*}$fabric -max 360 [get_ports {scan_in[15]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$fabric -max 360 [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
 
 # ENGINE RESET
 # rst_n asserts asynchronously and its release is synchronized by the two-flop reset
@@ -67,6 +74,7 @@ set_output_delay {*}$engine -min 0 [get_ports scan_out]
 # release at both synchronizer flops within one cycle. Hold needs a launching clock, which
 # this input does not have.
 set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n]
+# No hold or removal check on the asynchronous engine reset
 set_false_path -hold -from [get_ports rst_n]
 
 # CLOCK CROSSINGS
@@ -75,7 +83,9 @@ set_false_path -hold -from [get_ports rst_n]
 # for several cycles under a synchronized enable. The bound of one engine period keeps the
 # bits of a word within one capture cycle; hold is not defined between unrelated clocks.
 set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks hclk]
+# No hold check between unrelated clocks, engine to AHB side
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-# Same as above, from the AHB side into the engine.
+# Bound of one engine period, AHB side into the engine
 set_max_delay -ignore_clock_latency 909 -from [get_clocks hclk] -to [get_clocks clk]
+# No hold check between unrelated clocks, AHB side into the engine
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

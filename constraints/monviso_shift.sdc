@@ -33,14 +33,38 @@ source /opt/signoff/sdc.tcl
 set engine [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
-# Scan ports and the resets, driven by the tester
-set tester_inputs [get_ports {scan_in rst_n}]
-set_input_delay {*}$engine -max 2500 $tester_inputs
-set_input_delay {*}$engine -min 0 $tester_inputs
-set_output_delay {*}$engine -max 2500 [get_ports scan_out]
-set_output_delay {*}$engine -min 0 [get_ports scan_out]
-set_input_delay {*}$fabric -max 2500 [get_ports hresetn]
-set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+# Scan ports and the AHB reset, driven by the tester. Chain 15 holds the hclk registers, so
+# its ports count from hclk.
+set engine_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set engine_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$engine -max 2500 $engine_scan_in
+set_input_delay {*}$engine -min 0 $engine_scan_in
+set_output_delay {*}$engine -max 2500 $engine_scan_out
+set_output_delay {*}$engine -min 0 $engine_scan_out
+set_input_delay {*}$fabric -max 2500 [get_ports {scan_in[15] hresetn}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15] hresetn}]
+set_output_delay {*}$fabric -max 2500 [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
+
+# ENGINE RESET
+# The tester holds rst_n steady while it shifts, and rst_n also clears the two reset
+# synchronizer flops asynchronously, so it has no launching clock. Half the shift period
+# bounds it; removal and hold need a launching clock, which this input does not have.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports rst_n]
+# No hold or removal check on the asynchronous engine reset
+set_false_path -hold -from [get_ports rst_n]
+
+# CLOCK CROSSINGS
+# Every chain stays within one clock, so no shifted path runs between clk and hclk. The
+# functional crossings end at D pins that the scan mux does not select in shift, so they
+# keep the functional bound of one engine period and are not held to hold.
+set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks hclk]
+# No hold check between unrelated clocks, engine to AHB side
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# Bound of one engine period, AHB side into the engine
+set_max_delay -ignore_clock_latency 909 -from [get_clocks hclk] -to [get_clocks clk]
+# No hold check between unrelated clocks, AHB side into the engine
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # AXI4 read and AXI4-Stream, at their functional budgets
 set axi_inputs [get_ports -filter "direction == input" m_axi*]

@@ -26,6 +26,14 @@ foreach ram $ram_masters {
 read_verilog $::env(SYNTH_NETLIST_FILES)
 link_design monviso
 
+# The test-mode reset gate must stay a gate of its own, so that test_mode held at 0 blocks
+# rst_n in the functional mode's timing and crossing analysis.
+set test_reset_gates [get_cells -hierarchical *test_reset_gate]
+if {[llength $test_reset_gates] != 1} {
+  error "expected one test-mode reset gate, found [llength $test_reset_gates]"
+}
+set_dont_touch $test_reset_gates
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -71,6 +71,17 @@ if {$::env(PLACE_STEP) eq "global"} {
     }
   }
 
+  # PORT BUFFERS
+  # Every input port drives one buffer. buffer_ports leaves out the inputs that case analysis
+  # holds and rst_n, which reaches the kept test-mode reset gate, so scan_en, test_mode and
+  # rst_n get theirs by hand, kept from removal.
+  buffer_ports -inputs
+  foreach port_name {scan_en test_mode rst_n} {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $port_name \
+      -buffer_name ${port_name}_port_buffer -net_name ${port_name}_buffered
+  }
+  set_dont_touch [get_cells {scan_en_port_buffer* test_mode_port_buffer* rst_n_port_buffer*}]
+
   # REPAIR
   estimate_parasitics -placement
   repair_design

@@ -5,7 +5,7 @@ set scan_dbu [$scan_block getDbUnitsPerMicron]
 
 # Chains 0 to 14 on clk, chain 15 on hclk
 set scan_domains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} hclk {15}}
-set scan_enable_fanout 24
+set scan_enable_fanout 12
 
 if {[info exists ::env(SCAN_CHAINS_FILE)]} {
   set scan_chains_file $::env(SCAN_CHAINS_FILE)
