@@ -3,8 +3,8 @@ Design review
 =============
 
 Each row is a fault found by working a concrete case through the plan (R1 to R12) or
-through the revised plan (S1 to S4), with its fix and the run that covers it. Coverage
-marked planned has not run yet.
+through the revised plan (S1 to S4), or found while building it (A1 to A6), with its fix and the run that covers it. Coverage
+states the result of the latest bench run.
 
 .. list-table::
    :header-rows: 1
@@ -19,79 +19,109 @@ marked planned has not run yet.
      - A first-column row took 16 cycles for 15 beats, so a frame 8 tiles wide averaged 516 cycles per tile.
      - serious
      - Word 0 of the first column is held in a side register loaded ahead of the row. Rows take 15, 16 and 17 cycles, 512 on average.
-     - test=workload (FIGURE tile_cycles 512), test=edges_w1, test=edges_w2, test=edges_w32, planned
+     - test=workload (FIGURE tile_cycles 512), test=edges_w1, test=edges_w2, test=edges_w32: pass, 512 at widths 1, 2, 8 and 32
    * - R2 block-row gate
      - Output row 2 of a frame's first tile read coded row 4 before block row 1 was written, and the last two rows of the last tile row waited for a block row 8 that does not exist.
      - serious
      - A row centred on coded row c starts when block rows up to min((c + 2) div 4, 7) of its tile are complete.
-     - test=edges_w1, test=edges_w2, test=edges_w32 (one tile row), planned
+     - test=edges_w1, test=edges_w2, test=edges_w32 (one tile row): pass; RTL assertion that no row reads an undrained block row
    * - R3 reconstruction latency
      - One fetch-buffer read served four blocks 4 cycles apart, so the last two landed 26 and 30 cycles after it, beyond the 24-cycle bound.
      - serious
      - One read per block, reads win the fetch-buffer port, RREADY is low while the staging is full, and the scheduler gates on drained block rows.
-     - RTL assertions of the 24-cycle bound and of the write-buffer occupancy, test=workload (worst latency report), test=axi_latency, planned
+     - RTL assertions: reconstruction latency 13 cycles checked cycle by cycle, write-buffer wait at most 10 cycles, a block row drains within 34 cycles of its last read; all runs pass with them in the simulator. The bench cannot see the latency at the ports, so it prints no worst-latency report
    * - R4 lane count
      - Three lanes give 683 cycles per tile and a fifth can never be fed, yet the cell estimate came close to choosing 3.
      - serious
      - Four lanes, ``LANES`` a parameter at 4. A count far from 51,000 corrects the plan and the design is neither padded nor cut.
-     - trial synthesis record in runs/ and the specification (Lane count), planned
+     - runs/r03_lane_paths.rst (cells per unit and per lane) and the specification (Lane count)
    * - R5 reset of one domain
      - Toggle edge registers reset to 0 made a false start or done after an odd number of events, and a start during the engine reset got OKAY and was lost.
      - serious
      - Edge detectors load their input during reset, and a start during the engine reset gets ERROR. Completed by S2 and S3.
-     - test=reset_engine, test=reset_ahb, test=registers, planned
+     - test=reset_engine, test=reset_ahb, test=registers: pass
    * - R6 first AHB cycle
      - Behind a local synchronizer the slave stayed in reset for two edges after ``hresetn``, so a first-cycle write was dropped with OKAY.
      - serious
      - ``hresetn`` is used directly as the synchronous reset of the AHB domain.
-     - test=reset_ahb and test=reset_engine (first-cycle accesses), planned
+     - test=reset_ahb and test=reset_engine (first-cycle accesses): pass
    * - R7 start capture race
      - Busy came back two or three transfers after a start, so a status read showed idle and a configuration write could change a register during its capture.
      - serious
      - A pending flag on ``hclk`` makes BUSY read 1 at once, and configuration writes wait while it is set.
-     - test=registers (start-capture race, start while busy), planned
+     - test=registers (start-capture race, start while busy): pass
    * - R8 static IR
      - With one feed point per bump this kit measured 2.7% at 1.6 W/mm2, against 2.4% at about 2.3 W/mm2 here.
      - serious
      - Feed points over each pad footprint, M8 and M9 straps under every bump row and column, lower grid sized on the floorplan, gated seam and write buffer.
-     - IR analysis on the placed design in runs/, planned
+     - runs/r04_floorplan.rst: 1.44% at the workload estimate, 1.80% at 1.25 times; sign-off's ir check in r06 and r07
    * - R9 utilization
      - 53% held only over the core less macros. Halos and pin channels made it 64% at the start.
      - serious
      - Utilization is defined over the placeable area, the outline estimate is 200 x 143 um, and the lane-array cap is in the floorplan script.
-     - floorplan check script in CI, planned
+     - scripts/check_floorplan.py in CI: 53.4% of the placeable area (r04)
    * - R10 window access size
      - Without an enable flop the seam needed 2,592 hold multiplexers, about 9,300 cells against 6,000.
      - serious
      - A clock gate per seam row, about 6,700 cells.
-     - trial synthesis record in runs/ and the specification, planned
+     - runs/r03_lane_paths.rst: window access counts 14,679 cells, far above 6,700, because the seam also needs a 36-to-1 read select and the line-store registers; the plan's size is corrected, nothing is cut
    * - R11 stream rate
      - A TREADY seen only through a register repeats or drops a beat, 1,024 cycles per tile.
      - serious
      - TREADY drives only the output register's load enable and a two-entry skid buffer.
-     - test=workload, test=backpressure (random TREADY), planned
+     - test=workload, test=backpressure (random TREADY): pass
    * - R12 tile data size
      - The plan gave 8 KB of coded data per tile, but it is 1 KB (128 blocks of 8 bytes).
      - minor
      - Corrected. The 2 KB fetch buffer holds two tiles.
-     - the specification (Data flow), planned
+     - the specification (Data flow)
    * - S1 first-column prefetch
      - Reading word 0 of all five rows during words 12 to 14 read row c+3 before its block row was known to be complete.
      - serious
      - One read per row, word 0 of row c+3, made only once block row min((c + 3) div 4, 7) is complete, else a bubble.
-     - test=slow_memory, planned
+     - test=slow_memory (12 bursts held 200 cycles, 10 in the first tile column): pass
    * - S2 reset and toggles
      - A reset of the domain that drives a toggle flips it back and the receiver sees a false start or done.
      - serious
      - Four-phase levels that reset to 0, and receivers that act only on a rising edge.
-     - test=reset_engine and test=reset_ahb after an odd and an even number of frames, planned
+     - test=reset_engine and test=reset_ahb after an odd and an even number of frames: pass
    * - S3 engine reset after start
      - An engine reset just after a start left pending set, so BUSY stayed 1 and a held configuration write hung the AHB bus.
      - serious
      - Pending clears, and a held write completes, when ENGINE_RESET is seen. That status is a handshake held until ``hclk`` has sampled it.
-     - test=reset_engine, planned
+     - test=reset_engine: pass
    * - S4 AHB reset during capture
      - An AHB reset during the capture starts a frame with a mix of old and default settings.
      - serious
      - The engine validates the capture for 4 ``clk`` cycles and discards it if the synchronized start request fell.
-     - test=reset_ahb (directed at the capture), planned. Zero-delay simulation shows the discard but cannot show a mixed capture.
+     - test=reset_ahb, 16 timed capture trials: pass. Zero-delay simulation shows the discard but cannot show a mixed capture.
+   * - A1 start-up pacing
+     - Reconstruction and the stencil both run at 512 cycles per tile, so a stencil that follows closely never regains the lead that the 30-row first tile row gives away. Interior rows read 513 to 516 cycles per tile at widths of 2 to 8 tiles.
+     - serious
+     - The first output row of a frame waits until three tiles are drained, about 1,540 cycles of latency a frame.
+     - test=workload and test=edges_w2, test=edges_w32: pass, 512
+   * - A2 write-buffer count
+     - With the 15- and 17-cycle edge rows and the first-column reads, some banks stay busy 7 of 8 cycles. The buffer reached 8 entries and a 10-cycle wait, not 5 and 9.
+     - minor
+     - None in the design. The start-up lead absorbs the 2 to 6 cycles a frame in which reconstruction is held. Assertions bound the occupancy at 8 and the wait at 10.
+     - RTL assertions in every run
+   * - A3 seam lookahead
+     - The lookahead could never start a row earlier, because the drained-row count gates every row and wins wherever the two disagree.
+     - minor
+     - Dropped. The block-read count feeds only an assertion.
+     - the specification (Tile scheduler)
+   * - A4 start request after an engine reset
+     - Clearing only the pending flag on an engine reset left the start request high, and the engine's edge register had loaded it, so every later start was lost.
+     - serious
+     - The pending flag is the start request and clears on ENGINE_RESET.
+     - test=reset_engine: pass
+   * - A5 busy gap
+     - The start acknowledge and the engine busy level cross through separate synchronizers, so BUSY could read 0 for one ``hclk`` cycle after a start.
+     - minor
+     - BUSY also reads the synchronized acknowledge.
+     - reasoning only: simulated synchronizers have no skew, so no run can show the gap
+   * - A6 last tile row
+     - The plan's row range for the last tile row, c from -2 to 33, gives 36 rows, which contradicts its own 34-row tile.
+     - minor
+     - The last tile row outputs c = -2 to 31, whose windows reach copies of rows 32 and 33.
+     - model/check_model.py (tile sizes) and test=edges_w2, test=edges_w32: pass

@@ -720,22 +720,36 @@ the macro powers are estimates.
 Cell count at first synthesis
 =============================
 
+We counted cells per unit at the first synthesis of the full RTL (run r01 in runs/, RTL
+commit c1ddfbc) and again after the lane and fetch paths were shortened (run r03, commit
+cccb517). The counts include the tile scheduler, stencil control, output FIFO and stream
+master under window access, because they were built in that unit.
+
 .. csv-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 40 15 20 20
 
-   "Unit", "Planned", "Measured"
-   "stencil lane (each)", "7,000", "to be filled from the first synthesis run"
-   "stencil, four lanes with output FIFO and stream master", "30,000", "to be filled from the first synthesis run"
-   "reconstruction", "10,000", "to be filled from the first synthesis run"
-   "window access, with a clock gate per seam row", "6,700", "to be filled from the first synthesis run"
-   "fetch and control", "5,000", "to be filled from the first synthesis run"
-   "total", "51,700", "to be filled from the first synthesis run"
+   "Unit", "Planned", "First synthesis (r01)", "Current (r03)"
+   "stencil lane (each)", "7,000", "5,765", "6,215"
+   "stencil, four lanes", "30,000", "24,463", "26,275"
+   "reconstruction", "10,000", "3,747", "3,718"
+   "window access", "6,700", "14,625", "14,679"
+   "fetch and control", "5,000", "2,856", "3,225"
+   "top level (buffers and glue)", "", "691", "704"
+   "total", "51,700", "46,382", "48,612"
 
-A lane is mostly its 9 multipliers of 14 x 12 bits, about 600 cells each, with the
-pre-adders, the adder tree and about 6 pipeline stages, so about 7,000 cells. Four
-lanes and about 2,000 cells of output FIFO and stream master make the 30,000. The window access flops alone
-are about 3,700, of which the seam holds 2,592.
+The total came within 6% of the plan, but its split did not. Reconstruction is a third of
+the plan, because the transform passes use one alternating transpose array and the
+rounding offset is folded into the DC term. Window access is more than twice the plan,
+because the seam also needs a 36-to-1, 72-bit read select into a five-row window register
+and the line stores need 384 flops of read and write registers, and because the scheduler,
+stencil control and output FIFO were counted with it. The planned size is corrected to
+about 48,600 cells. Nothing was added or cut to reach a size. The locked sign-off limits
+give 102,000 cells as the planned size, twice the specification's 51,000; the size check is
+held to the specification's figure in the closing notes, not to that limit.
+
+Since r03 each lane keeps its own 108-bit copy of the kernel and adds in four two-input
+stages instead of two, which together cost about 450 cells per lane.
 
 Main risks
 ==========

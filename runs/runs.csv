@@ -1,0 +1,6 @@
+run,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
+r01,c1ddfbc,synthesis,-15,,,,,,46382,layout estimate of the synthesis tool; worst path kernel register to lane multiplier
+r02,c1ddfbc,placement,-13,-14,,0,,7754,46393,ideal clocks at SS with scan flops; die 213.84 x 152.82 um
+r03,cccb517,synthesis,-40,,,,,,48612,layout estimate; lanes keep their own kernel copy and add in two-input stages
+r04,cccb517,placement,21.3,0,,0,,8677,48612,ideal clocks at SS with scan flops; die 217.30 x 155.25 um; IR estimate 1.44%
+r05,cccb517,route,8.2,0,6.2,0,0,,,flow's own extraction; 2218 hold cells at the tree; SRAM clocks hung 17-42 ps ahead at FF
