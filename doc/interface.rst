@@ -264,7 +264,10 @@ While ``hresetn`` is 0, HREADYOUT is 1, HRESP is OKAY, ``irq`` is 0 and every tr
 is ignored. A transfer in progress when ``hresetn`` falls is abandoned.
 
 * The registers return to their reset values and the pending flag clears.
-* A transfer in the first cycle after ``hresetn`` rises is accepted.
+* A transfer in the first cycle after ``hresetn`` rises is accepted. The address phase is
+  sampled also while ``hresetn`` is 0, so the transfer is taken whichever side of the
+  release edge the master presents it. AHB masters drive IDLE during reset, so no other
+  transfer is affected.
 * The engine finishes the frame in progress with its captured configuration, and the
   AXI and stream ports go on unchanged.
 * A done event or an AXI error that crosses during the reset is lost. BUSY still reads
