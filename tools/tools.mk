@@ -29,6 +29,35 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below. Where the reference shows values that the RTL leaves
 # open (x, undriven nets, full_case, parallel_case), those may take any value in the netlist.
+
+# Job file and checker run in the folder $(1), which holds ref_findings.txt and the inputs in in/;
+# $(2) is one more line of the job
+define equiv_run
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$$(sed "s/.*/'&'/" $(SYNTH_DIR)/liberty.txt | paste -sd, -)]"; \
+	  echo "mode: replace"; \
+	  if grep -Eq '^(x|undriven|full_case|parallel_case) ' $(1)/ref_findings.txt; \
+	  then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'hclk']"; \
+	  echo "reset: {rst_n: 0, hresetn: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  $(if $(2),echo "$(2)";) \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 8"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -h "Verdict" run.log; test $$status -eq 0
+	grep -h "Verdict" $(1)/run.log > $@
+endef
+
 $(EQUIV_DIR)/inputs.sha256: $(NETLIST) FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or lists none" >&2; exit 1; }
 	$(call write_stamp,sha256sum $(RTL_FILES) $(NETLIST) $(SYNTH_DIR)/liberty.txt; echo wall $(EQUIV_WALL_S); $(EQUIV) --version)
@@ -40,25 +69,31 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256
 	    || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
 	cp $(NETLIST) $(EQUIV_IN)/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_IN)/stages
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(TOP)'"; \
-	  echo "verilog_design2_top: '$(TOP)'"; \
-	  echo "liberty_files: [$$(sed "s/.*/'&'/" $(SYNTH_DIR)/liberty.txt | paste -sd, -)]"; \
-	  echo "mode: replace"; \
-	  if grep -Eq '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/ref_findings.txt; \
-	  then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk', 'hclk']"; \
-	  echo "reset: {rst_n: 0, hresetn: 0}"; \
-	  echo "reset_cycles: 4"; \
-	  echo "control_rule: off"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "threads: 8"; \
-	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
-	    status=$$?; grep -h "Verdict" run.log; test $$status -eq 0
-	grep -h "Verdict" $(EQUIV_DIR)/run.log > $@
+	$(call equiv_run,$(EQUIV_DIR))
+
+# EQUIVALENCE OF THE STITCHED NETLIST
+# The netlist is written from the checkpoint after the scan stitch, without fill and tap cells.
+# Scan is held off, and scan_out, which the RTL ties low and the stitch drives from the chains,
+# is taken off the reference and off the copy of the netlist that is compared.
+EQUIV_PLACED_ODB := $(PNR_DIR)/2_stitch.odb
+EQUIV_PLACED_IN := $(EQUIV_PLACED_DIR)/in
+EQUIV_SCAN_OFF := constants: {scan_en: 0, test_mode: 0}
+
+$(EQUIV_PLACED_DIR)/inputs.sha256: $(EQUIV_PLACED_ODB) FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or lists none" >&2; exit 1; }
+	$(call write_stamp,sha256sum $(RTL_FILES) $(EQUIV_PLACED_ODB) $(SYNTH_DIR)/liberty.txt; echo wall $(EQUIV_WALL_S); \
+	    $(EQUIV) --version; $(PNR) -version)
+
+$(EQUIV_PLACED_DIR)/equivalent: $(EQUIV_PLACED_DIR)/inputs.sha256
+	rm -rf $(EQUIV_PLACED_IN) $@ && mkdir -p $(EQUIV_PLACED_IN)
+	$(SYNTH) ref --top $(TOP) $$(sed 's/^/--lib /' $(SYNTH_DIR)/liberty.txt) --remove-port scan_out \
+	    -o $(EQUIV_PLACED_IN)/ref.v --findings $(EQUIV_PLACED_DIR)/ref_findings.txt $(RTL_FILES) \
+	    > $(EQUIV_PLACED_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_PLACED_DIR)/ref.log; exit 1; }
+	printf 'read_db %s\nwrite_verilog -remove_cells {FILLER* TAPCELL*} %s\n' \
+	    $(EQUIV_PLACED_ODB) $(EQUIV_PLACED_DIR)/placed.v > $(EQUIV_PLACED_DIR)/write_netlist.tcl
+	$(PNR_BATCH) $(EQUIV_PLACED_DIR)/write_netlist.tcl > $(EQUIV_PLACED_DIR)/write_netlist.log 2>&1 \
+	    || { tail -n 20 $(EQUIV_PLACED_DIR)/write_netlist.log; exit 1; }
+	perl -0pe 's/,\s*\bscan_out\b(?=\s*[,)])//; s/^(\s*)output((?:\s*\[[^]]*\])?\s+)scan_out;/$$1wire$$2scan_out;/m' \
+	    $(EQUIV_PLACED_DIR)/placed.v > $(EQUIV_PLACED_IN)/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_PLACED_IN)/stages
+	$(call equiv_run,$(EQUIV_PLACED_DIR),$(EQUIV_SCAN_OFF))
