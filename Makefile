@@ -12,6 +12,8 @@ SYNTH_DIR ?= $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 HIER_NETLIST := $(SYNTH_DIR)/$(TOP)_hier.v
 EQUIV_DIR ?= $(BUILD)/equiv
+PNR_DIR ?= $(BUILD)/pnr
+EQUIV_PLACED_DIR ?= $(BUILD)/equiv_placed
 EARLY_INPUT ?= $(NETLIST)
 EARLY_OUT ?= $(BUILD)/signoff/$(TOP).early
 
@@ -30,12 +32,14 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/route.mk
 
-.PHONY: synth equiv early count FORCE
+.PHONY: synth equiv equiv-placed early count ci ci-function ci-layout ci-early FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
 
 equiv: $(EQUIV_DIR)/equivalent
+
+equiv-placed: $(EQUIV_PLACED_DIR)/equivalent
 
 # CHECKS
 early: $(EARLY_INPUT)
@@ -44,5 +48,41 @@ early: $(EARLY_INPUT)
 count: $(NETLIST)
 	python3 scripts/cell_count.py $(HIER_NETLIST)
 	python3 scripts/vt_share.py $(NETLIST)
+
+# CONTINUOUS INTEGRATION
+# The steps run one at a time, so that no two of them share the cores, and each runs even after
+# another has failed. The steps after the layout read its checkpoint and count as failed, without
+# a run, once it fails. The last line counts the steps.
+SIGNOFF_THREADS := 8
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+CI_STEPS := ci-function ci-layout equiv-placed ci-early check_scan
+
+# Sign-off run with the options $(1) into the folder $(2). The verdict decides, because an OPEN
+# verdict exits 0 as well.
+define signoff_check
+	@mkdir -p $(dir $(2))
+	signoff run $(SIGNOFF_CONFIG) $(1) --out $(2) -j $(SIGNOFF_THREADS) > $(2).log 2>&1; \
+	    status=$$?; cat $(2).log; \
+	    test $$status -eq 0 && tail -n 1 $(2).log | grep -Eq '^SIGNOFF (PASS|PARTIAL)( |$$)'
+endef
+
+ci:
+	@passed=0; failed=0; layout=passed; \
+	for step in $(CI_STEPS); do \
+	    if [ $$layout = failed ]; then echo "CI $$step: not run"; failed=$$((failed + 1)); continue; fi; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	    else result=failed; failed=$$((failed + 1)); [ $$step != ci-layout ] || layout=failed; fi; \
+	    echo "CI $$step: $$result in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-function:
+	$(call signoff_check,--only $(FUNCTION_CHECKS),$(BUILD)/signoff/ci_function)
+
+ci-layout: $(PNR_DIR)/2_stitch.odb
+
+ci-early: $(PNR_DIR)/2_stitch.def
+	$(call signoff_check,--early $(PNR_DIR)/2_stitch.def,$(BUILD)/signoff/ci_early)
 
 FORCE:

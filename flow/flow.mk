@@ -44,7 +44,7 @@ define pnr_hook
 	    || { tail -n 20 $(PNR_LOGS)/$(3).log; exit 1; }
 endef
 
-.PHONY: floorplan place ir_placed picture check_floorplan layout
+.PHONY: floorplan place ir_placed picture check_floorplan check_scan layout
 
 floorplan: $(PNR_DIR)/1_pdn.odb
 place: $(PNR_DIR)/2_place.odb
@@ -91,6 +91,8 @@ $(PNR_DIR)/2_stitch.sha256: $(PNR_DIR)/2_global.odb FORCE
 $(PNR_DIR)/2_stitch.odb: $(PNR_DIR)/2_stitch.sha256
 	$(call pnr_hook,$(SCAN_STITCH_TCL),$(PNR_DIR)/2_global.odb,2_stitch)
 
+$(PNR_DIR)/2_stitch.def: $(PNR_DIR)/2_stitch.odb
+
 $(PNR_DIR)/2_place.sha256: $(DETAIL_INPUT) FORCE
 	$(call write_stamp,sha256sum $(DETAIL_INPUT) flow/place.tcl $(FUNC_SDC))
 
@@ -111,6 +113,15 @@ $(PNR_DIR)/layout.png: $(PNR_DIR)/2_place.odb flow/picture.tcl
 	    || { tail -n 20 $(PNR_LOGS)/picture.log; exit 1; }
 
 # FLOORPLAN TARGETS
+# Floorplan and scan chain check of a placed DEF: $(1) DEF, $(2) more options
+define check_floorplan_run
+	python3 scripts/check_floorplan.py --def $(1) --netlist $(NETLIST) \
+	    $(addprefix --lef ,$(LEF_FILES)) --pin-order $(PIN_ORDER) --flow flow $(2)
+endef
+
 check_floorplan: $(PNR_DIR)/2_place.odb
-	python3 scripts/check_floorplan.py --def $(PNR_DIR)/2_place.def --netlist $(NETLIST) \
-	    $(addprefix --lef ,$(LEF_FILES)) --pin-order $(PIN_ORDER) --flow flow
+	$(call check_floorplan_run,$(PNR_DIR)/2_place.def,$(if $(filter 1,$(SCAN)),--scan-chains $(PNR_DIR)/scan_chains.txt))
+
+# The stitched checkpoint is not legalized yet, so its keep-outs are left to check_floorplan
+check_scan: $(PNR_DIR)/2_stitch.odb
+	$(call check_floorplan_run,$(PNR_DIR)/2_stitch.def,--global-placement --scan-chains $(PNR_DIR)/scan_chains.txt)

@@ -2,8 +2,9 @@
 """Hold a placed DEF and the layout flow's settings to the floorplan targets.
 
 Checks the starting utilization over the placeable area (core less macros,
-halos and pin channels), macro placement, keep-outs, pin sides and order, and
-the routing layers. Exits 1 on any failure, and on any input it cannot read.
+halos and pin channels), macro placement, keep-outs, pin sides and order, the
+routing layers and, given the chain file, the stitched scan chains. Exits 1 on
+any failure, and on any input it cannot read.
 """
 
 import argparse
@@ -23,6 +24,13 @@ PIN_REACH_UM = 10.0
 MIN_FRONT_SHARE = 0.25
 NETLIST_MATCH = 0.95
 PIN_EDGES = {"north": "VERTICAL", "west": "HORIZONTAL"}
+
+# Scan targets of the specification, section Scan
+SCAN_CHAINS = {"clk": range(0, 15), "hclk": range(15, 16)}
+SCAN_LENGTH_SPREAD = 2
+SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_\w+$")
+FIRST_STAGE = re.compile(r"(^|\.)first_stage\b")  # first register of the synchronizer
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")  # buffers and inverters, input pin A
 
 
 class CheckError(Exception):
@@ -64,9 +72,11 @@ def read_lef(paths):
             elif macro is not None and key == "SIZE":
                 macro["size"] = (float(words[1]), float(words[3]))
             elif macro is not None and key == "PIN":
-                pin = {"name": words[1], "use": "SIGNAL", "rects": []}
+                pin = {"name": words[1], "use": "SIGNAL", "direction": None, "rects": []}
             elif pin is not None and key == "USE":
                 pin["use"] = words[1]
+            elif pin is not None and key == "DIRECTION":
+                pin["direction"] = words[1]
             elif pin is not None and key == "LAYER":
                 pin_layer = words[1]
             elif pin is not None and key == "RECT":
@@ -88,7 +98,7 @@ def read_lef(paths):
 
 def read_def(path):
     design = {"components": {}, "pins": {}, "rows": [], "blockages": [], "tracks": {},
-              "routed_layers": set(), "special_layers": {}}
+              "routed_layers": set(), "special_layers": {}, "nets": {}}
     section = None
     with open(path, encoding="utf-8") as stream:
         text = stream.read()
@@ -128,6 +138,9 @@ def read_def(path):
             elif name == "NETS":
                 for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", statement):
                     design["routed_layers"].add(layer)
+                connections = statement.split(" + ")[0]
+                design["nets"][statement.split()[1]] = [
+                    (instance.replace("\\", ""), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
             elif name == "SPECIALNETS":
                 net = statement.split()[1]
                 for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", statement):
@@ -158,8 +171,10 @@ def parse_pin(statement, design):
     if not layer or not place:
         raise CheckError(f"pin {name} has no layer or no position")
     use = re.search(r"\+ USE (\S+)", statement)
+    direction = re.search(r"\+ DIRECTION (\S+)", statement)
     design["pins"][name] = {"layer": layer.group(1), "x": int(place.group(2)), "y": int(place.group(3)),
-                            "use": use.group(1) if use else "SIGNAL"}
+                            "use": use.group(1) if use else "SIGNAL",
+                            "direction": direction.group(1) if direction else None}
 
 
 def parse_blockage(statement, design):
@@ -299,6 +314,152 @@ def read_pin_order(path):
     return order
 
 
+# SCAN CHAINS
+
+def read_scan_chains(path):
+    """Chain -> list of (position, instance, clock, parity), as the stitch wrote them."""
+    chains = {}
+    with open(path, encoding="utf-8") as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 5 or not words[0].isdigit() or not words[1].isdigit() or words[4] not in ("0", "1"):
+                raise CheckError(f"{path}:{number}: unparsed line '{line.strip()}'")
+            chains.setdefault(int(words[0]), []).append(
+                (int(words[1]), words[2].replace("\\", ""), words[3], int(words[4])))
+    if not chains:
+        raise CheckError(f"{path}: no chains")
+    return {chain: sorted(entries) for chain, entries in chains.items()}
+
+
+class Connectivity:
+    """Nets of the DEF by pin, and the driver of each net."""
+
+    def __init__(self, design, masters):
+        self.components = design["components"]
+        self.net_of = {}
+        self.driver = {}
+        outputs = {name: {pin["name"] for pin in macro["pins"] if pin["direction"] == "OUTPUT"}
+                   for name, macro in masters.items()}
+        for net, members in design["nets"].items():
+            for instance, pin in members:
+                self.net_of[(instance, pin)] = net
+                if instance == "PIN":
+                    if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                        self.driver[net] = (instance, pin)
+                elif instance in self.components and pin in outputs.get(self.components[instance]["master"], ()):
+                    self.driver[net] = (instance, pin)
+
+    def master(self, instance):
+        return self.components[instance]["master"] if instance in self.components else None
+
+    def source(self, net):
+        """Driver of a net behind buffers and inverters, and the inversions on the way."""
+        inversions = 0
+        for _ in range(16):
+            driver = self.driver.get(net)
+            if driver is None or driver[0] == "PIN" or not PASS_THROUGH.match(self.master(driver[0])):
+                return driver, inversions
+            if self.master(driver[0]).startswith("INV"):
+                inversions += 1
+            net = self.net_of.get((driver[0], "A"))
+        return None, inversions
+
+    def clock_port(self, instance):
+        """Input port behind a clock pin through clock gates and buffers, or None."""
+        net = self.net_of.get((instance, "CLK"))
+        for _ in range(64):
+            driver = self.driver.get(net)
+            if driver is None:
+                return None
+            if driver[0] == "PIN":
+                return driver[1]
+            master = self.master(driver[0])
+            if master.startswith("ICG"):
+                net = self.net_of.get((driver[0], "CLK"))
+            elif PASS_THROUGH.match(master) and not master.startswith("INV"):
+                net = self.net_of.get((driver[0], "A"))
+            else:
+                return None
+        return None
+
+
+def describe(end):
+    if end is None:
+        return "nothing"
+    return end[1] if end[0] == "PIN" else f"{end[0]}/{end[1]}"
+
+
+def check_scan(design, masters, chains, report):
+    connectivity = Connectivity(design, masters)
+    expected = {chain: clock for clock, numbers in SCAN_CHAINS.items() for chain in numbers}
+    report(sorted(chains) == sorted(expected), "scan chains",
+           f"{len(chains)} in the chain file, expected {len(expected)}: "
+           + ", ".join(f"{len(numbers)} on {clock}" for clock, numbers in SCAN_CHAINS.items()))
+
+    # Every scan flop in exactly one chain
+    flops = {name for name, component in design["components"].items() if SCAN_FLOP.match(component["master"])}
+    listed = [entry[1] for entries in chains.values() for entry in entries]
+    seen = set()
+    repeated = sorted({name for name in listed if name in seen or seen.add(name)})
+    missing = sorted(flops - seen)
+    foreign = sorted(seen - flops)
+    report(bool(flops) and not (repeated or missing or foreign), "scan flops",
+           f"{len(flops)} in the DEF, {len(listed)} chain entries; {len(missing)} in no chain, "
+           f"{len(repeated)} in several places, {len(foreign)} not scan flops of the DEF"
+           + "".join(f"; such as {names[0]}" for names in (missing, repeated, foreign) if names))
+
+    # Links from scan_in through SI and QN to scan_out, clocks and parity
+    clock_ports = {}
+    tails = []
+    for chain, entries in sorted(chains.items()):
+        clock = expected.get(chain)
+        problems = []
+        positions = [entry[0] for entry in entries]
+        if positions != list(range(len(entries))):
+            problems.append(f"positions are not 0 to {len(entries) - 1} once each")
+        previous = ("PIN", f"scan_in[{chain}]")
+        parity = 0
+        for position, instance, file_clock, file_parity in entries:
+            if file_clock != clock:
+                problems.append(f"position {position}: clock {file_clock} in the chain file, expected {clock}")
+            if instance not in flops:
+                problems.append(f"position {position}: {instance} is not a scan flop of the DEF")
+                previous = None
+                continue
+            source, inversions = connectivity.source(connectivity.net_of.get((instance, "SI")))
+            if source != previous:
+                problems.append(f"position {position}: SI of {instance} comes from {describe(source)}, "
+                                f"not {describe(previous)}")
+            parity = (parity + inversions + 1) % 2
+            if parity != file_parity:
+                problems.append(f"position {position}: parity {file_parity} in the chain file, {parity} in the DEF")
+            if instance not in clock_ports:
+                clock_ports[instance] = connectivity.clock_port(instance)
+            if clock_ports[instance] != clock:
+                problems.append(f"position {position}: {instance} is clocked from {clock_ports[instance]}, not {clock}")
+            previous = (instance, "QN")
+        source, _ = connectivity.source(connectivity.net_of.get(("PIN", f"scan_out[{chain}]")))
+        if source != previous:
+            problems.append(f"scan_out[{chain}] comes from {describe(source)}, not {describe(previous)}")
+        if entries:
+            tails.append((chain, entries[-1][1]))
+        report(not problems, f"scan chain {chain}",
+               f"{len(entries)} flops on {clock}, scan_in[{chain}] to scan_out[{chain}]"
+               + (f"; {len(problems)} faults: " + "; ".join(problems[:3]) if problems else ""))
+
+    lengths = {chain: len(entries) for chain, entries in chains.items() if expected.get(chain) == "clk"}
+    spread = max(lengths.values()) - min(lengths.values()) if lengths else None
+    report(spread is not None and spread <= SCAN_LENGTH_SPREAD, "scan chain lengths",
+           f"clk chains from {min(lengths.values(), default=0)} to {max(lengths.values(), default=0)} flops, "
+           f"at most {SCAN_LENGTH_SPREAD} apart")
+    first_stages = [f"chain {chain} ends on {name}" for chain, name in tails if FIRST_STAGE.search(name)]
+    report(len(tails) == len(chains) and not first_stages, "scan chain tails",
+           f"{len(first_stages)} of {len(tails)} chains end on a synchronizer first stage"
+           + (": " + ", ".join(first_stages[:3]) if first_stages else ""))
+
+
 # CHECKS
 
 def main():
@@ -308,6 +469,9 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--flow", default="flow", help="folder of the layout flow's scripts")
+    parser.add_argument("--scan-chains", help="chain file of the scan stitch, checked against the DEF")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the DEF is from global placement, so keep-outs are not judged")
     args = parser.parse_args()
 
     failures = []
@@ -329,6 +493,7 @@ def main():
         if not scripts:
             raise CheckError(f"no flow scripts in {args.flow}")
         settings = routing_settings(scripts)
+        chains = read_scan_chains(args.scan_chains) if args.scan_chains else None
     except (OSError, CheckError, ValueError) as error:
         print(f"FAIL input: {error}")
         return 1
@@ -457,8 +622,13 @@ def main():
             intruders.append(name)
     print(f"INFO placed cells {placed_area:.1f} um2 with taps and repairs, "
           f"{100.0 * placed_area / placeable:.1f}% of the placeable area; {unplaced} unplaced")
-    report(not intruders, "keep-outs", f"{len(intruders)} cells in macro halos or channel blockages"
-           f"{': ' + ', '.join(intruders[:5]) if intruders else ''}")
+    # Global placement overlaps cells with macros and keep-outs, and legalization moves them out
+    if args.global_placement:
+        print(f"INFO keep-outs: not judged before legalization; {len(intruders)} cells in macros, halos or "
+              f"channel blockages")
+    else:
+        report(not intruders, "keep-outs", f"{len(intruders)} cells in macro halos or channel blockages"
+               f"{': ' + ', '.join(intruders[:5]) if intruders else ''}")
 
     # PINS
     for edge, names in order.items():
@@ -510,6 +680,10 @@ def main():
                   if layer in layers and layers[layer][0] > top}
     report(all(nets <= {"VDD", "VSS"} for nets in power_only.values()), "upper layers",
            f"special nets above {TOP_SIGNAL_LAYER}: " + (", ".join(f"{l} {sorted(n)}" for l, n in sorted(power_only.items())) or "none"))
+
+    # SCAN
+    if chains is not None:
+        check_scan(design, masters, chains, report)
 
     print(f"{'FAIL' if failures else 'PASS'} floorplan check: {len(failures)} failures")
     return 1 if failures else 0
