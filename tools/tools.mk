@@ -97,3 +97,8 @@ $(EQUIV_PLACED_DIR)/equivalent: $(EQUIV_PLACED_DIR)/inputs.sha256
 	    $(EQUIV_PLACED_DIR)/placed.v > $(EQUIV_PLACED_IN)/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_PLACED_IN)/stages
 	$(call equiv_run,$(EQUIV_PLACED_DIR),$(EQUIV_SCAN_OFF))
+
+# SIMULATION
+# Command lines of the simulation checks; each script fills in {filelist} and {top}
+SIM_NETLIST := $(SIM) sim -nospecify --threads 4 --seed 1 -f {filelist} --top {top}
+SIM_RTL := $(SIM) sim --threads 4 --seed 1 --timescale 1ns/1ps -f {filelist} --top {top}
