@@ -33,6 +33,7 @@ include flow/flow.mk
 include flow/route.mk
 
 .PHONY: synth equiv equiv-placed early count ci ci-function ci-layout ci-early FORCE
+.PHONY: signoff signoff-layout signoff-run scan-flush xcheck xcheck-rtl vt-share-final check-final clock-final
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -57,6 +58,19 @@ SIGNOFF_THREADS := 8
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := ci-function ci-layout equiv-placed ci-early check_scan
 
+# Steps $(1) with the layout step $(2), each line of the summary headed $(3)
+define run_steps
+	+@passed=0; failed=0; layout=passed; \
+	for step in $(1); do \
+	    if [ $$layout = failed ]; then echo "$(3) $$step: not run"; failed=$$((failed + 1)); continue; fi; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	    else result=failed; failed=$$((failed + 1)); [ $$step != $(2) ] || layout=failed; fi; \
+	    echo "$(3) $$step: $$result in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
 # Sign-off run with the options $(1) into the folder $(2). The verdict decides, because an OPEN
 # verdict exits 0 as well.
 define signoff_check
@@ -67,15 +81,7 @@ define signoff_check
 endef
 
 ci:
-	@passed=0; failed=0; layout=passed; \
-	for step in $(CI_STEPS); do \
-	    if [ $$layout = failed ]; then echo "CI $$step: not run"; failed=$$((failed + 1)); continue; fi; \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
-	    else result=failed; failed=$$((failed + 1)); [ $$step != ci-layout ] || layout=failed; fi; \
-	    echo "CI $$step: $$result in $$(($$(date +%s) - start)) s"; \
-	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	$(call run_steps,$(CI_STEPS),ci-layout,CI)
 
 ci-function:
 	$(call signoff_check,--only $(FUNCTION_CHECKS),$(BUILD)/signoff/ci_function)
@@ -84,5 +90,53 @@ ci-layout: $(PNR_DIR)/2_stitch.odb
 
 ci-early: $(PNR_DIR)/2_stitch.def
 	$(call signoff_check,--early $(PNR_DIR)/2_stitch.def,$(BUILD)/signoff/ci_early)
+
+# CHECKS OF THE FINAL LAYOUT
+# The netlist is written from the routed checkpoint without fill and tap cells, as for the
+# hand-off views. The simulations run from X with the kit's RVT cell models and the macro models.
+CHECKS_DIR ?= $(BUILD)/signoff_scripts
+FINAL_NETLIST := $(CHECKS_DIR)/$(TOP)_final.v
+SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
+
+$(FINAL_NETLIST): $(FINAL_ODB)
+	@mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog -remove_cells {FILLER* TAPCELL*} %s\n' $< $@ > $(CHECKS_DIR)/write_netlist.tcl
+	$(PNR_BATCH) $(CHECKS_DIR)/write_netlist.tcl > $(CHECKS_DIR)/write_netlist.log 2>&1 \
+	    || { tail -n 20 $(CHECKS_DIR)/write_netlist.log; exit 1; }
+
+scan-flush: $(FINAL_NETLIST)
+	python3 scripts/scan_flush.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --top $(TOP) \
+	    --out $(CHECKS_DIR)/scan_flush --sim "$(SIM_NETLIST)"
+
+xcheck: $(FINAL_NETLIST)
+	python3 scripts/xcheck.py --netlist $(FINAL_NETLIST) --top $(TOP) --out $(CHECKS_DIR)/xcheck --sim "$(SIM_NETLIST)"
+
+xcheck-rtl:
+	python3 scripts/xcheck.py --design design.json --top $(TOP) --out $(CHECKS_DIR)/xcheck_rtl --sim "$(SIM_RTL)"
+
+vt-share-final: $(FINAL_NETLIST)
+	python3 scripts/vt_share.py $(FINAL_NETLIST)
+
+check-final: $(FINAL_DEF)
+	$(call check_floorplan_run,$(FINAL_DEF),--scan-chains $(SCAN_CHAINS))
+
+clock-final: $(FINAL_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/clock_report.py --tool "$(PNR_BATCH)" --odb $(FINAL_ODB) \
+	    --sdc $(FUNC_SDC) --spef $(PNR_REPORTS)/6_final.spef --log $(CHECKS_DIR)/clock_report.log
+
+# SIGN-OFF
+# The layout and its hand-off views are rebuilt first, then the sign-off run writes to its default
+# folder, then the project's own checks read the final layout. Only a PASS or PARTIAL verdict
+# passes, because an OPEN verdict exits 0 as well.
+SIGNOFF_STEPS := signoff-layout signoff-run scan-flush xcheck vt-share-final check-final clock-final
+
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS),signoff-layout,SIGNOFF)
+
+signoff-layout: final handoff
+
+signoff-run:
+	$(call signoff_check,,$(BUILD)/signoff/$(TOP))
 
 FORCE:
