@@ -239,6 +239,19 @@ for {set iteration 0} {$iteration < 6} {incr iteration} {
   set core_box [list $core_margin $core_margin [expr {$core_margin + $core_w}] [expr {$core_margin + $core_h}]]
   set keepout_area [union_area [keepouts $plan $blockages] $core_box]
 }
+
+# FROZEN OUTLINE
+# The outline was fixed at RTL freeze. The solve above still runs, so the log shows the
+# utilization that the frozen core gives this netlist.
+if {[info exists ::env(CORE_WIDTH_UM)] && [info exists ::env(CORE_HEIGHT_UM)]} {
+  puts [format "FLOORPLAN solved core %.3f x %.3f um, frozen core %.3f x %.3f um" \
+    $core_w $core_h $::env(CORE_WIDTH_UM) $::env(CORE_HEIGHT_UM)]
+  set core_w $::env(CORE_WIDTH_UM)
+  set core_h $::env(CORE_HEIGHT_UM)
+  lassign [plan_macros $core_w $core_h] plan blockages
+  set core_box [list $core_margin $core_margin [expr {$core_margin + $core_w}] [expr {$core_margin + $core_h}]]
+  set keepout_area [union_area [keepouts $plan $blockages] $core_box]
+}
 set die_w [expr {$core_w + 2.0 * $core_margin}]
 set die_h [expr {$core_h + 2.0 * $core_margin}]
 set placeable_area [expr {$core_w * $core_h - $keepout_area}]

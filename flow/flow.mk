@@ -10,6 +10,9 @@ OPENROAD ?= openroad
 
 # Floorplan and placement settings
 CORE_UTILIZATION ?= 53
+# Core fixed at RTL freeze (die 217.728 x 155.520 um)
+CORE_WIDTH_UM ?= 213.408
+CORE_HEIGHT_UM ?= 151.200
 PLACE_DENSITY ?= 0.62
 
 # Scan: 1 puts the flop swap after the floorplan and the chain stitch after global placement
@@ -23,7 +26,8 @@ DETAIL_INPUT := $(PNR_DIR)/$(if $(filter 1,$(SCAN)),2_stitch,2_global).odb
 PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) \
            SYNTH_NETLIST_FILES=$(NETLIST) SDC_FUNC=$(FUNC_SDC) PIN_ORDER=$(PIN_ORDER) \
            BUMPS_FILE=$(PNR_DIR)/bumps.csv SCAN_CHAINS_FILE=$(PNR_DIR)/scan_chains.txt \
-           CORE_UTILIZATION=$(CORE_UTILIZATION) PLACE_DENSITY=$(PLACE_DENSITY)
+           CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_WIDTH_UM=$(CORE_WIDTH_UM) CORE_HEIGHT_UM=$(CORE_HEIGHT_UM) \
+           PLACE_DENSITY=$(PLACE_DENSITY)
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach ram,fakeram_256x64 fakeram7_256x256 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(ram).lef)
@@ -54,7 +58,7 @@ layout: place ir_placed picture check_floorplan
 
 # FLOORPLAN
 $(PNR_DIR)/1_floorplan.sha256: $(NETLIST) FORCE
-	$(call write_stamp,sha256sum $(NETLIST) flow/floorplan.tcl; echo $(CORE_UTILIZATION))
+	$(call write_stamp,sha256sum $(NETLIST) flow/floorplan.tcl; echo $(CORE_UTILIZATION) $(CORE_WIDTH_UM) $(CORE_HEIGHT_UM))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha256
 	$(call pnr_run,flow/floorplan.tcl,,1_floorplan)
