@@ -87,3 +87,30 @@ $(PNR_DIR)/layout_final.png: $(PNR_DIR)/6_final.odb flow/picture.tcl
 
 picture_final: $(PNR_DIR)/layout_final.png
 .PHONY: picture_final
+
+# HAND-OFF PACKAGE
+# Collects the hand-off views with the layout, pin order, scan chains and the IR maps of the last
+# sign-off run. It builds no view and no layout, so that it never starts a layout run, and it fails
+# on any missing file.
+IR_DIR ?= $(BUILD)/signoff/$(TOP)/ir
+IR_MAP_DIR ?= $(BUILD)/ir_map
+HANDOFF_VIEW_FILES := $(TOP).lef $(TOP).v $(TOP).sdc \
+                      $(foreach corner,slow fast,$(TOP)_$(corner).lib $(TOP)_$(corner).spef $(TOP)_views_$(corner).sdc)
+HANDOFF_COPIES := $(PIN_ORDER) $(PNR_DIR)/scan_chains.txt $(IR_MAP_DIR)/ir_report.txt \
+                  $(foreach net,VDD VSS,$(IR_MAP_DIR)/$(net)_ir_map.png $(IR_MAP_DIR)/$(net)_ir_map.txt)
+HANDOFF_PACKAGE := $(TOP).gds $(HANDOFF_VIEW_FILES) $(notdir $(HANDOFF_COPIES))
+
+handoff-views:
+	python3 scripts/ir_map.py --ir $(IR_DIR) --out $(IR_MAP_DIR) --def $(FINAL_DEF) --bumps $(PNR_DIR)/bumps.csv
+	@missing=0; \
+	for file in $(FINAL_GDS) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEW_FILES)) $(HANDOFF_COPIES); do \
+	    test -s $$file || { echo "missing $$file" >&2; missing=1; }; \
+	done; test $$missing -eq 0
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cp $(HANDOFF_COPIES) $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && for file in $(HANDOFF_PACKAGE); do \
+	    printf '%s  %10d  %s\n' $$(sha256sum $$file | cut -d ' ' -f 1) $$(stat -c %s $$file) $$file; \
+	done > MANIFEST.txt
+	cat $(HANDOFF_DIR)/MANIFEST.txt
+
+.PHONY: handoff-views

@@ -4,3 +4,6 @@ r02,c1ddfbc,placement,-13,-14,,0,,7754,46393,ideal clocks at SS with scan flops;
 r03,cccb517,synthesis,-40,,,,,,48612,layout estimate; lanes keep their own kernel copy and add in two-input stages
 r04,cccb517,placement,21.3,0,,0,,8677,48612,ideal clocks at SS with scan flops; die 217.30 x 155.25 um; IR estimate 1.44%
 r05,cccb517,route,8.2,0,6.2,0,0,,,flow's own extraction; 2218 hold cells at the tree; SRAM clocks hung 17-42 ps ahead at FF
+r06,cccb517,signoff,13.8,0,-156,0,0,9331,48534,first whole sign-off; shift-mode hold on crossings; 1130 unlisted crossings; port buffers; scan-enable slew
+r07,d23bd91,signoff,22.0,0,3.9,0,0,9413,48304,second whole sign-off; every check passes but record (no runs/signoff.csv)
+r08,d23bd91,signoff,22.0,0,3.9,0,0,9413,48304,whole sign-off with --record: SIGNOFF PASS; IR 2.02% at the workload
