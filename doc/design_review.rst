@@ -54,12 +54,12 @@ states the result of the latest bench run.
      - With one feed point per bump this kit measured 2.7% at 1.6 W/mm2, against 2.4% at about 2.3 W/mm2 here.
      - serious
      - Feed points over each pad footprint, M8 and M9 straps under every bump row and column, lower grid sized on the floorplan, gated seam and write buffer.
-     - runs/r04_floorplan.rst: 1.44% at the workload estimate, 1.80% at 1.25 times; sign-off's ir check in r06 and r07
+     - runs/r04_floorplan.rst: 1.44% at the workload estimate, 1.80% at 1.25 times; sign-off's ir check in r08: 2.02% against 2.4%
    * - R9 utilization
      - 53% held only over the core less macros. Halos and pin channels made it 64% at the start.
      - serious
      - Utilization is defined over the placeable area, the outline estimate is 200 x 143 um, and the lane-array cap is in the floorplan script.
-     - scripts/check_floorplan.py in CI: 53.4% of the placeable area (r04)
+     - scripts/check_floorplan.py in CI: 53.4% of the placeable area in r04, 52.4% at the outline frozen with the RTL (r07)
    * - R10 window access size
      - Without an enable flop the seam needed 2,592 hold multiplexers, about 9,300 cells against 6,000.
      - serious
