@@ -620,8 +620,13 @@ At 1.4:1 a core of 28,740 um\ :sup:`2` is 200.6 x 143.3 um, so our first estimat
 figure ``utilisation_pct`` counts the macros too, (7,000 + 12,760)/28,600 = 69%, so
 it reads much higher. The README gives both.
 
-The outline is fixed at RTL freeze. The final numbers come from the first placed run
-of the scan netlist, with its real cell area, by the same arithmetic.
+The outline is fixed at RTL freeze. The scan netlist of the frozen RTL takes 8,657
+um\ :sup:`2` of cells, not 7,000, and the halos and pin channels as built take 2,997
+um\ :sup:`2` beside the macros' 12,760. By the same arithmetic the floorplan script
+solved a core of 213.408 x 151.200 um, which it snaps to the site grid, inside a 2.16 um
+margin. The frozen die is 217.728 x 155.520 um (33,861 um\ :sup:`2`, 1.40:1), and the
+cells fill 52.4% of its 16,510 um\ :sup:`2` of placeable area. The sign-off figure with
+the macros reads 69.0%.
 
 Macro placement
 ---------------
