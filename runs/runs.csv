@@ -7,3 +7,4 @@ r05,cccb517,route,8.2,0,6.2,0,0,,,flow's own extraction; 2218 hold cells at the 
 r06,cccb517,signoff,13.8,0,-156,0,0,9331,48534,first whole sign-off; shift-mode hold on crossings; 1130 unlisted crossings; port buffers; scan-enable slew
 r07,d23bd91,signoff,22.0,0,3.9,0,0,9413,48304,second whole sign-off; every check passes but record (no runs/signoff.csv)
 r08,d23bd91,signoff,22.0,0,3.9,0,0,9413,48304,whole sign-off with --record: SIGNOFF PASS; IR 2.02% at the workload
+r09,d23bd91,signoff,22.0,0,3.9,0,0,9413,48304,make signoff from a clean checkout of 2d06a58: byte-identical DEF; SIGNOFF PASS with record; own checks 7 passed

@@ -10,12 +10,14 @@ and 11 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The whole sign-off run r08 on the routed layout of the frozen RTL (commit `d23bd91`, layout
-scripts as of commit `0df872e`) gave **SIGNOFF PASS** for the level `monviso`: 28 checks
-passed, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge. The
-project's own checks passed on the same layout. Both are described in `runs/r07_signoff_pass.rst`.
+The design is **signed off**. `make signoff` on a clean checkout of commit `2d06a58` (run
+r09, RTL frozen at `d23bd91`) rebuilt the layout byte for byte as in the recorded run r08 and
+gave **SIGNOFF PASS** for the level `monviso`: 29 checks passed, the record check included,
+and frozen, antenna, rebuilt, levels and faults had nothing to judge. The project's own
+checks passed on the same layout (7 passed, 0 failed). See `runs/r07_signoff_pass.rst` and
+`runs/r09_clean_signoff.rst`; the figures below are those of r08 and r09, which agree.
 
-| Target (the specification's) | Limit | Measured (r08) |
+| Target (the specification's) | Limit | Measured (r08, r09) |
 |---|---|---|
 | Engine clock, setup at SS | 909 ps | +22.0 ps slack (func); +537.9 ps (shift) |
 | Hold at FF and SS | >= 0 | +3.9 ps at FF, +15.2 ps at SS, both modes |
@@ -45,8 +47,8 @@ Closed:
 - Self-checking bench of 11 runs, all passing on the RTL and on both netlists.
 - Synthesis, floorplan, scan (16 chains), power grid to M9, placement, clock tree, routing,
   GDS and hand-off views, each a scripted stage driven by `make`.
-- Whole sign-off in both modes with SIGNOFF PASS (r08); `signoff/pending` is empty, so it is
-  not committed.
+- Whole sign-off in both modes with SIGNOFF PASS (r08, and r09 from a clean checkout);
+  `signoff/pending` is empty, so it is not committed.
 
 Open and known weaknesses:
 - Three mutants survive within the bars: the write buffer's age order, one entry's block-row
