@@ -1,7 +1,6 @@
 set_thread_count 8
 
 set platform_dir $::env(PLATFORM_DIR)
-set lib_dir $platform_dir/lib/NLDM
 set sdc_file $::env(SDC_FUNC)
 
 read_db $::env(ODB_IN)
@@ -9,19 +8,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # LIBRARIES
-# Setup is closed at SS and hold at FF. The macros have a single view, which both corners share.
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-  foreach vt {RVT LVT SLVT} {
-    foreach group {SEQ_%s_%s_nldm_220123.lib INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                   AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group $vt $tag]
-    }
-  }
-  foreach ram {fakeram_256x64 fakeram7_256x256 fakeram7_64x256} {
-    read_liberty -corner $corner $lib_dir/$ram.lib
-  }
-}
+source flow/corners.tcl
 
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl

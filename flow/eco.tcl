@@ -1,7 +1,6 @@
 set_thread_count 8
 
 set platform_dir $::env(PLATFORM_DIR)
-set lib_dir $platform_dir/lib/NLDM
 set reports_dir $::env(REPORTS_DIR)
 file mkdir $reports_dir
 
@@ -9,18 +8,7 @@ read_db $::env(ODB_IN)
 set block [ord::get_db_block]
 
 # LIBRARIES
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-  foreach vt {RVT LVT SLVT} {
-    foreach group {SEQ_%s_%s_nldm_220123.lib INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                   AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group $vt $tag]
-    }
-  }
-  foreach ram {fakeram_256x64 fakeram7_256x256 fakeram7_64x256} {
-    read_liberty -corner $corner $lib_dir/$ram.lib
-  }
-}
+source flow/corners.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

@@ -33,9 +33,14 @@ handoff: $(HANDOFF_VIEWS)
 eco: $(ECO_ODB)
 
 # CLOCK TREE
-$(CTS_ODB): $(PLACED_ODB) flow/cts.tcl $(FUNC_SDC) scripts/clock_report.py
+# Each stage waits on a stamp of its inputs' sums, as in flow/flow.mk, so it reruns on new
+# content and never on a date alone.
+$(PNR_DIR)/4_cts.sha256: $(PLACED_ODB) FORCE
+	$(call write_stamp,sha256sum $(PLACED_ODB) flow/cts.tcl flow/corners.tcl $(FUNC_SDC) scripts/clock_report.py)
+
+$(CTS_ODB): $(PNR_DIR)/4_cts.sha256
 	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
-	$(ROUTE_ENV) ODB_IN=$< ODB_OUT=$@ $(PNR_BATCH) flow/cts.tcl > $(PNR_LOGS)/4_cts.log 2>&1 \
+	$(ROUTE_ENV) ODB_IN=$(PLACED_ODB) ODB_OUT=$@ $(PNR_BATCH) flow/cts.tcl > $(PNR_LOGS)/4_cts.log 2>&1 \
 	    || { tail -n 20 $(PNR_LOGS)/4_cts.log; exit 1; }
 	grep -h "^CTS " $(PNR_LOGS)/4_cts.log
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/clock_report.py --tool "$(PNR_BATCH)" --odb $@ --sdc $(FUNC_SDC) \
@@ -43,9 +48,12 @@ $(CTS_ODB): $(PLACED_ODB) flow/cts.tcl $(FUNC_SDC) scripts/clock_report.py
 	cat $(PNR_REPORTS)/4_cts_clock.txt
 
 # ROUTING AND FILL
-$(FINAL_ODB): $(CTS_ODB) flow/route.tcl $(FUNC_SDC) scripts/clock_report.py
+$(PNR_DIR)/6_final.sha256: $(CTS_ODB) FORCE
+	$(call write_stamp,sha256sum $(CTS_ODB) flow/route.tcl flow/corners.tcl $(FUNC_SDC) scripts/clock_report.py)
+
+$(FINAL_ODB): $(PNR_DIR)/6_final.sha256
 	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
-	$(ROUTE_ENV) ODB_IN=$< ROUTE_ODB=$(ROUTE_ODB) ODB_OUT=$@ $(PNR_BATCH) flow/route.tcl > $(PNR_LOGS)/5_route.log 2>&1 \
+	$(ROUTE_ENV) ODB_IN=$(CTS_ODB) ROUTE_ODB=$(ROUTE_ODB) ODB_OUT=$@ $(PNR_BATCH) flow/route.tcl > $(PNR_LOGS)/5_route.log 2>&1 \
 	    || { tail -n 20 $(PNR_LOGS)/5_route.log; exit 1; }
 	grep -h "^ROUTE " $(PNR_LOGS)/5_route.log
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/clock_report.py --tool "$(PNR_BATCH)" --odb $@ --sdc $(FUNC_SDC) \
@@ -56,8 +64,11 @@ $(FINAL_DEF): $(FINAL_ODB)
 
 # GDS
 # The kit's cell layouts are merged in place; the SRAM models ship no layout and stay black boxes.
-$(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py
-	$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $< --top $(TOP) --platform $(PLATFORM_DIR) \
+$(PNR_DIR)/6_gds.sha256: $(FINAL_DEF) FORCE
+	$(call write_stamp,sha256sum $(FINAL_DEF) scripts/stream_gds.py)
+
+$(FINAL_GDS): $(PNR_DIR)/6_gds.sha256
+	$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(FINAL_DEF) --top $(TOP) --platform $(PLATFORM_DIR) \
 	    --macros $(MACROS) --out $@ > $(PNR_LOGS)/6_gds.log 2>&1 \
 	    || { tail -n 20 $(PNR_LOGS)/6_gds.log; exit 1; }
 	cat $(PNR_LOGS)/6_gds.log
@@ -65,22 +76,31 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py
 # HAND-OFF VIEWS
 # One timing session a corner, each with its own Liberty model and SPEF. The slow session also
 # writes the LEF abstract, the netlist and the SDC.
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_ODB) flow/finish.tcl $(FUNC_SDC)
+$(HANDOFF_DIR)/handoff.sha256: $(FINAL_ODB) FORCE
+	$(call write_stamp,sha256sum $(FINAL_ODB) flow/finish.tcl $(FUNC_SDC))
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/handoff.sha256
 	@mkdir -p $(PNR_LOGS) $(HANDOFF_DIR)
-	$(ROUTE_ENV) ODB_IN=$< HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$* $(PNR_BATCH) flow/finish.tcl \
+	$(ROUTE_ENV) ODB_IN=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$* $(PNR_BATCH) flow/finish.tcl \
 	    > $(PNR_LOGS)/6_handoff_$*.log 2>&1 || { tail -n 20 $(PNR_LOGS)/6_handoff_$*.log; exit 1; }
 
 # ECO
-$(ECO_ODB): $(FINAL_ODB) flow/eco.tcl $(FUNC_SDC)
+$(PNR_DIR)/7_eco.sha256: $(FINAL_ODB) FORCE
+	$(call write_stamp,sha256sum $(FINAL_ODB) flow/eco.tcl flow/corners.tcl $(FUNC_SDC); echo $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST))
+
+$(ECO_ODB): $(PNR_DIR)/7_eco.sha256
 	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
-	$(ROUTE_ENV) ODB_IN=$< ODB_OUT=$@ \
+	$(ROUTE_ENV) ODB_IN=$(FINAL_ODB) ODB_OUT=$@ \
 	    $(if $(ECO_SPEF_SLOW),ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST)) \
 	    $(PNR_BATCH) flow/eco.tcl > $(PNR_LOGS)/7_eco.log 2>&1 || { tail -n 20 $(PNR_LOGS)/7_eco.log; exit 1; }
 	grep -h "^ECO " $(PNR_LOGS)/7_eco.log
 
 # PICTURE OF THE ROUTED LAYOUT
 # At 0.25 um a pixel the die fits the README at about 870 pixels.
-$(PNR_DIR)/layout_final.png: $(PNR_DIR)/6_final.odb flow/picture.tcl
+$(PNR_DIR)/layout_final.sha256: $(FINAL_DEF) FORCE
+	$(call write_stamp,sha256sum $(FINAL_DEF) flow/picture.tcl)
+
+$(PNR_DIR)/layout_final.png: $(PNR_DIR)/layout_final.sha256
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PNR_DIR)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_LOGS)/picture_final.log 2>&1 \
 	    || { tail -n 20 $(PNR_LOGS)/picture_final.log; exit 1; }
