@@ -15,7 +15,9 @@ r09, RTL frozen at `d23bd91`) rebuilt the layout byte for byte as in the recorde
 gave **SIGNOFF PASS** for the level `monviso`: 29 checks passed, the record check included,
 and frozen, antenna, rebuilt, levels and faults had nothing to judge. The project's own
 checks passed on the same layout (7 passed, 0 failed). See `runs/r07_signoff_pass.rst` and
-`runs/r09_clean_signoff.rst`; the figures below are those of r08 and r09, which agree.
+`runs/r09_clean_signoff.rst`; the figures below are those of r08 and r09, which agree. The
+later commit `e10c354` only shared the late stages' corner setup and rebuilt the routed DEF byte
+for byte.
 
 | Target (the specification's) | Limit | Measured (r08, r09) |
 |---|---|---|
