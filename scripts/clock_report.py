@@ -14,21 +14,8 @@ GROUPS = ("registers", "gated_registers", "sram_pins", "gate_outputs")
 # hclk has no SRAM and no clock gate, so those groups are empty for it but still reported
 SESSION = r"""
 set_thread_count 8
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 read_db $::env(CLOCK_REPORT_ODB)
-
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-  foreach vt {RVT LVT SLVT} {
-    foreach group {SEQ_%s_%s_nldm_220123.lib INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                   AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group $vt $tag]
-    }
-  }
-  foreach ram {fakeram_256x64 fakeram7_256x256 fakeram7_64x256} {
-    read_liberty -corner $corner $lib_dir/$ram.lib
-  }
-}
+source $::env(CLOCK_REPORT_CORNERS)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_REPORT_SDC)
 set_propagated_clock [all_clocks]
@@ -134,7 +121,9 @@ puts "CLOCK_REPORT_END"
 
 def run_session(args):
     """Runs the timing session and returns its output lines."""
-    environment = dict(os.environ, CLOCK_REPORT_ODB=args.odb, CLOCK_REPORT_SDC=args.sdc, CLOCK_REPORT_SPEF=args.spef or "")
+    corners = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "corners.tcl")
+    environment = dict(os.environ, CLOCK_REPORT_ODB=args.odb, CLOCK_REPORT_SDC=args.sdc, CLOCK_REPORT_SPEF=args.spef or "",
+                       CLOCK_REPORT_CORNERS=os.path.normpath(corners))
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
         script.write(SESSION)
     try:

@@ -345,11 +345,12 @@ def prepare(arguments):
     return out, len(chains), flops
 
 
-def simulate(command, out, chain_count, flops, timeout):
+def run_simulator(command, out, top, label, timeout):
+    """Run the simulator on out/files.f; return its exit code and log, also kept in out."""
     if "{filelist}" not in command or "{top}" not in command:
         raise FlushError("the simulator command needs {filelist} and {top} in it")
-    words = [word.format(filelist=out / "files.f", top="scan_flush_tb") for word in shlex.split(command)]
-    print("scan flush: " + " ".join(shlex.quote(word) for word in words))
+    words = [word.format(filelist=out / "files.f", top=top) for word in shlex.split(command)]
+    print(f"{label}: " + " ".join(shlex.quote(word) for word in words))
     try:
         result = subprocess.run(words, cwd=out, capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
@@ -358,12 +359,17 @@ def simulate(command, out, chain_count, flops, timeout):
         raise FlushError(f"the simulator did not start: {error}")
     log = result.stdout + result.stderr
     (out / "simulation.log").write_text(log)
+    return result.returncode, log
+
+
+def simulate(command, out, chain_count, flops, timeout):
+    returncode, log = run_simulator(command, out, "scan_flush_tb", "scan flush", timeout)
     for line in log.splitlines():
         if line.startswith(("chain ", "SCAN FLUSH")) or "rror" in line:
             print(line)
     passed = f"SCAN FLUSH PASS chains={chain_count} flops={flops}"
-    if result.returncode != 0 or passed not in log.splitlines() or "SCAN FLUSH FAIL" in log:
-        raise FlushError(f"flush failed (exit {result.returncode}), log in {out / 'simulation.log'}")
+    if returncode != 0 or passed not in log.splitlines() or "SCAN FLUSH FAIL" in log:
+        raise FlushError(f"flush failed (exit {returncode}), log in {out / 'simulation.log'}")
 
 
 def main():

@@ -6,13 +6,11 @@ import glob
 import json
 import os
 import re
-import shlex
-import subprocess
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_flush import CELL_NAME, FlushError, parse_modules, read_kit_models, write_cell_models  # noqa: E402
+from scan_flush import CELL_NAME, FlushError, parse_modules, read_kit_models, run_simulator, write_cell_models  # noqa: E402
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 CONTROL_OUTPUTS = ("m_axi_arvalid", "m_axi_rready", "m_axis_tvalid", "m_axis_tlast", "m_axis_tuser",
@@ -196,22 +194,11 @@ def write_bench(path, top, ports, reset_cycles, check_cycles):
 # RUN
 
 def simulate(command, out, timeout):
-    if "{filelist}" not in command or "{top}" not in command:
-        raise CheckError("the simulator command needs {filelist} and {top} in it")
-    words = [word.format(filelist=out / "files.f", top="xcheck_tb") for word in shlex.split(command)]
-    print("xcheck: " + " ".join(shlex.quote(word) for word in words))
-    try:
-        result = subprocess.run(words, cwd=out, capture_output=True, text=True, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        raise CheckError(f"the simulator ran over {timeout} s")
-    except OSError as error:
-        raise CheckError(f"the simulator did not start: {error}")
-    log = result.stdout + result.stderr
-    (out / "simulation.log").write_text(log)
-    if result.returncode != 0:
+    returncode, log = run_simulator(command, out, "xcheck_tb", "xcheck", timeout)
+    if returncode != 0:
         for line in log.splitlines()[-20:]:
             print(line)
-        raise CheckError(f"the simulator exited with {result.returncode}, log in {out / 'simulation.log'}")
+        raise CheckError(f"the simulator exited with {returncode}, log in {out / 'simulation.log'}")
     return log.splitlines()
 
 
