@@ -53,3 +53,7 @@ macro_mw.fakeram7_64x256 = 5.0
 [[goal]]
 figure = "bench_tile_cycles"
 max = 512
+
+[[goal]]
+figure = "die_area_um2"
+max = 33862
