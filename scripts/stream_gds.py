@@ -68,7 +68,10 @@ def main():
     for cell in extra:
         cell.prune_cell()
 
-    layout.write(args.out)
+    # A stream without the library's and cells' dates gives the same bytes on every run
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     instances = sum(1 for _ in top.each_inst())
     print(f"stream: {args.out}: {instances} instances of {len(used)} cells, "
           f"{len(empty)} left empty as black boxes ({', '.join(empty)})")
