@@ -620,13 +620,41 @@ At 1.4:1 a core of 28,740 um\ :sup:`2` is 200.6 x 143.3 um, so our first estimat
 figure ``utilisation_pct`` counts the macros too, (7,000 + 12,760)/28,600 = 69%, so
 it reads much higher. The README gives both.
 
-The outline is fixed at RTL freeze. The scan netlist of the frozen RTL takes 8,657
-um\ :sup:`2` of cells, not 7,000, and the halos and pin channels as built take 2,997
-um\ :sup:`2` beside the macros' 12,760. By the same arithmetic the floorplan script
-solved a core of 213.408 x 151.200 um, which it snaps to the site grid, inside a 2.16 um
-margin. The frozen die is 217.728 x 155.520 um (33,861 um\ :sup:`2`, 1.40:1), and the
-cells fill 52.4% of its 16,510 um\ :sup:`2` of placeable area. The sign-off figure with
-the macros reads 69.0%.
+The outline is fixed at RTL freeze. The scan netlist of the frozen RTL (48,371 cells,
+12,657 flops to scan) takes 8,657.0 um\ :sup:`2` of cells, not 7,000, and the halos and
+pin channels as built take 2,997 um\ :sup:`2` beside the macros' 12,760. The floorplan
+script solves for the core that holds this netlist at 53% of the placeable area, and the
+frozen outline is what it solves for this same netlist: core 213.408 x 151.200 um inside
+a 2.16 um margin, die 217.728 x 155.520 um (33,861 um\ :sup:`2`, 1.40:1).
+
+The starting utilization of that outline reads 52.4%, not 53%, for two reasons. The
+solve snaps the core up to whole sites (0.054 um) and rows (0.27 um), and the keep-out
+area is not a smooth function of the core. The line stores and the fetch buffer are
+placed from the top edge on a 2.16 um grid, so one row more or less moves them and the
+blockages that fill the gaps beside them by 100 to 170 um\ :sup:`2`, while the row
+itself adds only 58 um\ :sup:`2` of core. The solve takes the keep-out area of its
+previous pass, so it alternates between two core heights a row apart and stops after its
+sixth pass on the taller one:
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 10 30 20 20 20
+
+   "Pass", "Core (um)", "Keep-outs (um\ :sup:`2`)", "Placeable (um\ :sup:`2`)", "Utilization"
+   "3", "212.976 x 150.930", "15,890.8", "16,253.7", "53.3%"
+   "4", "213.300 x 151.200", "15,785.0", "16,466.0", "52.6%"
+   "5", "212.922 x 150.930", "15,924.1", "16,212.2", "53.4%"
+   "6", "213.408 x 151.200", "15,757.1", "16,510.2", "52.4%"
+
+The last pass needs 32,258.0 um\ :sup:`2` of core (8,657.0 / 0.53 plus the previous
+pass's 15,924.1 of keep-outs), which gives 151.178 um of height, snapped up to 151.200.
+With that core the keep-outs come to 15,757.1 um\ :sup:`2`, 167 less than assumed, so
+the cells fill 8,657.0 / 16,510.2 = 52.4% of the placeable area. No core on the row grid
+gives exactly 53%, and a core one row lower gives 53.3 to 53.4%. We kept the outline
+that was frozen with the RTL. Its start 0.6 points lower leaves a little more room for
+the clock tree and the repair buffers. The sign-off figure with the macros reads 69.0%.
+The passes above were printed by a copy of the floorplan script with one more line of
+output in its loop, run on the frozen netlist.
 
 Macro placement
 ---------------
