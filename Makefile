@@ -33,7 +33,7 @@ include flow/flow.mk
 include flow/route.mk
 
 .PHONY: synth equiv equiv-placed early count ci ci-function ci-layout ci-early FORCE
-.PHONY: signoff signoff-layout signoff-run scan-flush xcheck xcheck-rtl vt-share-final check-final clock-final
+.PHONY: release signoff signoff-layout signoff-run scan-flush xcheck xcheck-rtl vt-share-final check-final clock-final
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -127,9 +127,10 @@ clock-final: $(FINAL_ODB)
 
 # SIGN-OFF
 # The layout and its hand-off views are rebuilt first, then the sign-off run writes to its default
-# folder, then the project's own checks read the final layout. Only a PASS or PARTIAL verdict
-# passes, because an OPEN verdict exits 0 as well.
-SIGNOFF_STEPS := signoff-layout signoff-run scan-flush xcheck vt-share-final check-final clock-final
+# folder, the hand-off package takes the IR maps of that run, and the project's own checks read
+# the final layout. Only a PASS or PARTIAL verdict passes, because an OPEN verdict exits 0 as well.
+SIGNOFF_OPTIONS ?=
+SIGNOFF_STEPS := signoff-layout signoff-run handoff-views scan-flush xcheck vt-share-final check-final clock-final
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),signoff-layout,SIGNOFF)
@@ -137,6 +138,15 @@ signoff:
 signoff-layout: final handoff
 
 signoff-run:
-	$(call signoff_check,,$(BUILD)/signoff/$(TOP))
+	$(call signoff_check,$(SIGNOFF_OPTIONS),$(BUILD)/signoff/$(TOP))
+
+# RELEASE
+# The same steps with the release bars, from a checkout without local changes, so that the run
+# judges exactly the committed files.
+release:
+	@changes=$$(git status --porcelain --untracked-files=all); \
+	    if [ -n "$$changes" ]; then echo "release: the checkout has local changes:" >&2; echo "$$changes" >&2; exit 1; fi
+	@echo "release: commit $$(git rev-parse HEAD)"
+	+$(MAKE) --no-print-directory signoff SIGNOFF_OPTIONS=--release
 
 FORCE:
