@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset check: after reset from an unknown start, no control output may be unknown."""
+"""Four-state check: from an unknown start, no control output may be unknown after either reset."""
 
 import argparse
 import glob
@@ -13,16 +13,46 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_flush import CELL_NAME, FlushError, parse_modules, read_kit_models, run_simulator, write_cell_models  # noqa: E402
 
 REPOSITORY = Path(__file__).resolve().parent.parent
+BENCH_FILES = ("tb/monviso_reference_pkg.sv", "tb/ahb_master.sv", "tb/axi_memory.sv", "tb/stream_monitor.sv",
+               "tb/xcheck_tb.sv")
+BENCH = REPOSITORY / "tb/xcheck_tb.sv"
+DEFAULT_CASE = REPOSITORY / "tests/cases/smooth_2x2"
 CONTROL_OUTPUTS = ("m_axi_arvalid", "m_axi_rready", "m_axis_tvalid", "m_axis_tlast", "m_axis_tuser",
                    "s_ahb_hreadyout", "s_ahb_hresp", "irq")
+# Outputs that the interface specification fixes while their own domain is held in reset
+RESET_OUTPUTS = ("m_axi_arvalid", "m_axi_rready", "m_axis_tvalid", "s_ahb_hreadyout", "s_ahb_hresp", "irq")
 CLOCKS_NS = {"clk": 0.909, "hclk": 2.0}
 RESETS = ("rst_n", "hresetn")
-# Inputs held at 1 while the bus is idle, all others are held at 0
-IDLE_HIGH = ("s_ahb_hready",)
 RESET_HCLK_CYCLES = 16
 CHECK_CLK_CYCLES = 400
-RESULT = re.compile(r"^XCHECK OUTPUT (\S+) width (\d+) unknown_cycles (\d+) first_ns (\S+)$")
-VERDICT = re.compile(r"^XCHECK (PASS|FAIL) cycles=(\d+) control_unknown=(\d+)$")
+
+# Phases in the order the bench runs them, with the least activity each must show
+PHASES = {
+    "idle": ("reset from unknown, then an idle bus", {"hclk": 1, "engine_held": 1, "ahb_held": 1}),
+    "frame": ("a frame with register traffic, memory latency and TREADY toggling",
+              {"beats": 1, "bursts": 1, "transfers": 1, "errors": 1, "irq": 1, "frames": 1}),
+    "engine_reset": ("rst_n alone in mid-frame, then a new frame up to its first reads",
+                     {"beats": 1, "bursts": 1, "transfers": 1, "engine_held": 1, "frames": 2}),
+    "ahb_reset": ("hresetn alone in mid-frame, the frame goes on",
+                  {"beats": 1, "bursts": 1, "transfers": 1, "ahb_held": 1}),
+    "both_reset": ("both resets while a frame reads, then a new frame",
+                   {"beats": 1, "bursts": 1, "transfers": 1, "engine_held": 1, "ahb_held": 1, "frames": 2}),
+}
+PHASE_FIELDS = ("clk", "hclk", "engine_held", "ahb_held", "beats", "bursts", "transfers", "errors", "irq", "frames")
+# What makes a data output meaningful, and when it means nothing
+ADDRESS_FIELDS = ("m_axi_araddr", "m_axi_arid", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_arlock",
+                  "m_axi_arcache", "m_axi_arprot", "m_axi_arqos")
+QUALIFIERS = {"m_axis_tdata": ("with TVALID high", "with TVALID low"),
+              "s_ahb_hrdata": ("at the end of a read data phase", "outside read data phases"),
+              **{name: ("with ARVALID high", "with ARVALID low") for name in ADDRESS_FIELDS}}
+
+PHASE_LINE = re.compile(r"^XCHECK PHASE (\S+) " + " ".join(rf"{field} (\d+)" for field in PHASE_FIELDS) + "$")
+OUTPUT_LINE = re.compile(r"^XCHECK OUTPUT (\S+) (\S+) (control|data|scan) (clk|hclk) checked (\d+) unknown (\d+) "
+                         r"first_ns (\S+) unchecked_unknown (\d+) first_ns (\S+)$")
+RESET_LINE = re.compile(r"^XCHECK RESET (\S+) (\S+) value ([01]) held (\d+) wrong (\d+) first_ns (\S+)$")
+INPUTS_LINE = re.compile(r"^XCHECK INPUTS (\S+) unknown (\d+) first_ns (\S+)$")
+BENCH_LINE = re.compile(r"^XCHECK BENCH (\S+) errors (\d+)$")
+VERDICT = re.compile(r"^XCHECK (PASS|FAIL) phases=(\d+) failed=(\d+)$")
 
 
 class CheckError(Exception):
@@ -120,75 +150,149 @@ def model_files(patterns):
 
 # BENCH
 
-def write_bench(path, top, ports, reset_cycles, check_cycles):
-    lines = ["`timescale 1ns/1ps", "", "module xcheck_tb;", ""]
-    connections = []
-    outputs = []
-    for direction, name, msb, lsb in ports:
-        width = f"[{msb}:{lsb}] " if msb is not None else ""
-        if direction == "input":
-            value = 0 if name in RESETS else int(name in IDLE_HIGH)
-            lines.append(f"  logic {width}{name} = '{value};")
+def bench_ports(path, top):
+    """Ports that the bench connects on its instance of the top."""
+    text = re.sub(r"//[^\n]*", " ", path.read_text())
+    match = re.search(rf"^\s*{top}\s+dut\s*\((.*?)\);", text, re.S | re.M)
+    if not match:
+        raise CheckError(f"no instance of {top} in {path}")
+    return set(re.findall(r"\.(\w+)\s*\(", match.group(1)))
+
+
+def check_connections(ports, bench, top):
+    names = {name for _, name, _, _ in ports}
+    connected = bench_ports(bench, top)
+    if names != connected:
+        details = []
+        if names - connected:
+            details.append(f"ports the bench leaves open: {', '.join(sorted(names - connected))}")
+        if connected - names:
+            details.append(f"bench connections without a port: {', '.join(sorted(connected - names))}")
+        raise CheckError(f"the bench does not match module {top}: " + "; ".join(details))
+
+
+# RESULTS
+
+def parse(lines):
+    phases = {}
+    outputs = {}
+    resets = {}
+    inputs = {}
+    bench = {}
+    verdict = None
+    for line in lines:
+        line = line.strip()
+        if not line.startswith("XCHECK"):
+            continue
+        if line.startswith("XCHECK ERROR"):
+            print(line)
+            continue
+        for pattern, kind in ((PHASE_LINE, "phase"), (OUTPUT_LINE, "output"), (RESET_LINE, "reset"),
+                              (INPUTS_LINE, "inputs"), (BENCH_LINE, "bench"), (VERDICT, "verdict")):
+            match = pattern.match(line)
+            if match:
+                break
         else:
-            lines.append(f"  wire {width}{name};")
-            outputs.append((name, abs(msb - lsb) + 1 if msb is not None else 1))
-        connections.append(f".{name}({name})")
-    lines += ["", f"  {top} dut ({', '.join(connections)});", ""]
+            raise CheckError(f"cannot parse '{line}'")
+        fields = match.groups()
+        if kind == "phase":
+            phases[fields[0]] = dict(zip(PHASE_FIELDS, (int(value) for value in fields[1:])))
+        elif kind == "output":
+            name, output, output_kind, domain, checked, unknown, first, other, other_first = fields
+            outputs[name, output] = {"kind": output_kind, "domain": domain, "checked": int(checked),
+                                     "unknown": int(unknown), "first": first, "other": int(other),
+                                     "other_first": other_first}
+        elif kind == "reset":
+            name, output, value, held, wrong, first = fields
+            resets[name, output] = {"value": value, "held": int(held), "wrong": int(wrong), "first": first}
+        elif kind == "inputs":
+            inputs[fields[0]] = (int(fields[1]), fields[2])
+        elif kind == "bench":
+            bench[fields[0]] = int(fields[1])
+        else:
+            verdict = (fields[0], int(fields[2]))
+    if verdict is None:
+        raise CheckError("the bench reported no verdict")
+    return phases, outputs, resets, inputs, bench, verdict
 
-    # Half periods in whole picoseconds that add up to the period
-    lines.append("  // CLOCKS")
-    for clock, period in CLOCKS_NS.items():
-        low = round(period / 2, 3)
-        lines.append(f"  always begin #{low:g} {clock} = 1'b1; #{round(period - low, 3):g} {clock} = 1'b0; end")
-    lines.append("")
 
-    lines.append("  // UNKNOWN OUTPUTS")
-    for name, _ in outputs:
-        lines.append(f"  int unknown_{name} = 0;")
-        lines.append(f"  realtime first_{name} = -1;")
-    lines.append("  int start_unknown = 0;")
-    lines.append("")
-    lines.append("  task automatic sample();")
-    for name, _ in outputs:
-        lines.append(f"    if ($isunknown({name})) begin")
-        lines.append(f"      if (unknown_{name} == 0) first_{name} = $realtime;")
-        lines.append(f"      unknown_{name}++;")
-        lines.append("    end")
-    lines.append("  endtask")
-    lines.append("")
+def judge(lines, ports, idle_cycles):
+    phases, outputs, resets, inputs, bench, verdict = parse(lines)
+    if list(phases) != list(PHASES):
+        raise CheckError(f"the bench reported the phases {', '.join(phases) or 'none'}, "
+                         f"expected {', '.join(PHASES)}")
+    output_ports = [name for direction, name, _, _ in ports if direction == "output"]
 
-    # Outputs are sampled at the falling edge of clk, away from both clocks' rising edges
-    control = [name for name, _ in outputs if name in CONTROL_OUTPUTS]
-    lines.append("  initial begin")
-    lines.append("    int control_unknown;")
-    lines.append("    #0.1;")
-    for name, _ in outputs:
-        lines.append(f"    if ($isunknown({name})) start_unknown++;")
-    lines.append(f"    $display(\"XCHECK START unknown_outputs %0d of {len(outputs)}\", start_unknown);")
-    lines.append(f"    repeat ({reset_cycles}) @(posedge hclk);")
-    lines.append("    @(negedge hclk) hresetn = 1;")
-    lines.append("    @(negedge clk) rst_n = 1;")
-    lines.append(f"    repeat ({check_cycles}) begin")
-    lines.append("      @(negedge clk);")
-    lines.append("      sample();")
-    lines.append("    end")
-    for name, width in outputs:
-        lines.append(f"    $display(\"XCHECK OUTPUT {name} width {width} unknown_cycles %0d first_ns %0.3f\","
-                     f" unknown_{name}, first_{name});")
-    lines.append("    control_unknown = " + " + ".join(f"(unknown_{name} != 0)" for name in control) + ";")
-    lines.append("    if (control_unknown != 0)")
-    lines.append(f"      $display(\"XCHECK FAIL cycles={check_cycles} control_unknown=%0d\", control_unknown);")
-    lines.append("    else")
-    lines.append(f"      $display(\"XCHECK PASS cycles={check_cycles} control_unknown=0\");")
-    lines.append("    $finish;")
-    lines.append("  end")
-    lines.append("")
-    limit = (reset_cycles + 4) * CLOCKS_NS["hclk"] + (check_cycles + 4) * CLOCKS_NS["clk"] + 100
-    lines.append(f"  initial begin #{limit:.0f}; $fatal(1, \"xcheck timed out\"); end")
-    lines.append("")
-    lines.append("endmodule")
-    path.write_text("\n".join(lines) + "\n")
-    return outputs
+    failed = []
+    for phase, (description, minimums) in PHASES.items():
+        counts = phases[phase]
+        print(f"xcheck: phase {phase}, {description}: {counts['clk']} clk and {counts['hclk']} hclk samples, "
+              f"{counts['beats']} beats, {counts['bursts']} bursts, {counts['transfers']} AHB transfers "
+              f"({counts['errors']} ERROR), {counts['frames']} frames started, "
+              f"{counts['engine_held']} clk and {counts['ahb_held']} hclk samples in reset")
+        if phase == "idle":
+            minimums = dict(minimums, clk=idle_cycles)
+        short = [f"{field} {counts[field]} < {least}" for field, least in minimums.items() if counts[field] < least]
+        if short:
+            raise CheckError(f"phase {phase} did not run as planned: {', '.join(short)}")
+
+        clean_data = []
+        for output in output_ports:
+            if (phase, output) not in outputs:
+                raise CheckError(f"the bench reported no result for {output} in phase {phase}")
+            result = outputs[phase, output]
+            samples = counts[result["domain"]]
+            if output in CONTROL_OUTPUTS:
+                if result["kind"] != "control" or result["checked"] != samples:
+                    raise CheckError(f"{output} in phase {phase}: checked in {result['checked']} of {samples} "
+                                     f"{result['domain']} samples as {result['kind']}, expected every sample")
+                if result["unknown"]:
+                    print(f"xcheck: FAIL {phase} {output} unknown in {result['unknown']} of {samples} "
+                          f"{result['domain']} cycles, first at {result['first']} ns")
+                    failed.append(f"{phase} {output}")
+                else:
+                    print(f"xcheck: PASS {phase} {output} known in all {samples} {result['domain']} cycles")
+                continue
+            qualifier, unqualified = QUALIFIERS.get(output, ("in scan", "outside scan"))
+            if result["unknown"]:
+                print(f"xcheck: FAIL {phase} {output} unknown in {result['unknown']} of {result['checked']} "
+                      f"cycles {qualifier}, first at {result['first']} ns")
+                failed.append(f"{phase} {output}")
+            elif result["kind"] == "data" and result["checked"]:
+                clean_data.append(f"{output} ({result['checked']})")
+            if result["other"]:
+                print(f"xcheck: INFO {phase} {output} unknown in {result['other']} {result['domain']} cycles "
+                      f"{unqualified}, first at {result['other_first']} ns")
+        if clean_data:
+            print(f"xcheck: PASS {phase} data outputs known in all cycles that carry data: {', '.join(clean_data)}")
+
+        for output in RESET_OUTPUTS:
+            if (phase, output) not in resets:
+                raise CheckError(f"the bench reported no reset result for {output} in phase {phase}")
+            result = resets[phase, output]
+            if result["held"] == 0:
+                continue
+            if result["wrong"]:
+                print(f"xcheck: FAIL {phase} {output} not {result['value']} in {result['wrong']} of {result['held']} "
+                      f"cycles in reset, first at {result['first']} ns")
+                failed.append(f"{phase} {output} in reset")
+            else:
+                print(f"xcheck: PASS {phase} {output} {result['value']} in all {result['held']} cycles in reset")
+
+        unknown_inputs, first = inputs.get(phase, (None, None))
+        if unknown_inputs is None or phase not in bench:
+            raise CheckError(f"the bench reported no input or bench result for phase {phase}")
+        if unknown_inputs:
+            print(f"xcheck: FAIL {phase} the bench drove unknown inputs in {unknown_inputs} cycles, first at {first} ns")
+            failed.append(f"{phase} inputs")
+        if bench[phase]:
+            print(f"xcheck: FAIL {phase} the bench found {bench[phase]} errors in the frame or the register traffic")
+            failed.append(f"{phase} bench")
+
+    if (verdict[0] == "FAIL") != bool(failed) or verdict[1] != len(failed):
+        raise CheckError(f"the bench verdict {verdict[0]} with {verdict[1]} failures disagrees with the "
+                         f"{len(failed)} found here")
+    return failed
 
 
 # RUN
@@ -202,83 +306,52 @@ def simulate(command, out, timeout):
     return log.splitlines()
 
 
-def judge(lines, outputs, check_cycles):
-    counts = {}
-    verdict = None
-    for line in lines:
-        line = line.strip()
-        if line.startswith("XCHECK START"):
-            print(line)
-        elif line.startswith("XCHECK OUTPUT"):
-            match = RESULT.match(line)
-            if not match:
-                raise CheckError(f"cannot parse '{line}'")
-            name, _, unknown, first = match.groups()
-            counts[name] = (int(unknown), first)
-        elif line.startswith("XCHECK PASS") or line.startswith("XCHECK FAIL"):
-            match = VERDICT.match(line)
-            if not match:
-                raise CheckError(f"cannot parse '{line}'")
-            verdict = match.groups()
-    missing = [name for name, _ in outputs if name not in counts]
-    if missing or verdict is None:
-        raise CheckError(f"the bench reported no result for {', '.join(missing) or 'the verdict'}")
-
-    failed = []
-    for name, width in outputs:
-        unknown, first = counts[name]
-        control = name in CONTROL_OUTPUTS
-        if unknown:
-            kind = "FAIL" if control else "INFO"
-            print(f"xcheck: {kind} {name} ({width} bits) unknown in {unknown} of {check_cycles} cycles, "
-                  f"first at {first} ns")
-            if control:
-                failed.append(name)
-        elif control:
-            print(f"xcheck: PASS {name} known in all {check_cycles} cycles")
-    if (verdict[0] == "FAIL") != bool(failed) or int(verdict[2]) != len(failed):
-        raise CheckError(f"the bench verdict {verdict[0]} disagrees with the counts")
-    return failed
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--netlist", help="gate netlist, simulated with the kit's RVT cell models")
     source.add_argument("--design", help="design description, whose RTL is simulated")
     parser.add_argument("--top", default="monviso")
-    parser.add_argument("--out", required=True, help="folder for the bench, the file list and the log")
+    parser.add_argument("--out", required=True, help="folder for the file list and the log")
     parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                         "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--macros", nargs="+", default=[str(REPOSITORY / "tb/macros/*.sv")],
                         help="macro model files or patterns")
     parser.add_argument("--rtl-cells", nargs="+", default=[str(REPOSITORY / "tb/cells/*.sv")],
                         help="models of the kit cells that the RTL instantiates")
+    parser.add_argument("--case", default=str(DEFAULT_CASE), help="model case that the frames read, path without extension")
     parser.add_argument("--sim", required=True, help="simulator command with {filelist} and {top}")
-    parser.add_argument("--reset-cycles", type=int, default=RESET_HCLK_CYCLES, help="hclk cycles in reset")
-    parser.add_argument("--cycles", type=int, default=CHECK_CLK_CYCLES, help="clk cycles checked after reset")
+    parser.add_argument("--reset-cycles", type=int, default=RESET_HCLK_CYCLES, help="hclk cycles in the first reset")
+    parser.add_argument("--cycles", type=int, default=CHECK_CLK_CYCLES, help="clk cycles of idle bus after it")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
     arguments = parser.parse_args()
 
     try:
         out = Path(arguments.out).resolve()
         out.mkdir(parents=True, exist_ok=True)
+        case = Path(arguments.case).resolve()
+        absent = [str(case) + suffix for suffix in (".cfg", ".mem", ".out") if not Path(str(case) + suffix).is_file()]
+        if absent:
+            raise CheckError(f"missing case files: {', '.join(absent)}")
         if arguments.netlist:
             files, ports = netlist_sources(arguments, out)
         else:
             files, ports = rtl_sources(arguments)
         check_ports(ports, arguments.top)
-        outputs = write_bench(out / "xcheck_tb.sv", arguments.top, ports, arguments.reset_cycles, arguments.cycles)
-        (out / "files.f").write_text("\n".join(files + [str(out / "xcheck_tb.sv")]) + "\n")
+        check_connections(ports, BENCH, arguments.top)
+        files += [str(REPOSITORY / name) for name in BENCH_FILES]
+        plusargs = [f"+case={case}", f"+idle_cycles={arguments.cycles}", f"+reset_cycles={arguments.reset_cycles}"]
+        (out / "files.f").write_text("\n".join(files + plusargs) + "\n")
         lines = simulate(arguments.sim, out, arguments.timeout)
-        failed = judge(lines, outputs, arguments.cycles)
+        failed = judge(lines, ports, arguments.cycles)
     except (CheckError, FlushError, OSError, ValueError) as error:
         print(f"xcheck: FAIL: {error}", file=sys.stderr)
         return 1
     if failed:
-        print(f"xcheck: FAIL, {len(failed)} control outputs unknown after reset: {', '.join(failed)}")
+        print(f"xcheck: FAIL, {len(failed)} findings: {', '.join(failed)}")
         return 1
-    print(f"xcheck: PASS, {len(CONTROL_OUTPUTS)} control outputs known in {arguments.cycles} clk cycles after reset")
+    print(f"xcheck: PASS, {len(CONTROL_OUTPUTS)} control outputs known in every cycle of {len(PHASES)} phases "
+          f"({', '.join(PHASES)}), and held as specified in reset")
     return 0
 
 
