@@ -34,6 +34,7 @@ include flow/route.mk
 
 .PHONY: synth equiv equiv-placed early count ci ci-function ci-layout ci-early FORCE
 .PHONY: release signoff signoff-layout signoff-run scan-flush xcheck xcheck-rtl vt-share-final check-final clock-final
+.PHONY: check-views
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -125,12 +126,22 @@ clock-final: $(FINAL_ODB)
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/clock_report.py --tool "$(PNR_BATCH)" --odb $(FINAL_ODB) \
 	    --sdc $(FUNC_SDC) --spef $(PNR_REPORTS)/6_final.spef --log $(CHECKS_DIR)/clock_report.log
 
+# The Liberty models against the flat block's port timing, one corner a session, and the LEF's
+# pins against the pin order and the routed DEF
+check-views: $(HANDOFF_VIEWS) $(FINAL_DEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_views.py --tool "$(PNR_BATCH)" --odb $(FINAL_ODB) \
+	    --def $(FINAL_DEF) --sdc $(FUNC_SDC) --lef $(HANDOFF_DIR)/$(TOP).lef --pin-order $(PIN_ORDER) \
+	    $(foreach corner,slow fast,--lib $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib \
+	        --spef $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+	    --out $(BUILD)/views
+
 # SIGN-OFF
 # The layout and its hand-off views are rebuilt first, then the sign-off run writes to its default
 # folder, the hand-off package takes the IR maps of that run, and the project's own checks read
 # the final layout. Only a PASS or PARTIAL verdict passes, because an OPEN verdict exits 0 as well.
 SIGNOFF_OPTIONS ?=
-SIGNOFF_STEPS := signoff-layout signoff-run handoff-views scan-flush xcheck vt-share-final check-final clock-final
+SIGNOFF_STEPS := signoff-layout signoff-run handoff-views scan-flush xcheck vt-share-final check-final clock-final \
+                 check-views
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),signoff-layout,SIGNOFF)
