@@ -38,11 +38,6 @@ set target [open $view_sdc w]
 puts $target [join $lines \n]
 close $target
 
-set ::clock_tree_built 1
-read_sdc $view_sdc
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-
 # PARASITICS
 # The routed DEF is written by the routing step before any extraction, which drops the router's
 # patches from the database. The kit has one set of extraction rules, so both corners' files
@@ -50,6 +45,12 @@ source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $handoff_dir/monviso_$corner.spef
 read_spef $handoff_dir/monviso_$corner.spef
+
+# The constraints are read after the parasitics, so that the port budgets count from the
+# register that sits at the mean arrival of the extracted tree.
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
 
 # VIEWS
 write_timing_model -library_name monviso_$corner $handoff_dir/monviso_$corner.lib
