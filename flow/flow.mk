@@ -48,7 +48,7 @@ define pnr_hook
 	    || { tail -n 20 $(PNR_LOGS)/$(3).log; exit 1; }
 endef
 
-.PHONY: floorplan place ir_placed picture check_floorplan check_scan layout
+.PHONY: floorplan place ir_placed power-sources picture check_floorplan check_scan layout
 
 floorplan: $(PNR_DIR)/1_pdn.odb
 place: $(PNR_DIR)/2_place.odb
@@ -109,6 +109,13 @@ $(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_place.sha256
 $(PNR_REPORTS)/ir_placed.rpt: $(PNR_DIR)/2_place.odb flow/ir_placed.tcl
 	$(call pnr_run,flow/ir_placed.tcl,$(PNR_DIR)/2_place.odb,ir_placed)
 	cat $@
+
+# FEED POINTS OF THE SIGN-OFF IR CHECK
+# The committed signoff/monviso_bumps.toml is written here from the placed design's M9 straps
+# under the bump plan's pads. Run it again after any change to the outline or the grid.
+power-sources: $(PNR_REPORTS)/ir_placed.rpt
+	python3 scripts/power_sources.py --vdd $(PNR_REPORTS)/ir_placed_VDD.vsrc --vss $(PNR_REPORTS)/ir_placed_VSS.vsrc \
+	    --out signoff/$(TOP)_bumps.toml
 
 # PICTURE
 $(PNR_DIR)/layout.png: $(PNR_DIR)/2_place.odb flow/picture.tcl
