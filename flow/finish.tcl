@@ -57,5 +57,9 @@ write_timing_model -library_name monviso_$corner $handoff_dir/monviso_$corner.li
 if {$corner eq "slow"} {
   write_sdc $handoff_dir/monviso.sdc
   write_verilog -remove_cells {FILLER* TAPCELL*} $handoff_dir/monviso.v
+  # The clock ports are marked as clocks in the abstract too, as they are in the models
+  foreach clock_port {clk hclk} {
+    [[ord::get_db_block] findBTerm $clock_port] setSigType CLOCK
+  }
   write_abstract_lef -bloat_occupied_layers $handoff_dir/monviso.lef
 }
