@@ -116,12 +116,16 @@ IR_DIR ?= $(BUILD)/signoff/$(TOP)/ir
 IR_MAP_DIR ?= $(BUILD)/ir_map
 HANDOFF_VIEW_FILES := $(TOP).lef $(TOP).v $(TOP).sdc \
                       $(foreach corner,slow fast,$(TOP)_$(corner).lib $(TOP)_$(corner).spef $(TOP)_views_$(corner).sdc)
-HANDOFF_COPIES := $(PIN_ORDER) $(PNR_DIR)/scan_chains.txt $(IR_MAP_DIR)/ir_report.txt \
+IR_RUN ?= make signoff at commit $(shell git rev-parse --short HEAD 2>/dev/null)
+IR_REPORT_OPTIONS = --ir $(IR_DIR) --def $(FINAL_DEF) --bumps $(PNR_DIR)/bumps.csv \
+                    --limits signoff/$(TOP).limits.toml --sources signoff/$(TOP)_bumps.toml \
+                    --lef $(foreach ram,$(MACROS),$(PLATFORM_DIR)/lef/$(ram).lef) --run "$(IR_RUN)"
+HANDOFF_COPIES := $(PIN_ORDER) $(PNR_DIR)/scan_chains.txt $(IR_MAP_DIR)/ir_report.txt $(IR_MAP_DIR)/ir_report.rst \
                   $(foreach net,VDD VSS,$(IR_MAP_DIR)/$(net)_ir_map.png $(IR_MAP_DIR)/$(net)_ir_map.txt)
 HANDOFF_PACKAGE := $(TOP).gds $(HANDOFF_VIEW_FILES) $(notdir $(HANDOFF_COPIES))
 
 handoff-views:
-	python3 scripts/ir_map.py --ir $(IR_DIR) --out $(IR_MAP_DIR) --def $(FINAL_DEF) --bumps $(PNR_DIR)/bumps.csv
+	python3 scripts/ir_map.py $(IR_REPORT_OPTIONS) --out $(IR_MAP_DIR) --rst $(IR_MAP_DIR)/ir_report.rst
 	@missing=0; \
 	for file in $(FINAL_GDS) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEW_FILES)) $(HANDOFF_COPIES); do \
 	    test -s $$file || { echo "missing $$file" >&2; missing=1; }; \
@@ -134,3 +138,12 @@ handoff-views:
 	cat $(HANDOFF_DIR)/MANIFEST.txt
 
 .PHONY: handoff-views
+
+# IR REPORT OF THE DOCUMENTS
+# Writes doc/ir/ from a sign-off run's folder; IR_RUN names that run in the report.
+ir-report:
+	python3 scripts/ir_map.py $(IR_REPORT_OPTIONS) --out $(IR_MAP_DIR) --rst $(IR_MAP_DIR)/ir_report.rst
+	cp $(IR_MAP_DIR)/ir_report.rst $(IR_MAP_DIR)/VDD_ir_map.png $(IR_MAP_DIR)/VSS_ir_map.png doc/ir/
+
+.PHONY: ir-report
+
