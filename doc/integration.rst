@@ -1,0 +1,378 @@
+=============================
+Monviso-STE integration notes
+=============================
+
+Monviso-STE is one flat ASAP7 block, ``monviso``, with an AXI4 read master and an
+AXI4-Stream master on the engine clock ``clk`` (909 ps) and an AHB-Lite register slave on
+``hclk`` (2.0 ns). It holds 56,377 placed cells and 11 SRAM macros. These notes are for the
+engineer who places the block in the SoC. Ports and registers are given in the interface
+specification, and the function and the floorplan in the specification.
+
+The layout is the one signed off in run r09 (SIGNOFF PASS). It has not changed since, and
+later builds rebuilt its routed DEF byte for byte. Every figure below names the run that made
+it. Power and IR figures come from the power and IR checks run on the r09 layout, which read
+the same routed DEF (sha256 ``55cfbf53e5fa73dd``) and gave the power that r09 recorded.
+
+Hand-off views
+==============
+
+``make handoff`` builds the views from the final checkpoint, in one timing session a corner.
+Each session reads the kit's cell libraries of its corner and the SRAM models, extracts the
+parasitics, writes its SPEF, reads it back, and writes a Liberty timing model of the block.
+The slow session also writes the abstract, the netlist and the constraints. The constraints
+of the views are the functional constraints less ``set_driving_cell``, so the models carry
+no driver of the block's own choosing. ``make handoff-views`` then copies the views, the GDS,
+the pin order, the scan chains and the IR report and maps into ``build/handoff/`` and writes
+``MANIFEST.txt`` with the sha256 and size of every file. It builds no view and fails on any
+missing file, so ``make handoff`` and a whole sign-off run, whose IR folder it reads, must
+come first.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   "File", "Corner", "Contents"
+   "``monviso.gds``", "", "layout with the kit's cell layouts merged in and the SRAMs left as empty cells"
+   "``monviso.lef``", "", "abstract: outline, pins, supply straps, obstructions"
+   "``monviso.v``", "", "routed netlist without fill and tap cells"
+   "``monviso_slow.lib``", "SS, 0.63 V, 100 C", "timing model for setup"
+   "``monviso_fast.lib``", "FF, 0.77 V, 0 C", "timing model for hold"
+   "``monviso_slow.spef``, ``monviso_fast.spef``", "SS and FF sessions", "routed parasitics of the whole block"
+   "``monviso.sdc``", "func", "constraints as the slow session read them, port budgets on resolved reference pins"
+   "``monviso_views_slow.sdc``, ``monviso_views_fast.sdc``", "func", "the functional constraints less ``set_driving_cell``, as read by each session"
+   "``pin_order.csv``", "", "pin order of both edges"
+   "``scan_chains.txt``", "", "every scan flop by chain and position, with its clock and inversion parity"
+   "``ir_report.rst``, ``ir_report.txt``, ``VDD_ir_map.png``, ``VSS_ir_map.png`` and their ``.txt`` captions", "TT", "static IR drop of the sign-off run that judged the layout, with the power behind it"
+
+The kit has one set of extraction rules, so the two SPEF files hold the same values. They
+differ in the last digit of 179 of their 2.8 million lines. The two ``monviso_views_*.sdc``
+files call the sign-off installation's own helper for the mean clock arrival, so they do not
+read outside this project. ``monviso.sdc`` has the reference pins resolved to a register of
+the block at the mean clock arrival, so it serves a flat chip-level run with ``monviso.v`` and
+the SPEF. A top that holds the block as its Liberty model has no such pin and takes the
+budgets from the tables under Port timing instead. The models are of the functional mode only. Shift mode has no model and
+no SDC in the package, so scan shift at chip level is timed flat with the netlist, the SPEF
+and the shift constraints (``constraints/monviso_shift.sdc``).
+
+What the views leave out:
+
+* The SRAM macros (``fakeram7_64x256``, ``fakeram_256x64``, ``fakeram7_256x256``) have no
+  layout. The GDS holds no cells for them, and DRC and LVS see them as black boxes.
+* The SRAMs have one timing view, a typical one, which both corners read. The block's
+  constraints double the derate on them (10%). Every arc that passes an SRAM, and the power
+  and IR figures, rest on that view and are estimates.
+* The models' ``area`` reads 21,938.26 um\ :sup:`2`, not the outline's 33,861 um\ :sup:`2`.
+  The LEF gives the outline.
+
+Outline and layers
+==================
+
+The outline is 217.728 x 155.520 um (33,861 um\ :sup:`2`), fixed at RTL freeze. The core sits
+2.16 um inside every edge (213.408 x 151.200 um), and no cell lies in that margin. The LEF has
+no symmetry statement. We expect the block in R0, because the north pins run west to east in
+the order of the abutting network interface, and a mirrored block reverses that order.
+
+The LEF obstructs every layer from M1 to M9 over the whole outline, so the SoC routes nothing
+over the block and reaches it only at its pins and its M9 supply straps.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   "Layer", "Use (r09 layout)"
+   "M1, M2", "supply rails under the cell rows, and no signal wire on M1"
+   "M2 to M7", "signals, 491,450 um of wire, of which 19,775 um on M7"
+   "M4 to M7", "clock tree"
+   "M4, M5", "pins (west edge on M4, north edge on M5)"
+   "M5, M6, M7", "supply straps, 5.4 um pitch, halved on M5 and M6 over the lane array"
+   "M8, M9", "supply straps only, no signal"
+
+Pins
+====
+
+There are 401 signal pins, all on the die edge. Positions are the pin centres in the LEF of
+r09.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 12 10 8 30 40
+
+   "Edge", "Pins", "Layer", "Span", "Pitch"
+   "north", "276", "M5", "x = 2.172 to 215.580 um", "0.768 um (16 tracks), 46 steps of 0.816 um (17 tracks) to fill the core width"
+   "west", "125", "M4", "y = 2.172 to 67.116 um", "0.528 um (11 tracks), 11 steps of 0.480 um (10 tracks)"
+
+Every pin is 0.024 um wide and 0.084 um deep. The west pins lie below the west line store,
+which blocks M1 to M4 on that edge from its halo at y = 67.12 um upwards. From the north end
+down they are ``clk`` (67.116 um), ``rst_n``, ``hclk``, ``hresetn``, the AHB-Lite port,
+``irq``, ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[15]`` and ``scan_out[0]`` to
+``scan_out[15]``, with ``scan_out[15]`` at 2.172 um.
+
+The pin order file (``pin_order.csv``, written by ``scripts/pin_order.py``) lists every pin
+with its edge and direction. Its north list runs west to east, bit 0 first, and is the port
+order of the abutting network interface: by AXI channel (AR, R, then the stream) and within a
+channel in the order of the interface specification's port table, section North edge. The
+network interface must bring its pins out in the same order facing the block. The west list
+runs north to south.
+
+Supply
+======
+
+The block is fed on M9. The LEF of r09 gives 25 VDD and 25 VSS straps, 2 um wide and
+vertical, from y = 2.151 to 153.369 um. They come in groups of four (VDD, VSS, VDD, VSS at
+4 um pitch), one group every 16.667 um, with the groups centred on x = 17.197 + 16.667 k um
+(k = 0 to 11) and a group of two at the east edge (VDD at 211.201 um, VSS at 215.201 um).
+M8 carries the same groups horizontally below them. Bumps or the chip's top via layer must
+land on the M9 straps, each on straps of its own rail only. A pad wider than 6.67 um always
+covers straps of both rails, so the connection must select the right ones.
+
+The IR figure assumes a 4 x 3 bump array on a 50 um pitch, centred on the die, VDD and VSS
+alternating in both directions, with 16 um pads. Bump columns are at x = 33.864, 83.864,
+133.864 and 183.864 um and rows at y = 27.760, 77.760 and 127.760 um, with VDD at the
+south-west bump. Each pad lies over one strap group, and the IR check feeds it at 32 points on
+the two straps of its own rail under the pad, 192 points a rail.
+
+The chip's bump grid is not known. If it differs in pitch, offset or rail assignment, the
+feed points must be written again from the chip's bumps (``scripts/power_sources.py`` into
+``signoff/monviso_bumps.toml``), and the power and IR checks run again on this layout with
+``signoff run signoff/monviso.toml --only power,ir``. The worst drop sits where a rail's
+bumps are farthest, so a different grid moves it as well as changing it. A chip grid that
+feeds the block from above without bumps on it must still connect to these M9 straps. Note
+that the committed feed points were written from an earlier outline. They lie 0.216 um off
+the strap centres and 0.135 um off the pad centres, still within the straps.
+
+Clocks
+======
+
+``clk`` and ``hclk`` enter on the west edge on M4 (y = 67.116 and 66.060 um). They are
+asynchronous to each other in the functional mode. In shift mode both run at 10 ns and in
+phase. The models of r09 give these pin loads:
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   "Pin", "SS model", "FF model", "Largest transition in the model"
+   "``clk``", "2.58 fF", "3.04 fF", "319 ps"
+   "``hclk``", "2.48 fF", "2.94 fF", "319 ps"
+
+The clock report of the r09 layout (as ``make clock-final`` writes it) gives these arrivals
+of the routed tree at the clock pins of each group:
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 12 10 30 12 12 12 12
+
+   "Clock", "Corner", "Sinks", "Min (ps)", "Mean (ps)", "Max (ps)", "Spread (ps)"
+   "``clk``", "SS", "2,459 registers", "289.1", "300.4", "314.1", "25.0"
+   "``clk``", "SS", "9,968 registers behind clock gates", "288.7", "302.0", "319.0", "30.3"
+   "``clk``", "SS", "11 SRAM clock pins", "226.0", "253.5", "270.0", "44.0"
+   "``clk``", "FF", "2,459 registers", "171.8", "177.1", "186.1", "14.3"
+   "``clk``", "FF", "9,968 registers behind clock gates", "159.0", "173.8", "184.3", "25.3"
+   "``clk``", "FF", "11 SRAM clock pins", "129.4", "143.9", "151.9", "22.5"
+   "``hclk``", "SS", "232 registers", "127.0", "128.8", "130.9", "3.9"
+   "``hclk``", "FF", "232 registers", "72.0", "74.3", "77.7", "5.7"
+
+The SRAM clock pins are hung 30 to 50 ps ahead of the registers on purpose, because the SRAM
+models need 50 ps of input hold. In r08, whose layout r09 rebuilt byte for byte, sign-off
+measured a clock skew of 31.9 ps and a clock slew of 27.5 ps, and the registers on port paths
+lie within 11.0 ps of the mean (the port skew).
+
+The port budgets count from the mean arrival at the registers, which sign-off measured in
+r08 as 302.9 ps at SS and 176.7 ps at FF for ``clk``, and 128.0 ps and 73.9 ps for ``hclk``.
+The constraints put each budget on a register clock pin that arrives at that mean. The SoC
+therefore meets the budgets as specified if its interface registers are clocked at the
+block's mean register arrival. Any lead or lag of the SoC's interface clocks against it comes
+out of the budget or adds to it.
+
+These arrivals, like the clock report's, are counted behind the ``BUFx2`` driving cell that
+the block's constraints put on every input. The models give the tree from the bare pin as
+``max_clock_tree_path`` and ``min_clock_tree_path``, indexed by the transition at the pin, so
+the two are not measured from the same point:
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   "Clock", "Corner", "Latest tree path at 0 ps transition", "Earliest tree path at 0 ps transition"
+   "``clk``", "SS", "291.4 to 295.9 ps", "185.9 to 187.4 ps"
+   "``clk``", "FF", "174.2 to 181.9 ps", "112.8 to 114.6 ps"
+   "``hclk``", "SS", "98.2 to 105.4 ps", "88.3 to 94.8 ps"
+   "``hclk``", "FF", "64.3 to 67.1 ps", "55.6 to 57.1 ps"
+
+The slow model's ``minimum_period`` of ``clk`` reads 909.0 ps, the constrained period, although
+setup closes with +22.0 ps in r09, and the fast model's reads 505.8 ps. We did not trace how
+the model derives it, so it should not be read as the block's highest frequency.
+
+Port timing
+===========
+
+The budgets are the specification's. In the block's constraints every input and output has a
+maximum delay of its budget and a minimum delay of 0, both counted from the mean register
+arrival of its clock.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   "Ports", "Budget", "Clock"
+   "``m_axi_*`` inputs and outputs", "360 ps", "``clk``"
+   "``m_axis_tvalid``, ``tdata``, ``tlast``, ``tuser``", "410 ps", "``clk``"
+   "``m_axis_tready``", "360 ps", "``clk``"
+   "``s_ahb_*``, ``hresetn``, ``irq``", "1,000 ps", "``hclk``"
+   "``scan_in``, ``scan_out`` (in func)", "360 ps", "``clk``, chain 15 on ``hclk``"
+
+The budgets are not numbers in the Liberty models. A model holds the block's own part of each
+port path, measured from its clock pin with the clock tree inside, as setup and hold arcs at
+the inputs and clock-to-output delays at the outputs. An SoC timed with the models checks its
+own part against these arcs. A flat run with the netlist and the SPEF reads ``monviso.sdc``,
+which holds the budgets themselves. The table gives the arcs at 0 ps transition and with no
+load beyond the pin, as the models of r09 state them. For an output the range runs from the
+earliest to the latest arc over its bits.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   "Ports", "Arc", "SS model (ps)", "FF model (ps)"
+   "AXI inputs (``arready``, ``rdata``, ``rresp``, ``rvalid``)", "setup", "-150.8 to -51.9", "-98.8 to -51.4"
+   "AXI inputs", "hold", "166.4 to 233.8", "117.5 to 145.0"
+   "``m_axis_tready``", "setup", "63.6 to 68.0", "12.4 to 21.1"
+   "``m_axis_tready``", "hold", "185.8 to 196.4", "125.8 to 131.9"
+   "AHB inputs and ``hresetn``", "setup", "48.2 to 433.4", "13.6 to 213.2"
+   "AHB inputs and ``hresetn``", "hold", "-102.5 to 48.4", "-24.4 to 40.8"
+   "AXI AR outputs", "clock to output", "356.1 to 426.3", "205.2 to 234.8"
+   "``m_axi_rready``", "clock to output", "484.1 to 518.0", "276.6 to 293.7"
+   "stream outputs", "clock to output", "346.8 to 438.2", "201.6 to 243.4"
+   "AHB outputs and ``irq``", "clock to output", "207.8 to 357.3", "117.6 to 180.6"
+
+Against the budgets the slow model leaves room. An AXI input that arrives its full 360 ps
+after the mean register arrival is still roughly 300 ps inside the latest setup arc, and the
+latest stream output settles roughly 350 ps earlier than the 410 ps budget needs, both before
+the 27 ps clock uncertainty.
+
+Constant outputs and unread inputs have no arcs: ``m_axi_arid``, ``arlen``, ``arsize``,
+``arburst``, ``arlock``, ``araddr[6:0]``, the 16 zero bits of ``m_axis_tdata``, ``m_axi_rid``,
+``m_axi_rlast`` and ``s_ahb_htrans[0]``. ``scan_en`` and ``test_mode`` have no arcs either,
+because the functional mode holds them at 0. ``rst_n`` has a setup arc only (-185.8 ps at SS,
+-119.8 ps at FF), since the block bounds its release by one engine period and checks no hold
+on it.
+
+Hold at the inputs is left to the SoC. The minimum input delay of 0 lets the block assume
+that an input changes no earlier than the mean register arrival, 176.7 ps after the clock
+edge at the ``clk`` pin at FF. The hold arcs state what the block needs in the terms of its
+pin. At FF an AXI input must stay until 145.0 ps after the ``clk`` edge at the pin, TREADY
+until 131.9 ps, and an AHB input until 40.8 ps after the ``hclk`` edge. At SS the AXI figure
+is 233.8 ps. An SoC driver clocked at the block's mean register arrival meets these with any
+path. One clocked earlier, or balanced to the bare pin, must add delay.
+
+At the outputs the block's minimum output delay of 0 assumes a receiver without hold
+requirement at the mean arrival. The earliest output changes come 201.6 ps (stream), 205.2 ps
+(AXI) and 117.6 ps (AHB) after the clock edge at the pin at FF, which is 24.9 ps, 28.5 ps and
+43.7 ps after the mean register arrival. The receiver's hold time and its clock skew against
+the block must fit within that.
+
+The project's view check (``make check-views``) times a small top that holds the block as
+its Liberty model, with the functional budgets and a propagated top clock of zero latency,
+against the flat routed block, one corner a session. Every port group's worst setup and hold
+slack agreed within 1.0 ps at SS and FF, against a tolerance of 3 ps. Three points came out of
+it that a top must observe:
+
+* Time the block with propagated clocks. With an ideal clock the timer subtracts the model's
+  clock tree path from the arcs, and a top that set the ideal latency to the mean register
+  arrival read the AXI inputs up to 107 ps optimistic at SS and 61 ps at FF.
+* The clock-to-output arcs carry no derate, while the setup and hold arcs already hold the
+  block's 5%. The top must apply its own derates, as the views' constraints do.
+* The release of ``rst_n`` is bounded inside the block by ``set_max_delay
+  -ignore_clock_latency``. The model turns that bound into a setup arc that still contains
+  the clock insertion, so it reads about 260 ps optimistic at SS and 160 ps at FF. Time the
+  reset release against one engine period at chip level from the flat netlist, or with that
+  margin.
+
+Resets and modes
+================
+
+The two domains reset separately, as the interface specification gives in section Resets.
+
+* ``rst_n`` resets the engine domain. It asserts asynchronously and is released through the
+  two-flop reset synchronizer, two ``clk`` edges after it rises. ``clk`` must run during the
+  reset, because every other engine flop resets synchronously. ARVALID, RREADY and TVALID stay
+  low until it ends. AXI drops outstanding reads only when both ends reset, so the network
+  interface must be reset with the engine.
+* ``hresetn`` resets the AHB domain. It is released synchronously to ``hclk`` and timed as an
+  AHB input (1,000 ps). The registers return to their reset values and the engine finishes
+  the frame in progress.
+
+Scan shift runs at 100 MHz. To enter it:
+
+1. Set both clocks to 10 ns and in phase, as the shift constraints assume.
+2. Set ``test_mode`` to 1. The engine reset then follows ``rst_n`` directly instead of the
+   reset synchronizer, so the tester controls it.
+3. Set ``scan_en`` to 1. Every scan flop then loads its scan input, and every clock gate is
+   enabled, so the gated lanes, banks and seam rows shift too.
+4. Hold ``rst_n`` and ``hresetn`` high and steady while shifting. A chain needs as many cycles
+   as it has flops before its first bit reaches ``scan_out``.
+
+``scan_en`` and ``test_mode`` are static in the functional mode and must be 0 there. After
+shifting, both domains must be reset before functional use, because every flop holds scan
+data. The two reset synchronizer flops and the SRAMs are in no chain.
+
+The 16 chains hold 12,657 flops. Chains 0 to 14 hold the ``clk`` flops, directly clocked or
+behind a clock gate, and chain 15 the ``hclk`` flops, so no chain crosses a clock domain.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Every stage inverts, because the
+kit's scan flop has only an inverted output, so a chain of odd length returns the complement
+of the bits shifted in. Lengths and parity are from ``scan_chains.txt`` of r09.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 20 15 15 50
+
+   "Chains", "Clock", "Flops each", "Output"
+   "0, 2, 3, 5, 6, 8, 9, 11, 12, 14", "``clk``", "828", "the bits as shifted in"
+   "1, 4, 7, 10, 13", "``clk``", "829", "the complement of the bits shifted in"
+   "15", "``hclk``", "232", "the bits as shifted in"
+
+Power and IR drop
+=================
+
+The power and IR checks run on the r09 layout put the block at 101.93 mW on the sign-off
+workload, the testbench's sustained streaming run (activity from 5,043.1 to 12,489.7 ns) in
+the functional mode at TT and 0.700 V. Glitch power is left out, because the activity comes
+from a run without cell delays.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   "Part", "Internal (mW)", "Switching (mW)", "Total (mW)"
+   "standard cells (leakage 0.06 mW)", "20.17", "12.81", "33.04"
+   "SRAM macros, their own Liberty power (leakage 1.42 mW)", "25.69", "0.79", "27.89"
+   "SRAM macros, the specification's figures that sign-off adds", "", "", "41.00"
+   "total", "", "", "101.93"
+
+Sign-off adds the specification's figure for each macro type (3 mW for a window bank, 6 mW
+for a line store and 5 mW for the fetch buffer) to each macro's own Liberty power. The macro
+power it uses, 68.89 mW, is therefore above the specification's 41 mW for the 11 macros. With
+the specification's macro figure alone the block would draw about 74 mW. The SoC's power
+budget should carry the block at 101.9 mW until the SRAMs have real models.
+
+The same run gives a worst static drop of 13.82 mV (1.97%) on VDD and 14.15 mV (2.02%) on
+VSS at the workload, which is 17.27 mV and 17.69 mV (2.47% and 2.53%) at 1.25 times it,
+against the specification's 3% (21.0 mV). Both worst points lie in the bottom corners beside
+the outer window banks, about 66 um from the nearest feed point of their rail. The figure is
+an upper bound on the macro power and holds only for the bump plan above. The IR report,
+Static IR drop, gives the worst locations, the maps and the power behind the figure.
+
+What is not signed off or not checked
+=====================================
+
+* The SRAMs have no layout, so DRC and LVS treat them as black boxes, and one typical timing
+  view serves both corners. Their power is their Liberty figure plus the specification's.
+* The kit has no antenna rules. DRC judged 0 markers in r09, and the deck does not judge the
+  102,176 markers in 15 rules that stock blocks break too (r08).
+* The IR drop is static only, at an assumed bump plan with ideal supplies at the feed points.
+  Dynamic drop and current density are not judged.
+* The flush test shifts every chain, but capture is not tested, no capture-mode constraints
+  exist, and there is no fault coverage figure. The SRAMs have no test.
+* No chip-level flow has read the views yet. ``make check-views``, which times the models
+  against the flat block, and the four-state check with bus traffic and mid-frame resets were
+  added after r09 and are not part of its record.
