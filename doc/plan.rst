@@ -676,8 +676,8 @@ orientation is R0 or MY only, chosen so that the pin edge faces the logic.
   42 um high, centred, so 21 um remain at each end.
 * Above the bank row a band across the width holds the slot registers and select
   multiplexers, with the lane array in the centre above it.
-* The two line stores sit against the west and east edges from 44 to 128 um, pins
-  towards the centre (the west one in MY).
+* The two line stores sit against the west and east edges at their north ends, from
+  69.12 to 153.12 um, pins towards the centre (the west one in MY).
 * The fetch buffer sits at the north edge, just east of the west line store, under the
   west end of the ``m_axi_r*`` pins. Fetch and reconstruction lie between it and the banks.
 * The output FIFO and the stream master sit in the east part of the north edge, under
@@ -691,14 +691,19 @@ Pins
 The north edge holds all 276 AXI and stream pins (71 on the AR channel, 137 on R and
 68 on the stream), in the order of the abutting network interface, which is by AXI channel
 and then in the order of the port table. They are on M5, whose vertical tracks have a
-pitch of 48 nm. At a pin pitch of 0.672 um (14 tracks) the row spans 275 x 0.672 =
-185 um, leaving about 7.5 um at each corner of the 200 um edge. One layer is enough,
-and M7 stays free for the signals that cross the north part of the block.
+pitch of 48 nm. The pins script spreads them evenly over the whole edge, each on the
+nearest track, from x = 2.172 to 215.580 um. That gives steps of 0.768 um (16 tracks),
+with 46 steps of 0.816 um (17 tracks) to fill the core width. The first plan set a
+fixed 0.672 um pitch over 185 um of a 200 um edge. One layer is enough, and M7 stays
+free for the signals that cross the north part of the block.
 
-The west edge holds 125 pins on M4 (horizontal, 48 nm pitch). The west line store
-blocks M1 to M4 from 44 to 128 um, so the pins avoid that span. The clocks, resets,
-AHB port and ``irq`` (91 pins) sit beside the bank row at 0.432 um (9 tracks) over
-39 um. The 34 scan pins sit above the line store at 0.336 um (7 tracks) over 11 um.
+The west edge holds 125 pins on M4 (horizontal, 48 nm pitch). The west line store and
+its halo block M1 to M4 from y = 67.12 um upwards, so all the west pins lie below it,
+spread from y = 2.172 to 67.116 um in steps of 0.528 um (11 tracks), with 11 steps of
+0.480 um (10 tracks). From the north end down they are ``clk``, ``rst_n``, ``hclk``,
+``hresetn``, the AHB port, ``irq``, ``scan_en``, ``test_mode``, then the 16 scan inputs
+and the 16 scan outputs. The first plan put the scan pins above a lower line store,
+which moved north when the floorplan was built.
 
 The pin order is kept in the repository and delivered with the hand-off views.
 
