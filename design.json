@@ -84,7 +84,8 @@
       "+test=reset_engine",
       "+test=reset_ahb",
       "+test=registers",
-      "+test=model_case"
+      "+test=model_case",
+      "+test=write_buffer"
     ]
   },
   "spec": "doc/plan.rst",

@@ -258,29 +258,6 @@ module monviso_tb;
     end
   end
 
-  // HELD CONFIGURATION WRITES
-  // A configuration write behind a START completes only once the start is acknowledged, so
-  // never before the frame's first read request.
-  logic held_write_watch = 1'b0;
-  logic frame_read_seen = 1'b0;
-  logic config_write_data_phase = 1'b0;
-
-  always @(posedge clk) begin
-    if (m_axi_arvalid === 1'b1) frame_read_seen <= 1'b1;
-  end
-
-  always @(posedge hclk) begin
-    if (!hresetn) begin
-      config_write_data_phase <= 1'b0;
-    end else if (s_ahb_hreadyout === 1'b1) begin
-      if (config_write_data_phase && held_write_watch && !frame_read_seen) begin
-        fail("configuration write behind START completed before the frame's first read request");
-      end
-      config_write_data_phase <= s_ahb_hsel && s_ahb_htrans[1] && s_ahb_hwrite && s_ahb_haddr >= BASE_LOW
-                                 && s_ahb_haddr <= KERNEL4;
-    end
-  end
-
   // FRAME SETTINGS
   function automatic frame_config_t make_config(int width_tiles, int height_tiles, logic [39:0] base,
                                                 logic [107:0] kernel, logic [11:0] attributes);
@@ -340,6 +317,7 @@ module monviso_tb;
   logic [11:0] frame_pixels [MAX_PIXELS];
   logic [11:0] filtered_pixels [MAX_PIXELS];
   beat_t reference_beats [$];
+  frame_config_t reference_settings;
   longint start_cycle;
 
   // SERVICES
@@ -497,6 +475,7 @@ module monviso_tb;
     width = 64 * int'(settings.width_tiles);
     height = 32 * int'(settings.height_tiles);
     first = first_block(settings);
+    reference_settings = settings;
 
     // decode
     for (int block_row = 0; block_row < height / 4; block_row++) begin
@@ -1186,6 +1165,7 @@ module monviso_tb;
     frame_config_t first;
     frame_config_t second;
     frame_config_t changed;
+    frame_config_t wider;
     logic [11:0] address;
     logic [31:0] mask;
     logic [31:0] patterns [4];
@@ -1356,20 +1336,75 @@ module monviso_tb;
     build_reference(changed);
     u_memory.begin_frame(changed.base, changed.base + 40'(frame_bytes(changed)), changed.attributes);
     check_configuration(changed, "after the held writes");
-    frame_read_seen = 1'b0;
-    held_write_watch = 1'b1;
+
+    // A wider GEOMETRY right behind START waits for the engine's acknowledge, so the frame's bursts
+    // and beats keep the captured width and only the register changes. Counted from the end of
+    // START, the wait covers the request's crossing, four validation cycles and the acknowledge's
+    // crossing. A two-flop crossing takes more than one period of the receiving clock, so the write
+    // ends more than five clk periods after START.
+    wider = changed;
+    wider.width_tiles = changed.width_tiles + 6'd1;
     u_ahb.push(1'b1, 1'b1, 3'd2, CONTROL, 32'h1);
-    u_ahb.push(1'b1, 1'b1, 3'd2, GEOMETRY, geometry_word(changed));
+    u_ahb.push(1'b1, 1'b1, 3'd2, GEOMETRY, geometry_word(wider));
     ahb_collect(2);
-    held_write_watch = 1'b0;
     start_cycle = clk_cycle;
     expect_okay(collected[0], "START");
     expect_okay(collected[1], "GEOMETRY write right behind START");
+    if (2.0 * real'(collected[1].wait_states + 1) <= 5.0 * period_ns) begin
+      fail($sformatf("GEOMETRY write right behind START ended %0d hclk cycles after it, before the acknowledge",
+                     collected[1].wait_states + 1));
+    end
     $display("registers: the GEOMETRY write right behind START waited %0d cycles", collected[1].wait_states);
-    finish_frame(changed, 20000, "frame with the new values");
+    finish_frame(changed, 20000, "frame started before the GEOMETRY write");
+    check_register(GEOMETRY, geometry_word(wider), "GEOMETRY written behind START");
     clear_done();
     read_status(value);
     if (value != 32'h0) fail($sformatf("STATUS %h at the end", value));
+  endtask
+
+  task automatic test_write_buffer();
+    frame_config_t settings;
+    logic [63:0] state;
+    int first_beat;
+
+    // Two tile columns, so that half the tiles have first-column rows with their side-register reads.
+    // The first burst of tile (0, 2) is held until the stencil has caught up with reconstruction,
+    // and the bursts queued behind it then arrive back to back.
+    settings = make_config(2, 3, memory_base + 40'h3_0000, dense_kernel(), 12'h003);
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 4;
+    u_memory.slow_address.push_back(settings.base + 40'h1000);
+    u_memory.slow_cycles.push_back(3600);
+
+    // short TREADY gaps while reconstruction runs ahead of the stencil
+    u_monitor.random_state = 64'h4;
+    u_monitor.ready_percent = 96;
+    u_monitor.ready_run_max = 2;
+    prepare_frame(settings, TEXTURE, 64'h9B9B);
+    first_beat = 0;
+    while (reference_beats[first_beat].tile_y != 8'd2) first_beat++;
+    start_frame();
+
+    // stalls of 16 to 24 cycles once the stencil follows reconstruction through tile (0, 2)
+    fork
+      begin
+        state = 64'h57A1;
+        while (u_monitor.accepted < first_beat) @(posedge clk);
+        u_monitor.ready_run_max = 1;
+        for (int stall = 0; stall < 12 && u_monitor.remaining() > 0; stall++) begin
+          state = random_advance(state);
+          u_monitor.ready_percent = 0;
+          repeat (16 + int'(random_value(state) % 64'd9)) @(posedge clk);
+          state = random_advance(state);
+          u_monitor.ready_percent = 100;
+          repeat (100 + int'(random_value(state) % 64'd61)) @(posedge clk);
+        end
+      end
+    join_none
+    finish_frame(settings, 40000, "write_buffer");
+    if (u_memory.slow_bursts_applied != 1) fail("the burst of tile (0, 2) was not held");
+    u_monitor.ready_percent = 100;
+    clear_done();
   endtask
 
   // MODEL CASES
@@ -1482,6 +1517,7 @@ module monviso_tb;
       "reset_ahb": test_reset_ahb();
       "registers": test_registers();
       "model_case": test_model_case();
+      "write_buffer": test_write_buffer();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (50) @(posedge clk);
