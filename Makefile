@@ -34,7 +34,7 @@ include flow/route.mk
 
 .PHONY: synth equiv equiv-placed early count ci ci-function ci-layout ci-early FORCE
 .PHONY: release signoff signoff-layout signoff-run scan-flush xcheck xcheck-rtl vt-share-final check-final clock-final
-.PHONY: check-views
+.PHONY: check-views bench-probes
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -57,7 +57,7 @@ count: $(NETLIST)
 # a run, once it fails. The last line counts the steps.
 SIGNOFF_THREADS := 8
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-function ci-layout equiv-placed ci-early check_scan
+CI_STEPS := ci-function bench-probes xcheck-rtl ci-layout equiv-placed ci-early check_scan
 
 # Steps $(1) with the layout step $(2), each line of the summary headed $(3)
 define run_steps
@@ -111,6 +111,11 @@ scan-flush: $(FINAL_NETLIST)
 
 xcheck: $(FINAL_NETLIST)
 	python3 scripts/xcheck.py --netlist $(FINAL_NETLIST) --top $(TOP) --out $(CHECKS_DIR)/xcheck --sim "$(SIM_NETLIST)"
+
+# The bench's runs on the RTL with the internal scoreboards bound in: bank writes against the
+# model's pixels and the write buffer's order, drained block rows and the row schedule
+bench-probes:
+	python3 scripts/bench_probes.py --design design.json --out $(CHECKS_DIR)/bench_probes --sim "$(SIM_RTL)"
 
 xcheck-rtl:
 	python3 scripts/xcheck.py --design design.json --top $(TOP) --out $(CHECKS_DIR)/xcheck_rtl --sim "$(SIM_RTL)"
