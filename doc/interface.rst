@@ -221,7 +221,7 @@ them changes the data.
    :widths: 30 70
 
    "Requests", "Outcome"
-   "stencil read and buffered reconstruction write on one window bank", "The stencil read wins. The write waits in the 8-entry write buffer, which writes up to two words a cycle into banks the stencil is not reading. When the buffer is full, reconstruction stalls. A slot is rewritten only after the stencil has released it, and read only after its block rows have drained."
+   "stencil read and buffered reconstruction write on one window bank", "The stencil read wins. The write waits in the 8-entry write buffer, which writes up to two words a cycle into banks the stencil is not reading, oldest first, so the words of one bank are written in the order in which reconstruction produced them. When the buffer is full, reconstruction stalls. A slot is rewritten only after the stencil has released it, and read only after its block rows have drained."
    "line-store read and write", "They never meet on a store in the same cycle, by construction. Reads are made in the first output rows of a tile (coded row c with c-2 < 0) and for the side-register load of a first-column tile (the specification, section First-column prefetch). Writes are made in the tile's last output row (c = 29), and an assertion checks that no store is read and written in one cycle. A patch is rewritten only after its last read."
    "fetch-buffer write and reconstruction read", "The read wins and the write waits. While the beat staging is full, RREADY is low. A block row is read only after it is completely written and rewritten only after it has been read."
    "start while BUSY", "OKAY, ignored, sets START_ERROR."

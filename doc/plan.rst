@@ -301,7 +301,8 @@ bank read.
 
 The read is made during row c in any cycle in which its bank, (c+3) mod 8, is free of
 stencil reads. In a first-column row that bank is free while the stencil reads words
-6, 7, 8, 14 and 15, so there are five chances per row. The read may only be made once
+6, 7, 8, 14 and 15. The control makes the read no earlier than the row's seventh beat,
+so it uses four of them (words 7, 8, 14 and 15). The read may only be made once
 block row min((c+3) div 4, 7) of the tile is complete, which is the next row's own
 start condition. If it is not complete, the next row waits and the stencil takes a
 bubble.
@@ -380,7 +381,10 @@ conflicts is in the banks 15 cycles after its read, 9 cycles inside the bound.
 
 Stencil reads always win a bank. Reconstruction's writes go through a shared write
 buffer of 8 entries, which writes up to two words a cycle into banks the stencil is
-not reading. The buffer asserts back-pressure on reconstruction when full.
+not reading. The buffer asserts back-pressure on reconstruction when full. In each
+cycle port 0 writes the oldest entry whose bank the stencil is not reading, and port 1
+the oldest of the other such entries in a different bank, so the words of one bank leave
+in the order in which they arrived.
 
 A behavioural count of this schedule over every phase between the two pipelines
 needed at most 5 entries and a wait of at most 9 cycles for middle-column rows. A
