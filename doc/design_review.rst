@@ -79,7 +79,7 @@ states the result of the latest bench run.
      - Reading word 0 of all five rows during words 12 to 14 read row c+3 before its block row was known to be complete.
      - serious
      - One read per row, word 0 of row c+3, made only once block row min((c + 3) div 4, 7) is complete, else a bubble.
-     - test=slow_memory (12 bursts held 200 cycles, 10 in the first tile column): pass
+     - test=slow_memory (12 bursts held 200 cycles, 10 in the first tile column): pass, though it never makes a row wait for a block row inside a tile. test=write_buffer does, and the bench's RTL scoreboards (make bench-probes) check that no bank word is read before it is written: pass
    * - S2 reset and toggles
      - A reset of the domain that drives a toggle flips it back and the receiver sees a false start or done.
      - serious
