@@ -8,3 +8,5 @@ r06,cccb517,signoff,13.8,0,-156,0,0,9331,48534,first whole sign-off; shift-mode 
 r07,d23bd91,signoff,22.0,0,3.9,0,0,9413,48304,second whole sign-off; every check passes but record (no runs/signoff.csv)
 r08,d23bd91,signoff,22.0,0,3.9,0,0,9413,48304,whole sign-off with --record: SIGNOFF PASS; IR 2.02% at the workload
 r09,d23bd91,signoff,22.0,0,3.9,0,0,9413,48304,make signoff from a clean checkout of 2d06a58: byte-identical DEF; SIGNOFF PASS with record; own checks 7 passed
+r10,d23bd91,eco,16.9,0,6.8,0,0,9413,48304,make eco on the signed-off database: nothing to repair; 7_eco.def equals 6_final.def; own extraction
+r11,d23bd91,signoff,22.0,0,3.9,0,0,9413,48304,whole sign-off with --record at 60f2968 (write-buffer run; feed points on the straps): SIGNOFF PASS; IR 2.00%; control mutants 90%

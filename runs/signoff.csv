@@ -11,7 +11,7 @@ monviso,exceptions,16
 monviso,hold_slack_ns,0.003944
 monviso,max_delays_ns,5.909
 monviso,period_ns,0.909
-monviso,power_mw,101.927
+monviso,power_mw,101.925
 monviso,setup_slack_ns,0.022033
 monviso,synth_cells,48371
 monviso,timed_endpoints,53361
