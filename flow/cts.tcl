@@ -239,7 +239,14 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
   }
 }
 puts "CTS hold misses before repair: $misses"
-repair_timing -hold -hold_margin 10
+
+# Only the misses are repaired here. The routing stage pads hold to its margin on global routes,
+# which read several ps worse than these placement estimates, so a margin at this step adds cells
+# in places that the later repair would not choose. The kit's HB delay cells fall under the *xp*
+# pattern above and are freed for the hold repair alone, where one replaces a BUFx2 at four
+# fifths of its area.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 0
 set hold_count [llength [$block getInsts]]
 
 detailed_placement

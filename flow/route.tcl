@@ -58,15 +58,22 @@ if {$overflow > 0} {
 }
 
 # TIMING ON GLOBAL ROUTES
-# Hold is repaired only where it misses the margin, which covers the difference between global
-# routes and extracted wires; the tree step padded the rest already.
+# Hold is padded to a margin that covers the difference between global routes and extracted
+# wires. The tree step repaired only its misses.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 set repair_count [llength [$block getInsts]]
 global_route -start_incremental
+
+# Case analysis holds scan_en and test_mode, so the nets behind them carry no slew in this timing.
+# They are freed while the design is repaired, because sign-off judges their slew at SS.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0
+# HB delay cells for hold, as in the tree step
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10 -hold_missed_only
 detailed_placement
 global_route -end_incremental
@@ -130,4 +137,5 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/6_final_limits.rpt

@@ -6,6 +6,8 @@ set scan_dbu [$scan_block getDbUnitsPerMicron]
 # Chains 0 to 14 on clk, chain 15 on hclk
 set scan_domains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} hclk {15}}
 set scan_enable_fanout 12
+# Cost of a clock gate change in the chain order, in database units (5 um)
+set scan_gate_step [expr {5 * $scan_dbu}]
 
 if {[info exists ::env(SCAN_CHAINS_FILE)]} {
   set scan_chains_file $::env(SCAN_CHAINS_FILE)
@@ -118,6 +120,58 @@ proc scan_sink_flops {net} {
 proc scan_location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock gate in front of a clock pin, through buffers, or empty for a free-running register
+proc scan_clock_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set inputs [scan_signal_inputs $inst]
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# Orders {x y gate payload} items by nearest neighbour from the westmost one. A step onto a flop
+# behind another clock gate counts scan_gate_step more, because such a pair splits near the clock
+# root and its shift path then needs a hold cell about one time in four.
+proc scan_gate_order {items} {
+  set left [lsort -integer -index 0 $items]
+  set current [lindex $left 0]
+  set left [lrange $left 1 end]
+  set order [list [lindex $current 3]]
+  while {[llength $left]} {
+    lassign $current x y gate
+    set best_index 0
+    set best_cost ""
+    set index 0
+    foreach item $left {
+      set cost [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+      if {[lindex $item 2] ne $gate} {
+        set cost [expr {$cost + $::scan_gate_step}]
+      }
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set best_index $index
+      }
+      incr index
+    }
+    set current [lindex $left $best_index]
+    set left [lreplace $left $best_index $best_index]
+    lappend order [lindex $current 3]
+  }
+  return $order
 }
 
 # Orders {x y payload} items in an even number of horizontal bands, alternately west to east
@@ -240,8 +294,9 @@ puts "scan stitch: $scan_first_stages synchronizer first stages kept ahead of th
   [array size scan_not_last] other crossing ends kept off the chain tails"
 
 # CHAIN ORDER
-# Each clock's flops are cut by y into bands of equal count, one band a chain, and each band
-# is ordered as a serpentine. A synchronizer pair moves as one unit.
+# Each clock's flops are cut by y into bands of equal count, one band a chain. Each band is
+# ordered by nearest neighbour, so that most shift paths join flops of one gated branch, whose
+# clock paths part late and need no hold cell. A synchronizer pair moves as one unit.
 set scan_chains [dict create]
 dict for {clock chains} $scan_domains {
   set units {}
@@ -254,7 +309,7 @@ dict for {clock chains} $scan_domains {
     if {[info exists scan_second_of($inst)]} {
       lappend members $scan_second_of($inst)
     }
-    lappend units [list {*}[scan_location $inst] $members]
+    lappend units [list {*}[scan_location $inst] $members [scan_clock_gate [$inst findITerm CLK]]]
     incr total [llength $members]
   }
   set chain_count [llength $chains]
@@ -275,7 +330,7 @@ dict for {clock chains} $scan_domains {
       incr position
     }
     set order {}
-    foreach members [scan_serpentine $band] {
+    foreach members [scan_gate_order [lmap unit $band {list {*}[lrange $unit 0 1] [lindex $unit 3] [lindex $unit 2]}]] {
       lappend order {*}$members
     }
     for {set moves 0} {$moves < [llength $order] && [info exists scan_not_last([lindex $order end])]} {incr moves} {
