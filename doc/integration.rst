@@ -4,14 +4,14 @@ Monviso-STE integration notes
 
 Monviso-STE is one flat ASAP7 block, ``monviso``, with an AXI4 read master and an
 AXI4-Stream master on the engine clock ``clk`` (909 ps) and an AHB-Lite register slave on
-``hclk`` (2.0 ns). It holds 56,377 placed cells and 11 SRAM macros. These notes are for the
+``hclk`` (2.0 ns). It holds 54,998 placed cells and 11 SRAM macros. These notes are for the
 engineer who places the block in the SoC. Ports and registers are given in the interface
 specification, and the function and the floorplan in the specification.
 
-The layout is the one signed off in run r09 (SIGNOFF PASS). It has not changed since, and
-later builds rebuilt its routed DEF byte for byte. Every figure below names the run that made
-it. Power and IR figures come from the power and IR checks run on the r09 layout, which read
-the same routed DEF (sha256 ``55cfbf53e5fa73dd``) and gave the power that r09 recorded.
+The layout is the one signed off in run r13 (``make signoff`` at commit 709bee3, SIGNOFF PASS),
+whose routed DEF has the sha256 ``6c3078e92b59a9e7``. Every figure below comes from that run,
+its hand-off views and its own checks, unless it names another run. The model figures are read
+from its Liberty models by ``scripts/model_summary.py``.
 
 Hand-off views
 ==============
@@ -45,7 +45,7 @@ come first.
    "``ir_report.rst``, ``ir_report.txt``, ``VDD_ir_map.png``, ``VSS_ir_map.png`` and their ``.txt`` captions", "TT", "static IR drop of the sign-off run that judged the layout, with the power behind it"
 
 The kit has one set of extraction rules, so the two SPEF files hold the same values. They
-differ in the last digit of 179 of their 2.8 million lines. The two ``monviso_views_*.sdc``
+differ in the last digit of 442 of their 2.8 million lines. The two ``monviso_views_*.sdc``
 files call the sign-off installation's own helper for the mean clock arrival, so they do not
 read outside this project. ``monviso.sdc`` has the reference pins resolved to a register of
 the block at the mean clock arrival, so it serves a flat chip-level run with ``monviso.v`` and
@@ -61,7 +61,7 @@ What the views leave out:
 * The SRAMs have one timing view, a typical one, which both corners read. The block's
   constraints double the derate on them (10%). Every arc that passes an SRAM, and the power
   and IR figures, rest on that view and are estimates.
-* The models' ``area`` reads 21,938.26 um\ :sup:`2`, not the outline's 33,861 um\ :sup:`2`.
+* The models' ``area`` reads 21,830.27 um\ :sup:`2`, not the outline's 33,861 um\ :sup:`2`.
   The LEF gives the outline.
 
 Outline and layers
@@ -79,9 +79,9 @@ over the block and reaches it only at its pins and its M9 supply straps.
    :header-rows: 1
    :widths: 25 75
 
-   "Layer", "Use (r09 layout)"
+   "Layer", "Use (r13 layout)"
    "M1, M2", "supply rails under the cell rows, and no signal wire on M1"
-   "M2 to M7", "signals, 491,450 um of wire, of which 19,775 um on M7"
+   "M2 to M7", "signals, 492,961 um of wire, of which 20,441 um on M7"
    "M4 to M7", "clock tree"
    "M4, M5", "pins (west edge on M4, north edge on M5)"
    "M5, M6, M7", "supply straps, 5.4 um pitch, halved on M5 and M6 over the lane array"
@@ -91,7 +91,7 @@ Pins
 ====
 
 There are 401 signal pins, all on the die edge. Positions are the pin centres in the LEF of
-r09.
+r13.
 
 .. csv-table::
    :header-rows: 1
@@ -117,7 +117,7 @@ runs north to south.
 Supply
 ======
 
-The block is fed on M9. The LEF of r09 gives 25 VDD and 25 VSS straps, 2 um wide and
+The block is fed on M9. The LEF of r13 gives 25 VDD and 25 VSS straps, 2 um wide and
 vertical, from y = 2.151 to 153.369 um. They come in groups of four (VDD, VSS, VDD, VSS at
 4 um pitch), one group every 16.667 um, with the groups centred on x = 17.197 + 16.667 k um
 (k = 0 to 11) and a group of two at the east edge (VDD at 211.201 um, VSS at 215.201 um).
@@ -136,26 +136,25 @@ feed points must be written again from the chip's bumps (``scripts/power_sources
 ``signoff/monviso_bumps.toml``), and the power and IR checks run again on this layout with
 ``signoff run signoff/monviso.toml --only power,ir``. The worst drop sits where a rail's
 bumps are farthest, so a different grid moves it as well as changing it. A chip grid that
-feeds the block from above without bumps on it must still connect to these M9 straps. Note
-that the committed feed points were written from an earlier outline. They lie 0.216 um off
-the strap centres and 0.135 um off the pad centres, still within the straps.
+feeds the block from above without bumps on it must still connect to these M9 straps. The
+committed feed points lie on the strap centres (``make power-sources`` writes them).
 
 Clocks
 ======
 
 ``clk`` and ``hclk`` enter on the west edge on M4 (y = 67.116 and 66.060 um). They are
 asynchronous to each other in the functional mode. In shift mode both run at 10 ns and in
-phase. The models of r09 give these pin loads:
+phase. The models of r13 give these pin loads:
 
 .. csv-table::
    :header-rows: 1
    :widths: 20 20 20 40
 
    "Pin", "SS model", "FF model", "Largest transition in the model"
-   "``clk``", "2.58 fF", "3.04 fF", "319 ps"
-   "``hclk``", "2.48 fF", "2.94 fF", "319 ps"
+   "``clk``", "2.45 fF", "2.90 fF", "319 ps"
+   "``hclk``", "2.43 fF", "2.89 fF", "319 ps"
 
-The clock report of the r09 layout (as ``make clock-final`` writes it) gives these arrivals
+The clock report of the r13 layout (as ``make clock-final`` writes it) gives these arrivals
 of the routed tree at the clock pins of each group:
 
 .. csv-table::
@@ -163,22 +162,22 @@ of the routed tree at the clock pins of each group:
    :widths: 12 10 30 12 12 12 12
 
    "Clock", "Corner", "Sinks", "Min (ps)", "Mean (ps)", "Max (ps)", "Spread (ps)"
-   "``clk``", "SS", "2,459 registers", "289.1", "300.4", "314.1", "25.0"
-   "``clk``", "SS", "9,968 registers behind clock gates", "288.7", "302.0", "319.0", "30.3"
-   "``clk``", "SS", "11 SRAM clock pins", "226.0", "253.5", "270.0", "44.0"
-   "``clk``", "FF", "2,459 registers", "171.8", "177.1", "186.1", "14.3"
-   "``clk``", "FF", "9,968 registers behind clock gates", "159.0", "173.8", "184.3", "25.3"
-   "``clk``", "FF", "11 SRAM clock pins", "129.4", "143.9", "151.9", "22.5"
-   "``hclk``", "SS", "232 registers", "127.0", "128.8", "130.9", "3.9"
-   "``hclk``", "FF", "232 registers", "72.0", "74.3", "77.7", "5.7"
+   "``clk``", "SS", "2,459 registers", "280.1", "292.6", "302.2", "22.1"
+   "``clk``", "SS", "9,968 registers behind clock gates", "278.9", "295.9", "313.5", "34.6"
+   "``clk``", "SS", "11 SRAM clock pins", "223.4", "251.9", "269.4", "46.0"
+   "``clk``", "FF", "2,459 registers", "160.3", "172.8", "176.9", "16.6"
+   "``clk``", "FF", "9,968 registers behind clock gates", "161.1", "170.0", "182.7", "21.6"
+   "``clk``", "FF", "11 SRAM clock pins", "127.1", "143.0", "157.7", "30.6"
+   "``hclk``", "SS", "232 registers", "125.7", "127.6", "129.3", "3.6"
+   "``hclk``", "FF", "232 registers", "69.8", "73.4", "76.1", "6.3"
 
 The SRAM clock pins are hung 30 to 50 ps ahead of the registers on purpose, because the SRAM
-models need 50 ps of input hold. In r08, whose layout r09 rebuilt byte for byte, sign-off
-measured a clock skew of 31.9 ps and a clock slew of 27.5 ps, and the registers on port paths
-lie within 11.0 ps of the mean (the port skew).
+models need 50 ps of input hold. In r13 sign-off measured a clock skew of 34.6 ps and a clock
+slew of 27.4 ps, and the registers on port paths lie within 16.1 ps of the mean (the port
+skew).
 
 The port budgets count from the mean arrival at the registers, which sign-off measured in
-r08 as 302.9 ps at SS and 176.7 ps at FF for ``clk``, and 128.0 ps and 73.9 ps for ``hclk``.
+r13 as 293.6 ps at SS and 170.3 ps at FF for ``clk``, and 126.6 ps and 72.9 ps for ``hclk``.
 The constraints put each budget on a register clock pin that arrives at that mean. The SoC
 therefore meets the budgets as specified if its interface registers are clocked at the
 block's mean register arrival. Any lead or lag of the SoC's interface clocks against it comes
@@ -187,21 +186,22 @@ out of the budget or adds to it.
 These arrivals, like the clock report's, are counted behind the ``BUFx2`` driving cell that
 the block's constraints put on every input. The models give the tree from the bare pin as
 ``max_clock_tree_path`` and ``min_clock_tree_path``, indexed by the transition at the pin, so
-the two are not measured from the same point:
+the two are not measured from the same point. At 0 ps transition, rise and fall pooled:
 
 .. csv-table::
    :header-rows: 1
    :widths: 20 20 30 30
 
-   "Clock", "Corner", "Latest tree path at 0 ps transition", "Earliest tree path at 0 ps transition"
-   "``clk``", "SS", "291.4 to 295.9 ps", "185.9 to 187.4 ps"
-   "``clk``", "FF", "174.2 to 181.9 ps", "112.8 to 114.6 ps"
-   "``hclk``", "SS", "98.2 to 105.4 ps", "88.3 to 94.8 ps"
-   "``hclk``", "FF", "64.3 to 67.1 ps", "55.6 to 57.1 ps"
+   "Clock", "Corner", "Latest tree path", "Earliest tree path"
+   "``clk``", "SS", "286.4 to 291.1 ps", "183.4 to 185.2 ps"
+   "``clk``", "FF", "172.0 to 179.4 ps", "110.6 to 112.1 ps"
+   "``hclk``", "SS", "96.8 to 103.9 ps", "87.0 to 93.3 ps"
+   "``hclk``", "FF", "62.9 to 65.5 ps", "53.4 to 54.8 ps"
 
 The slow model's ``minimum_period`` of ``clk`` reads 909.0 ps, the constrained period, although
-setup closes with +22.0 ps in r09, and the fast model's reads 505.8 ps. We did not trace how
-the model derives it, so it should not be read as the block's highest frequency.
+setup closes with +23.3 ps in r13, and the fast model's reads 508.1 ps (``hclk``: 852.7 and
+433.0 ps). We did not trace how the model derives it, so it should not be read as the block's
+highest frequency.
 
 Port timing
 ===========
@@ -225,66 +225,72 @@ The budgets are not numbers in the Liberty models. A model holds the block's own
 port path, measured from its clock pin with the clock tree inside, as setup and hold arcs at
 the inputs and clock-to-output delays at the outputs. An SoC timed with the models checks its
 own part against these arcs. A flat run with the netlist and the SPEF reads ``monviso.sdc``,
-which holds the budgets themselves. The table gives the arcs at 0 ps transition and with no
-load beyond the pin, as the models of r09 state them. For an output the range runs from the
-earliest to the latest arc over its bits.
+which holds the budgets themselves. The table gives the arcs as the models of r13 state them,
+read at 0 ps transition and, for a clock-to-output arc, at the table's smallest load (5.5 fF),
+rise and fall pooled. The range runs over the bits of the group.
 
 .. csv-table::
    :header-rows: 1
    :widths: 30 20 25 25
 
    "Ports", "Arc", "SS model (ps)", "FF model (ps)"
-   "AXI inputs (``arready``, ``rdata``, ``rresp``, ``rvalid``)", "setup", "-150.8 to -51.9", "-98.8 to -51.4"
-   "AXI inputs", "hold", "166.4 to 233.8", "117.5 to 145.0"
-   "``m_axis_tready``", "setup", "63.6 to 68.0", "12.4 to 21.1"
-   "``m_axis_tready``", "hold", "185.8 to 196.4", "125.8 to 131.9"
-   "AHB inputs and ``hresetn``", "setup", "48.2 to 433.4", "13.6 to 213.2"
-   "AHB inputs and ``hresetn``", "hold", "-102.5 to 48.4", "-24.4 to 40.8"
-   "AXI AR outputs", "clock to output", "356.1 to 426.3", "205.2 to 234.8"
-   "``m_axi_rready``", "clock to output", "484.1 to 518.0", "276.6 to 293.7"
-   "stream outputs", "clock to output", "346.8 to 438.2", "201.6 to 243.4"
-   "AHB outputs and ``irq``", "clock to output", "207.8 to 357.3", "117.6 to 180.6"
+   "AXI inputs (``arready``, ``rdata``, ``rresp``, ``rvalid``)", "setup", "-131.8 to -18.4", "-92.2 to -36.2"
+   "AXI inputs", "hold", "128.9 to 217.7", "102.8 to 140.1"
+   "``m_axis_tready``", "setup", "67.1 to 78.1", "23.1 to 33.0"
+   "``m_axis_tready``", "hold", "177.0 to 177.3", "120.9 to 123.7"
+   "AHB inputs and ``hresetn``", "setup", "48.0 to 493.6", "9.4 to 243.5"
+   "AHB inputs and ``hresetn``", "hold", "-65.2 to 62.6", "-14.9 to 47.2"
+   "AXI AR outputs", "clock to output", "350.3 to 423.4", "200.5 to 232.0"
+   "``m_axi_rready``", "clock to output", "476.8 to 519.0", "269.9 to 288.7"
+   "stream outputs", "clock to output", "338.8 to 430.6", "196.8 to 238.7"
+   "AHB outputs and ``irq``", "clock to output", "202.2 to 384.7", "112.3 to 190.2"
+   "``scan_in``", "setup", "-151.1 to 0.3", "-95.1 to -16.6"
+   "``scan_in``", "hold", "39.7 to 223.1", "36.9 to 136.9"
+   "``scan_out``", "clock to output", "408.8 to 586.2", "225.1 to 325.1"
 
 Against the budgets the slow model leaves room. An AXI input that arrives its full 360 ps
-after the mean register arrival is still roughly 300 ps inside the latest setup arc, and the
-latest stream output settles roughly 350 ps earlier than the 410 ps budget needs, both before
+after the mean register arrival is still roughly 270 ps inside the latest setup arc, and the
+latest stream output settles roughly 360 ps earlier than the 410 ps budget needs, both before
 the 27 ps clock uncertainty.
 
 Constant outputs and unread inputs have no arcs: ``m_axi_arid``, ``arlen``, ``arsize``,
 ``arburst``, ``arlock``, ``araddr[6:0]``, the 16 zero bits of ``m_axis_tdata``, ``m_axi_rid``,
 ``m_axi_rlast`` and ``s_ahb_htrans[0]``. ``scan_en`` and ``test_mode`` have no arcs either,
-because the functional mode holds them at 0. ``rst_n`` has a setup arc only (-185.8 ps at SS,
--119.8 ps at FF), since the block bounds its release by one engine period and checks no hold
+because the functional mode holds them at 0. ``rst_n`` has a setup arc only (-106.7 ps at SS,
+-79.6 ps at FF), since the block bounds its release by one engine period and checks no hold
 on it.
 
 Hold at the inputs is left to the SoC. The minimum input delay of 0 lets the block assume
-that an input changes no earlier than the mean register arrival, 176.7 ps after the clock
+that an input changes no earlier than the mean register arrival, 170.3 ps after the clock
 edge at the ``clk`` pin at FF. The hold arcs state what the block needs in the terms of its
-pin. At FF an AXI input must stay until 145.0 ps after the ``clk`` edge at the pin, TREADY
-until 131.9 ps, and an AHB input until 40.8 ps after the ``hclk`` edge. At SS the AXI figure
-is 233.8 ps. An SoC driver clocked at the block's mean register arrival meets these with any
+pin. At FF an AXI input must stay until 140.1 ps after the ``clk`` edge at the pin, TREADY
+until 123.7 ps, and an AHB input until 47.2 ps after the ``hclk`` edge. At SS the AXI figure
+is 217.7 ps. An SoC driver clocked at the block's mean register arrival meets these with any
 path. One clocked earlier, or balanced to the bare pin, must add delay.
 
 At the outputs the block's minimum output delay of 0 assumes a receiver without hold
-requirement at the mean arrival. The earliest output changes come 201.6 ps (stream), 205.2 ps
-(AXI) and 117.6 ps (AHB) after the clock edge at the pin at FF, which is 24.9 ps, 28.5 ps and
-43.7 ps after the mean register arrival. The receiver's hold time and its clock skew against
+requirement at the mean arrival. The earliest output changes come 196.8 ps (stream), 200.5 ps
+(AXI) and 112.3 ps (AHB) after the clock edge at the pin at FF, which is 26.5 ps, 30.2 ps and
+39.4 ps after the mean register arrival. The receiver's hold time and its clock skew against
 the block must fit within that.
 
-The project's view check (``make check-views``) times a small top that holds the block as
-its Liberty model, with the functional budgets and a propagated top clock of zero latency,
-against the flat routed block, one corner a session. Every port group's worst setup and hold
-slack agreed within 1.0 ps at SS and FF, against a tolerance of 3 ps. Three points came out of
-it that a top must observe:
+The project's view check (``make check-views``, a step of ``make signoff``) times a small top
+that holds the block as its Liberty model, with the functional budgets and a propagated top
+clock of zero latency, against the flat routed block, one corner a session. In r13 every port
+group's worst setup and hold slack agreed within 1.1 ps at SS and FF, against a tolerance of
+3 ps, and the LEF's 401 pins matched the pin order file and the routed DEF in side, layer and
+order. Three points came out of it that a top must observe:
 
 * Time the block with propagated clocks. With an ideal clock the timer subtracts the model's
-  clock tree path from the arcs, and a top that set the ideal latency to the mean register
-  arrival read the AXI inputs up to 107 ps optimistic at SS and 61 ps at FF.
+  clock tree path from the arcs. On the r09 layout a top that set the ideal latency to the
+  mean register arrival read the AXI inputs up to 107 ps optimistic at SS and 61 ps at FF.
+  That trial was not repeated on r13.
 * The clock-to-output arcs carry no derate, while the setup and hold arcs already hold the
   block's 5%. The top must apply its own derates, as the views' constraints do.
 * The release of ``rst_n`` is bounded inside the block by ``set_max_delay
   -ignore_clock_latency``. The model turns that bound into a setup arc that still contains
-  the clock insertion, so it reads about 260 ps optimistic at SS and 160 ps at FF. Time the
+  the clock insertion, so it reads about 250 ps optimistic at SS and 146 ps at FF (r13's view
+  check: slack 989.2 against 739.0 ps flat at SS, 977.3 against 830.9 ps at FF). Time the
   reset release against one engine period at chip level from the flat netlist, or with that
   margin.
 
@@ -320,7 +326,10 @@ The 16 chains hold 12,657 flops. Chains 0 to 14 hold the ``clk`` flops, directly
 behind a clock gate, and chain 15 the ``hclk`` flops, so no chain crosses a clock domain.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Every stage inverts, because the
 kit's scan flop has only an inverted output, so a chain of odd length returns the complement
-of the bits shifted in. Lengths and parity are from ``scan_chains.txt`` of r09.
+of the bits shifted in. Lengths and parity are from ``scan_chains.txt`` of r13. Within a
+chain the flops follow the placement: each chain takes a band of rows and orders it by nearest
+neighbour, keeping flops behind one clock gate together, so the order changes with every new
+layout and ``scan_chains.txt`` of the delivered layout is the one to use.
 
 .. csv-table::
    :header-rows: 1
@@ -334,7 +343,7 @@ of the bits shifted in. Lengths and parity are from ``scan_chains.txt`` of r09.
 Power and IR drop
 =================
 
-The power and IR checks run on the r09 layout put the block at 101.93 mW on the sign-off
+The power check of r13 puts the block at 101.68 mW on the sign-off
 workload, the testbench's sustained streaming run (activity from 5,043.1 to 12,489.7 ns) in
 the functional mode at TT and 0.700 V. Glitch power is left out, because the activity comes
 from a run without cell delays.
@@ -344,21 +353,22 @@ from a run without cell delays.
    :widths: 55 15 15 15
 
    "Part", "Internal (mW)", "Switching (mW)", "Total (mW)"
-   "standard cells (leakage 0.06 mW)", "20.17", "12.81", "33.04"
-   "SRAM macros, their own Liberty power (leakage 1.42 mW)", "25.69", "0.79", "27.89"
+   "standard cells (leakage 0.06 mW)", "19.94", "12.79", "32.79"
+   "SRAM macros, their own Liberty power (leakage 1.42 mW)", "25.69", "0.78", "27.89"
    "SRAM macros, the specification's figures that sign-off adds", "", "", "41.00"
-   "total", "", "", "101.93"
+   "total", "", "", "101.68"
 
 Sign-off adds the specification's figure for each macro type (3 mW for a window bank, 6 mW
 for a line store and 5 mW for the fetch buffer) to each macro's own Liberty power. The macro
 power it uses, 68.89 mW, is therefore above the specification's 41 mW for the 11 macros. With
 the specification's macro figure alone the block would draw about 74 mW. The SoC's power
-budget should carry the block at 101.9 mW until the SRAMs have real models.
+budget should carry the block at 101.7 mW until the SRAMs have real models.
 
-The same run gives a worst static drop of 13.82 mV (1.97%) on VDD and 14.15 mV (2.02%) on
-VSS at the workload, which is 17.27 mV and 17.69 mV (2.47% and 2.53%) at 1.25 times it,
-against the specification's 3% (21.0 mV). Both worst points lie in the bottom corners beside
-the outer window banks, about 66 um from the nearest feed point of their rail. The figure is
+The IR check of the same run gives a worst static drop of 13.63 mV (1.95%) on VDD and
+13.89 mV (1.98%) on VSS at the workload, which is 17.04 mV and 17.37 mV (2.43% and 2.48%) at
+1.25 times it (scaled, since static drop is linear in the current), against the
+specification's 3% (21.0 mV). Both worst points lie in the bottom corners beside the outer
+window banks, 66 to 67 um from the nearest feed point of their rail. The figure is
 an upper bound on the macro power and holds only for the bump plan above. The IR report,
 Static IR drop, gives the worst locations, the maps and the power behind the figure.
 
@@ -367,12 +377,17 @@ What is not signed off or not checked
 
 * The SRAMs have no layout, so DRC and LVS treat them as black boxes, and one typical timing
   view serves both corners. Their power is their Liberty figure plus the specification's.
-* The kit has no antenna rules. DRC judged 0 markers in r09, and the deck does not judge the
-  102,176 markers in 15 rules that stock blocks break too (r08).
+* The kit has no antenna rules. DRC judged 0 markers in r13, and the deck does not judge the
+  102,605 markers in 16 rules that stock blocks break too. The deck ran on 71 of the die's 352
+  windows, as sign-off draws them.
 * The IR drop is static only, at an assumed bump plan with ideal supplies at the feed points.
   Dynamic drop and current density are not judged.
 * The flush test shifts every chain, but capture is not tested, no capture-mode constraints
   exist, and there is no fault coverage figure. The SRAMs have no test.
-* No chip-level flow has read the views yet. ``make check-views``, which times the models
-  against the flat block, and the four-state check with bus traffic and mid-frame resets were
-  added after r09 and are not part of its record.
+* No chip-level flow has read the views yet. ``make check-views`` times the models against
+  the flat block only, in a top that holds nothing else.
+* The four-state check (``make xcheck``) runs one frame size, one clock phase and one reset
+  point a phase, with zero-delay cells. It resets no domain during the START capture and does
+  not drop ``hresetn`` in the middle of an AHB transfer.
+* The ECO stage (``make eco``) ran once, on the r09 layout, and had nothing to repair (run
+  r10). Its repair and rerouting steps have never changed a layout.

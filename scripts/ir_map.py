@@ -730,7 +730,7 @@ def rst_report(args, results, spots, power, report, plan, limit_pct, macro_mw, i
                            for distance, name, master, side in spot["macros"])
         text = (f"The worst {net} node is ``{spot['instance']}`` at ({spot['x']:.3f}, {spot['y']:.3f}) um, "
                 f"{spot['drop']:.2f} mV. It lies {spot['feed']:.1f} um from the nearest {net} feed point, farther "
-                f"than {spot['farther']:.0f}% of the area with cells, and {edges[0][1]:.1f} um and "
+                f"than {math.floor(spot['farther'] * 10) / 10:.1f}% of the area with cells, and {edges[0][1]:.1f} um and "
                 f"{edges[1][1]:.1f} um "
                 f"from the {edges[0][0]} and {edges[1][0]} die edges. Macros near it: {macros}.")
         if spot["rail_mv"] is not None:
