@@ -5,87 +5,121 @@ pixels, coded as one 64-bit word per 4x4 block, over a 128-bit AXI4 read port, r
 tile by tile, filters them with a programmable symmetric 5x5 kernel in four lanes and streams
 the result out on a 64-bit AXI4-Stream, one 64x32 tile every 512 cycles. A 32-bit AHB-Lite port
 on its own 500 MHz clock sets the frame and starts it. The block is flat in ASAP7 at 1.1 GHz,
-with 48,371 standard cells after synthesis (56,377 placed with scan, tree, buffers and taps)
-and 11 SRAM macros.
+with 48,371 standard cells after synthesis (54,998 placed with scan, tree, buffers and hold
+cells, without fill and taps) and 11 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The design is **signed off**. `make signoff` on a clean checkout of commit `2d06a58` (run
-r09, RTL frozen at `d23bd91`) rebuilt the layout byte for byte as in the recorded run r08 and
-gave **SIGNOFF PASS** for the level `monviso`: 29 checks passed, the record check included,
-and frozen, antenna, rebuilt, levels and faults had nothing to judge. The project's own
-checks passed on the same layout (7 passed, 0 failed). See `runs/r07_signoff_pass.rst` and
-`runs/r09_clean_signoff.rst`; the figures below are those of r08 and r09, which agree. The
-later commit `e10c354` only shared the late stages' corner setup and rebuilt the routed DEF byte
-for byte.
+The design is **signed off**. `make signoff SIGNOFF_OPTIONS=--record` at commit `709bee3`
+(run r13, from an empty build folder, RTL frozen at `d23bd91`) gave **SIGNOFF PASS** for the
+level `monviso`: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge (the run wrote the record). The project's own checks passed on the same
+layout (9 passed, 0 failed). See `runs/r13_signoff.rst`; every figure below is that run's.
+Release 1.0 is made with `make release`, from a clean checkout; see Status.
 
-| Target (the specification's) | Limit | Measured (r08, r09) |
+| Target (the specification's) | Limit | Measured (r13) |
 |---|---|---|
-| Engine clock, setup at SS | 909 ps | +22.0 ps slack (func); +537.9 ps (shift) |
-| Hold at FF and SS | >= 0 | +3.9 ps at FF, +15.2 ps at SS, both modes |
+| Engine clock, setup at SS | 909 ps | +23.3 ps slack (func); +532.9 ps (shift) |
+| Hold at FF and SS | >= 0 | +6.4 ps at FF, +16.7 ps at SS, both modes |
 | Setup / hold uncertainty, OCV | 27 ps / 8 ps, 5% | in both SDC files, held by sign-off's sdc check |
-| Port budgets | AXI 360 ps, stream out 410 ps, TREADY 360 ps, AHB 1,000 ps | met; port skew 11.0 ps |
+| Port budgets | AXI 360 ps, stream out 410 ps, TREADY 360 ps, AHB 1,000 ps | met; port skew 16.1 ps |
 | Throughput | one tile per 512 cycles | 512.0 (bench `tile_cycles`, interior tile rows) |
-| SLVT share | at most 32% of cells | 9.1% of the final netlist (own check) |
+| SLVT share | at most 32% of cells | 8.5% of the final netlist (own check) |
 | Signal routing | M1 to M7, M8/M9 power only | signals on M2 to M7, no router violation |
-| Static IR drop | 3% at 1.25 times the workload power (2.4% at it) | 2.02% (14.15 mV on VSS), an estimate on the macros' stated power |
-| Starting utilization | 53% | 52.4% of the placeable area (69.0% with macros, sign-off's `utilisation_pct`) |
-| Outline | about 1.4:1, fixed at RTL freeze | 217.728 x 155.520 um (1.40:1) |
+| Static IR drop | 3% at 1.25 times the workload power (2.4% at it) | 1.98% (13.89 mV on VSS) at 101.68 mW, 2.48% scaled to 1.25 times; an upper bound on the macros' stated power |
+| Starting utilization | 53% | 52.4% of the placeable area (68.6% with macros, sign-off's `utilisation_pct`) |
+| Outline | about 1.4:1, fixed at RTL freeze | 217.728 x 155.520 um (1.40:1, 33,861 um2; goal at most 33,862) |
 | DRC / LVS | kit deck, no class of error beyond a stock block's | 0 judged markers / pass |
-| Coverage / mutants | 90% lines and branches / 85% and 70% | 99.4% and 98.4% / 100% and 85% |
+| Coverage / mutants | 90% lines and branches / 85% and 70% | 100% and 99.1% / 100% and 90% (control) |
 
 ## Status
 
 RTL freeze: the RTL is frozen at commit `d23bd91`. The outline is fixed in `flow/flow.mk`
 (core 213.408 x 151.200 um, die 217.728 x 155.520 um, 33,861 um2). Later RTL changes need a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test; none was made after the freeze.
+
+Release 1.0: `make release` (the whole sign-off with the release bars, from a checkout without
+local changes) runs on the commit to be tagged `v1.0`, and its record goes to `runs/`. Until
+that record is here, the signed-off state is r13's.
 
 Closed:
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`) and review table
-  (`doc/design_review.rst`, the plan's findings, four further cases and six found while
-  building), the bit-exact model (`model/`) and its committed cases (`tests/cases/`).
+- Specification (`doc/plan.rst`, with the cause of the 52.4% starting utilization in its
+  floorplan section), interface (`doc/interface.rst`) and review table
+  (`doc/design_review.rst`), the bit-exact model (`model/`) and its committed cases
+  (`tests/cases/`).
 - Full RTL at full size: four lanes of nine multipliers, eight window banks, two line stores
   and the fetch buffer, with clock gates on the lanes, banks, seam rows and output FIFO.
-- Self-checking bench of 11 runs, all passing on the RTL and on both netlists.
-- Synthesis, floorplan, scan (16 chains), power grid to M9, placement, clock tree, routing,
-  GDS and hand-off views, each a scripted stage driven by `make`.
-- Whole sign-off in both modes with SIGNOFF PASS (r08, and r09 from a clean checkout);
-  `signoff/pending` is empty, so it is not committed.
+- Self-checking bench of 12 runs, all passing on the RTL and on both netlists, and internal
+  scoreboards bound into the RTL runs (`make bench-probes`): bank writes against the model's
+  pixels before any read, the write buffer's oldest-first order, drained block rows, and the
+  row schedule of 15, 16 and 17 cycles.
+- Synthesis, floorplan, scan (16 chains, ordered by placement and clock gate), power grid to
+  M9, placement, clock tree, routing, GDS and hand-off views, each a scripted stage driven by
+  `make`. The GDS is written without a stream date, so a rebuild repeats it byte for byte.
+- Hold repair by cause (`runs/r12_hold_cells.rst`): 470 hold cells (28.6 um2) against 1,994
+  (151.5 um2) in r08, after ordering the chains by clock gate and using the kit's delay cells.
+- An ECO stage (`make eco`), run once on the signed-off database (`runs/r10_eco.rst`).
+- Integration notes (`doc/integration.rst`), the IR report with its maps (`doc/ir/`), and a
+  check of the hand-off views against the flat block (`make check-views`).
+- Whole sign-off with SIGNOFF PASS (r13); `signoff/pending` is empty, so it is not committed.
 
 Open and known weaknesses:
-- Three mutants survive within the bars: the write buffer's age order, one entry's block-row
-  tag, and the earliest beat of the first-column prefetch. The first two need a bank-conflict
-  pattern that no run produced; the third changes only timing, never data.
-- The IR figure rests on the specification's macro powers and an assumed 4 x 3 bump array
-  centred on the die, since the chip's bump grid is not known. The worst drop sits in the
-  bottom corners beside the outer banks (`doc/ir/`).
-- The scan flush tests shift only, not capture. The four-state check runs an idle bus only.
-- The bench's check that a configuration write behind START waits for the acknowledge
-  assumes the first AXI read comes about 3 cycles after the frame starts.
+- Two control mutants of the sign-off's mutants check survive (18 of 20 caught, above the 70%
+  bar); all 12 bench runs tried both in r13, the `write_buffer` run (buffer held full, stream
+  stalled) included, and no run's output changed. Mutant 100 inverts `beat >= 6` in the
+  first-column prefetch of `rtl/stencil_ctrl.sv`, so the prefetch of the next row's side words
+  moves to the first beats of the row. By our reading of the RTL this changes when the read is
+  issued, not which words are read, and the row schedule absorbs it. Mutant 107 inverts the
+  block-row tag of write-buffer entry 6 in `rtl/write_buffer.sv`, an entry that is filled only
+  when seven words wait at once. By our reading, a misjudged row is released early or late by
+  the cycles that entry 6 waits, and no run made the stencil read that word in those cycles.
+  The internal scoreboards of `make bench-probes` catch both (107 in nine runs, 100 in the
+  `write_buffer` run), but the sign-off's bench sees only the ports, and we found no
+  port-level stimulus that reaches them.
+- The IR figure rests on the macros' Liberty power plus the specification's macro figures
+  (68.89 mW against the specification's 41 mW), and on an assumed 4 x 3 bump array centred on
+  the die, since the chip's bump grid is not known. The worst drop sits in the bottom corners
+  beside the outer banks (`doc/ir/`).
+- The SRAMs have typical-only models and no layout: their timing, power and IR figures are
+  estimates, and DRC and LVS treat them as black boxes.
+- The scan flush tests shift only, not capture; there is no fault coverage figure.
+- The four-state check runs one frame size, one clock phase and one reset point in each of
+  its five phases, with zero-delay cells. It resets no domain during the START capture and does
+  not drop `hresetn` in the middle of an AHB transfer.
+- The view check found three things that a top must observe (`doc/integration.rst`, Port
+  timing): the models need propagated clocks, their clock-to-output arcs carry no derate, and
+  the `rst_n` setup arc reads about 250 ps optimistic at SS. `monviso.sdc` in the hand-off
+  package refers to internal register pins and serves flat chip-level timing only.
+- The ECO stage has run once and had nothing to repair, so its repair and rerouting steps have
+  never changed a layout.
 - The locked limits give 102,000 cells as the planned size, twice the specification's
-  51,000. The design counts 48,371, within 1.5 times either figure.
-- Hand-off views are written by `make handoff`; `make handoff-views` collects them with the
-  GDS, pin order, scan chains and IR maps into `build/handoff/`. No chip-level integration has
-  read them yet.
+  51,000. The design counts 48,371 after synthesis, within 1.5 times either figure.
+- No chip-level integration has read the hand-off views yet.
 
 ## Building and testing
 
-The test command is `make ci`; `.ci/run` installs what it needs and calls it (about 14
-minutes). It runs the sign-off command's function checks (lock, design, bench, coverage,
-mutants), the layout flow through global placement with the scan chains stitched, the
-equivalence of that netlist with the RTL, `signoff run --early` on the placed design, and the
-floorplan and scan check, and ends with a pass and fail count.
+The test command is `make ci`; `.ci/run` installs what it needs and calls it (about 12
+minutes). It runs, one step at a time: the sign-off command's function checks (lock, design,
+bench, coverage, mutants); the bench on the RTL with the internal scoreboards
+(`make bench-probes`); the four-state check on the RTL (`make xcheck-rtl`); the layout flow
+through placement with the scan chains stitched; the equivalence of that netlist with the RTL;
+`signoff run --early` on the placed design; and the floorplan and scan check. It ends with a
+pass and fail count.
 
 `make signoff` rebuilds the design from a clean checkout to GDS and the hand-off views, runs
-the whole sign-off, then the project's own checks on the final layout: the scan flush through
-every chain, a four-state run in which no control output is unknown after reset, the SLVT
-share, the floorplan, pin-order and chain check on the routed DEF, and the clock skew and
-insertion report.
+the whole sign-off, collects the hand-off package (`make handoff-views`, into
+`build/handoff/` with `MANIFEST.txt`), then runs the project's own checks on the final layout:
+the scan flush through every chain, the four-state check on the routed netlist (idle, a frame
+with bus traffic, and a reset of each domain and of both in mid-frame), the SLVT share, the
+floorplan, pin-order and chain check on the routed DEF, the clock skew and insertion report,
+and the check of the hand-off views (`make check-views`). `make release` does the same with the
+release bars, and refuses a checkout with local changes. `make eco` runs the ECO stage on the
+routed database, and `make ir-report IR_RUN="..."` renews `doc/ir/` from the last sign-off run.
 
 The project needs the installed `signoff` command (the sign-off: only SIGNOFF PASS is signed
-off), the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, Verilator,
-Python 3 and the four tools that `tools/README.rst` lists with their versions and the steps
-they run.
+off), the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD (for the layout
+picture), Python 3 with the klayout module (for the GDS) and the four tools that
+`tools/README.rst` lists with their versions and the steps they run.
 
 | Folder | Contents |
 |---|---|
