@@ -524,8 +524,11 @@ the flops clocked by ``clk``, directly or through a clock gate, and chain 15 hol
 ``clk`` chains differ in length by at most two flops.
 
 The chains are stitched by location after the first global placement. Each ``clk``
-chain covers one horizontal band of the core in an even number of passes, so both of
-its ends lie near the west edge with the scan ports. A synchronizer's first stage is
+chain covers one horizontal band of the core and starts at the band's west end, near the
+scan ports. It then follows the nearest flop, counting a step to a flop behind another
+clock gate as 5 um more, so most shift paths join flops of one gated branch, whose clock
+paths part late and need no hold cell. A chain's tail can therefore lie anywhere in its
+band, and its ``scan_out`` net runs back to the west edge. A synchronizer's first stage is
 always followed by its own second stage, so no chain ends on it. ASAP7 scan flops have
 only an inverted output, so every stage inverts and a chain of odd length returns the
 complement of the bits shifted in. The RTL ties ``scan_out`` to 0 and the stitch

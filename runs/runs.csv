@@ -12,3 +12,4 @@ r10,d23bd91,eco,16.9,0,6.8,0,0,9413,48304,make eco on the signed-off database: n
 r11,d23bd91,signoff,22.0,0,3.9,0,0,9413,48304,whole sign-off with --record at 60f2968 (write-buffer run; feed points on the straps): SIGNOFF PASS; IR 2.00%; control mutants 90%
 r12,d23bd91,route,24.0,0,7.3,0,0,9305,48304,hold cells by class: 1994 in r08; HB delay cells, miss-only tree repair and clock-gate chain order leave 470; trial layouts only
 r13,d23bd91,signoff,23.3,0,6.4,0,0,9305,48304,whole sign-off with --record at 709bee3 (chain order by clock gate): SIGNOFF PASS; 470 hold cells; own checks 9 passed
+r14,d23bd91,release,23.3,0,6.4,0,0,9305,48304,make release on a clone of ecfe0fe outside the project's folder: SIGNOFF PASS with --release but lock not compared; layout equal to r13
