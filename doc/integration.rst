@@ -8,10 +8,13 @@ AXI4-Stream master on the engine clock ``clk`` (909 ps) and an AHB-Lite register
 engineer who places the block in the SoC. Ports and registers are given in the interface
 specification, and the function and the floorplan in the specification.
 
-The layout is the one signed off in run r13 (``make signoff`` at commit 709bee3, SIGNOFF PASS),
-whose routed DEF has the sha256 ``6c3078e92b59a9e7``. Every figure below comes from that run,
-its hand-off views and its own checks, unless it names another run. The model figures are read
-from its Liberty models by ``scripts/model_summary.py``.
+The layout is release 1.0: ``make release`` at commit cc46180 (tag ``v1.0``, run r15) gave
+SIGNOFF PASS with the release bars. It rebuilt, byte for byte, the layout signed off in run r13
+(``make signoff`` at commit 709bee3), whose routed DEF has the sha256 ``6c3078e92b59a9e7``, and
+every sign-off figure of r15 equals r13's. The figures below were read from r13's run, its
+hand-off views and its own checks, and so hold for r15, unless they name another run. The model
+figures are read from its Liberty models by ``scripts/model_summary.py``. The IR report in
+``doc/ir/`` names r15.
 
 Hand-off views
 ==============

@@ -13,3 +13,4 @@ r11,d23bd91,signoff,22.0,0,3.9,0,0,9413,48304,whole sign-off with --record at 60
 r12,d23bd91,route,24.0,0,7.3,0,0,9305,48304,hold cells by class: 1994 in r08; HB delay cells, miss-only tree repair and clock-gate chain order leave 470; trial layouts only
 r13,d23bd91,signoff,23.3,0,6.4,0,0,9305,48304,whole sign-off with --record at 709bee3 (chain order by clock gate): SIGNOFF PASS; 470 hold cells; own checks 9 passed
 r14,d23bd91,release,23.3,0,6.4,0,0,9305,48304,make release on a clone of ecfe0fe outside the project's folder: SIGNOFF PASS with --release but lock not compared; layout equal to r13
+r15,d23bd91,release,23.3,0,6.4,0,0,9305,48304,release 1.0: make release on a clone of cc46180 beside the project: SIGNOFF PASS with --release (29 checks; lock and record compared); own checks 9 passed; tag v1.0

@@ -10,14 +10,16 @@ cells, without fill and taps) and 11 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The design is **signed off**. `make signoff SIGNOFF_OPTIONS=--record` at commit `709bee3`
-(run r13, from an empty build folder, RTL frozen at `d23bd91`) gave **SIGNOFF PASS** for the
-level `monviso`: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had
-nothing to judge (the run wrote the record). The project's own checks passed on the same
-layout (9 passed, 0 failed). See `runs/r13_signoff.rst`; every figure below is that run's.
-Release 1.0 is made with `make release`, from a clean checkout; see Status.
+The design is **released as 1.0**. `make release` on a fresh clone of commit `cc46180`
+(tag `v1.0`, run r15, empty build folder and HOME, RTL frozen at `d23bd91`) gave
+**SIGNOFF PASS** with the release bars for the level `monviso`: 29 checks passed, the lock and
+record checks included, and frozen, antenna, rebuilt, levels and faults had nothing to judge.
+The project's own checks passed on the same layout (9 passed, 0 failed). r15 rebuilt byte for
+byte the layout of run r13 (`make signoff` with the record option at `709bee3`), and every
+sign-off figure of r15 equals r13's, so the table gives both. See `runs/r15_release.rst` (with
+the hand-off package's manifest) and `runs/r13_signoff.rst`.
 
-| Target (the specification's) | Limit | Measured (r13) |
+| Target (the specification's) | Limit | Measured (r13, r15) |
 |---|---|---|
 | Engine clock, setup at SS | 909 ps | +23.3 ps slack (func); +532.9 ps (shift) |
 | Hold at FF and SS | >= 0 | +6.4 ps at FF, +16.7 ps at SS, both modes |
@@ -38,9 +40,11 @@ RTL freeze: the RTL is frozen at commit `d23bd91`. The outline is fixed in `flow
 (core 213.408 x 151.200 um, die 217.728 x 155.520 um, 33,861 um2). Later RTL changes need a
 reason from a report, a review or a failing test; none was made after the freeze.
 
-Release 1.0: `make release` (the whole sign-off with the release bars, from a checkout without
-local changes) runs on the commit to be tagged `v1.0`, and its record goes to `runs/`. Until
-that record is here, the signed-off state is r13's.
+Release 1.0: commit `cc46180`, tagged `v1.0`, released by run r15. The commits after it
+change only the README, the integration notes, the IR report's run name and the run records.
+`make release` refuses a checkout with local changes; run it from a clone beside the project
+folder that holds the locked limits, or the lock check has nothing to compare (run r14 at
+`ecfe0fe`, `runs/r14_release_trial.rst`).
 
 Closed:
 - Specification (`doc/plan.rst`, with the cause of the 52.4% starting utilization in its
@@ -61,7 +65,8 @@ Closed:
 - An ECO stage (`make eco`), run once on the signed-off database (`runs/r10_eco.rst`).
 - Integration notes (`doc/integration.rst`), the IR report with its maps (`doc/ir/`), and a
   check of the hand-off views against the flat block (`make check-views`).
-- Whole sign-off with SIGNOFF PASS (r13); `signoff/pending` is empty, so it is not committed.
+- Whole sign-off with SIGNOFF PASS (r13), and release 1.0 with the release bars (r15);
+  `signoff/pending` is empty, so it is not committed.
 
 Open and known weaknesses:
 - Two control mutants of the sign-off's mutants check survive (18 of 20 caught, above the 70%
@@ -83,6 +88,8 @@ Open and known weaknesses:
 - The SRAMs have typical-only models and no layout: their timing, power and IR figures are
   estimates, and DRC and LVS treat them as black boxes.
 - The scan flush tests shift only, not capture; there is no fault coverage figure.
+- The sign-off's DRC deck ran on 71 of the die's 352 windows in r13 and r15, as the sign-off
+  command draws them; the other windows were not run.
 - The four-state check runs one frame size, one clock phase and one reset point in each of
   its five phases, with zero-delay cells. It resets no domain during the START capture and does
   not drop `hresetn` in the middle of an AHB transfer.
