@@ -392,5 +392,6 @@ What is not signed off or not checked
 * The four-state check (``make xcheck``) runs one frame size, one clock phase and one reset
   point a phase, with zero-delay cells. It resets no domain during the START capture and does
   not drop ``hresetn`` in the middle of an AHB transfer.
-* The ECO stage (``make eco``) ran once, on the r09 layout, and had nothing to repair (run
-  r10). Its repair and rerouting steps have never changed a layout.
+* The ECO stage (``make eco``) had nothing to repair on the r09 layout (run r10). With a 10 ps
+  hold margin on a copy of the release layout it inserted 47 hold cells and routed 94 nets
+  again without a router violation (run r16), but no whole sign-off has judged an ECO layout.

@@ -67,7 +67,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -skip_cell_moves -skip_last_gasp
-repair_timing -hold -hold_margin 5 -hold_missed_only -skip_cell_moves -skip_last_gasp
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_last_gasp
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Unchanged cells are LOCKED while the legalizer runs, so only new and resized cells move; they

@@ -21,6 +21,9 @@ HANDOFF_VIEWS := $(foreach corner,slow fast,$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 # Sign-off's extracted parasitics for the ECO, one file a corner; without them it extracts its own
 ECO_SPEF_SLOW ?=
 ECO_SPEF_FAST ?=
+# Hold margin of the ECO's repair in ps. A larger one than the default makes the stage insert
+# cells on a layout that meets hold, which exercises its placement and routing steps.
+ECO_HOLD_MARGIN ?= 5
 
 ROUTE_ENV := PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(FUNC_SDC) REPORTS_DIR=$(PNR_REPORTS)
 
@@ -86,11 +89,11 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/handoff.sha256
 
 # ECO
 $(PNR_DIR)/7_eco.sha256: $(FINAL_ODB) FORCE
-	$(call write_stamp,sha256sum $(FINAL_ODB) flow/eco.tcl flow/corners.tcl $(FUNC_SDC); echo $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST))
+	$(call write_stamp,sha256sum $(FINAL_ODB) flow/eco.tcl flow/corners.tcl $(FUNC_SDC); echo $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) $(ECO_HOLD_MARGIN))
 
 $(ECO_ODB): $(PNR_DIR)/7_eco.sha256
 	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
-	$(ROUTE_ENV) ODB_IN=$(FINAL_ODB) ODB_OUT=$@ \
+	$(ROUTE_ENV) ODB_IN=$(FINAL_ODB) ODB_OUT=$@ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    $(if $(ECO_SPEF_SLOW),ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST)) \
 	    $(PNR_BATCH) flow/eco.tcl > $(PNR_LOGS)/7_eco.log 2>&1 || { tail -n 20 $(PNR_LOGS)/7_eco.log; exit 1; }
 	grep -h "^ECO " $(PNR_LOGS)/7_eco.log

@@ -14,3 +14,4 @@ r12,d23bd91,route,24.0,0,7.3,0,0,9305,48304,hold cells by class: 1994 in r08; HB
 r13,d23bd91,signoff,23.3,0,6.4,0,0,9305,48304,whole sign-off with --record at 709bee3 (chain order by clock gate): SIGNOFF PASS; 470 hold cells; own checks 9 passed
 r14,d23bd91,release,23.3,0,6.4,0,0,9305,48304,make release on a clone of ecfe0fe outside the project's folder: SIGNOFF PASS with --release but lock not compared; layout equal to r13
 r15,d23bd91,release,23.3,0,6.4,0,0,9305,48304,release 1.0: make release on a clone of cc46180 beside the project: SIGNOFF PASS with --release (29 checks; lock and record compared); own checks 9 passed; tag v1.0
+r16,d23bd91,eco,23.3,0,10.1,0,0,9309,48304,make eco with a 10 ps hold margin on the release layout: 47 hold cells and 94 nets rerouted in 27 s; sign-off slack electrical routing placement PASS; not adopted

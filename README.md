@@ -41,7 +41,8 @@ RTL freeze: the RTL is frozen at commit `d23bd91`. The outline is fixed in `flow
 reason from a report, a review or a failing test; none was made after the freeze.
 
 Release 1.0: commit `cc46180`, tagged `v1.0`, released by run r15. The commits after it
-change only the README, the integration notes, the IR report's run name and the run records.
+change only documents and run records, and the ECO stage's hold margin, which the release
+layout does not use.
 `make release` refuses a checkout with local changes; run it from a clone beside the project
 folder that holds the locked limits, or the lock check has nothing to compare (run r14 at
 `ecfe0fe`, `runs/r14_release_trial.rst`).
@@ -62,7 +63,8 @@ Closed:
   `make`. The GDS is written without a stream date, so a rebuild repeats it byte for byte.
 - Hold repair by cause (`runs/r12_hold_cells.rst`): 470 hold cells (28.6 um2) against 1,994
   (151.5 um2) in r08, after ordering the chains by clock gate and using the kit's delay cells.
-- An ECO stage (`make eco`), run once on the signed-off database (`runs/r10_eco.rst`).
+- An ECO stage (`make eco`), run on the signed-off database with nothing to repair
+  (`runs/r10_eco.rst`) and with a wider hold margin that made it repair (`runs/r16_eco_repair.rst`).
 - Integration notes (`doc/integration.rst`), the IR report with its maps (`doc/ir/`), and a
   check of the hand-off views against the flat block (`make check-views`).
 - Whole sign-off with SIGNOFF PASS (r13), and release 1.0 with the release bars (r15);
@@ -97,8 +99,10 @@ Open and known weaknesses:
   timing): the models need propagated clocks, their clock-to-output arcs carry no derate, and
   the `rst_n` setup arc reads about 250 ps optimistic at SS. `monviso.sdc` in the hand-off
   package refers to internal register pins and serves flat chip-level timing only.
-- The ECO stage has run once and had nothing to repair, so its repair and rerouting steps have
-  never changed a layout.
+- The ECO stage's repairs were exercised once, on a copy of the release layout with a 10 ps hold
+  margin (r16: 47 hold cells, 94 nets routed again, no router violation; sign-off's slack,
+  electrical, routing and placement checks passed on it). No whole sign-off has judged an ECO
+  layout, and no ECO has had a setup or slew miss to repair.
 - The locked limits give 102,000 cells as the planned size, twice the specification's
   51,000. The design counts 48,371 after synthesis, within 1.5 times either figure.
 - No chip-level integration has read the hand-off views yet.
