@@ -14,7 +14,7 @@ release; the release run repeats it from a clone beside the project::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         [the report names the missing folder of locked limits], so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 72 s
    PASS  size         2 of 2 items passed, 89 s
