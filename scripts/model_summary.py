@@ -10,9 +10,8 @@ smallest load of the table. Rise and fall are pooled, and a group gives the rang
 import argparse
 import re
 import sys
-from pathlib import Path
 
-TOKEN = re.compile(r'/\*.*?\*/|"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+', re.S)
+from check_views import CheckError, read_liberty
 
 # Port groups in the order of the integration notes: name, ports (regular expressions)
 GROUPS = [
@@ -29,77 +28,12 @@ GROUPS = [
 ]
 
 
-def tokens(text):
-    for match in TOKEN.finditer(text):
-        token = match.group(0)
-        if not token.startswith("/*"):
-            yield token
-
-
-def parse(text):
-    """Returns the top group as (kind, args, attributes, children)."""
-    stream = list(tokens(text))
-    position = 0
-
-    def group(kind, args):
-        nonlocal position
-        attributes, children = {}, []
-        while position < len(stream):
-            token = stream[position]
-            if token == "}":
-                position += 1
-                return (kind, args, attributes, children)
-            name = token
-            position += 1
-            if stream[position] == ":":
-                value = stream[position + 1]
-                position += 2
-                if stream[position] == ";":
-                    position += 1
-                attributes[name] = value.strip('"')
-            elif stream[position] == "(":
-                depth, values = 1, []
-                position += 1
-                while depth:
-                    token = stream[position]
-                    position += 1
-                    if token == "(":
-                        depth += 1
-                    elif token == ")":
-                        depth -= 1
-                        if not depth:
-                            break
-                    elif token != ",":
-                        values.append(token.strip('"'))
-                if position < len(stream) and stream[position] == "{":
-                    position += 1
-                    children.append(group(name, values))
-                else:
-                    if position < len(stream) and stream[position] == ";":
-                        position += 1
-                    attributes.setdefault(name, values)
-            else:
-                raise ValueError(f"unexpected token {stream[position]!r} after {name!r}")
-        raise ValueError("unterminated group")
-
-    # skip to the library group
-    while stream[position] != "library":
-        position += 1
-    position += 1
-    values = []
-    while stream[position] != "{":
-        if stream[position] not in "(),":
-            values.append(stream[position])
-        position += 1
-    position += 1
-    return group("library", values)
-
-
 def first_value(table):
+    """The table's first entry; check_views.read_liberty keeps a complex attribute's raw text."""
     values = table[2].get("values")
     if not values:
         raise ValueError(f"table {table[0]} without values")
-    return float(values[0].split(",")[0])
+    return float(values.split(",")[0].strip().strip('"'))
 
 
 def pins(cell):
@@ -113,15 +47,15 @@ def pins(cell):
 
 
 def summarise(path):
-    library = parse(Path(path).read_text())
+    library = read_liberty(path)
     cells = [child for child in library[3] if child[0] == "cell"]
     if len(cells) != 1:
         raise ValueError(f"{path}: {len(cells)} cells, expected 1")
     cell = cells[0]
-    print(f"model {path}: cell {cell[1][0]}, area {cell[2].get('area')}")
+    print(f"model {path}: cell {cell[1]}, area {cell[2].get('area')}")
     arcs = {}
     for pin in pins(cell):
-        name = pin[1][0]
+        name = pin[1]
         direction = pin[2].get("direction")
         timings = [child for child in pin[3] if child[0] == "timing"]
         if pin[2].get("clock") == "true":
@@ -178,7 +112,7 @@ def main():
     for path in args.models:
         try:
             summarise(path)
-        except (OSError, ValueError, IndexError) as error:
+        except (OSError, ValueError, IndexError, CheckError) as error:
             print(f"FAIL {path}: {error}")
             return 1
     return 0
