@@ -42,121 +42,6 @@ figures to ``runs/signoff.csv``, so its record check had nothing to compare::
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS monviso: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   PASS macros: 11 found
-   PASS macro u_fetch_buffer.memory inside the die: [54.432, 105.84, 87.682, 152.64]
-   PASS macro u_fetch_buffer.memory orientation: FN (allowed: R0 as N, MY as FN)
-   PASS macro u_fetch_buffer.memory halo: [2.0, 2.0, 2.0, 2.0], at least 2.0 um a side
-   PASS macro u_fetch_buffer.memory pins on M4 tracks: 0 off track
-   PASS macro u_stencil_engine.window.gen_bank[0].bank.memory inside the die: [29.808, 2.16, 46.528, 44.16]
-   PASS macro u_stencil_engine.window.gen_bank[0].bank.memory orientation: FN (allowed: R0 as N, MY as FN)
-   PASS macro u_stencil_engine.window.gen_bank[0].bank.memory halo: [2.0, 2.0, 2.0, 2.0], at least 2.0 um a side
-   PASS macro u_stencil_engine.window.gen_bank[0].bank.memory pins on M4 tracks: 0 off track
-   PASS macro u_stencil_engine.window.gen_bank[1].bank.memory inside the die: [52.704, 2.16, 69.424, 44.16]
-   PASS macro u_stencil_engine.window.gen_bank[1].bank.memory orientation: N (allowed: R0 as N, MY as FN)
-   PASS macro u_stencil_engine.window.gen_bank[1].bank.memory halo: [2.0, 2.0, 2.0, 2.0], at least 2.0 um a side
-   PASS macro u_stencil_engine.window.gen_bank[1].bank.memory pins on M4 tracks: 0 off track
-   PASS macro u_stencil_engine.window.gen_bank[2].bank.memory inside the die: [69.552, 2.16, 86.272, 44.16]
-   PASS macro u_stencil_engine.window.gen_bank[2].bank.memory orientation: FN (allowed: R0 as N, MY as FN)
-   PASS macro u_stencil_engine.window.gen_bank[2].bank.memory halo: [2.0, 2.0, 2.0, 2.0], at least 2.0 um a side
-   PASS macro u_stencil_engine.window.gen_bank[2].bank.memory pins on M4 tracks: 0 off track
-   PASS macro u_stencil_engine.window.gen_bank[3].bank.memory inside the die: [92.448, 2.16, 109.168, 44.16]
-   PASS macro u_stencil_engine.window.gen_bank[3].bank.memory orientation: N (allowed: R0 as N, MY as FN)
-   PASS macro u_stencil_engine.window.gen_bank[3].bank.memory halo: [2.0, 2.0, 2.0, 2.0], at least 2.0 um a side
-   PASS macro u_stencil_engine.window.gen_bank[3].bank.memory pins on M4 tracks: 0 off track
-   PASS macro u_stencil_engine.window.gen_bank[4].bank.memory inside the die: [109.296, 2.16, 126.016, 44.16]
-   PASS macro u_stencil_engine.window.gen_bank[4].bank.memory orientation: FN (allowed: R0 as N, MY as FN)
-   PASS macro u_stencil_engine.window.gen_bank[4].bank.memory halo: [2.0, 2.0, 2.0, 2.0], at least 2.0 um a side
-   PASS macro u_stencil_engine.window.gen_bank[4].bank.memory pins on M4 tracks: 0 off track
-   PASS macro u_stencil_engine.window.gen_bank[5].bank.memory inside the die: [132.192, 2.16, 148.912, 44.16]
-   PASS macro u_stencil_engine.window.gen_bank[5].bank.memory orientation: N (allowed: R0 as N, MY as FN)
-   PASS macro u_stencil_engine.window.gen_bank[5].bank.memory halo: [2.0, 2.0, 2.0, 2.0], at least 2.0 um a side
-   PASS macro u_stencil_engine.window.gen_bank[5].bank.memory pins on M4 tracks: 0 off track
-   PASS macro u_stencil_engine.window.gen_bank[6].bank.memory inside the die: [149.04, 2.16, 165.76, 44.16]
-   PASS macro u_stencil_engine.window.gen_bank[6].bank.memory orientation: FN (allowed: R0 as N, MY as FN)
-   PASS macro u_stencil_engine.window.gen_bank[6].bank.memory halo: [2.0, 2.0, 2.0, 2.0], at least 2.0 um a side
-   PASS macro u_stencil_engine.window.gen_bank[6].bank.memory pins on M4 tracks: 0 off track
-   PASS macro u_stencil_engine.window.gen_bank[7].bank.memory inside the die: [171.936, 2.16, 188.656, 44.16]
-   PASS macro u_stencil_engine.window.gen_bank[7].bank.memory orientation: N (allowed: R0 as N, MY as FN)
-   PASS macro u_stencil_engine.window.gen_bank[7].bank.memory halo: [2.0, 2.0, 2.0, 2.0], at least 2.0 um a side
-   PASS macro u_stencil_engine.window.gen_bank[7].bank.memory pins on M4 tracks: 0 off track
-   PASS macro u_stencil_engine.window.line_store_access.gen_store[0].store.memory inside the die: [2.16, 69.12, 35.41, 153.12]
-   PASS macro u_stencil_engine.window.line_store_access.gen_store[0].store.memory orientation: FN (allowed: R0 as N, MY as FN)
-   PASS macro u_stencil_engine.window.line_store_access.gen_store[0].store.memory halo: [2.0, 2.0, 2.0, 2.0], at least 2.0 um a side
-   PASS macro u_stencil_engine.window.line_store_access.gen_store[0].store.memory pins on M4 tracks: 0 off track
-   PASS macro u_stencil_engine.window.line_store_access.gen_store[1].store.memory inside the die: [182.304, 69.12, 215.554, 153.12]
-   PASS macro u_stencil_engine.window.line_store_access.gen_store[1].store.memory orientation: N (allowed: R0 as N, MY as FN)
-   PASS macro u_stencil_engine.window.line_store_access.gen_store[1].store.memory halo: [2.0, 2.0, 2.0, 2.0], at least 2.0 um a side
-   PASS macro u_stencil_engine.window.line_store_access.gen_store[1].store.memory pins on M4 tracks: 0 off track
-   PASS macro u_fetch_buffer.memory pins face the logic: right edge; 50% placeable within 10.0 um
-   PASS macro u_fetch_buffer.memory pin channel: 4.0 um in front of the pins kept out
-   PASS macro u_stencil_engine.window.gen_bank[0].bank.memory pins face the logic: right edge; 0% placeable within 10.0 um; mirrored twin u_stencil_engine.window.gen_bank[1].bank.memory
-   PASS macro u_stencil_engine.window.gen_bank[0].bank.memory pin channel: 4.0 um in front of the pins kept out
-   PASS macro u_stencil_engine.window.gen_bank[1].bank.memory pins face the logic: left edge; 0% placeable within 10.0 um; mirrored twin u_stencil_engine.window.gen_bank[0].bank.memory
-   PASS macro u_stencil_engine.window.gen_bank[1].bank.memory pin channel: 4.0 um in front of the pins kept out
-   PASS macro u_stencil_engine.window.gen_bank[2].bank.memory pins face the logic: right edge; 0% placeable within 10.0 um; mirrored twin u_stencil_engine.window.gen_bank[3].bank.memory
-   PASS macro u_stencil_engine.window.gen_bank[2].bank.memory pin channel: 4.0 um in front of the pins kept out
-   PASS macro u_stencil_engine.window.gen_bank[3].bank.memory pins face the logic: left edge; 0% placeable within 10.0 um; mirrored twin u_stencil_engine.window.gen_bank[2].bank.memory
-   PASS macro u_stencil_engine.window.gen_bank[3].bank.memory pin channel: 4.0 um in front of the pins kept out
-   PASS macro u_stencil_engine.window.gen_bank[4].bank.memory pins face the logic: right edge; 0% placeable within 10.0 um; mirrored twin u_stencil_engine.window.gen_bank[5].bank.memory
-   PASS macro u_stencil_engine.window.gen_bank[4].bank.memory pin channel: 4.0 um in front of the pins kept out
-   PASS macro u_stencil_engine.window.gen_bank[5].bank.memory pins face the logic: left edge; 0% placeable within 10.0 um; mirrored twin u_stencil_engine.window.gen_bank[4].bank.memory
-   PASS macro u_stencil_engine.window.gen_bank[5].bank.memory pin channel: 4.0 um in front of the pins kept out
-   PASS macro u_stencil_engine.window.gen_bank[6].bank.memory pins face the logic: right edge; 0% placeable within 10.0 um; mirrored twin u_stencil_engine.window.gen_bank[7].bank.memory
-   PASS macro u_stencil_engine.window.gen_bank[6].bank.memory pin channel: 4.0 um in front of the pins kept out
-   PASS macro u_stencil_engine.window.gen_bank[7].bank.memory pins face the logic: left edge; 0% placeable within 10.0 um; mirrored twin u_stencil_engine.window.gen_bank[6].bank.memory
-   PASS macro u_stencil_engine.window.gen_bank[7].bank.memory pin channel: 4.0 um in front of the pins kept out
-   PASS macro u_stencil_engine.window.line_store_access.gen_store[0].store.memory pins face the logic: right edge; 50% placeable within 10.0 um
-   PASS macro u_stencil_engine.window.line_store_access.gen_store[0].store.memory pin channel: 4.0 um in front of the pins kept out
-   PASS macro u_stencil_engine.window.line_store_access.gen_store[1].store.memory pins face the logic: left edge; 50% placeable within 10.0 um
-   PASS macro u_stencil_engine.window.line_store_access.gen_store[1].store.memory pin channel: 4.0 um in front of the pins kept out
-   PASS netlist: 48080 of 48382 netlist cells in the DEF
-   PASS starting utilization: 52.4% = 8657.0 um2 of scan netlist cells over 16510.2 um2 placeable (core 32267.3 um2 less macros, halos and channels), target 53 +/- 2
-   PASS keep-outs: 0 cells in macro halos or channel blockages
-   PASS north pin side: 276 of 276 on the north edge
-   PASS north pin layers: 0 not on a vertical layer
-   PASS north pin order: west to east as in flow/pin_order.csv
-   PASS west pin side: 125 of 125 on the west edge
-   PASS west pin layers: 0 not on a horizontal layer
-   PASS west pin order: north to south as in flow/pin_order.csv
-   PASS supply pins: ['VDD', 'VSS']
-   PASS pins listed: 0 pins not in the pin order
-   PASS routing layers cts.tcl:20: -signal M2-M7, signals at most M7
-   PASS routing layers cts.tcl:20: -clock M5-M6, signals at most M7
-   PASS routing layers eco.tcl:18: -signal M2-M7, signals at most M7
-   PASS routing layers eco.tcl:18: -clock M5-M6, signals at most M7
-   PASS routing layers floorplan.tcl:344: -signal M2-M7, signals at most M7
-   PASS routing layers floorplan.tcl:344: -clock M4-M7, signals at most M7
-   PASS routing layers place.tcl:22: -signal M2-M7, signals at most M7
-   PASS routing layers place.tcl:22: -clock M4-M7, signals at most M7
-   PASS routing layers route.tcl:22: -signal M2-M7, signals at most M7
-   PASS routing layers route.tcl:22: -clock M5-M6, signals at most M7
-   PASS routing layers set: 10 set_routing_layers ranges in flow
-   PASS pin layers: 0 signal pins above M7
-   PASS signal wires: layers used ['M1', 'M2', 'M3', 'M4', 'M5', 'M6', 'M7']
-   PASS upper layers: special nets above M7: M8 ['VDD', 'VSS'], M9 ['VDD', 'VSS']
-   PASS scan chains: 16 in the chain file, expected 16: 15 on clk, 1 on hclk
-   PASS scan flops: 12657 in the DEF, 12657 chain entries; 0 in no chain, 0 in several places, 0 not scan flops of the DEF
-   PASS scan chain 0: 828 flops on clk, scan_in[0] to scan_out[0]
-   PASS scan chain 1: 829 flops on clk, scan_in[1] to scan_out[1]
-   PASS scan chain 2: 828 flops on clk, scan_in[2] to scan_out[2]
-   PASS scan chain 3: 828 flops on clk, scan_in[3] to scan_out[3]
-   PASS scan chain 4: 829 flops on clk, scan_in[4] to scan_out[4]
-   PASS scan chain 5: 828 flops on clk, scan_in[5] to scan_out[5]
-   PASS scan chain 6: 828 flops on clk, scan_in[6] to scan_out[6]
-   PASS scan chain 7: 829 flops on clk, scan_in[7] to scan_out[7]
-   PASS scan chain 8: 828 flops on clk, scan_in[8] to scan_out[8]
-   PASS scan chain 9: 828 flops on clk, scan_in[9] to scan_out[9]
-   PASS scan chain 10: 829 flops on clk, scan_in[10] to scan_out[10]
-   PASS scan chain 11: 828 flops on clk, scan_in[11] to scan_out[11]
-   PASS scan chain 12: 828 flops on clk, scan_in[12] to scan_out[12]
-   PASS scan chain 13: 829 flops on clk, scan_in[13] to scan_out[13]
-   PASS scan chain 14: 828 flops on clk, scan_in[14] to scan_out[14]
-   PASS scan chain 15: 232 flops on hclk, scan_in[15] to scan_out[15]
-   PASS scan chain lengths: clk chains from 828 to 829 flops, at most 2 apart
-   PASS scan chain tails: 0 of 16 chains end on a synchronizer first stage
-   PASS floorplan check: 0 failures
-   PASS pins: 401 of 401 listed pins in the LEF and the DEF (276 north, 125 west); LEF supplies VDD on ['M9'], VSS on ['M9']
-   PASS view check: 0 failures, tolerance 3 ps
 
 The project's own checks on the same layout::
 
