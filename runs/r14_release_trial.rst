@@ -1,7 +1,7 @@
 First release run, outside the project's folder (r14)
 ======================================================
 
-``make release`` ran on a fresh clone of commit ecfe0fe at ``/var/cache``, with an empty build
+``make release`` ran on a fresh clone of commit ecfe0fe in a folder away from the project, with an empty build
 folder and an empty HOME. Synthesis and the layout through the GDS and the hand-off views took
 352 s, the sign-off run with ``--release`` 1,856 s, the whole target 38 min 55 s. The
 synthesized netlist, the routed DEF (sha256 6c3078e92b59a9e7) and the GDS (d0e83bd3c5333f13)
