@@ -127,9 +127,9 @@ BUSY transfers get a zero-wait OKAY and do nothing.
   1 and HRESP 1) and nothing is written.
 * Reads never wait. A write to CONTROL takes one wait state, because the ERROR for a
   start during an engine reset depends on HWDATA, which arrives in the data phase.
-  Other writes complete without wait states, except a write to BASE_LOW to KERNEL4
+  Other writes complete without wait states, except a write to BASE_LOW to ROW_MARK
   while a start is pending (see Start).
-* Word addresses from 0x034 to 0xFFC read 0 and ignore writes, with OKAY. Unused bits
+* Word addresses from 0x038 to 0xFFC (0x034 to 0xFFC in release 1.0) read 0 and ignore writes, with OKAY. Unused bits
   of a register read 0 and ignore writes.
 
 Registers
@@ -148,8 +148,10 @@ Registers
    "", "", "4", "ENGINE_RESET", "RO", "live", "the engine domain is in reset, or its end has not yet reached hclk"
    "0x008", "IRQ_STATUS", "0", "DONE", "W1C", "0", "sets when STATUS.DONE sets"
    "", "", "1", "ERROR", "W1C", "0", "sets when STATUS.START_ERROR or STATUS.AXI_ERROR sets"
+   "", "", "2", "ROW", "W1C", "0", "sets once in a frame, when the stream accepts the TLAST beat of the last tile of tile row MARK (release 1.1)"
    "0x00C", "IRQ_ENABLE", "0", "DONE", "RW", "0", "enables IRQ_STATUS.DONE onto irq"
    "", "", "1", "ERROR", "RW", "0", "enables IRQ_STATUS.ERROR onto irq"
+   "", "", "2", "ROW", "RW", "0", "enables IRQ_STATUS.ROW onto irq (release 1.1)"
    "0x010", "BASE_LOW", "31:7", "base[31:7]", "RW", "0", "frame base, bits 6:0 read 0 (128-byte aligned)"
    "0x014", "BASE_HIGH", "7:0", "base[39:32]", "RW", "0", "frame base, upper bits"
    "0x018", "GEOMETRY", "4:0", "width_tiles-1", "RW", "0", "TW = value + 1 (1 to 32)"
@@ -166,6 +168,7 @@ Registers
    "0x02C", "KERNEL3", "11:0", "c(2,0)", "RW", "0", "kernel coefficient"
    "", "", "27:16", "c(2,1)", "RW", "0", "kernel coefficient"
    "0x030", "KERNEL4", "11:0", "c(2,2)", "RW", "0", "kernel coefficient"
+   "0x034", "ROW_MARK", "6:0", "MARK", "RW", "0", "the tile row (0 to TH-1) whose completion sets IRQ_STATUS.ROW (release 1.1)"
 
 The reset word values are 0x00000003 for AXI_ATTR, 0x00000100 for KERNEL0 (the
 identity kernel, so out(y, x) = p(y, x)) and 0 elsewhere, apart from the live STATUS
@@ -194,7 +197,7 @@ cleared but the engine busy level, which crosses through its own synchronizer, h
 not yet arrived. The pending flag is also the start request level that crosses to
 ``clk``. It clears when the engine has captured and validated the configuration (a
 few cycles of each clock) or when STATUS.ENGINE_RESET is seen, so a start that an
-engine reset dropped never leaves the request high. A write to BASE_LOW to KERNEL4 while the
+engine reset dropped never leaves the request high. A write to BASE_LOW to ROW_MARK while the
 start is pending gets wait states (HREADYOUT 0) until the pending flag clears, then
 completes. Reads, and writes to STATUS, IRQ_STATUS and IRQ_ENABLE, never wait.
 
@@ -206,6 +209,29 @@ accepted on the stream and that event has crossed to ``hclk``, a few cycles late
 BUSY and DONE cross separately, so the order in which BUSY falls and DONE sets is
 free within two ``hclk`` cycles. Software waits for DONE or the interrupt, not for
 BUSY alone.
+
+Row mark
+========
+
+Release 1.1 adds an interrupt for a chosen tile row, so that a consumer can start on the
+top of a frame while the engine still produces the rest. Tiles leave the block in raster
+order, so tile row ty is complete when the stream accepts (TVALID and TREADY both 1) the
+TLAST beat of tile ty*TW + TW-1.
+
+* ROW_MARK belongs to the start configuration, as BASE_LOW to KERNEL4 do. A write while a
+  start is pending waits, and the engine captures MARK at the start. A later write takes
+  effect at the next start.
+* IRQ_STATUS.ROW sets at most once in a frame: when tile row MARK of that frame is complete
+  and the event has crossed to ``hclk``, a few cycles later. A MARK of TH or more never
+  sets it.
+* With MARK = TH-1, ROW and DONE come from the same beat. They cross through separate
+  synchronizers, so they set in the same ``hclk`` cycle or one cycle apart, in either order.
+  STATUS has no ROW bit.
+* A W1C write in the same cycle as a hardware set leaves ROW set, as for the other bits.
+* A row event that would cross while the engine domain is in reset is lost, as DONE is, and
+  the frame gives no further ROW. A row event that crosses while ``hresetn`` is 0 is lost. The
+  engine keeps the MARK captured at the start through an AHB reset, so a mark row that
+  completes after ``hresetn`` rises sets ROW.
 
 GEOMETRY values give TW from 1 to 32 and TH from 1 to 128, so every register value
 is a legal frame.
@@ -228,6 +254,7 @@ them changes the data.
    "start while ENGINE_RESET", "ERROR response, nothing changes."
    "configuration write while a start is pending", "Wait states until the pending flag clears, then the write completes."
    "W1C write and a hardware set of the same bit in one cycle", "The hardware set wins and the bit reads 1."
+   "row event and done event from the same beat (MARK = TH-1)", "ROW and DONE set in the same ``hclk`` cycle or one cycle apart, in either order."
    "write followed directly by a read of the same register", "The read returns the written value."
    "end of a frame and the next start", "A start is accepted only once BUSY reads 0. BUSY falling and DONE setting come in either order within two ``hclk`` cycles."
    "last beat accepted and an engine reset within a few cycles", "DONE may or may not be set, depending on whether the done event crossed before the reset cleared it."
@@ -244,7 +271,7 @@ From the first ``clk`` edge after ``rst_n`` falls until the engine reset ends (t
 ``clk`` edges after ``rst_n`` rises), ARVALID, RREADY and TVALID are 0. ``clk`` must run
 during the reset.
 
-* The frame in progress stops, and all engine state is cleared. It gives no DONE.
+* The frame in progress stops, and all engine state is cleared. It gives no DONE and no further ROW.
 * AXI drops outstanding reads only when both ends reset, so the network interface must
   be reset with the engine. Read data that arrives after the engine reset without it
   is outside this specification.
@@ -270,7 +297,7 @@ is ignored. A transfer in progress when ``hresetn`` falls is abandoned.
   transfer is affected.
 * The engine finishes the frame in progress with its captured configuration, and the
   AXI and stream ports go on unchanged.
-* A done event or an AXI error that crosses during the reset is lost. BUSY still reads
+* A done event, a row event or an AXI error that crosses during the reset is lost. BUSY still reads
   the live engine state.
 * If ``hresetn`` is asserted while the engine captures a start, the engine discards the
   capture and no frame starts.
