@@ -63,3 +63,99 @@ if {$corner eq "slow"} {
   }
   write_abstract_lef -bloat_occupied_layers $handoff_dir/monviso.lef
 }
+
+# RESET RELEASE ARC
+# Each value of the rst_n arc is timed again as the bound set_max_delay -ignore_clock_latency
+# counts it: the delay from the pin to the synchronizer flops plus their recovery time, at the
+# table's transitions of rst_n and clk. write_timing_model subtracts the flops' clock insertion
+# from the arc, so a top that keeps the bound would read the release optimistic by that much.
+proc group_end {text start} {
+  set depth 0
+  for {set index [string first "\{" $text $start]} {$index < [string length $text]} {incr index} {
+    switch -- [string index $text $index] {
+      "\{" { incr depth }
+      "\}" { if {[incr depth -1] == 0} { return $index } }
+    }
+  }
+  error "unbalanced Liberty group at character $start"
+}
+
+set model_file $handoff_dir/monviso_$corner.lib
+set source [open $model_file r]
+set model [read $source]
+close $source
+
+set pin_start [string first {pin("rst_n")} $model]
+if {$pin_start < 0} {
+  error "$model_file: no pin rst_n"
+}
+set pin_end [group_end $model $pin_start]
+set arcs {}
+foreach match [regexp -all -inline -indices {timing\(\) \{} [string range $model $pin_start $pin_end]] {
+  set arc_start [expr {$pin_start + [lindex $match 0]}]
+  set arc [string range $model $arc_start [group_end $model $arc_start]]
+  if {[regexp {related_pin : "clk";} $arc] && [regexp {timing_type : setup_(rising|falling);} $arc -> clock_edge]} {
+    lappend arcs $arc_start $clock_edge
+  }
+}
+if {[llength $arcs] != 2} {
+  error "$model_file: [expr {[llength $arcs] / 2}] setup arcs from rst_n to clk, not one"
+}
+lassign $arcs arc_start clock_edge
+set clock_mark [dict get {rising ^ falling v} $clock_edge]
+set arc_end [group_end $model $arc_start]
+
+set tables {}
+foreach match [regexp -all -inline -indices {(?:rise|fall)_constraint\(\w+\) \{} [string range $model $arc_start $arc_end]] {
+  lappend tables [expr {$arc_start + [lindex $match 0]}]
+}
+if {![llength $tables]} {
+  error "$model_file: the setup arc from rst_n to clk has no table"
+}
+foreach table_start [lreverse $tables] {
+  set table_end [group_end $model $table_start]
+  set table [string range $model $table_start $table_end]
+  regexp {^(rise|fall)_constraint\((\w+)\)} $table -> reset_edge template
+  set template_pattern [format {lu_table_template\(%s\) \{([^\}]*)\}} $template]
+  if {![regexp $template_pattern $model -> axes]
+      || ![regexp {variable_1 : related_pin_transition;} $axes]
+      || ![regexp {variable_2 : constrained_pin_transition;} $axes]
+      || ![regexp {index_1\("([^"]*)"\)} $axes -> clock_transitions]
+      || ![regexp {index_2\("([^"]*)"\)} $axes -> reset_transitions]
+      || [string match *index_* $table]
+      || ![regexp -indices {values\([^)]*\);} $table values]} {
+    error "$model_file: the rst_n $reset_edge table against clk is not indexed by the clk and rst_n transitions"
+  }
+
+  set rows {}
+  foreach clock_transition [split $clock_transitions ,] {
+    set_input_transition $clock_transition [get_ports clk]
+    set row {}
+    foreach reset_transition [split $reset_transitions ,] {
+      set_input_transition $reset_transition [get_ports rst_n]
+      set needs {}
+      foreach end [find_timing_paths -${reset_edge}_from [get_ports rst_n] -path_delay max \
+                     -group_path_count 10000 -endpoint_path_count 1] {
+        set edge [$end target_clk_edge]
+        if {$edge ne "NULL" && [get_name [$end target_clk]] eq "clk" && [$edge transition] eq $clock_mark} {
+          lappend needs [expr {[sta::time_sta_ui [$end data_arrival_time]] + [sta::time_sta_ui [$end margin]]}]
+        }
+      }
+      if {![llength $needs]} {
+        error "no check against clk from rst_n $reset_edge at transitions $clock_transition and $reset_transition ps"
+      }
+      lappend row [format %.2f [tcl::mathfunc::max {*}$needs]]
+    }
+    lappend rows [join $row ,]
+  }
+
+  regexp {values\("([-0-9.eE+]+)} $table -> written
+  puts "HANDOFF rst_n $reset_edge setup to clk $clock_edge at zero transitions:\
+        [lindex [split [lindex $rows 0] ,] 0] ps against the flops' edge, $written ps from write_timing_model"
+  set model [string replace $model [expr {$table_start + [lindex $values 0]}] [expr {$table_start + [lindex $values 1]}] \
+               "values(\"[join $rows "\",\\\n \""]\");"]
+}
+
+set target [open $model_file w]
+puts -nonewline $target $model
+close $target

@@ -24,12 +24,12 @@ GROUPS = (
     ("irq", "output", r"irq"),
     ("scan inputs", "input", r"scan_in"),
     ("scan outputs", "output", r"scan_out"),
+    ("engine reset", "input", r"rst_n"),
 )
+# The release of rst_n is bounded by a maximum delay, with no hold check on either side
+SETUP_ONLY = ("engine reset",)
 CLOCKS = ("clk", "hclk")
 CONSTANTS = ("scan_en", "test_mode")  # held by case analysis
-# rst_n is bounded by set_max_delay -ignore_clock_latency. The model turns the bound into a setup
-# arc that holds the block's insertion, so the two sides differ by that insertion and it is shown only.
-BOUNDED = ("rst_n",)
 
 # North pins are on M5 and west pins on M4, as flow/pins.tcl places them
 PIN_LAYERS = {"north": "M5", "west": "M4"}
@@ -246,16 +246,13 @@ def compare(corner, model, flat, failures, rows):
         if model[name][0] != flat[name][0]:
             failures.append(f"{corner}: {name} is an {model[name][0]} of the model and an {flat[name][0]} of the block")
             continue
-        if name in CLOCKS + CONSTANTS + BOUNDED:
+        if name in CLOCKS + CONSTANTS:
             continue
         found = group_of(name, model[name][0])
         if len(found) != 1:
             failures.append(f"{corner}: port {name} is in {len(found)} groups, not one")
             continue
         members[found[0]].append(name)
-    for name in BOUNDED:
-        if name in model:
-            print(f"INFO {corner} {name} setup (not judged): model {show(model[name][1])}, flat {show(flat[name][1])} ps")
 
     for group, _, _ in GROUPS:
         for index, check in ((1, "setup"), (2, "hold")):
@@ -269,7 +266,8 @@ def compare(corner, model, flat, failures, rows):
                 failures.append(f"{label}: timed in the model only {only_model[:3]}, in the flat block only {only_flat[:3]}")
             both = sorted(timed_model & timed_flat)
             if not both:
-                failures.append(f"{label}: no port timed on both sides")
+                if not (group in SETUP_ONLY and check == "hold" and not timed_model and not timed_flat):
+                    failures.append(f"{label}: no port timed on both sides")
                 rows.append((corner, group, check, f"{len(timed_model)}/{len(timed_flat)}", None, None, None, None))
                 continue
             worst_model = min(model[name][index] for name in timed_model)
@@ -282,10 +280,6 @@ def compare(corner, model, flat, failures, rows):
             optimistic = max(differences, key=differences.get)
             if differences[optimistic] > TOLERANCE_PS:
                 failures.append(f"{label}: {optimistic} is {differences[optimistic]:.1f} ps better in the model")
-
-
-def show(value):
-    return "untimed" if value is None else f"{value:.1f}"
 
 
 def port_timing(args, failures):
