@@ -31,6 +31,7 @@ endef
 include tools/tools.mk
 include flow/flow.mk
 include flow/route.mk
+include flow/eco1.mk
 
 .PHONY: synth equiv equiv-placed early count ci ci-function ci-layout ci-early FORCE
 .PHONY: release signoff signoff-layout signoff-run scan-flush xcheck xcheck-rtl vt-share-final check-final clock-final
@@ -57,26 +58,26 @@ count: $(NETLIST)
 # a run, once it fails. The last line counts the steps.
 SIGNOFF_THREADS := 8
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-function bench-probes xcheck-rtl ci-layout equiv-placed ci-early check_scan
+CI_STEPS := ci-function bench-probes xcheck-rtl ci-eco1-function ci-eco1-early ci-layout equiv-placed ci-early check_scan
 
-# Steps $(1) with the layout step $(2), each line of the summary headed $(3)
+# Steps $(1) with the layout steps $(2), each line of the summary headed $(3)
 define run_steps
 	+@passed=0; failed=0; layout=passed; \
 	for step in $(1); do \
 	    if [ $$layout = failed ]; then echo "$(3) $$step: not run"; failed=$$((failed + 1)); continue; fi; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
-	    else result=failed; failed=$$((failed + 1)); [ $$step != $(2) ] || layout=failed; fi; \
+	    else result=failed; failed=$$((failed + 1)); case " $(2) " in *" $$step "*) layout=failed;; esac; fi; \
 	    echo "$(3) $$step: $$result in $$(($$(date +%s) - start)) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
-# Sign-off run with the options $(1) into the folder $(2). The verdict decides, because an OPEN
-# verdict exits 0 as well.
+# Sign-off run with the options $(1) into the folder $(2), of the configuration $(3) or else the
+# top's. The verdict decides, because an OPEN verdict exits 0 as well.
 define signoff_check
 	@mkdir -p $(dir $(2))
-	signoff run $(SIGNOFF_CONFIG) $(1) --out $(2) -j $(SIGNOFF_THREADS) > $(2).log 2>&1; \
+	signoff run $(or $(3),$(SIGNOFF_CONFIG)) $(1) --out $(2) -j $(SIGNOFF_THREADS) > $(2).log 2>&1; \
 	    status=$$?; cat $(2).log; \
 	    test $$status -eq 0 && tail -n 1 $(2).log | grep -Eq '^SIGNOFF (PASS|PARTIAL)( |$$)'
 endef
@@ -149,7 +150,7 @@ SIGNOFF_STEPS := signoff-layout signoff-run handoff-views scan-flush xcheck vt-s
                  check-views
 
 signoff:
-	$(call run_steps,$(SIGNOFF_STEPS),signoff-layout,SIGNOFF)
+	$(call run_steps,$(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS),signoff-layout eco1-signoff-layout,SIGNOFF)
 
 signoff-layout: final handoff
 

@@ -1,0 +1,457 @@
+set_thread_count 8
+
+set platform_dir $::env(PLATFORM_DIR)
+set reports_dir $::env(REPORTS_DIR)
+file mkdir $reports_dir
+
+read_db $::env(ODB_IN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# LIBRARIES
+source flow/corners.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+set_routing_layers -signal M2-M7 -clock M5-M6
+
+# START STATE
+# Each instance's master and place, and each net's pins, so that only what the patch changes is
+# placed and routed again.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "PIN/[$bterm getName]"
+  }
+  return [lsort $pins]
+}
+proc instance_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [instance_state $inst]
+}
+set start_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_nets [$net getName] [net_pins $net]
+  }
+}
+remove_fillers
+global_route -start_incremental
+
+# FUNCTIONAL PATCH
+# New gates and registers, the changed registers' data pins moved to their new cones, and the
+# gates that no longer drive anything removed
+source $::env(ECO_PATCH)
+
+set new_cells {}
+set new_registers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    lappend new_cells $inst
+    if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+      lappend new_registers $inst
+    }
+  }
+}
+puts "ECO1 patch: [llength $new_cells] new cells, [llength $new_registers] of them registers"
+
+# FIRST PLACES
+# Each new cell starts at the mean place of the placed cells on its nets. Cells that only meet other
+# new cells are placed in later passes.
+proc neighbour_centre {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst ne $inst && [$other_inst isPlaced]} {
+        lassign [$other_inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+set unplaced $new_cells
+for {set pass 0} {$pass < 20 && [llength $unplaced] > 0} {incr pass} {
+  set still {}
+  set centres {}
+  foreach inst $unplaced {
+    set centre [neighbour_centre $inst]
+    if {$centre eq {}} {
+      lappend still $inst
+    } else {
+      lappend centres $inst $centre
+    }
+  }
+  foreach {inst centre} $centres {
+    $inst setLocation {*}$centre
+    $inst setPlacementStatus PLACED
+  }
+  if {[llength $still] == [llength $unplaced]} {
+    error "ECO1: [llength $still] new cells have no placed neighbour"
+  }
+  set unplaced $still
+}
+
+# SCAN CHAINS
+# A new register joins the chain of the nearest register of its own unit and clock, right after
+# it, and takes that register's clock leaf and scan enable net. The chains keep their scan ports.
+proc distance {inst other} {
+  lassign [$inst getLocation] x y
+  lassign [$other getLocation] other_x other_y
+  return [expr {abs($x - $other_x) + abs($y - $other_y)}]
+}
+set chain_file [open $::env(SCAN_CHAINS_IN) r]
+set chains {}
+set chain_clock {}
+set header {}
+foreach line [split [read $chain_file] \n] {
+  if {[string match "#*" $line]} {
+    lappend header $line
+    continue
+  }
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  lassign $line chain order name clock parity
+  set name [string map {\\ ""} $name]
+  dict lappend chains $chain $name
+  dict set chain_clock $name $clock
+}
+close $chain_file
+
+set register_file [open $::env(ECO_REGISTERS) r]
+set register_clock {}
+foreach line [split [read $register_file] \n] {
+  if {[lindex $line 0] eq "added"} {
+    dict set register_clock [lindex $line 1] [lindex $line 2]
+  }
+}
+close $register_file
+
+# CLOCK LEAVES
+# A new register hangs on the nearest leaf of its clock's ungated tree that has taken fewer than
+# three new registers, so that no leaf's slew and latency move much. A leaf is a net of the tree
+# named clknet_leaf_N_CLOCK, and its distance is that of its nearest sink.
+set leaf_sinks {}
+foreach net [$block getNets] {
+  if {[regexp {^clknet_leaf_\d+_(clk|hclk)$} [$net getName] -> leaf_clock]} {
+    set places {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend places [[$iterm getInst] getLocation]
+      }
+    }
+    dict set leaf_sinks [$net getName] [list $leaf_clock $places]
+  }
+}
+set leaf_added {}
+proc nearest_leaf {inst clock} {
+  lassign [$inst getLocation] x y
+  set best {}
+  set best_distance {}
+  dict for {name leaf} $::leaf_sinks {
+    lassign $leaf leaf_clock places
+    if {$leaf_clock ne $clock || ([dict exists $::leaf_added $name] && [dict get $::leaf_added $name] >= 3)} {
+      continue
+    }
+    foreach place $places {
+      lassign $place sink_x sink_y
+      set d [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+      if {$best eq {} || $d < $best_distance} {
+        set best $name
+        set best_distance $d
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "ECO1: no clock leaf of $clock with room for [$inst getName]"
+  }
+  dict incr ::leaf_added $best
+  return [[ord::get_db_block] findNet $best]
+}
+
+# A new synchronizer's second stage follows its first stage, and no register is put behind a first
+# stage, so every first stage keeps its own second stage as its successor
+proc second_stage_of {name} {
+  return [string map {.first_stage$ .q$} $name]
+}
+foreach inst $new_registers {
+  set name [$inst getName]
+  set clock [dict get $register_clock $name]
+  if {[string match *.q\$* $name] && [$block findInst [string map {.q$ .first_stage$} $name]] in $new_registers} {
+    continue
+  }
+  # The unit is the first two levels of the name (u_control.engine), so that a synchronizer's
+  # flops count with the unit that holds them
+  set module "[join [lrange [split $name .] 0 1] .]."
+  set best {}
+  set best_distance {}
+  dict for {chain members} $chains {
+    # The last register of a chain drives its scan port, so it is never a predecessor
+    foreach member [lrange $members 0 end-1] {
+      if {[dict get $chain_clock $member] ne $clock || [string first $module $member] != 0
+          || [string match *.first_stage\$* $member]} {
+        continue
+      }
+      set other [$block findInst $member]
+      if {$other eq "NULL"} {
+        error "ECO1: chain register $member is not in the database"
+      }
+      set d [distance $inst $other]
+      if {$best eq {} || $d < $best_distance} {
+        set best [list $chain $member]
+        set best_distance $d
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "ECO1: no chain register of $module on $clock for $name"
+  }
+  lassign $best chain predecessor_name
+  set members [dict get $chains $chain]
+  set position [lsearch -exact $members $predecessor_name]
+  set successor [$block findInst [lindex $members [expr {$position + 1}]]]
+  set predecessor [$block findInst $predecessor_name]
+
+  set successor_input [$successor findITerm SI]
+  set shift_net [$successor_input getNet]
+  $successor_input disconnect
+  [$inst findITerm SI] connect $shift_net
+  $successor_input connect [[$inst findITerm QN] getNet]
+  [$inst findITerm SE] connect [[$predecessor findITerm SE] getNet]
+  [$inst findITerm CLK] connect [nearest_leaf $inst $clock]
+  dict set chains $chain [linsert $members [expr {$position + 1}] $name]
+  dict set chain_clock $name $clock
+  puts "ECO1 scan: $name after $predecessor_name in chain $chain, clock net [[[$inst findITerm CLK] getNet] getName]"
+
+  set second [$block findInst [second_stage_of $name]]
+  if {[string match *.first_stage\$* $name] && $second in $new_registers} {
+    set successor_input [$successor findITerm SI]
+    set shift_net [$successor_input getNet]
+    $successor_input disconnect
+    [$second findITerm SI] connect $shift_net
+    $successor_input connect [[$second findITerm QN] getNet]
+    [$second findITerm SE] connect [[$inst findITerm SE] getNet]
+    [$second findITerm CLK] connect [nearest_leaf $second $clock]
+    set members [dict get $chains $chain]
+    dict set chains $chain [linsert $members [expr {[lsearch -exact $members $name] + 1}] [$second getName]]
+    dict set chain_clock [$second getName] $clock
+    puts "ECO1 scan: [$second getName] after $name in chain $chain"
+  }
+}
+
+set chain_file [open $::env(SCAN_CHAINS_OUT) w]
+puts $chain_file [join $header \n]
+dict for {chain members} $chains {
+  set order 0
+  foreach member $members {
+    set escaped [string map {[ \\[ ] \\]} $member]
+    puts $chain_file "$chain $order $escaped [dict get $chain_clock $member] [expr {($order + 1) % 2}]"
+    incr order
+  }
+}
+close $chain_file
+
+# LEGAL PLACES
+# Every start cell is LOCKED while the legalizer runs, so only the new cells move; the start cells
+# are set back to their own status after it.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+proc count_moved {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_cells $name] && [dict get $::start_cells $name] ne [instance_state $inst]} {
+      incr moved
+    }
+  }
+  return $moved
+}
+puts "ECO1 start cells moved or resized after the first placement: [count_moved]"
+
+# REPAIR OF THE PATCH
+# Synthesis leaves the new gates at their smallest drive, and their nets are longer than the
+# synthesis estimate. Every start cell and every start net is dont_touch, so sizing and buffering
+# act on the patch alone and never on the lanes or the clock tree.
+set new_names {}
+foreach inst $new_cells {
+  lappend new_names [$inst getName]
+}
+set start_net_names {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [dict exists $start_nets [$net getName]]} {
+    lappend start_net_names [$net getName]
+  }
+}
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells $new_names]
+set_dont_touch [get_nets $start_net_names]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+puts "ECO1 start cells moved or resized after the design repair: [count_moved]"
+repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 10 -hold_missed_only -skip_cell_moves
+# The timing repair can shift a start cell by a site, although it may not size it. Such a cell
+# goes back to its start place, which nothing else has taken since.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [dict get $start_cells $name] ne [instance_state $inst]} {
+    lassign [dict get $start_cells $name] master location orient
+    if {$master ne [[$inst getMaster] getName]} {
+      error "ECO1: the repair changed the start cell $name from $master to [[$inst getMaster] getName]"
+    }
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    incr restored
+  }
+}
+puts "ECO1 start cells put back after the timing repair: $restored"
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets $start_net_names]
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+puts "ECO1 cells after repair: [llength $new_cells] new, [count_moved] start cells moved or resized"
+set patch_pins {}
+foreach inst $new_cells {
+  lappend patch_pins [get_pins -of_objects [get_cells [$inst getName]]]
+}
+report_checks -path_delay max -through [concat {*}$patch_pins] -group_path_count 5 -format end \
+  > $reports_dir/eco1_placed_patch_paths.rpt
+
+# WIRES OF TOUCHED NETS
+# A net whose pins changed, or whose cells moved, loses its wires and is routed again.
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if {![dict exists $start_cells $inst_name]
+          || [dict get $start_cells $inst_name] ne [instance_state [$iterm getInst]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+  }
+}
+set rerouted_file [open $reports_dir/eco1_rerouted_nets.txt w]
+puts $rerouted_file [join [lsort $rerouted] \n]
+close $rerouted_file
+puts "ECO1 nets routed again: [llength $rerouted]"
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports_dir/eco1_route_drc.rpt -droute_end_iter 64 -verbose 1
+set antennas [check_antennas -report_file $reports_dir/eco1_antenna.rpt]
+if {$antennas > 0} {
+  repair_antennas -ratio_margin 20
+  detailed_route -output_drc $reports_dir/eco1_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+file delete $reports_dir/eco1_route_drc_check.rpt
+detailed_route -check_only -output_drc $reports_dir/eco1_route_drc_check.rpt
+set violations 0
+if {[file exists $reports_dir/eco1_route_drc_check.rpt]} {
+  set report [open $reports_dir/eco1_route_drc_check.rpt r]
+  set violations [regexp -all {violation type:} [read $report]]
+  close $report
+}
+puts "ECO1 detailed route violations $violations"
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+
+write_db $::env(ODB_OUT)
+write_def [file rootname $::env(ODB_OUT)].def
+if {$violations > 0} {
+  error "the ECO leaves $violations router violations, see $reports_dir/eco1_route_drc_check.rpt"
+}
+
+# TIMING ON EXTRACTED WIRES
+# After the DEF, because extraction drops the router's patches from the database.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $reports_dir/eco1.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $reports_dir/eco1.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -through [concat {*}$patch_pins] -group_path_count 5 -format end \
+  > $reports_dir/eco1_patch_setup.rpt
+report_checks -path_delay min -through [concat {*}$patch_pins] -group_path_count 5 -format end \
+  > $reports_dir/eco1_patch_hold.rpt
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/eco1_limits.rpt

@@ -1,0 +1,25 @@
+"""Write the design description of a patched source copy, with its paths under that copy."""
+import argparse
+import json
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--design", required=True, help="design.json of the patched copy")
+parser.add_argument("--prefix", required=True, help="folder of the copy, from the project root")
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+with open(args.design) as file:
+    design = json.load(file)
+
+# PATHS UNDER THE COPY
+prefix = args.prefix.rstrip("/") + "/"
+design["files"] = [prefix + path for path in design["files"]]
+design["inc"] = [prefix + path for path in design["inc"]]
+bench = design["bench"]
+for key in ("files", "inc", "data"):
+    bench[key] = [prefix + path for path in bench.get(key) or []]
+design["model"] = prefix + design["model"]
+
+with open(args.out, "w") as file:
+    json.dump(design, file, indent=2)
+    file.write("\n")
