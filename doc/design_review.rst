@@ -3,7 +3,9 @@ Design review
 =============
 
 Each row is a fault found by working a concrete case through the plan (R1 to R12) or
-through the revised plan (S1 to S4), or found while building it (A1 to A6), with its fix and the run that covers it. Coverage
+through the revised plan (S1 to S4), or found while building it (A1 to A6), or by working
+cases through the row-mark change of release 1.1 with only the requirements, the interface
+and the specification's ECO section (E1 to E9), with its fix and the run that covers it. Coverage
 states the result of the latest bench run.
 
 .. list-table::
@@ -125,3 +127,49 @@ states the result of the latest bench run.
      - minor
      - The last tile row outputs c = -2 to 31, whose windows reach copies of rows 32 and 33.
      - model/check_model.py (tile sizes) and test=edges_w2, test=edges_w32: pass
+   * - E1 ROW set by default
+     - ROW_MARK resets to 0 and every frame has a tile row 0, so after any reset every frame sets IRQ_STATUS.ROW. Software of release 1.0 that compares IRQ_STATUS exactly reads 0x5 for 0x1, and one that writes all ones to IRQ_ENABLE gets a row interrupt that a clear of bits 1:0 leaves set.
+     - serious
+     - None in the design: the change request fixes the reset value of 0 and adds no enable bit. IRQ_ENABLE.ROW resets to 0, so ``irq`` is unchanged for software that writes 0 to unused bits. Software that wants no row event writes a MARK of TH or more. The three 1.0 bench checks that read these bits exactly are changed in the test patch.
+     - test=registers, test=axi_latency, test=reset_engine (masks of 0x7 and the cleared ROW): pass
+   * - E2 bound on rerouted nets
+     - The first bound of 750 counted only new outputs, freed loads, clock and scan nets. It missed the outputs of reused gates, the existing nets that gain a load and gates with more than three inputs, which give about 813.
+     - minor
+     - The bound is derived from the nets whose pins change and from the neighbours that the detailed router moves to make room (specification, section Release 1.1, Patch).
+     - sign-off frozen check of monviso_eco1 and its goal on nets_rerouted
+   * - E3 loads on existing nets
+     - The repair acts on the patch alone, so the TVALID and TLAST output registers and the TREADY port buffer, which gain one load each, can't be buffered if the load costs port timing.
+     - minor
+     - The port budgets of the ECO level are judged by sign-off as for 1.0. Each tap is one gate input placed near the stream logic.
+     - sign-off slack check of monviso_eco1 (port budgets of m_axis_* at SS and FF)
+   * - E4 clock leaf loading
+     - A new register took the clock leaf of the register that it follows in the chain, so up to 15 new sinks fell on one leaf, whose slew and latency no repair may change.
+     - minor
+     - A new register takes the nearest leaf of its clock that has taken fewer than three new registers; the 35 registers went onto 18 leaves.
+     - sign-off clocks and slack checks of monviso_eco1
+   * - E5 row latency
+     - "A few cycles" gave no window in which ROW must set, and the table of meeting requests had no row for a row event and an engine reset close together.
+     - minor
+     - The interface gives the latency in ``clk`` and ``hclk`` edges and a table row in which ROW may or may not set.
+     - test=edges_w1, test=edges_w2 (ROW within 12 ns of the accepting beat): pass
+   * - E6 changed 1.0 checks
+     - The 1.0 bench reads IRQ_ENABLE with all ones, word 0x034 as unmapped and IRQ_STATUS exactly, so three runs fail unchanged on the new design.
+     - minor
+     - The specification's ECO section lists the three changed expectations; the stimulus of the 1.0 runs is unchanged.
+     - all 12 bench runs of monviso_eco1: pass
+   * - E7 row_req edge
+     - The ECO section said that ``row_req`` comes one register after the beat, where it comes two (``tile_accepted``, then ``row_req``).
+     - minor
+     - Text corrected: both ``row_req`` and ``done_req`` rise two ``clk`` edges after the accepting edge.
+     - test=edges_w1, test=edges_w2 (ROW and DONE at most one ``hclk`` cycle apart): pass
+   * - E8 "sets once"
+     - The register table said that ROW sets once in a frame, which a MARK of TH or more contradicts.
+     - minor
+     - The table says "at most once".
+     - test=edges_w1, test=edges_w2 (MARK of TH or more): pass
+   * - E9 chain lengths
+     - The ECO section did not give the chain lengths after the change, which the flush test needs.
+     - minor
+     - A table of the four chains that change is in the ECO section; the flush test reads the chain file that the ECO stage writes.
+     - scan flush of the ECO layout in ``make signoff``
+

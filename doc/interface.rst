@@ -148,7 +148,7 @@ Registers
    "", "", "4", "ENGINE_RESET", "RO", "live", "the engine domain is in reset, or its end has not yet reached hclk"
    "0x008", "IRQ_STATUS", "0", "DONE", "W1C", "0", "sets when STATUS.DONE sets"
    "", "", "1", "ERROR", "W1C", "0", "sets when STATUS.START_ERROR or STATUS.AXI_ERROR sets"
-   "", "", "2", "ROW", "W1C", "0", "sets once in a frame, when the stream accepts the TLAST beat of the last tile of tile row MARK (release 1.1)"
+   "", "", "2", "ROW", "W1C", "0", "sets at most once in a frame, when the stream accepts the TLAST beat of the last tile of tile row MARK (release 1.1)"
    "0x00C", "IRQ_ENABLE", "0", "DONE", "RW", "0", "enables IRQ_STATUS.DONE onto irq"
    "", "", "1", "ERROR", "RW", "0", "enables IRQ_STATUS.ERROR onto irq"
    "", "", "2", "ROW", "RW", "0", "enables IRQ_STATUS.ROW onto irq (release 1.1)"
@@ -168,7 +168,7 @@ Registers
    "0x02C", "KERNEL3", "11:0", "c(2,0)", "RW", "0", "kernel coefficient"
    "", "", "27:16", "c(2,1)", "RW", "0", "kernel coefficient"
    "0x030", "KERNEL4", "11:0", "c(2,2)", "RW", "0", "kernel coefficient"
-   "0x034", "ROW_MARK", "6:0", "MARK", "RW", "0", "the tile row (0 to TH-1) whose completion sets IRQ_STATUS.ROW (release 1.1)"
+   "0x034", "ROW_MARK", "6:0", "MARK", "RW", "0", "the tile row whose completion sets IRQ_STATUS.ROW; a MARK of TH or more never sets it (release 1.1)"
 
 The reset word values are 0x00000003 for AXI_ATTR, 0x00000100 for KERNEL0 (the
 identity kernel, so out(y, x) = p(y, x)) and 0 elsewhere, apart from the live STATUS
@@ -222,8 +222,12 @@ TLAST beat of tile ty*TW + TW-1.
   start is pending waits, and the engine captures MARK at the start. A later write takes
   effect at the next start.
 * IRQ_STATUS.ROW sets at most once in a frame: when tile row MARK of that frame is complete
-  and the event has crossed to ``hclk``, a few cycles later. A MARK of TH or more never
-  sets it.
+  and the event has crossed to ``hclk``. A MARK of TH or more never sets it.
+* The row event leaves the engine two ``clk`` edges after the edge that accepts the beat.
+  IRQ_STATUS.ROW is set from the third ``hclk`` edge after that, or the fourth where the
+  synchronizer's first stage resolves late, and a read whose address phase ends at that
+  edge returns it. ``irq`` follows one ``hclk`` cycle later. DONE has the same timing
+  from the last beat of the frame.
 * With MARK = TH-1, ROW and DONE come from the same beat. They cross through separate
   synchronizers, so they set in the same ``hclk`` cycle or one cycle apart, in either order.
   STATUS has no ROW bit.
@@ -255,6 +259,7 @@ them changes the data.
    "configuration write while a start is pending", "Wait states until the pending flag clears, then the write completes."
    "W1C write and a hardware set of the same bit in one cycle", "The hardware set wins and the bit reads 1."
    "row event and done event from the same beat (MARK = TH-1)", "ROW and DONE set in the same ``hclk`` cycle or one cycle apart, in either order."
+   "last beat of the mark row accepted and an engine reset within a few cycles", "ROW may or may not be set, depending on whether the row event crossed before the reset cleared it."
    "write followed directly by a read of the same register", "The read returns the written value."
    "end of a frame and the next start", "A start is accepted only once BUSY reads 0. BUSY falling and DONE setting come in either order within two ``hclk`` cycles."
    "last beat accepted and an engine reset within a few cycles", "DONE may or may not be set, depending on whether the done event crossed before the reset cleared it."

@@ -810,3 +810,170 @@ Main risks
   be spent.
 * A slow or stalling memory makes the stencil wait on block rows. Every wait is gated
   by a count, and the write-buffer occupancy is checked by an assertion.
+
+Release 1.1: row-mark ECO
+=========================
+
+Release 1.1 adds the row-mark interrupt of the interface specification (sections Registers
+and Row mark) as a functional ECO on the routed database of release 1.0. The 1.0 RTL, bench
+and scripts stay as they are, so ``make`` still builds the 1.0 layout byte for byte. The RTL
+and test changes are patches in ``eco/`` that make applies to a copy under
+``build/eco1/src``. The copy is synthesized with the unchanged synthesis script, the patch is
+computed against the 1.0 netlist and copied into the routed database, and the level
+``monviso_eco1`` signs off the result with the same limits.
+
+Logic
+-----
+
+The change touches ``ahb_regs``, ``engine_ctrl``, ``control`` and the top, and nothing in the
+data path.
+
+* ``ahb_regs`` holds ROW_MARK (7 bits) at word 13, next to KERNEL4. Word 13 joins the
+  configuration range, so a write to it while a start is pending waits as the other
+  configuration writes do. IRQ_STATUS and IRQ_ENABLE gain bit 2, the read multiplexer returns
+  ROW_MARK and the new bits, and ``irq`` ORs in bit 2.
+* ``engine_ctrl`` captures ROW_MARK into ``shadow_row_mark`` with the rest of the
+  configuration. It registers the accepted TLAST beat of the stream (TVALID, TREADY and
+  TLAST at the port) as ``tile_accepted`` and counts tiles in ``tile_column`` (5 bits,
+  compared with the captured width) and tile rows in ``tile_row`` (7 bits). Both counters
+  clear at the frame start and in engine reset. When the last tile of row
+  ``shadow_row_mark`` is accepted, ``row_req`` rises.
+* ``row_req`` rises two ``clk`` edges after the edge that accepts the beat, on the same
+  edge as ``done_req`` for the last row of a frame. ``tile_accepted`` registers the accepted
+  TLAST beat as ``frame_done`` registers the frame's last beat, and ``row_req`` and
+  ``done_req`` follow those two registers. A MARK of TH or more never matches, since
+  ``tile_row`` stops at TH-1 within a frame.
+
+The stream inputs are taken at the top from the output register and the TREADY port, so
+the stream unit itself is unchanged.
+
+Crossing
+--------
+
+The row event crosses to ``hclk`` as a four-phase level handshake, built like the done
+handshake.
+
+* ``row_req`` (``clk``) rises on the row event, falls when the synchronized ``row_ack`` is
+  1, and clears in engine reset, so an event that has not crossed when the engine resets is
+  lost.
+* ``row_ack`` (``hclk``) is the registered output of the two-flop synchronizer
+  ``row_synchronizer``. It follows the level every cycle, also during ``hresetn``, so a
+  level that rises during an AHB reset gives no event after it. IRQ_STATUS.ROW sets when
+  the synchronized level is 1 while ``row_ack`` is still 0.
+* ``row_ack`` crosses back through ``row_ack_synchronizer`` to clear ``row_req``.
+
+A handshake takes about two cycles of each clock each way, against at least 512 cycles
+between two row events, so the level is always back at 0 before the next one. With
+MARK = TH-1 the row and done levels rise on one ``clk`` edge and pass separate
+synchronizers, so ROW and DONE set in the same ``hclk`` cycle or one cycle apart. The
+sign-off configuration lists both levels with the other handshake levels, and
+``config_row_mark`` to ``shadow_row_mark`` falls under the existing qualified entry of the
+configuration. No timing exception is added.
+
+Patch
+-----
+
+Synthesis of the patched copy gives 48,838 cells against 48,371 for release 1.0, but its
+gate names differ everywhere, so the patch is computed rather than taken as the netlist
+difference (``scripts/eco_patch.py``):
+
+1. Registers are matched by name. The 35 registers that only the new netlist has are new.
+2. For every register of ``u_control`` in both netlists, the combinational cone in front of
+   its data pin is compared as a function of register outputs and ports, by a SAT proof of
+   each pair of cones. Ten cones changed: ``s_ahb_hrdata[6:0]`` (the ROW_MARK and IRQ
+   reads), ``irq``, and ``s_ahb_hreadyout`` and ``s_ahb_hresp`` (word 13 joins the
+   configuration range). All other cones are proved equal.
+3. The cones of the new and changed registers are copied from the new netlist into the
+   database. A gate whose function and input nets equal those of a gate already there
+   reuses that gate's output.
+4. The changed registers' data pins move to the new cones, and the gates that then drive
+   nothing are removed, back to the first gate that still has a load.
+
+The new registers, in their units:
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 20 50 10 20
+
+   "Unit", "Registers", "Flops", "Clock"
+   "``ahb_regs``", "``config_row_mark``, ``irq_status[2]``, ``irq_enable[2]``", "9", "``hclk``"
+   "``ahb_regs``", "``row_synchronizer`` (2 stages), ``row_ack``", "3", "``hclk``"
+   "``engine_ctrl``", "``shadow_row_mark``, ``tile_accepted``, ``tile_column``, ``tile_row``, ``row_req``", "21", "``clk``"
+   "``engine_ctrl``", "``row_ack_synchronizer`` (2 stages)", "2", "``clk``"
+
+The computed patch for the first ECO run had 293 gates copied, 44 gates reused, 78 gates
+removed and the 35 registers, so 328 cells are added. The bounds of the level's goals follow
+from it:
+
+* cells added at most 400: the 328 cells of the patch and up to 20% more for the buffers and
+  sizing of the patch's own repair;
+* cells removed at most 100: the 78 gates of the old cones, with room for a different
+  sweep;
+* nets routed again at most 750: one net for each added cell (400), the nets that lose a
+  load to a removed gate (up to three for each, 234), the clock leaves and scan nets that
+  gain a register (up to 105) and the ten changed data nets.
+
+Placement, scan and clock
+-------------------------
+
+Each new cell starts at the mean place of the placed cells on its nets, and the legalizer
+puts it in a free site nearby with every start cell LOCKED, so no start cell moves. The new
+cells sit beside the control logic that they join, in the same rows.
+
+Each new register becomes a scan flop of the same kind as the 1.0 flops (SDFHx1, enable on
+the ``scan_en`` net of its neighbour). It joins the chain of the nearest register of its own
+unit and clock, directly after it, so the ``hclk`` registers go into chain 15 and the
+``clk`` registers into the ``clk`` chains where the engine control sits. No scan port is
+added and no chain ends on a new register. A new synchronizer's second stage follows its
+first stage, and no register is put behind a synchronizer's first stage.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   "Chain", "1.0 flops", "1.1 flops", "New registers"
+   "5", "828", "832", "4 of ``engine_ctrl``"
+   "6", "828", "842", "14 of ``engine_ctrl``"
+   "11", "828", "833", "5 of ``engine_ctrl``"
+   "15", "232", "244", "12 of ``ahb_regs``"
+
+A new register hangs on the nearest leaf net of its clock's ungated tree that has taken
+fewer than three new registers, so the clock tree gets no new cell and no leaf's slew and
+latency move much. The 35 registers went onto 18 leaves.
+
+Repair and routing
+------------------
+
+Synthesis leaves the copied gates at their smallest drive. With every start cell and start
+net set dont_touch, the router's repair sizes and buffers the patch alone, for slew,
+capacitance, setup with a 20 ps margin and hold with 10 ps, and the legalizer places the
+added buffers with the start cells locked again. The lanes, whose paths set the 1.0 setup
+slack, are not touched. Only the nets whose pins changed, or whose cells moved, lose their
+wires and are routed again, first globally and then in detail. M8, M9 and V8 carry only the
+power grid and are unchanged, which the level's frozen table checks.
+
+Verification
+------------
+
+The test patch adds the row event to the model (``row_event_beat``, the index of the beat
+whose acceptance sets ROW, or none for a MARK of TH or more) and to the bench's reference.
+The sign-off runs at most twelve bench runs, so the row-mark checks run inside the existing
+runs, each part from a fresh reset of both domains after the 1.0 test.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   "Run", "Row-mark part"
+   "``edges_w1``, ``edges_w2``", "frames of 1x1 to 3x3 tiles and one of 1x128; MARK 0, a middle row, TH-1 (127 in the tall frame) and TH or more; ROW sets once, after the accepting beat and within 12 ns of it; at TH-1, ROW and DONE at most one ``hclk`` cycle apart and ``irq`` one cycle behind ROW"
+   "``registers``", "reset values, every bit of ROW_MARK and IRQ_ENABLE, words 0x038 and those one address bit from 0x034, ``irq`` against IRQ_STATUS AND IRQ_ENABLE, W1C of ROW in every cycle across the event, a ROW_MARK write behind START and one during a frame"
+   "``backpressure``", "TREADY held low for 400 cycles on the TLAST beat of the mark row, then random TREADY"
+   "``reset_engine``", "engine reset in row 0 (no ROW), first read after the reset, engine reset after ROW, and a ROW_MARK write held behind a dropped start"
+   "``reset_ahb``", "AHB reset in row 0 (ROW sets at the end of the captured mark row), first access after the reset, a row event during a long ``hresetn`` (lost), and ``hresetn`` during the capture"
+
+Three expectations of the 1.0 bench change with the new bits, because every frame now sets
+ROW at its reset MARK of 0: ``registers`` reads IRQ_ENABLE with a mask of 0x7, checks word
+0x034 as ROW_MARK and takes 0x038 as the unmapped word, and the IRQ_STATUS checks of
+``axi_latency`` and ``reset_engine`` mask or clear ROW. The stimulus of the 1.0 runs is
+unchanged.
+
