@@ -113,6 +113,51 @@ for {set pass 0} {$pass < 20 && [llength $unplaced] > 0} {incr pass} {
   set unplaced $still
 }
 
+# NEAREST BUFFERED COPIES
+# Where a net that the patch reads drives plain buffers, each new input takes the copy whose cells
+# lie nearest, rather than the root of the tree.
+proc net_distance {inst net} {
+  lassign [$inst getLocation] x y
+  set best {}
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $inst || ![$other isPlaced]} {
+      continue
+    }
+    lassign [$other getLocation] other_x other_y
+    set d [expr {abs($x - $other_x) + abs($y - $other_y)}]
+    if {$best eq {} || $d < $best} {
+      set best $d
+    }
+  }
+  return $best
+}
+set reconnected 0
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || ![dict exists $buffered_copies [$net getName]]} {
+      continue
+    }
+    set best $net
+    set best_distance [net_distance $inst $net]
+    foreach name [dict get $buffered_copies [$net getName]] {
+      set copy [$block findNet $name]
+      set d [net_distance $inst $copy]
+      if {$d ne {} && ($best_distance eq {} || $d < $best_distance)} {
+        set best $copy
+        set best_distance $d
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr reconnected
+    }
+  }
+}
+puts "ECO1 inputs moved to a nearer buffered copy: $reconnected"
+
 # SCAN CHAINS
 # A new register joins the chain of the nearest register of its own unit and clock, right after
 # it, and takes that register's clock leaf and scan enable net. The chains keep their scan ports.
@@ -197,7 +242,7 @@ proc second_stage_of {name} {
   return [string map {.first_stage$ .q$} $name]
 }
 foreach inst $new_registers {
-  set name [$inst getName]
+  set name [string map {\\ ""} [$inst getName]]
   set clock [dict get $register_clock $name]
   if {[string match *.q\$* $name] && [$block findInst [string map {.q$ .first_stage$} $name]] in $new_registers} {
     continue
@@ -255,9 +300,10 @@ foreach inst $new_registers {
     [$second findITerm SE] connect [[$inst findITerm SE] getNet]
     [$second findITerm CLK] connect [nearest_leaf $second $clock]
     set members [dict get $chains $chain]
-    dict set chains $chain [linsert $members [expr {[lsearch -exact $members $name] + 1}] [$second getName]]
-    dict set chain_clock [$second getName] $clock
-    puts "ECO1 scan: [$second getName] after $name in chain $chain"
+    set second_name [string map {\\ ""} [$second getName]]
+    dict set chains $chain [linsert $members [expr {[lsearch -exact $members $name] + 1}] $second_name]
+    dict set chain_clock $second_name $clock
+    puts "ECO1 scan: $second_name after $name in chain $chain"
   }
 }
 

@@ -9,7 +9,7 @@ from pathlib import Path
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)|^fakeram")
 CLOCK_PINS = {"CLK", "clk"}
-FLAVOUR = re.compile(r"^(.*?)(x\d+(p\d+)?|xp\d+)?_ASAP7_75t_(R|L|SL)$")
+FLAVOUR = re.compile(r"^(.*?)(x\d+(p\d+)?f?|xp\d+)?_ASAP7_75t_(R|L|SL)$")
 TOKEN = re.compile(r"\\(\S+)\s|([A-Za-z_][\w$]*(?:\[\d+\])?)|(\d+'[bh][0-9a-fA-F]+)|(\d+)|(\S)")
 
 
@@ -267,10 +267,15 @@ def tcl_name(name):
     return "{" + name + "}"
 
 
+def database_name(name):
+    """The database keeps a bracket that is part of an escaped name behind a backslash."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def eco_name(name):
     scope, _, local = name.rpartition(".")
     local = "eco1" + local.lstrip("_") if local.startswith("_") else "eco1_" + local
-    return f"{scope}.{local}" if scope else local
+    return database_name(f"{scope}.{local}" if scope else local)
 
 
 def main():
@@ -409,7 +414,7 @@ def main():
         if not master.startswith("DFFHQN"):
             raise PatchError(f"new register {register} is a {master}, which has no scan twin here")
         scan_master = args.scan_master.replace("_R", "_" + master.rsplit("_", 1)[1]) if master.endswith(("_L", "_SL")) else args.scan_master
-        lines.append(f"set inst [odb::dbInst_create $block [$db findMaster {scan_master}] {tcl_name(register)}]")
+        lines.append(f"set inst [odb::dbInst_create $block [$db findMaster {scan_master}] {tcl_name(database_name(register))}]")
         for pin in ("D", "QN"):
             lines.append(f"[$inst findITerm {pin}] connect [$block findNet {tcl_name(mapping[pins[pin]])}]")
         clocks[register] = pins["CLK"]
@@ -459,6 +464,29 @@ def main():
     lines.append("# DEAD GATES")
     lines += [f"odb::dbInst_destroy [$block findInst {tcl_name(gate)}]" for gate in dead_gates]
     lines += [f"odb::dbNet_destroy [$block findNet {tcl_name(net)}]" for net in dead_nets]
+
+    # BUFFERED COPIES
+    # A net of the layout that the patch reads may drive a buffer tree. Every net behind plain
+    # buffers carries the same signal, so the layout stage connects each new input to the copy
+    # nearest to its cell.
+    below = collections.defaultdict(list)
+    for name, (master, pins) in layout.instances.items():
+        if function_of(master) == "BUF" and "A" in pins and "Y" in pins:
+            below[pins["A"]].append(pins["Y"])
+    read_nets = sorted({mapping[net] for gate in created for pin, net in new.instances[gate][1].items()
+                        if directions[new.instances[gate][0]][pin] != "OUTPUT"}
+                       | {mapping[new.instances[register][1]["D"]] for register in added})
+    lines.append("")
+    lines.append("# BUFFERED COPIES OF THE NETS THAT THE PATCH READS")
+    lines.append("set buffered_copies {}")
+    for net in read_nets:
+        copies, stack = [], list(below.get(net, []))
+        while stack:
+            copy = stack.pop()
+            copies.append(copy)
+            stack.extend(below.get(copy, []))
+        if copies:
+            lines.append(f"dict set buffered_copies {tcl_name(net)} [list {' '.join(tcl_name(copy) for copy in sorted(copies))}]")
     (work / "patch.tcl").write_text("\n".join(lines) + "\n")
 
     # SUMMARY
@@ -474,8 +502,16 @@ def main():
             file.write(f"added {register} {args.scan_master}\n")
         for gate in dead_gates:
             file.write(f"removed {gate} {layout.instances[gate][0]}\n")
+    # Nets whose pins the patch changes: those on the pins of added and removed gates and of new
+    # registers, the changed data nets, and for each new register a scan net and a clock leaf
+    touched = {mapping[net] for gate in created for net in new.instances[gate][1].values()}
+    touched |= {mapping[net] for register in added for pin, net in new.instances[register][1].items() if pin != "CLK"}
+    touched |= {net for gate in dead_gates for net in layout.instances[gate][1].values()}
+    touched |= set(old_data_nets)
+    touched_bound = len(touched) + 2 * len(added)
     summary = (f"PATCH {len(added)} new registers, {len(changed)} changed registers, {len(created)} gates added, "
-               f"{reused} gates reused, {len(dead_gates)} gates removed, {len(new_nets)} new nets")
+               f"{reused} gates reused, {len(dead_gates)} gates removed, {len(new_nets)} new nets, "
+               f"at most {touched_bound} nets with changed pins")
     (work / "summary.txt").write_text(summary + "\n")
     print(summary)
 

@@ -135,4 +135,4 @@ max = 100
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1250
+max = 1200
