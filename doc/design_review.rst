@@ -170,6 +170,6 @@ states the result of the latest bench run.
    * - E9 chain lengths
      - The ECO section did not give the chain lengths after the change, which the flush test needs.
      - minor
-     - A table of the four chains that change is in the ECO section; the flush test reads the chain file that the ECO stage writes.
+     - The ECO section gives the chain lengths after the change (829 or 830 flops on ``clk``, 244 on ``hclk``), and the flush test reads the chain file that the ECO stage writes.
      - scan flush of the ECO layout in ``make signoff``
 

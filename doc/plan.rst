@@ -901,17 +901,19 @@ The new registers, in their units:
    "``engine_ctrl``", "``shadow_row_mark``, ``tile_accepted``, ``tile_column``, ``tile_row``, ``row_req``", "21", "``clk``"
    "``engine_ctrl``", "``row_ack_synchronizer`` (2 stages)", "2", "``clk``"
 
-The computed patch for the first ECO run had 293 gates copied, 44 gates reused, 78 gates
-removed and the 35 registers, so 328 cells are added. The bounds of the level's goals follow
-from it:
+The computed patch has 290 gates copied, 47 gates reused, 78 gates removed and the 35
+registers, so 325 cells are added. Where a net that the patch reads drives plain buffers, the
+layout stage connects each new input to the buffered copy nearest to its cell. The bounds of
+the level's goals follow from the patch:
 
-* cells added at most 400: the 328 cells of the patch and up to 20% more for the buffers and
+* cells added at most 400: the 325 cells of the patch and up to 20% more for the buffers and
   sizing of the patch's own repair;
-* cells removed at most 100: the 78 gates of the old cones, with room for a different
-  sweep;
-* nets routed again at most 750: one net for each added cell (400), the nets that lose a
-  load to a removed gate (up to three for each, 234), the clock leaves and scan nets that
-  gain a register (up to 105) and the ten changed data nets.
+* cells removed at most 100: the 78 gates of the old cones, with room for a different sweep;
+* nets routed again at most 1,200: the patch changes the pins of at most 660 nets (every net
+  on a pin of an added or removed gate or a new register, the ten changed data nets, and a
+  scan net and a clock leaf for each new register), 20% more for the repair gives 792, and
+  the detailed router moves the wires of neighbouring nets to make room, for which we allow
+  half as many again.
 
 Placement, scan and clock
 -------------------------
@@ -921,21 +923,14 @@ puts it in a free site nearby with every start cell LOCKED, so no start cell mov
 cells sit beside the control logic that they join, in the same rows.
 
 Each new register becomes a scan flop of the same kind as the 1.0 flops (SDFHx1, enable on
-the ``scan_en`` net of its neighbour). It joins the chain of the nearest register of its own
-unit and clock, directly after it, so the ``hclk`` registers go into chain 15 and the
-``clk`` registers into the ``clk`` chains where the engine control sits. No scan port is
-added and no chain ends on a new register. A new synchronizer's second stage follows its
-first stage, and no register is put behind a synchronizer's first stage.
-
-.. csv-table::
-   :header-rows: 1
-   :widths: 20 20 20 40
-
-   "Chain", "1.0 flops", "1.1 flops", "New registers"
-   "5", "828", "832", "4 of ``engine_ctrl``"
-   "6", "828", "842", "14 of ``engine_ctrl``"
-   "11", "828", "833", "5 of ``engine_ctrl``"
-   "15", "232", "244", "12 of ``ahb_regs``"
+the ``scan_en`` net of its predecessor). It joins a chain of its own clock directly after the
+nearest register that sits on an ungated leaf of that clock's tree, among the chains that are
+still short enough for it, so the ``clk`` chains stay within two flops of each other as in
+release 1.0. The ``hclk`` registers all go into chain 15, and the 23 ``clk`` registers spread
+over the 15 ``clk`` chains, which now hold 829 or 830 flops (828 or 829 in release 1.0) and
+chain 15 244 (232). No scan port is added and no chain ends on a new register. A new
+synchronizer's second stage follows its first stage, and no register is put behind a
+synchronizer's first stage.
 
 A new register hangs on the nearest leaf net of its clock's ungated tree that has taken
 fewer than three new registers, so the clock tree gets no new cell and no leaf's slew and

@@ -159,8 +159,8 @@ foreach inst $new_cells {
 puts "ECO1 inputs moved to a nearer buffered copy: $reconnected"
 
 # SCAN CHAINS
-# A new register joins the chain of the nearest register of its own unit and clock, right after
-# it, and takes that register's clock leaf and scan enable net. The chains keep their scan ports.
+# A new register joins a chain of its clock right after the nearest register on an ungated leaf,
+# and takes that register's scan enable net. The chains keep their scan ports.
 proc distance {inst other} {
   lassign [$inst getLocation] x y
   lassign [$other getLocation] other_x other_y
@@ -236,6 +236,21 @@ proc nearest_leaf {inst clock} {
   return [[ord::get_db_block] findNet $best]
 }
 
+# Registers of the chains on an ungated leaf of the tree, which a new register may follow
+set ungated {}
+dict for {chain members} $chains {
+  foreach member $members {
+    set other [$block findInst $member]
+    if {$other eq "NULL"} {
+      error "ECO1: chain register $member is not in the database"
+    }
+    set clock_net [[$other findITerm CLK] getNet]
+    if {$clock_net ne "NULL" && [regexp {^clknet_leaf_\d+_(clk|hclk)$} [$clock_net getName]]} {
+      dict set ungated $member $other
+    }
+  }
+}
+
 # A new synchronizer's second stage follows its first stage, and no register is put behind a first
 # stage, so every first stage keeps its own second stage as its successor
 proc second_stage_of {name} {
@@ -247,23 +262,29 @@ foreach inst $new_registers {
   if {[string match *.q\$* $name] && [$block findInst [string map {.q$ .first_stage$} $name]] in $new_registers} {
     continue
   }
-  # The unit is the first two levels of the name (u_control.engine), so that a synchronizer's
-  # flops count with the unit that holds them
-  set module "[join [lrange [split $name .] 0 1] .]."
+  # The chains of a clock stay within two flops of each other, so a register may only join one
+  # that is still short enough for it (a synchronizer's two stages count together)
+  set second [$block findInst [second_stage_of $name]]
+  set joining [expr {[string match *.first_stage\$* $name] && $second in $new_registers ? 2 : 1}]
+  set shortest {}
+  dict for {chain members} $chains {
+    if {[dict get $chain_clock [lindex $members 0]] eq $clock
+        && ($shortest eq {} || [llength $members] < $shortest)} {
+      set shortest [llength $members]
+    }
+  }
   set best {}
   set best_distance {}
   dict for {chain members} $chains {
+    if {[dict get $chain_clock [lindex $members 0]] ne $clock || [llength $members] + $joining > $shortest + 2} {
+      continue
+    }
     # The last register of a chain drives its scan port, so it is never a predecessor
     foreach member [lrange $members 0 end-1] {
-      if {[dict get $chain_clock $member] ne $clock || [string first $module $member] != 0
-          || [string match *.first_stage\$* $member]} {
+      if {![dict exists $ungated $member] || [string match *.first_stage\$* $member]} {
         continue
       }
-      set other [$block findInst $member]
-      if {$other eq "NULL"} {
-        error "ECO1: chain register $member is not in the database"
-      }
-      set d [distance $inst $other]
+      set d [distance $inst [dict get $ungated $member]]
       if {$best eq {} || $d < $best_distance} {
         set best [list $chain $member]
         set best_distance $d
@@ -271,7 +292,7 @@ foreach inst $new_registers {
     }
   }
   if {$best eq {}} {
-    error "ECO1: no chain register of $module on $clock for $name"
+    error "ECO1: no chain of $clock with room for $name"
   }
   lassign $best chain predecessor_name
   set members [dict get $chains $chain]
@@ -290,8 +311,7 @@ foreach inst $new_registers {
   dict set chain_clock $name $clock
   puts "ECO1 scan: $name after $predecessor_name in chain $chain, clock net [[[$inst findITerm CLK] getNet] getName]"
 
-  set second [$block findInst [second_stage_of $name]]
-  if {[string match *.first_stage\$* $name] && $second in $new_registers} {
+  if {$joining == 2} {
     set successor_input [$successor findITerm SI]
     set shift_net [$successor_input getNet]
     $successor_input disconnect
