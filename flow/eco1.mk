@@ -159,8 +159,8 @@ eco1-signoff-run:
 	$(call signoff_check,$(SIGNOFF_OPTIONS),$(BUILD)/signoff/$(TOP)_eco1,$(ECO1_SIGNOFF_CONFIG))
 
 # SIGN-OFF STEPS OF THE ECO LEVEL
-ECO1_SIGNOFF_STEPS := eco1-signoff-layout eco1-signoff-run eco1-scan-flush eco1-xcheck eco1-vt-share eco1-check-final \
-                      eco1-clock eco1-check-views
+ECO1_SIGNOFF_STEPS := eco1-signoff-layout eco1-signoff-run eco1-handoff-views eco1-scan-flush eco1-xcheck eco1-vt-share \
+                      eco1-check-final eco1-clock eco1-check-views
 
 .PHONY: eco1-signoff-layout
 eco1-signoff-layout: $(ECO1_GDS) $(ECO1_HANDOFF_VIEWS)
@@ -174,3 +174,61 @@ ci-eco1-function: $(ECO1_DESIGN)
 
 ci-eco1-early: $(ECO1_NETLIST)
 	$(call signoff_check,--early $(ECO1_NETLIST),$(BUILD)/signoff/ci_eco1_early,$(ECO1_SIGNOFF_CONFIG))
+
+# HAND-OFF PACKAGE OF THE ECO LAYOUT
+# As for release 1.0, from the ECO layout, its chain file and the IR maps of its sign-off run
+ECO1_IR_DIR ?= $(BUILD)/signoff/$(TOP)_eco1/ir
+ECO1_IR_MAP_DIR ?= $(ECO1_DIR)/ir_map
+ECO1_IR_REPORT_OPTIONS = --ir $(ECO1_IR_DIR) --def $(ECO1_DEF) --bumps $(PNR_DIR)/bumps.csv \
+                         --limits signoff/$(TOP)_eco1.limits.toml --sources signoff/$(TOP)_bumps.toml \
+                         --lef $(foreach ram,$(MACROS),$(PLATFORM_DIR)/lef/$(ram).lef) --run "$(IR_RUN)"
+ECO1_HANDOFF_COPIES := $(PIN_ORDER) $(ECO1_SCAN_CHAINS) $(ECO1_IR_MAP_DIR)/ir_report.txt $(ECO1_IR_MAP_DIR)/ir_report.rst \
+                       $(foreach net,VDD VSS,$(ECO1_IR_MAP_DIR)/$(net)_ir_map.png $(ECO1_IR_MAP_DIR)/$(net)_ir_map.txt)
+
+.PHONY: eco1-handoff-views eco1-ir-report
+
+eco1-handoff-views:
+	python3 scripts/ir_map.py $(ECO1_IR_REPORT_OPTIONS) --out $(ECO1_IR_MAP_DIR) --rst $(ECO1_IR_MAP_DIR)/ir_report.rst
+	@missing=0; \
+	for file in $(ECO1_GDS) $(addprefix $(ECO1_HANDOFF_DIR)/,$(HANDOFF_VIEW_FILES)) $(ECO1_HANDOFF_COPIES); do \
+	    test -s $$file || { echo "missing $$file" >&2; missing=1; }; \
+	done; test $$missing -eq 0
+	cp $(ECO1_GDS) $(ECO1_HANDOFF_DIR)/$(TOP).gds
+	cp $(ECO1_HANDOFF_COPIES) $(ECO1_HANDOFF_DIR)/
+	cd $(ECO1_HANDOFF_DIR) && for file in $(HANDOFF_PACKAGE); do \
+	    printf '%s  %10d  %s\n' $$(sha256sum $$file | cut -d ' ' -f 1) $$(stat -c %s $$file) $$file; \
+	done > MANIFEST.txt
+	cat $(ECO1_HANDOFF_DIR)/MANIFEST.txt
+
+# Writes doc/ir/ from the ECO level's sign-off run, which the hand-off of release 1.1 carries
+eco1-ir-report:
+	python3 scripts/ir_map.py $(ECO1_IR_REPORT_OPTIONS) --out $(ECO1_IR_MAP_DIR) --rst $(ECO1_IR_MAP_DIR)/ir_report.rst
+	cp $(ECO1_IR_MAP_DIR)/ir_report.rst $(ECO1_IR_MAP_DIR)/VDD_ir_map.png $(ECO1_IR_MAP_DIR)/VSS_ir_map.png doc/ir/
+
+# PATHS THROUGH THE PATCH
+# The worst setup and hold paths through the new cells at SS and FF, timed with the parasitics of
+# the level's sign-off run
+ECO1_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_eco1
+
+.PHONY: eco1-patch-paths
+eco1-patch-paths: $(ECO1_DEF)
+	@mkdir -p $(ECO1_CHECKS_DIR)
+	python3 scripts/new_cells.py $(FINAL_DEF) $(ECO1_DEF) > $(ECO1_CHECKS_DIR)/new_cells.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(FUNC_SDC) ODB_IN=$(ECO1_ODB) NEW_CELLS=$(ECO1_CHECKS_DIR)/new_cells.txt \
+	    SPEF_SLOW=$(ECO1_SIGNOFF_DIR)/parasitics/SS.spef SPEF_FAST=$(ECO1_SIGNOFF_DIR)/parasitics/FF.spef \
+	    REPORTS_DIR=$(ECO1_CHECKS_DIR) $(PNR_BATCH) flow/eco1_paths.tcl > $(ECO1_CHECKS_DIR)/patch_paths.log 2>&1 \
+	    || { tail -n 20 $(ECO1_CHECKS_DIR)/patch_paths.log; exit 1; }
+	grep -h "^ECO1" $(ECO1_CHECKS_DIR)/patch_paths.log
+
+# PICTURE OF THE PATCH
+# The ECO layout with its new cells marked, at 0.25 um a pixel as the release picture
+ECO1_PICTURE := $(ECO1_PNR_DIR)/eco1_patch.png
+
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_DEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(ECO1_DEF) IMAGE_FILE=$(ECO1_PNR_DIR)/layout_eco1.png IMAGE_RESOLUTION=0.25 \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(ECO1_PNR_DIR)/logs/picture_eco1.log 2>&1 \
+	    || { tail -n 20 $(ECO1_PNR_DIR)/logs/picture_eco1.log; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py --start $(FINAL_DEF) --final $(ECO1_DEF) \
+	    --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --image $(ECO1_PNR_DIR)/layout_eco1.png --out $(ECO1_PICTURE)

@@ -1,0 +1,31 @@
+set_thread_count 4
+
+read_db $::env(ODB_IN)
+
+# LIBRARIES AND CONSTRAINTS
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS OF THE SIGN-OFF RUN
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+
+# PATHS THROUGH THE NEW CELLS
+set source [open $::env(NEW_CELLS) r]
+set names [split [string trim [read $source]] \n]
+close $source
+set pins [get_pins -of_objects [get_cells $names]]
+puts "ECO1 paths through [llength $names] new cells"
+foreach {corner delay} {slow max fast max slow min fast min} {
+  set paths [find_timing_paths -through $pins -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    error "no $delay path through the new cells at the $corner corner"
+  }
+  set worst [lindex $paths 0]
+  puts [format "ECO1 worst %s slack through new cells, %s corner: %.1f ps to %s" \
+    [dict get {max setup min hold} $delay] $corner [sta::time_sta_ui [$worst slack]] [get_full_name [$worst pin]]]
+  report_checks -through $pins -path_delay $delay -corner $corner -fields {slew cap fanout} -digits 1 \
+    > $::env(REPORTS_DIR)/eco1_paths_${corner}_$delay.rpt
+}
