@@ -15,3 +15,5 @@ r13,d23bd91,signoff,23.3,0,6.4,0,0,9305,48304,whole sign-off with --record at 70
 r14,d23bd91,release,23.3,0,6.4,0,0,9305,48304,make release on a clone of ecfe0fe outside the project's folder: SIGNOFF PASS with --release but lock not compared; layout equal to r13
 r15,d23bd91,release,23.3,0,6.4,0,0,9305,48304,release 1.0: make release on a clone of cc46180 beside the project: SIGNOFF PASS with --release (29 checks; lock and record compared); own checks 9 passed; tag v1.0
 r16,d23bd91,eco,23.3,0,10.1,0,0,9309,48304,make eco with a 10 ps hold margin on the release layout: 47 hold cells and 94 nets rerouted in 27 s; sign-off slack electrical routing placement PASS; not adopted
+r17,d23bd91,eco,18.4,0,5.6,0,0,9340,48760,ECO stage of release 1.1 on the 1.0 routed database (make eco1-layout): 325 patch cells and 35 repair cells; trials mended the reset-gate copy, cell names, clock-leaf loading and chain balance; stage's own extraction
+r18,d23bd91,signoff,23.3,0,6.3,0,0,9340,48760,make signoff --record at 631e105: monviso SIGNOFF PASS as r13; monviso_eco1 SIGNOFF FAIL on gatesim alone (bench race on the AHB reset check); own checks passed on both layouts

@@ -16,3 +16,20 @@ monviso,setup_slack_ns,0.023335
 monviso,synth_cells,48371
 monviso,timed_endpoints,53361
 monviso,wire_length_um,492961
+monviso_eco1,bench_cycles,17976
+monviso_eco1,bench_steady_end_ns,12489.7
+monviso_eco1,bench_steady_start_ns,5043.1
+monviso_eco1,bench_tile_cycles,512
+monviso_eco1,cell_area_um2,9339.95
+monviso_eco1,core_area_um2,32267.3
+monviso_eco1,die_area_um2,33861.1
+monviso_eco1,excepted_endpoints,2686
+monviso_eco1,exceptions,16
+monviso_eco1,hold_slack_ns,0.006267
+monviso_eco1,max_delays_ns,5.909
+monviso_eco1,period_ns,0.909
+monviso_eco1,power_mw,101.75
+monviso_eco1,setup_slack_ns,0.023346
+monviso_eco1,synth_cells,48827
+monviso_eco1,timed_endpoints,53501
+monviso_eco1,wire_length_um,503127
