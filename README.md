@@ -8,31 +8,42 @@ on its own 500 MHz clock sets the frame and starts it. The block is flat in ASAP
 with 48,371 standard cells after synthesis (54,998 placed with scan, tree, buffers and hold
 cells, without fill and taps) and 11 SRAM macros.
 
-![Routed layout](doc/layout.png)
+![Routed layout of release 1.1, the cells of the ECO in red](doc/eco1_patch.png)
 
-The design is **released as 1.0**. `make release` on a fresh clone of commit `cc46180`
-(tag `v1.0`, run r15, empty build folder and HOME, RTL frozen at `d23bd91`) gave
-**SIGNOFF PASS** with the release bars for the level `monviso`: 29 checks passed, the lock and
-record checks included, and frozen, antenna, rebuilt, levels and faults had nothing to judge.
-The project's own checks passed on the same layout (9 passed, 0 failed). r15 rebuilt byte for
-byte the layout of run r13 (`make signoff` with the record option at `709bee3`), and every
-sign-off figure of r15 equals r13's, so the table gives both. See `runs/r15_release.rst` (with
-the hand-off package's manifest) and `runs/r13_signoff.rst`.
+Release 1.1 adds a row-mark interrupt (ROW_MARK at 0x034, IRQ_STATUS.ROW and IRQ_ENABLE.ROW),
+so that software learns when a chosen tile row has left the block. It is made as a functional
+ECO on the routed database of release 1.0: the 1.0 RTL, bench and scripts stay as they are,
+the RTL and test changes are patches in `eco/`, and the ECO stage copies the changed logic
+into the 1.0 layout without moving a start cell. The picture marks its 360 new cells in red
+(release 1.0 alone: `doc/layout.png`).
 
-| Target (the specification's) | Limit | Measured (r13, r15) |
-|---|---|---|
-| Engine clock, setup at SS | 909 ps | +23.3 ps slack (func); +532.9 ps (shift) |
-| Hold at FF and SS | >= 0 | +6.4 ps at FF, +16.7 ps at SS, both modes |
-| Setup / hold uncertainty, OCV | 27 ps / 8 ps, 5% | in both SDC files, held by sign-off's sdc check |
-| Port budgets | AXI 360 ps, stream out 410 ps, TREADY 360 ps, AHB 1,000 ps | met; port skew 16.1 ps |
-| Throughput | one tile per 512 cycles | 512.0 (bench `tile_cycles`, interior tile rows) |
-| SLVT share | at most 32% of cells | 8.5% of the final netlist (own check) |
-| Signal routing | M1 to M7, M8/M9 power only | signals on M2 to M7, no router violation |
-| Static IR drop | 3% at 1.25 times the workload power (2.4% at it) | 1.98% (13.89 mV on VSS) at 101.68 mW, 2.48% scaled to 1.25 times; an upper bound on the macros' stated power |
-| Starting utilization | 53% | 52.4% of the placeable area (68.6% with macros, sign-off's `utilisation_pct`) |
-| Outline | about 1.4:1, fixed at RTL freeze | 217.728 x 155.520 um (1.40:1, 33,861 um2; goal at most 33,862) |
-| DRC / LVS | kit deck, no class of error beyond a stock block's | 0 judged markers / pass |
-| Coverage / mutants | 90% lines and branches / 85% and 70% | 100% and 99.1% / 100% and 90% (control) |
+Run r18 (`make signoff` with the record option at `631e105`) signed off release 1.0 again with
+**SIGNOFF PASS**, on a layout byte for byte equal to r15's. On the ECO level `monviso_eco1` it
+passed 29 checks and failed one, the gate simulation, through a race in the bench's AHB reset
+check; with the check mended, `signoff run --only bench,gatesim` passed on the same layout
+(`runs/r18_signoff_eco1.rst`). The release run of 1.1 is next; until it passes, 1.1 is not
+signed off.
+
+| Target (the specification's) | Limit | 1.0 (r13, r15, r18) | 1.1 ECO layout (r18) |
+|---|---|---|---|
+| Engine clock, setup at SS | 909 ps | +23.3 ps slack (func); +532.9 ps (shift) | +23.3 ps (func); +531.7 ps (shift) |
+| Hold at FF and SS | >= 0 | +6.4 ps at FF, +16.7 ps at SS | +6.3 ps at FF, +17.0 ps at SS |
+| Setup / hold uncertainty, OCV | 27 ps / 8 ps, 5% | in both SDC files, held by sign-off's sdc check | same constraints |
+| Port budgets | AXI 360 ps, stream out 410 ps, TREADY 360 ps, AHB 1,000 ps | met; port skew 16.1 ps | met; port skew 16.0 ps |
+| Throughput | one tile per 512 cycles | 512.0 (bench `tile_cycles`, interior tile rows) | 512.0 |
+| SLVT share | at most 32% of cells | 8.5% of the final netlist (own check) | 8.6% |
+| Signal routing | M1 to M7, M8/M9 power only | signals on M2 to M7, no router violation | M8, M9, V8 unchanged (frozen check) |
+| Static IR drop | 3% at 1.25 times the workload power (2.4% at it) | 1.98% (13.89 mV on VSS) at 101.68 mW | 1.99% (13.90 mV) at 101.75 mW |
+| Starting utilization | 53% | 52.4% of the placeable area (68.6% with macros, sign-off's `utilisation_pct`) | 68.7% with macros |
+| Outline | about 1.4:1, fixed at RTL freeze | 217.728 x 155.520 um (1.40:1, 33,861 um2; goal at most 33,862) | unchanged |
+| DRC / LVS | kit deck, no class of error beyond a stock block's | 0 judged markers / pass | 0 judged markers / pass |
+| Coverage / mutants | 90% lines and branches / 85% and 70% | 100% and 99.1% / 100% and 90% (control) | 100% and 99.1% / 100% and 90% |
+| ECO size (the ECO section's bounds) | cells added 400, removed 100, nets rerouted 1,200 | | 360 added, 78 removed, 0 moved, 939 nets rerouted |
+
+Release 1.0 stays as it was released: `make release` on a fresh clone of commit `cc46180`
+(tag `v1.0`, run r15, empty build folder and HOME, RTL frozen at `d23bd91`) gave SIGNOFF PASS
+with the release bars, 29 checks, the lock and record checks included, and the project's own
+checks passed (`runs/r15_release.rst`, with the hand-off package's manifest).
 
 ## Status
 
@@ -40,9 +51,15 @@ RTL freeze: the RTL is frozen at commit `d23bd91`. The outline is fixed in `flow
 (core 213.408 x 151.200 um, die 217.728 x 155.520 um, 33,861 um2). Later RTL changes need a
 reason from a report, a review or a failing test; none was made after the freeze.
 
-Release 1.0: commit `cc46180`, tagged `v1.0`, released by run r15. The commits after it
-change only documents and run records, and the ECO stage's hold margin, which the release
-layout does not use.
+Release 1.0: commit `cc46180`, tagged `v1.0`, released by run r15. Its RTL, bench, layout
+scripts and routed database are frozen; `make` still rebuilds that database byte for byte
+(r18), and the lock holds its `rtl/` and `tb/`.
+
+Release 1.1: the ECO level `monviso_eco1` (`signoff/monviso_eco1.toml`, with the same locked
+limits, a frozen table against the 1.0 routed database and goals on the patch size). `make
+signoff` builds and judges both levels. The specification's section Release 1.1: row-mark ECO
+gives the patch's logic, crossing, cells, scan and clock handling; the review of the change is
+in `doc/design_review.rst` (E1 to E9).
 `make release` refuses a checkout with local changes; run it from a clone beside the project
 folder that holds the locked limits, or the lock check has nothing to compare (run r14 at
 `ecfe0fe`, `runs/r14_release_trial.rst`).
@@ -69,6 +86,15 @@ Closed:
   check of the hand-off views against the flat block (`make check-views`).
 - Whole sign-off with SIGNOFF PASS (r13), and release 1.0 with the release bars (r15);
   `signoff/pending` is empty, so it is not committed.
+- Release 1.1 as an ECO (`runs/r17_eco1_stage.rst`, `runs/r18_signoff_eco1.rst`): the RTL and
+  test patches in `eco/`, the change in the interface specification and the specification's
+  ECO section, its review (E1 to E9), the computed patch (35 new and 10 changed registers, 290
+  gates copied, 47 reused, 78 removed), placed with every start cell locked, the new registers
+  in the scan chains of their clock and on existing clock leaves, only touched nets routed
+  again, and the project's own checks on the ECO layout (scan flush, four-state check, SLVT
+  share, floorplan and chain check, clock report, view check), all passing in r18.
+- The timing models of 1.1 give the `rst_n` setup arc as the flat bound counts it, and the
+  view check compares it (within 0.2 ps at SS and FF on the ECO layout).
 
 Open and known weaknesses:
 - Two control mutants of the sign-off's mutants check survive (18 of 20 caught, above the 70%
@@ -95,37 +121,52 @@ Open and known weaknesses:
 - The four-state check runs one frame size, one clock phase and one reset point in each of
   its five phases, with zero-delay cells. It resets no domain during the START capture and does
   not drop `hresetn` in the middle of an AHB transfer.
-- The view check found three things that a top must observe (`doc/integration.rst`, Port
-  timing): the models need propagated clocks, their clock-to-output arcs carry no derate, and
-  the `rst_n` setup arc reads about 250 ps optimistic at SS. `monviso.sdc` in the hand-off
-  package refers to internal register pins and serves flat chip-level timing only.
-- The ECO stage's repairs were exercised once, on a copy of the release layout with a 10 ps hold
-  margin (r16: 47 hold cells, 94 nets routed again, no router violation; sign-off's slack,
-  electrical, routing and placement checks passed on it). No whole sign-off has judged an ECO
-  layout, and no ECO has had a setup or slew miss to repair.
+- The view check found two things that a top must observe (`doc/integration.rst`, Port
+  timing): the models need propagated clocks, and their clock-to-output arcs carry no derate.
+  A top that times the `rst_n` release as an input clocked by `clk`, rather than by the
+  block's bound, reads the new arc pessimistic by the reset flops' clock insertion.
+  `monviso.sdc` in the hand-off package refers to internal register pins and serves flat
+  chip-level timing only.
+- Release 1.1 sets IRQ_STATUS.ROW in every frame at the reset MARK of 0, as the change
+  request's register table fixes; three exact expectations of the 1.0 bench had to follow the
+  new bits (review E1). The sign-off takes at most 12 bench runs, so the row-mark cases run as
+  parts of the existing runs, not as runs of their own.
+- The router moved the wires of neighbouring nets to make room for the ECO's nets, so the
+  frozen check counts 939 rerouted nets where the stage touched 611; no option of the router
+  holds other wires.
+- The ECO stage repaired setup and slew on its own cells only; the AHB input arcs of the 1.1
+  models lengthened (worst setup arc 600.1 ps at SS against 493.6 ps in 1.0) through the new
+  read logic, still within the 1,000 ps budget.
 - The locked limits give 102,000 cells as the planned size, twice the specification's
   51,000. The design counts 48,371 after synthesis, within 1.5 times either figure.
 - No chip-level integration has read the hand-off views yet.
 
 ## Building and testing
 
-The test command is `make ci`; `.ci/run` installs what it needs and calls it (about 12
+The test command is `make ci`; `.ci/run` installs what it needs and calls it (about 22
 minutes). It runs, one step at a time: the sign-off command's function checks (lock, design,
 bench, coverage, mutants); the bench on the RTL with the internal scoreboards
-(`make bench-probes`); the four-state check on the RTL (`make xcheck-rtl`); the layout flow
+(`make bench-probes`); the four-state check on the RTL (`make xcheck-rtl`); the ECO level's
+function checks on the patched copy and its early check on the patched copy's synthesized
+netlist (`make ci-eco1-function ci-eco1-early`); the layout flow
 through placement with the scan chains stitched; the equivalence of that netlist with the RTL;
 `signoff run --early` on the placed design; and the floorplan and scan check. It ends with a
 pass and fail count.
 
-`make signoff` rebuilds the design from a clean checkout to GDS and the hand-off views, runs
-the whole sign-off, collects the hand-off package (`make handoff-views`, into
-`build/handoff/` with `MANIFEST.txt`), then runs the project's own checks on the final layout:
-the scan flush through every chain, the four-state check on the routed netlist (idle, a frame
-with bus traffic, and a reset of each domain and of both in mid-frame), the SLVT share, the
-floorplan, pin-order and chain check on the routed DEF, the clock skew and insertion report,
-and the check of the hand-off views (`make check-views`). `make release` does the same with the
-release bars, and refuses a checkout with local changes. `make eco` runs the ECO stage on the
-routed database, and `make ir-report IR_RUN="..."` renews `doc/ir/` from the last sign-off run.
+`make signoff` rebuilds both levels from a clean checkout: release 1.0 to GDS and the hand-off
+views, then the ECO on its routed database. For each level it runs the whole sign-off, collects
+the hand-off package (`build/handoff/` and `build/eco1/handoff/`, each with `MANIFEST.txt`) and
+runs the project's own checks on the final layout: the scan flush through every chain, the
+four-state check on the routed netlist (idle, a frame with bus traffic, and a reset of each
+domain and of both in mid-frame), the SLVT share, the floorplan, pin-order and chain check on
+the routed DEF, the clock skew and insertion report, and the check of the hand-off views.
+`make release` does the same with the release bars, and refuses a checkout with local changes.
+`make eco` runs the hold and slew repair stage on the routed database, `make eco1-layout` the
+ECO of release 1.1 alone, `make eco1-patch-paths` times the paths through its new cells, and
+`make ir-report` and `make eco1-ir-report` (with `IR_RUN="..."`) renew `doc/ir/` from a
+sign-off run of either level.
+
+Besides the sign-off command, the ECO's patch computation runs Yosys (`tools/README.rst`).
 
 The project needs the installed `signoff` command (the sign-off: only SIGNOFF PASS is signed
 off), the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD (for the layout
@@ -134,7 +175,8 @@ picture), Python 3 with the klayout module (for the GDS) and the four tools that
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; top `monviso` |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file; top `monviso` |
+| `eco/` | RTL and test patches of release 1.1 against 1.0 |
 | `tb/` | testbench, macro and cell models for simulation |
 | `model/` | bit-exact reference model and its checks |
 | `tests/cases/` | test inputs generated by the model |
