@@ -16,14 +16,17 @@ routed DEF has the sha256 ``6c3078e92b59a9e7``. The ECO placed 360 new cells, re
 moved or resized none of the 1.0 cells. The routed DEF of the ECO layout has the sha256
 ``4c6095e372f78b77``.
 
-Both levels went through sign-off together in run r18 (``make signoff`` with the record option at
-commit 631e105). The release 1.0 level read SIGNOFF PASS again. The ECO level read SIGNOFF FAIL:
-29 checks passed, and the gate-level simulation of the routed netlist failed one test, as
-described under What is not signed off. Until that is resolved the ECO layout is not signed
-off. The release run is to follow.
+Release 1.1 was released by run r19: ``make release`` on a fresh clone of commit bce8511 (tag
+``v1.1``) gave SIGNOFF PASS with the release bars on both levels, ``monviso`` and
+``monviso_eco1``, and the project's own checks passed on both layouts. Before it, run r18
+(``make signoff`` with the record option at commit 631e105) judged the same ECO layout. Its gate
+simulation of the routed netlist failed one bench check through a race in the bench, which the
+test patch then mended (``runs/r18_signoff_eco1.rst``). r19 rebuilt the ECO layout byte for byte,
+and every sign-off figure of r19 equals r18's.
 
 The figures below were read from the ECO level of r18, from the hand-off views of the ECO
-layout and from the project's own checks on it in r18, unless they name another run. The model
+layout and from the project's own checks on it in r18, and so hold for r19, unless they name
+another run. The model
 figures are read from its Liberty models by ``scripts/model_summary.py``. Where a figure is
 said to be unchanged from release 1.0, we compared it with the 1.0 layout or its views. The IR
 report in ``doc/ir/`` names r18.
@@ -43,8 +46,8 @@ missing file, so ``make handoff`` and a whole sign-off run, whose IR folder it r
 come first.
 
 For release 1.1, ``make eco1-handoff`` builds the same views with the same script from the
-ECO checkpoint, into ``build/eco1/handoff/``. Run r18 used and checked these views, but did not
-gather the package of release 1.1 (GDS, chain file, IR report and ``MANIFEST.txt``).
+ECO checkpoint, into ``build/eco1/handoff/``, and ``make eco1-handoff-views`` gathers the
+package of release 1.1 there (GDS, chain file, IR report and ``MANIFEST.txt``), as r19 did.
 
 .. csv-table::
    :header-rows: 1
@@ -449,14 +452,6 @@ the maps and the power behind the figure.
 What is not signed off or not checked
 =====================================
 
-* The ECO layout failed one check of r18. The gate-level simulation of its routed netlist
-  failed the test ``reset_ahb`` in all four runs (three random seeds and all ones). With a row
-  event pending when ``hresetn`` falls, ``irq`` stayed at 1 during the AHB reset, where it must
-  be 0. The same test passed on the synthesized netlist of the patched RTL and in the RTL
-  bench, and equivalence checking proved every register's next state and reset of the routed
-  netlist equal to the synthesized netlist. We have not traced the cause. Until it is resolved
-  and a sign-off passes, the ECO layout is not signed off, and the figures in these notes
-  describe a layout that may still change.
 * The SRAMs have no layout, so DRC and LVS treat them as black boxes, and one typical timing
   view serves both corners. Their power is their Liberty figure plus the specification's.
 * The kit has no antenna rules. DRC judged 0 markers on the ECO layout in r18, and the deck
@@ -475,4 +470,4 @@ What is not signed off or not checked
 * The timing repair ECO (``make eco``) had nothing to repair on the r09 layout (run r10). With
   a 10 ps hold margin on a copy of the release layout it inserted 47 hold cells and routed 94
   nets again without a router violation (run r16). It was not adopted. The row-mark ECO of
-  release 1.1 is the first ECO layout that a whole sign-off has judged (r18, above).
+  release 1.1 is the first ECO layout that a whole sign-off has judged (r18 and r19).

@@ -17,14 +17,17 @@ the RTL and test changes are patches in `eco/`, and the ECO stage copies the cha
 into the 1.0 layout without moving a start cell. The picture marks its 360 new cells in red
 (release 1.0 alone: `doc/layout.png`).
 
-Run r18 (`make signoff` with the record option at `631e105`) signed off release 1.0 again with
-**SIGNOFF PASS**, on a layout byte for byte equal to r15's. On the ECO level `monviso_eco1` it
-passed 29 checks and failed one, the gate simulation, through a race in the bench's AHB reset
-check; with the check mended, `signoff run --only bench,gatesim` passed on the same layout
-(`runs/r18_signoff_eco1.rst`). The release run of 1.1 is next; until it passes, 1.1 is not
-signed off.
+The design is **released as 1.1**. `make release` on a fresh clone of commit `bce8511` (tag
+`v1.1`, run r19, empty build folder and HOME) gave **SIGNOFF PASS** with the release bars on
+both levels: `monviso` (release 1.0, 29 checks) and `monviso_eco1` (the ECO, 31 checks, the
+lock, record, frozen and rebuilt checks included). The project's own checks passed on both
+layouts (18 passed, 0 failed). r19 rebuilt the 1.0 layout byte for byte as r13 and r15 and the
+ECO layout as r18 (`make signoff` with the record option at `631e105`), and its figures equal
+r18's (`runs/r19_release_1_1.rst`, with the 1.1 package's manifest and the before-and-after
+table). In r18 the ECO level had failed only its gate simulation, through a race in the bench's
+AHB reset check, which the test patch mended (`runs/r18_signoff_eco1.rst`).
 
-| Target (the specification's) | Limit | 1.0 (r13, r15, r18) | 1.1 ECO layout (r18) |
+| Target (the specification's) | Limit | 1.0 (r13, r15, r18, r19) | 1.1 (r18, r19) |
 |---|---|---|---|
 | Engine clock, setup at SS | 909 ps | +23.3 ps slack (func); +532.9 ps (shift) | +23.3 ps (func); +531.7 ps (shift) |
 | Hold at FF and SS | >= 0 | +6.4 ps at FF, +16.7 ps at SS | +6.3 ps at FF, +17.0 ps at SS |
@@ -49,14 +52,17 @@ checks passed (`runs/r15_release.rst`, with the hand-off package's manifest).
 
 RTL freeze: the RTL is frozen at commit `d23bd91`. The outline is fixed in `flow/flow.mk`
 (core 213.408 x 151.200 um, die 217.728 x 155.520 um, 33,861 um2). Later RTL changes need a
-reason from a report, a review or a failing test; none was made after the freeze.
+reason from a report, a review or a failing test; none was made after the freeze. The change of
+release 1.1 is a patch in `eco/` that make applies to a copy, not an edit of `rtl/`.
 
 Release 1.0: commit `cc46180`, tagged `v1.0`, released by run r15. Its RTL, bench, layout
 scripts and routed database are frozen; `make` still rebuilds that database byte for byte
 (r18), and the lock holds its `rtl/` and `tb/`.
 
-Release 1.1: the ECO level `monviso_eco1` (`signoff/monviso_eco1.toml`, with the same locked
-limits, a frozen table against the 1.0 routed database and goals on the patch size). `make
+Release 1.1: commit `bce8511`, tagged `v1.1`, released by run r19. The commits after it change
+only documents and run records. It is the ECO level `monviso_eco1` (`signoff/monviso_eco1.toml`,
+with the same locked limits, a frozen table against the 1.0 routed database and goals on the
+patch size). `make
 signoff` builds and judges both levels. The specification's section Release 1.1: row-mark ECO
 gives the patch's logic, crossing, cells, scan and clock handling; the review of the change is
 in `doc/design_review.rst` (E1 to E9).
@@ -92,7 +98,9 @@ Closed:
   gates copied, 47 reused, 78 removed), placed with every start cell locked, the new registers
   in the scan chains of their clock and on existing clock leaves, only touched nets routed
   again, and the project's own checks on the ECO layout (scan flush, four-state check, SLVT
-  share, floorplan and chain check, clock report, view check), all passing in r18.
+  share, floorplan and chain check, clock report, view check), all passing in r18 and r19.
+- Whole sign-off of both levels with SIGNOFF PASS and the release bars (r19), hand-off
+  package of release 1.1 (`build/eco1/handoff/`), and tags `v1.0` and `v1.1`.
 - The timing models of 1.1 give the `rst_n` setup arc as the flat bound counts it, and the
   view check compares it (within 0.2 ps at SS and FF on the ECO layout).
 
