@@ -944,7 +944,9 @@ net set dont_touch, the router's repair sizes and buffers the patch alone, for s
 capacitance, setup with a 20 ps margin and hold with 10 ps, and the legalizer places the
 added buffers with the start cells locked again. The lanes, whose paths set the 1.0 setup
 slack, are not touched. Only the nets whose pins changed, or whose cells moved, lose their
-wires and are routed again, first globally and then in detail. M8, M9 and V8 carry only the
+wires and are routed again, first globally and then in detail (611 nets in the released
+layout). The detailed router also moves the wires of neighbouring nets to make room, and no
+option holds them, so the frozen check counts 939 rerouted nets. M8, M9 and V8 carry only the
 power grid and are unchanged, which the level's frozen table checks.
 
 Verification
