@@ -139,6 +139,10 @@ Open and known weaknesses:
   request's register table fixes; three exact expectations of the 1.0 bench had to follow the
   new bits (review E1). The sign-off takes at most 12 bench runs, so the row-mark cases run as
   parts of the existing runs, not as runs of their own.
+- Mutants on the patched RTL: the sign-off's draw caught every mutant in the changed files.
+  Three further draws (seeds 2 to 4) left one survivor there, in 1.0 logic that the patch only
+  moved (`s_ahb_hrdata` also loads during writes); the interface leaves HRDATA open during
+  writes, so no test was added.
 - The router moved the wires of neighbouring nets to make room for the ECO's nets, so the
   frozen check counts 939 rerouted nets where the stage touched 611; no option of the router
   holds other wires.
