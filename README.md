@@ -155,7 +155,7 @@ Open and known weaknesses:
 
 ## Building and testing
 
-The test command is `make ci`; `.ci/run` installs what it needs and calls it (about 22
+The test command is `make ci`; `.ci/run` installs what it needs and calls it (about 15
 minutes). It runs, one step at a time: the sign-off command's function checks (lock, design,
 bench, coverage, mutants); the bench on the RTL with the internal scoreboards
 (`make bench-probes`); the four-state check on the RTL (`make xcheck-rtl`); the ECO level's
