@@ -232,3 +232,11 @@ eco1-picture: $(ECO1_DEF)
 	$(KLAYOUT_PYTHON) scripts/eco_picture.py --start $(FINAL_DEF) --final $(ECO1_DEF) \
 	    --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    --image $(ECO1_PNR_DIR)/layout_eco1.png --out $(ECO1_PICTURE)
+
+# CHANGE LIST
+# The cells that the ECO added, removed and resized, and the nets that it routed again
+.PHONY: eco1-changes
+eco1-changes: $(ECO1_DEF)
+	python3 scripts/eco_changes.py --start $(FINAL_DEF) --final $(ECO1_DEF) \
+	    --rerouted $(ECO1_PNR_DIR)/reports/eco1_rerouted_nets.txt > $(ECO1_PNR_DIR)/eco1_changes.txt
+	head -n 3 $(ECO1_PNR_DIR)/eco1_changes.txt

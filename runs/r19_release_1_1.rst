@@ -74,6 +74,11 @@ of the same layout (``make eco1-patch-paths`` on r18), the worst setup slack is 
 FF (a shift path into ``tile_column[1]``). No path through the new logic comes within 50 ps of
 the period.
 
+``runs/r19_eco1_changes.txt`` (``make eco1-changes`` on this layout) lists the 360 added cells
+(the 325 cells of the patch, 34 buffers of its repair and 1 hold cell; by
+name), the 78 removed gates and the 611 nets that the stage routed again. No start cell was
+resized.
+
 Hand-off package of release 1.1
 -------------------------------
 
