@@ -188,7 +188,7 @@ def cone_module(netlist, module, outputs, inputs):
     wire = {}
     for net in boundary:
         name = boundary_name(netlist, net)
-        wire[net] = sanitize(name) if name else net.replace("'", "'")
+        wire[net] = sanitize(name) if name else net
     lines = [f"module {module} ({', '.join(sorted(inputs) + [sanitize(name) for name, _ in outputs])});"]
     lines += [f"  input {name};" for name in sorted(inputs)]
     lines += [f"  output {sanitize(name)};" for name, _ in outputs]
@@ -207,8 +207,7 @@ def cone_module(netlist, module, outputs, inputs):
     for name, net in outputs:
         lines.append(f"  assign {sanitize(name)} = {wire[net]};")
     lines.append("endmodule")
-    used = {wire[net] for net in boundary if boundary_name(netlist, net)}
-    return "\n".join(lines) + "\n", used
+    return "\n".join(lines) + "\n"
 
 
 def data_pins(netlist, register):
@@ -231,8 +230,8 @@ def changed_registers(old, new, candidates, liberty_files, work):
     for netlist, outputs in ((old, outputs_old), (new, outputs_new)):
         gates, boundary = cone(netlist, [net for _, net in outputs])
         inputs |= {sanitize(boundary_name(netlist, net)) for net in boundary if boundary_name(netlist, net)}
-    text_old, _ = cone_module(old, "gold", outputs_old, inputs)
-    text_new, _ = cone_module(new, "gate", outputs_new, inputs)
+    text_old = cone_module(old, "gold", outputs_old, inputs)
+    text_new = cone_module(new, "gate", outputs_new, inputs)
     (work / "cones_old.v").write_text(text_old)
     (work / "cones_new.v").write_text(text_new)
     script = [f"read_liberty -ignore_miss_func {path}" for path in liberty_files]
@@ -318,9 +317,6 @@ def main():
 
     candidates = {name for name in old_registers & new_registers if in_scope(name)}
     changed = changed_registers(old, new, candidates, liberty_files, work)
-    # Outputs must keep their function: they are driven from registers, which the comparison covers
-    outputs = [port for port, direction in new.ports.items() if direction == "output"]
-    _, output_boundary = cone(new, outputs)
 
     # GATES TO COPY
     patched = sorted(changed) + added
