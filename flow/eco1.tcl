@@ -342,18 +342,21 @@ close $chain_file
 # LEGAL PLACES
 # Every start cell is LOCKED while the legalizer runs, so only the new cells move; the start cells
 # are set back to their own status after it.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_new_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_new_cells
 
 proc count_moved {} {
   set moved 0
@@ -412,18 +415,7 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets $start_net_names]
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_new_cells
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
