@@ -35,6 +35,7 @@ ECO1_PNR_DIR := $(ECO1_DIR)/pnr
 ECO1_ODB := $(ECO1_PNR_DIR)/8_eco1.odb
 ECO1_DEF := $(ECO1_PNR_DIR)/8_eco1.def
 ECO1_GDS := $(ECO1_PNR_DIR)/8_eco1.gds
+ECO1_CHANGES := $(ECO1_PNR_DIR)/eco1_changes.txt
 ECO1_SCOPE := u_control.
 
 .PHONY: eco1-patch eco1-layout eco1-gds eco1-frozen
@@ -211,9 +212,9 @@ eco1-ir-report:
 ECO1_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_eco1
 
 .PHONY: eco1-patch-paths
-eco1-patch-paths: $(ECO1_DEF)
+eco1-patch-paths: $(ECO1_CHANGES)
 	@mkdir -p $(ECO1_CHECKS_DIR)
-	python3 scripts/new_cells.py $(FINAL_DEF) $(ECO1_DEF) > $(ECO1_CHECKS_DIR)/new_cells.txt
+	awk '$$1 == "added" {print $$2}' $(ECO1_CHANGES) > $(ECO1_CHECKS_DIR)/new_cells.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(FUNC_SDC) ODB_IN=$(ECO1_ODB) NEW_CELLS=$(ECO1_CHECKS_DIR)/new_cells.txt \
 	    SPEF_SLOW=$(ECO1_SIGNOFF_DIR)/parasitics/SS.spef SPEF_FAST=$(ECO1_SIGNOFF_DIR)/parasitics/FF.spef \
 	    REPORTS_DIR=$(ECO1_CHECKS_DIR) $(PNR_BATCH) flow/eco1_paths.tcl > $(ECO1_CHECKS_DIR)/patch_paths.log 2>&1 \
@@ -236,7 +237,9 @@ eco1-picture: $(ECO1_DEF)
 # CHANGE LIST
 # The cells that the ECO added, removed and resized, and the nets that it routed again
 .PHONY: eco1-changes
-eco1-changes: $(ECO1_DEF)
+eco1-changes: $(ECO1_CHANGES)
+	head -n 3 $(ECO1_CHANGES)
+
+$(ECO1_CHANGES): $(ECO1_DEF)
 	python3 scripts/eco_changes.py --start $(FINAL_DEF) --final $(ECO1_DEF) \
-	    --rerouted $(ECO1_PNR_DIR)/reports/eco1_rerouted_nets.txt > $(ECO1_PNR_DIR)/eco1_changes.txt
-	head -n 3 $(ECO1_PNR_DIR)/eco1_changes.txt
+	    --rerouted $(ECO1_PNR_DIR)/reports/eco1_rerouted_nets.txt > $@
