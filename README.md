@@ -60,8 +60,9 @@ scripts and routed database are frozen; `make` still rebuilds that database byte
 (r18), and the lock holds its `rtl/` and `tb/`.
 
 Release 1.1: commit `bce8511`, tagged `v1.1`, released by run r19. The commits after it change
-only documents, run records and the report of the ECO's changes (`make eco1-changes`), which
-builds nothing. It is the ECO level `monviso_eco1` (`signoff/monviso_eco1.toml`,
+only documents, run records, the report of the ECO's changes (`make eco1-changes`), which
+builds nothing, and two clean-ups of the ECO scripts after which `make eco1-layout` gave the
+released DEF and GDS again. It is the ECO level `monviso_eco1` (`signoff/monviso_eco1.toml`,
 with the same locked limits, a frozen table against the 1.0 routed database and goals on the
 patch size). `make
 signoff` builds and judges both levels. The specification's section Release 1.1: row-mark ECO
