@@ -7,6 +7,15 @@ RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('des
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
+# LEVEL SETTINGS
+# The engine period and port budgets that the constraints read, from the functional mode of the
+# sign-off configuration, so that the flow and the sign-off time the same constraints
+LEVEL_VARS := $(shell python3 scripts/level_vars.py $(SIGNOFF_CONFIG) || echo LEVEL_VARS_MISSING)
+ifneq ($(filter LEVEL_VARS_MISSING,$(LEVEL_VARS)),)
+$(error no functional mode variables in $(SIGNOFF_CONFIG))
+endif
+$(foreach assignment,$(LEVEL_VARS),$(eval export $(assignment)))
+
 # RESULTS
 SYNTH_DIR ?= $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v

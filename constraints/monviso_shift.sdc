@@ -1,3 +1,10 @@
+# LEVEL
+# The functional engine period and port budgets, which bound the crossings and the ports here
+# as well
+set engine_period $::env(CLK_PERIOD_PS)
+set axi_budget $::env(AXI_DELAY_PS)
+set stream_budget $::env(STREAM_DELAY_PS)
+
 # CLOCKS
 # Both clocks come from the tester at the shift rate and in phase, so paths between them are
 # timed as synchronous.
@@ -58,23 +65,23 @@ set_false_path -hold -from [get_ports rst_n]
 # Every chain stays within one clock, so no shifted path runs between clk and hclk. The
 # functional crossings end at D pins that the scan mux does not select in shift, so they
 # keep the functional bound of one engine period and are not held to hold.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $engine_period -from [get_clocks clk] -to [get_clocks hclk]
 # No hold check between unrelated clocks, engine to AHB side
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # Bound of one engine period, AHB side into the engine
-set_max_delay -ignore_clock_latency 909 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $engine_period -from [get_clocks hclk] -to [get_clocks clk]
 # No hold check between unrelated clocks, AHB side into the engine
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # AXI4 read and AXI4-Stream, at their functional budgets
 set axi_inputs [get_ports -filter "direction == input" m_axi*]
-set_input_delay {*}$engine -max 360 $axi_inputs
+set_input_delay {*}$engine -max $axi_budget $axi_inputs
 set_input_delay {*}$engine -min 0 $axi_inputs
 set axi_outputs [get_ports -filter "direction == output" m_axi_*]
-set_output_delay {*}$engine -max 360 $axi_outputs
+set_output_delay {*}$engine -max $axi_budget $axi_outputs
 set_output_delay {*}$engine -min 0 $axi_outputs
 set stream_outputs [get_ports -filter "direction == output" m_axis_*]
-set_output_delay {*}$engine -max 410 $stream_outputs
+set_output_delay {*}$engine -max $stream_budget $stream_outputs
 set_output_delay {*}$engine -min 0 $stream_outputs
 
 # AHB-Lite and the interrupt, at their functional budgets

@@ -84,7 +84,7 @@ $(PNR_DIR)/1_pdn.odb: $(PNR_DIR)/1_pdn.sha256
 
 # PLACEMENT
 $(PNR_DIR)/2_global.sha256: $(PNR_DIR)/1_pdn.odb FORCE
-	$(call write_stamp,sha256sum $(PNR_DIR)/1_pdn.odb flow/place.tcl $(FUNC_SDC); echo $(PLACE_DENSITY))
+	$(call write_stamp,sha256sum $(PNR_DIR)/1_pdn.odb flow/place.tcl $(FUNC_SDC); echo $(PLACE_DENSITY) $(LEVEL_VARS))
 
 $(PNR_DIR)/2_global.odb: $(PNR_DIR)/2_global.sha256
 	$(call pnr_run,flow/place.tcl,$(PNR_DIR)/1_pdn.odb,2_global,PLACE_STEP=global)
@@ -98,7 +98,7 @@ $(PNR_DIR)/2_stitch.odb: $(PNR_DIR)/2_stitch.sha256
 $(PNR_DIR)/2_stitch.def: $(PNR_DIR)/2_stitch.odb
 
 $(PNR_DIR)/2_place.sha256: $(DETAIL_INPUT) FORCE
-	$(call write_stamp,sha256sum $(DETAIL_INPUT) flow/place.tcl $(FUNC_SDC))
+	$(call write_stamp,sha256sum $(DETAIL_INPUT) flow/place.tcl $(FUNC_SDC); echo $(LEVEL_VARS))
 
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_place.sha256
 	$(call pnr_run,flow/place.tcl,$(DETAIL_INPUT),2_place,PLACE_STEP=detail)

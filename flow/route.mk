@@ -39,7 +39,7 @@ eco: $(ECO_ODB)
 # Each stage waits on a stamp of its inputs' sums, as in flow/flow.mk, so it reruns on new
 # content and never on a date alone.
 $(PNR_DIR)/4_cts.sha256: $(PLACED_ODB) FORCE
-	$(call write_stamp,sha256sum $(PLACED_ODB) flow/cts.tcl flow/corners.tcl $(FUNC_SDC) scripts/clock_report.py)
+	$(call write_stamp,sha256sum $(PLACED_ODB) flow/cts.tcl flow/corners.tcl $(FUNC_SDC) scripts/clock_report.py; echo $(LEVEL_VARS))
 
 $(CTS_ODB): $(PNR_DIR)/4_cts.sha256
 	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
@@ -52,7 +52,7 @@ $(CTS_ODB): $(PNR_DIR)/4_cts.sha256
 
 # ROUTING AND FILL
 $(PNR_DIR)/6_final.sha256: $(CTS_ODB) FORCE
-	$(call write_stamp,sha256sum $(CTS_ODB) flow/route.tcl flow/corners.tcl $(FUNC_SDC) scripts/clock_report.py)
+	$(call write_stamp,sha256sum $(CTS_ODB) flow/route.tcl flow/corners.tcl $(FUNC_SDC) scripts/clock_report.py; echo $(LEVEL_VARS))
 
 $(FINAL_ODB): $(PNR_DIR)/6_final.sha256
 	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
@@ -80,7 +80,7 @@ $(FINAL_GDS): $(PNR_DIR)/6_gds.sha256
 # One timing session a corner, each with its own Liberty model and SPEF. The slow session also
 # writes the LEF abstract, the netlist and the SDC.
 $(HANDOFF_DIR)/handoff.sha256: $(FINAL_ODB) FORCE
-	$(call write_stamp,sha256sum $(FINAL_ODB) flow/finish.tcl $(FUNC_SDC))
+	$(call write_stamp,sha256sum $(FINAL_ODB) flow/finish.tcl $(FUNC_SDC); echo $(LEVEL_VARS))
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/handoff.sha256
 	@mkdir -p $(PNR_LOGS) $(HANDOFF_DIR)
@@ -89,7 +89,7 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/handoff.sha256
 
 # ECO
 $(PNR_DIR)/7_eco.sha256: $(FINAL_ODB) FORCE
-	$(call write_stamp,sha256sum $(FINAL_ODB) flow/eco.tcl flow/corners.tcl $(FUNC_SDC); echo $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) $(ECO_HOLD_MARGIN))
+	$(call write_stamp,sha256sum $(FINAL_ODB) flow/eco.tcl flow/corners.tcl $(FUNC_SDC); echo $(LEVEL_VARS) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) $(ECO_HOLD_MARGIN))
 
 $(ECO_ODB): $(PNR_DIR)/7_eco.sha256
 	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)

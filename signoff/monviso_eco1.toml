@@ -11,10 +11,12 @@ gds = "build/eco1/pnr/8_eco1.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/monviso_func.sdc"]
+vars = { CLK_PERIOD_PS = "909", AXI_DELAY_PS = "360", STREAM_DELAY_PS = "410" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/monviso_shift.sdc"]
+vars = { CLK_PERIOD_PS = "909", AXI_DELAY_PS = "360", STREAM_DELAY_PS = "410" }
 
 # PORTS THAT THE LOCKED LIMITS DO NOT NAME
 [[timing.port]]
