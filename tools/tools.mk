@@ -17,12 +17,14 @@ EQUIV_IN := $(EQUIV_DIR)/in
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or lists none" >&2; exit 1; }
-	$(call write_stamp,sha256sum $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SYNTH_LIBERTY); $(SYNTH) --version)
+	$(call write_stamp,sha256sum $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SYNTH_LIBERTY); echo $(LEVEL_VARS); $(SYNTH) --version)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@# An SDC line that synthesis cannot run is only a warning there, so it fails here.
+	@! grep -hF "SDC-002] $(FUNC_SDC):" $(SYNTH_DIR)/synth.log || { rm -f $@; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 
 # EQUIVALENCE
