@@ -23,11 +23,20 @@ SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 PINS_INPUT := $(PNR_DIR)/$(if $(filter 1,$(SCAN)),1_scan,1_floorplan).odb
 DETAIL_INPUT := $(PNR_DIR)/$(if $(filter 1,$(SCAN)),2_stitch,2_global).odb
 
+# Spare cells: 1 puts islands of spare gates and flops after global placement, ahead of the
+# scan stitch, as a stage of its own
+SPARES ?= 0
+SPARES_TCL ?= flow/spares.tcl
+STITCH_INPUT := $(PNR_DIR)/$(if $(filter 1,$(SPARES)),2_spares,2_global).odb
+
+# Setup repair in the placement stage as well as after the tree
+PLACE_REPAIR_SETUP ?= 0
+
 PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) \
            SYNTH_NETLIST_FILES=$(NETLIST) SDC_FUNC=$(FUNC_SDC) PIN_ORDER=$(PIN_ORDER) \
            BUMPS_FILE=$(PNR_DIR)/bumps.csv SCAN_CHAINS_FILE=$(PNR_DIR)/scan_chains.txt \
            CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_WIDTH_UM=$(CORE_WIDTH_UM) CORE_HEIGHT_UM=$(CORE_HEIGHT_UM) \
-           PLACE_DENSITY=$(PLACE_DENSITY)
+           PLACE_DENSITY=$(PLACE_DENSITY) PLACE_REPAIR_SETUP=$(PLACE_REPAIR_SETUP)
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach ram,fakeram_256x64 fakeram7_256x256 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(ram).lef)
@@ -89,16 +98,23 @@ $(PNR_DIR)/2_global.sha256: $(PNR_DIR)/1_pdn.odb FORCE
 $(PNR_DIR)/2_global.odb: $(PNR_DIR)/2_global.sha256
 	$(call pnr_run,flow/place.tcl,$(PNR_DIR)/1_pdn.odb,2_global,PLACE_STEP=global)
 
-$(PNR_DIR)/2_stitch.sha256: $(PNR_DIR)/2_global.odb FORCE
-	$(call write_stamp,sha256sum $(PNR_DIR)/2_global.odb $(SCAN_STITCH_TCL))
+$(PNR_DIR)/2_spares.sha256: $(PNR_DIR)/2_global.odb FORCE
+	$(call write_stamp,sha256sum $(PNR_DIR)/2_global.odb $(SPARES_TCL))
+
+$(PNR_DIR)/2_spares.odb: $(PNR_DIR)/2_spares.sha256
+	$(call pnr_hook,$(SPARES_TCL),$(PNR_DIR)/2_global.odb,2_spares)
+	grep -h "^SPARES" $(PNR_LOGS)/2_spares.log
+
+$(PNR_DIR)/2_stitch.sha256: $(STITCH_INPUT) FORCE
+	$(call write_stamp,sha256sum $(STITCH_INPUT) $(SCAN_STITCH_TCL))
 
 $(PNR_DIR)/2_stitch.odb: $(PNR_DIR)/2_stitch.sha256
-	$(call pnr_hook,$(SCAN_STITCH_TCL),$(PNR_DIR)/2_global.odb,2_stitch)
+	$(call pnr_hook,$(SCAN_STITCH_TCL),$(STITCH_INPUT),2_stitch)
 
 $(PNR_DIR)/2_stitch.def: $(PNR_DIR)/2_stitch.odb
 
 $(PNR_DIR)/2_place.sha256: $(DETAIL_INPUT) FORCE
-	$(call write_stamp,sha256sum $(DETAIL_INPUT) flow/place.tcl $(FUNC_SDC); echo $(LEVEL_VARS))
+	$(call write_stamp,sha256sum $(DETAIL_INPUT) flow/place.tcl $(FUNC_SDC); echo $(LEVEL_VARS) $(PLACE_REPAIR_SETUP))
 
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_place.sha256
 	$(call pnr_run,flow/place.tcl,$(DETAIL_INPUT),2_place,PLACE_STEP=detail)

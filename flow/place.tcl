@@ -86,6 +86,12 @@ if {$::env(PLACE_STEP) eq "global"} {
   estimate_parasitics -placement
   repair_design
 
+  # A level may repair setup here as well, so that the placed slack counts the drive strengths
+  # and fan-out buffers that synthesis leaves to layout.
+  if {$::env(PLACE_REPAIR_SETUP)} {
+    repair_timing -setup -setup_margin 0
+  }
+
   # DETAILED PLACEMENT
   detailed_placement
   improve_placement
