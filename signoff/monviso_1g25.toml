@@ -38,8 +38,8 @@ output_ns = [0.0, 0.32]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 0.36]
-output_ns = [0.0, 0.36]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
 
 [[timing.port]]
 name = "*"
