@@ -11,13 +11,12 @@ specification, and the function and the floorplan in the specification.
 The layout is release 1.1. It adds the row-mark interrupt of the interface specification
 (sections Registers and Row mark) as a functional ECO on the routed database of release 1.0,
 as the plan gives in section Release 1.1: row-mark ECO. Release 1.0 is the layout signed off in
-run r13 and released in run r15 (``make release`` at commit cc46180, tag ``v1.0``), whose
+run r13 and released in run r15 (``make release`` at commit cc46180), whose
 routed DEF has the sha256 ``6c3078e92b59a9e7``. The ECO placed 360 new cells, removed 78 and
 moved or resized none of the 1.0 cells. The routed DEF of the ECO layout has the sha256
 ``4c6095e372f78b77``.
 
-Release 1.1 was released by run r19: ``make release`` on a fresh clone of commit bce8511 (tag
-``v1.1``) gave SIGNOFF PASS with the release bars on both levels, ``monviso`` and
+Release 1.1 was released by run r19: ``make release`` on a fresh clone of commit bce8511 gave SIGNOFF PASS with the release bars on both levels, ``monviso`` and
 ``monviso_eco1``, and the project's own checks passed on both layouts. Before it, run r18
 (``make signoff`` with the record option at commit 631e105) judged the same ECO layout. Its gate
 simulation of the routed netlist failed one bench check through a race in the bench, which the

@@ -5,7 +5,7 @@ Release 1.0 (r15)
 command read its locked limits, with an empty build folder and an empty HOME. The checkout had
 no local change. The target rebuilt synthesis, the layout through the GDS and the hand-off views
 (343 s), ran the whole sign-off with the release bars (2,015 s), collected the hand-off package and ran
-the project's own checks; 41 min 20 s in all. The commit is tagged ``v1.0``.
+the project's own checks; 41 min 20 s in all.
 
 The synthesized netlist, the routed DEF (sha256 6c3078e92b59a9e7) and the GDS (d0e83bd3c5333f13)
 are byte for byte those of r13 and r14, and every figure of the report equals r13's except the

@@ -17,7 +17,7 @@ The lock and record checks compared both levels; the ECO level's rebuilt check c
 generated frozen table with the committed one. The 1.0 routed DEF (sha256 6c3078e92b59a9e7)
 and GDS (d0e83bd3c5333f13) are byte for byte those of r13 and r15, and the ECO layout's DEF
 (4c6095e372f78b77) and GDS (e06f9c0451273010) those of r18. Every sign-off figure equals
-r18's, the RTL simulation time aside. The commit is tagged ``v1.1``.
+r18's, the RTL simulation time aside.
 
 The ECO level::
 

@@ -13,9 +13,9 @@ r11,d23bd91,signoff,22.0,0,3.9,0,0,9413,48304,whole sign-off with --record at 60
 r12,d23bd91,route,24.0,0,7.3,0,0,9305,48304,hold cells by class: 1994 in r08; HB delay cells, miss-only tree repair and clock-gate chain order leave 470; trial layouts only
 r13,d23bd91,signoff,23.3,0,6.4,0,0,9305,48304,whole sign-off with --record at 709bee3 (chain order by clock gate): SIGNOFF PASS; 470 hold cells; own checks 9 passed
 r14,d23bd91,release,23.3,0,6.4,0,0,9305,48304,make release on a clone of ecfe0fe outside the project's folder: SIGNOFF PASS with --release but lock not compared; layout equal to r13
-r15,d23bd91,release,23.3,0,6.4,0,0,9305,48304,release 1.0: make release on a clone of cc46180 beside the project: SIGNOFF PASS with --release (29 checks; lock and record compared); own checks 9 passed; tag v1.0
+r15,d23bd91,release,23.3,0,6.4,0,0,9305,48304,release 1.0: make release on a clone of cc46180 beside the project: SIGNOFF PASS with --release (29 checks; lock and record compared); own checks 9 passed
 r16,d23bd91,eco,23.3,0,10.1,0,0,9309,48304,make eco with a 10 ps hold margin on the release layout: 47 hold cells and 94 nets rerouted in 27 s; sign-off slack electrical routing placement PASS; not adopted
 r17,d23bd91,eco,18.4,0,5.6,0,0,9340,48760,ECO stage of release 1.1 on the 1.0 routed database (make eco1-layout): 325 patch cells and 35 repair cells; trials mended the reset-gate copy, cell names, clock-leaf loading and chain balance; stage's own extraction
 r18,d23bd91,signoff,23.3,0,6.3,0,0,9340,48760,make signoff --record at 631e105: monviso SIGNOFF PASS as r13; monviso_eco1 SIGNOFF FAIL on gatesim alone (bench race on the AHB reset check); own checks passed on both layouts
-r19,d23bd91,release,23.3,0,6.3,0,0,9340,48760,release 1.1: make release on a clone of bce8511 beside the project: monviso SIGNOFF PASS (29) and monviso_eco1 SIGNOFF PASS (31) with --release; own checks 18 passed; both layouts byte for byte as r15 and r18; tag v1.1
+r19,d23bd91,release,23.3,0,6.3,0,0,9340,48760,release 1.1: make release on a clone of bce8511 beside the project: monviso SIGNOFF PASS (29) and monviso_eco1 SIGNOFF PASS (31) with --release; own checks 18 passed; both layouts byte for byte as r15 and r18
 r20,d23bd91,placement,-32.8,-67.2,,0,,,50840,trial of the 1.1 RTL at 800 ps: lane multiplier classes worst; routed +10.7 ps (flow) and +16.8 ps sign-off timing; three-stage multiplier +17.7 ps routed (flow)

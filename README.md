@@ -17,8 +17,7 @@ the RTL and test changes are patches in `eco/`, and the ECO stage copies the cha
 into the 1.0 layout without moving a start cell. The picture marks its 360 new cells in red
 (release 1.0 alone: `doc/layout.png`).
 
-The design is **released as 1.1**. `make release` on a fresh clone of commit `bce8511` (tag
-`v1.1`, run r19, empty build folder and HOME) gave **SIGNOFF PASS** with the release bars on
+The design is **released as 1.1**. `make release` on a fresh clone of commit `bce8511` (run r19, empty build folder and HOME) gave **SIGNOFF PASS** with the release bars on
 both levels: `monviso` (release 1.0, 29 checks) and `monviso_eco1` (the ECO, 31 checks, the
 lock, record, frozen and rebuilt checks included). The project's own checks passed on both
 layouts (18 passed, 0 failed). r19 rebuilt the 1.0 layout byte for byte as r13 and r15 and the
@@ -44,7 +43,7 @@ AHB reset check, which the test patch mended (`runs/r18_signoff_eco1.rst`).
 | ECO size (the ECO section's bounds) | cells added 400, removed 100, nets rerouted 1,200 | | 360 added, 78 removed, 0 moved, 939 nets rerouted |
 
 Release 1.0 stays as it was released: `make release` on a fresh clone of commit `cc46180`
-(tag `v1.0`, run r15, empty build folder and HOME, RTL frozen at `d23bd91`) gave SIGNOFF PASS
+(run r15, empty build folder and HOME, RTL frozen at `d23bd91`) gave SIGNOFF PASS
 with the release bars, 29 checks, the lock and record checks included, and the project's own
 checks passed (`runs/r15_release.rst`, with the hand-off package's manifest).
 
@@ -55,11 +54,11 @@ RTL freeze: the RTL is frozen at commit `d23bd91`. The outline is fixed in `flow
 reason from a report, a review or a failing test; none was made after the freeze. The change of
 release 1.1 is a patch in `eco/` that make applies to a copy, not an edit of `rtl/`.
 
-Release 1.0: commit `cc46180`, tagged `v1.0`, released by run r15. Its RTL, bench, layout
+Release 1.0: commit `cc46180`, released by run r15. Its RTL, bench, layout
 scripts and routed database are frozen; `make` still rebuilds that database byte for byte
 (r18), and the lock holds its `rtl/` and `tb/`.
 
-Release 1.1: commit `bce8511`, tagged `v1.1`, released by run r19. The commits after it change
+Release 1.1: commit `bce8511`, released by run r19. The commits after it change
 only documents, run records, the report of the ECO's changes (`make eco1-changes`), which
 builds nothing, and two clean-ups of the ECO scripts after which `make eco1-layout` gave the
 released DEF and GDS again. It is the ECO level `monviso_eco1` (`signoff/monviso_eco1.toml`,
@@ -102,7 +101,7 @@ Closed:
   again, and the project's own checks on the ECO layout (scan flush, four-state check, SLVT
   share, floorplan and chain check, clock report, view check), all passing in r18 and r19.
 - Whole sign-off of both levels with SIGNOFF PASS and the release bars (r19), hand-off
-  package of release 1.1 (`build/eco1/handoff/`), and tags `v1.0` and `v1.1`.
+  package of release 1.1 (`build/eco1/handoff/`).
 - The timing models of 1.1 give the `rst_n` setup arc as the flat bound counts it, and the
   view check compares it (within 0.2 ps at SS and FF on the ECO layout).
 
