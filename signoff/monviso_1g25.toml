@@ -116,6 +116,6 @@ names = ["m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tda
 reason = "each 12-bit pixel sits in a 16-bit field whose top four bits are zero, as the beat format fixes"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.8"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
