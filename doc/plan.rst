@@ -974,3 +974,135 @@ ROW at its reset MARK of 0: ``registers`` reads IRQ_ENABLE with a mask of 0x7, c
 ``axi_latency`` and ``reset_engine`` mask or clear ROW. The stimulus of the 1.0 runs is
 unchanged.
 
+
+Release 1.2: 1.25 GHz grade
+===========================
+
+Release 1.2 is a faster grade of the same block for a SoC whose network runs at 1.25 GHz. It
+is a new base, laid out from RTL, with the function of release 1.1 (row mark included). The
+sign-off level is ``monviso_1g25``. Make applies ``eco/rtl.patch``, ``eco/tests.patch`` and
+the grade's own ``grade/rtl.patch`` to a copy of the sources under ``build/1g25/src``, so
+``rtl/`` and ``eco/`` stay as released and releases 1.0 and 1.1 still build byte for byte.
+The grade's bench is the locked bench with the locked test patch, run with the grade's
+period (``+period_ns=0.8``), so the power workload runs at 1.25 GHz.
+
+Targets
+-------
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   "Item", "Grade", "Release 1.1"
+   "``clk``, setup at SS (0.63 V, 100 C), hold also at FF", "800 ps", "909 ps"
+   "``hclk``, scan shift", "2.0 ns, 10 ns", "unchanged"
+   "uncertainty, on-chip variation", "27 ps setup, 8 ps hold, 5%", "unchanged"
+   "``m_axi_*``", "320 ps in and out (40%)", "360 ps"
+   "``m_axis_tready`` / stream outputs", "320 ps (40%) / 360 ps (45%)", "360 ps / 410 ps"
+   "``s_ahb_*``", "1,000 ps each way", "unchanged"
+   "throughput", "512 cycles a tile, 5 Gpixel/s", "512 cycles, 4.4 Gpixel/s"
+   "outline, pin order and edges", "those of 1.0, die at most 33,862 um\ :sup:`2`", ""
+   "static IR drop", "2.4% at the workload", "2.4%"
+   "macro power for IR", "3.41, 6.82 and 5.68 mW", "3, 6 and 5 mW"
+   "SLVT share", "at most 32% of cells", "at most 32%"
+   "cells", "at most 102,000", ""
+
+Four pixels a cycle at 1.25 GHz give the 5 Gpixel/s. The macro figures are the 1.0 figures
+scaled by 909/800, since their power follows the access rate. The two facts that the
+architecture fixes still hold: window-bank read data passes its bank select into a slot
+register in the same cycle, and a block takes at most 24 cycles from the fetch-buffer read to
+its last bank write. The grade changes neither path.
+
+RTL changes
+-----------
+
+The 1.1 RTL was synthesized and placed unchanged at 800 ps first (run r20). Its placed worst
+slack was -32.8 ps, and the worst endpoints were the first stage of the lane multipliers: 52
+endpoints from the pre-add sums into the two 14 x 6 partial products, down to -32.8 ps, and
+103 from the lane's kernel copy into the same registers, down to -6.1 ps. Each partial product
+ended in a carry chain of 13 cell levels.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   "Unit", "Change", "Reason"
+   "``lane_multiply``", "three stages: three digit products of four coefficient bits (two unsigned, the top one signed), then the two low digits added, then the high digit added", "r20: the multiplier's first stage is the worst class; after routing +17.7 ps against +10.7 ps"
+   "``monviso_pkg``, ``stencil_lane``", "``LANE_LATENCY`` and the lane's stage count from 8 to 9", "the extra multiplier stage"
+
+The other classes of the trial (reconstruction's transpose from +9.8 ps, the stencil's token
+register into the pre-add from +12.1 ps, the adder tree from +19.1 ps) met at placement and are
+unchanged. The output flags of ``stencil`` follow ``LANE_LATENCY``, and the output FIFO reserves
+its entries when the stencil issues a beat, so its depth of 16 still covers the lane pipeline
+and the stream keeps one beat a cycle. At the ports the only change is that every output beat
+leaves one ``clk`` cycle later after its window was read. The interface specification states
+no lane latency, so it is unchanged.
+
+Constraints
+-----------
+
+There is one SDC per mode for all levels. The engine period and the engine-side port budgets
+are Tcl variables that the SDC reads from the environment (``CLK_PERIOD_PS``,
+``AXI_DELAY_PS``, ``STREAM_DELAY_PS``). Each level's sign-off configuration sets them in the
+``vars`` of its modes, and make exports the same values from the functional mode
+(``scripts/level_vars.py``), so synthesis, layout and sign-off read one set of constraints.
+An SDC line that synthesis cannot run fails the synthesis step.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   "Level", "``CLK_PERIOD_PS``", "``AXI_DELAY_PS``", "``STREAM_DELAY_PS``"
+   "``monviso``, ``monviso_eco1``", "909", "360", "410"
+   "``monviso_1g25``", "800", "320", "360"
+
+TREADY and the scan ports take the AXI budget. The bounds on the engine reset and the clock
+crossings stay at one engine period, now 800 ps. In shift mode the AXI and stream ports keep
+their functional budgets, so the grade's configuration holds the shift-mode ports to 320 ps.
+
+Floorplan and placement
+-----------------------
+
+The outline, the pin order and the edges are those of release 1.0. The macros stay where they
+are, because the data flow that placed them is unchanged and no class of the trial runs into a
+macro: the bank row feeds the slot registers and the lane array above it, the line stores sit
+at the ends of that band, and the fetch buffer lies under the ``m_axi_r*`` pins.
+
+The grade's scan netlist takes 9,753.0 um\ :sup:`2` of cells against 8,657.0 in release 1.0,
+mostly the multipliers' 1,880 new registers. On the same placeable area of 16,510.2
+um\ :sup:`2` the starting utilization is 59.1%, not 53%, and the sign-off figure with macros
+rises accordingly. The lane array keeps its density cap of 80%.
+
+Synthesis leaves the drive strengths and fan-out buffers of the multipliers' sum bits to
+layout, and placement's own repair fixes only slew and load, so the grade also repairs setup
+at placement. That takes the placed worst slack from -57.8 ps to +20.9 ps (r20). The tree and
+routing stages are those of release 1.0.
+
+SLVT budget
+-----------
+
+The limit is 32% of the cells. Synthesis and the timing repairs choose the threshold
+voltage of each cell by its timing, from the RVT, LVT and SLVT libraries. We change the RTL
+first and use the SLVT share as a lever only for what the RTL changes leave. The trial
+synthesis used 11.7% SLVT, and the grade's synthesis 9.4%.
+
+Spare cells
+-----------
+
+The grade carries spare cells so that a later fix can be made in metal alone. After global
+placement, ``flow/spares.tcl`` puts an island on each point of a 21 x 15 grid over the core
+that lies outside the macros, their 6 um halos and the lane array. Each island holds a tie-low
+cell, twelve gates (two NAND2, two NOR2, two inverters, a buffer, AND2, OR2, AOI22, OAI22 and
+AO21, all RVT) with every input tied low, and one SDFHx1 scan flop with D tied low. There are
+41 islands, 574 cells, about 1% of the block. The lane array is left out because an island
+there made a hot spot in global routing. Detailed placement legalizes the islands with the
+rest of the logic. The gates are dont_touch, so repair neither sizes nor removes them. The flop
+hangs on ``clk`` and joins a ``clk`` chain in the stitch, so it is clocked and scanned like
+any other register.
+
+A metal-only ECO takes the gates it needs from the nearest islands. Their inputs are cut from
+the island's tie net and wired to the nets of the fix, and their outputs to the loads. A new
+register uses the island's flop: D is cut from the tie net, and its clock and scan connections
+stay. The script destroys the wires of every touched net and routes them again on M2 to M7,
+first incrementally in global routing and then in detail, with no cell placed, moved or
+resized. The base layers and M8 and M9 stay as they are.
