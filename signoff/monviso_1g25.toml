@@ -46,6 +46,12 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# ADDED BENCHES
+[[extra_bench]]
+top = "monviso_buffer_tb"
+files = ["build/1g25/src/tb/monviso_reference_pkg.sv", "build/1g25/src/tb/ahb_master.sv", "build/1g25/src/tb/axi_memory.sv", "build/1g25/src/tb/stream_monitor.sv", "tb_grade/write_buffer_tb.sv"]
+plusargs = ["+seed=2 +period_ns=0.8", "+seed=6 +period_ns=0.8"]
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
