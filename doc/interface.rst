@@ -116,6 +116,11 @@ the specification, section Output stream.
   every frame.
 * A frame is finished when its last beat is accepted.
 
+The 1.25 GHz grade (release 1.2) runs ``clk`` at 800 ps and has one more stage in each
+stencil lane. On the same stimulus every beat leaves one ``clk`` cycle later than in
+release 1.1, and the stream still carries one beat a cycle. No statement of this note
+changes, because none of them counts cycles from START to a beat.
+
 AHB-Lite slave
 ==============
 
