@@ -78,7 +78,7 @@ eco1-frozen: $(ECO1_PATCH_DIR)/patch.tcl
 # are routed again.
 $(ECO1_PNR_DIR)/8_eco1.sha256: $(FINAL_ODB) $(ECO1_PATCH_DIR)/patch.tcl FORCE
 	$(call write_stamp,sha256sum $(FINAL_ODB) $(ECO1_PATCH_DIR)/patch.tcl $(ECO1_PATCH_DIR)/registers.txt \
-	    $(SCAN_CHAINS) flow/eco1.tcl flow/corners.tcl $(FUNC_SDC); echo $(LEVEL_VARS))
+	    $(SCAN_CHAINS) flow/eco1.tcl flow/eco_route.tcl flow/corners.tcl $(FUNC_SDC); echo $(LEVEL_VARS))
 
 $(ECO1_ODB): $(ECO1_PNR_DIR)/8_eco1.sha256
 	@mkdir -p $(ECO1_PNR_DIR)/logs $(ECO1_PNR_DIR)/reports

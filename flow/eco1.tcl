@@ -1,49 +1,6 @@
-set_thread_count 8
+source flow/eco_route.tcl
 
-set platform_dir $::env(PLATFORM_DIR)
-set reports_dir $::env(REPORTS_DIR)
-file mkdir $reports_dir
-
-read_db $::env(ODB_IN)
-set block [ord::get_db_block]
-set db [ord::get_db]
-
-# LIBRARIES
-source flow/corners.tcl
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
-set_routing_layers -signal M2-M7 -clock M5-M6
-
-# START STATE
-# Each instance's master and place, and each net's pins, so that only what the patch changes is
-# placed and routed again.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins "PIN/[$bterm getName]"
-  }
-  return [lsort $pins]
-}
-proc instance_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set start_cells {}
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [instance_state $inst]
-}
-set start_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set start_nets [$net getName] [net_pins $net]
-  }
-}
+record_start_state
 remove_fillers
 global_route -start_incremental
 
@@ -434,68 +391,13 @@ foreach inst $new_cells {
 report_checks -path_delay max -through [concat {*}$patch_pins] -group_path_count 5 -format end \
   > $reports_dir/eco1_placed_patch_paths.rpt
 
-# WIRES OF TOUCHED NETS
-# A net whose pins changed, or whose cells moved, loses its wires and is routed again.
-set rerouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      set inst_name [[$iterm getInst] getName]
-      if {![dict exists $start_cells $inst_name]
-          || [dict get $start_cells $inst_name] ne [instance_state [$iterm getInst]]} {
-        set touched 1
-        break
-      }
-    }
-  }
-  if {$touched} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend rerouted $name
-  }
-}
+# ROUTE
+set rerouted [clear_touched_nets]
 set rerouted_file [open $reports_dir/eco1_rerouted_nets.txt w]
 puts $rerouted_file [join [lsort $rerouted] \n]
 close $rerouted_file
 puts "ECO1 nets routed again: [llength $rerouted]"
-global_route -end_incremental
-
-# DETAILED ROUTE
-detailed_route -output_drc $reports_dir/eco1_route_drc.rpt -droute_end_iter 64 -verbose 1
-set antennas [check_antennas -report_file $reports_dir/eco1_antenna.rpt]
-if {$antennas > 0} {
-  repair_antennas -ratio_margin 20
-  detailed_route -output_drc $reports_dir/eco1_route_drc.rpt -droute_end_iter 64 -verbose 1
-}
-file delete $reports_dir/eco1_route_drc_check.rpt
-detailed_route -check_only -output_drc $reports_dir/eco1_route_drc_check.rpt
-set violations 0
-if {[file exists $reports_dir/eco1_route_drc_check.rpt]} {
-  set report [open $reports_dir/eco1_route_drc_check.rpt r]
-  set violations [regexp -all {violation type:} [read $report]]
-  close $report
-}
-puts "ECO1 detailed route violations $violations"
-
-# FILL
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement
-
-write_db $::env(ODB_OUT)
-write_def [file rootname $::env(ODB_OUT)].def
-if {$violations > 0} {
-  error "the ECO leaves $violations router violations, see $reports_dir/eco1_route_drc_check.rpt"
-}
+route_and_fill eco1
 
 # TIMING ON EXTRACTED WIRES
 # After the DEF, because extraction drops the router's patches from the database.

@@ -89,7 +89,7 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/handoff.sha256
 
 # ECO
 $(PNR_DIR)/7_eco.sha256: $(FINAL_ODB) FORCE
-	$(call write_stamp,sha256sum $(FINAL_ODB) flow/eco.tcl flow/corners.tcl $(FUNC_SDC); echo $(LEVEL_VARS) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) $(ECO_HOLD_MARGIN))
+	$(call write_stamp,sha256sum $(FINAL_ODB) flow/eco.tcl flow/eco_route.tcl flow/corners.tcl $(FUNC_SDC); echo $(LEVEL_VARS) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) $(ECO_HOLD_MARGIN))
 
 $(ECO_ODB): $(PNR_DIR)/7_eco.sha256
 	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
