@@ -15,8 +15,8 @@ EQUIV_WALL_S ?= 3600
 EQUIV_IN := $(EQUIV_DIR)/in
 
 # SYNTHESIS
-$(SYNTH_DIR)/inputs.sha256: FORCE
-	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or lists none" >&2; exit 1; }
+$(SYNTH_DIR)/inputs.sha256: $(DESIGN) FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN) is missing or lists none" >&2; exit 1; }
 	$(call write_stamp,sha256sum $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SYNTH_LIBERTY); echo $(LEVEL_VARS); $(SYNTH) --version)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
@@ -60,8 +60,8 @@ define equiv_run
 	grep -h "Verdict" $(1)/run.log > $@
 endef
 
-$(EQUIV_DIR)/inputs.sha256: $(NETLIST) FORCE
-	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or lists none" >&2; exit 1; }
+$(EQUIV_DIR)/inputs.sha256: $(DESIGN) $(NETLIST) FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN) is missing or lists none" >&2; exit 1; }
 	$(call write_stamp,sha256sum $(RTL_FILES) $(NETLIST) $(SYNTH_DIR)/liberty.txt; echo wall $(EQUIV_WALL_S); $(EQUIV) --version)
 
 $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256
@@ -81,8 +81,8 @@ EQUIV_PLACED_ODB := $(PNR_DIR)/2_stitch.odb
 EQUIV_PLACED_IN := $(EQUIV_PLACED_DIR)/in
 EQUIV_SCAN_OFF := constants: {scan_en: 0, test_mode: 0}
 
-$(EQUIV_PLACED_DIR)/inputs.sha256: $(EQUIV_PLACED_ODB) FORCE
-	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or lists none" >&2; exit 1; }
+$(EQUIV_PLACED_DIR)/inputs.sha256: $(DESIGN) $(EQUIV_PLACED_ODB) FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN) is missing or lists none" >&2; exit 1; }
 	$(call write_stamp,sha256sum $(RTL_FILES) $(EQUIV_PLACED_ODB) $(SYNTH_DIR)/liberty.txt; echo wall $(EQUIV_WALL_S); \
 	    $(EQUIV) --version; $(PNR) -version)
 
