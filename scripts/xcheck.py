@@ -13,15 +13,16 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_flush import CELL_NAME, FlushError, parse_modules, read_kit_models, run_simulator, write_cell_models  # noqa: E402
 
 REPOSITORY = Path(__file__).resolve().parent.parent
-BENCH_FILES = ("tb/monviso_reference_pkg.sv", "tb/ahb_master.sv", "tb/axi_memory.sv", "tb/stream_monitor.sv",
-               "tb/xcheck_tb.sv")
+BENCH_FILES = ("tb/monviso_reference_pkg.sv", "tb/ahb_master.sv", "tb/axi_memory.sv", "tb/stream_monitor.sv")
 BENCH = REPOSITORY / "tb/xcheck_tb.sv"
 DEFAULT_CASE = REPOSITORY / "tests/cases/smooth_2x2"
 CONTROL_OUTPUTS = ("m_axi_arvalid", "m_axi_rready", "m_axis_tvalid", "m_axis_tlast", "m_axis_tuser",
                    "s_ahb_hreadyout", "s_ahb_hresp", "irq")
 # Outputs that the interface specification fixes while their own domain is held in reset
 RESET_OUTPUTS = ("m_axi_arvalid", "m_axi_rready", "m_axis_tvalid", "s_ahb_hreadyout", "s_ahb_hresp", "irq")
-CLOCKS_NS = {"clk": 0.909, "hclk": 2.0}
+CLOCKS = ("clk", "hclk")
+BENCH_PERIOD = re.compile(r"^(\s*localparam real PERIOD_NS = )([0-9.]+);", re.M)
+BENCH_CLOCK = re.compile(r"#([0-9.]+)( clk = 1'b1;\s*)#([0-9.]+)( clk = 1'b0;)")
 RESETS = ("rst_n", "hresetn")
 RESET_HCLK_CYCLES = 16
 CHECK_CLK_CYCLES = 400
@@ -77,7 +78,7 @@ def rtl_ports(path, top):
 
 def check_ports(ports, top):
     names = {name for _, name, _, _ in ports}
-    needed = set(CONTROL_OUTPUTS) | set(CLOCKS_NS) | set(RESETS) | {"scan_en", "test_mode"}
+    needed = set(CONTROL_OUTPUTS) | set(CLOCKS) | set(RESETS) | {"scan_en", "test_mode"}
     missing = sorted(needed - names)
     if missing:
         raise CheckError(f"module {top} lacks the ports {', '.join(missing)}")
@@ -157,6 +158,26 @@ def bench_ports(path, top):
     if not match:
         raise CheckError(f"no instance of {top} in {path}")
     return set(re.findall(r"\.(\w+)\s*\(", match.group(1)))
+
+
+def bench_at_period(out, period_ns):
+    """Copy of the bench whose engine clock runs at the given period."""
+    text = BENCH.read_text()
+    periods = BENCH_PERIOD.findall(text)
+    clocks = BENCH_CLOCK.findall(text)
+    if len(periods) != 1 or len(clocks) != 1:
+        raise CheckError(f"{BENCH}: {len(periods)} PERIOD_NS settings and {len(clocks)} clk generators, expected one each")
+    high, low = float(clocks[0][0]), float(clocks[0][2])
+    if abs(high + low - float(periods[0][1])) > 1e-6:
+        raise CheckError(f"{BENCH}: the clk generator's {high} + {low} ns differ from PERIOD_NS {periods[0][1]}")
+    period_ps = round(period_ns * 1000)
+    high_ps = period_ps // 2
+    text = BENCH_PERIOD.sub(rf"\g<1>{period_ps / 1000:g};", text)
+    text = BENCH_CLOCK.sub(rf"#{high_ps / 1000:g}\g<2>#{(period_ps - high_ps) / 1000:g}\g<4>", text)
+    copy = out / BENCH.name
+    copy.write_text(text)
+    print(f"xcheck: engine clock {period_ps} ps")
+    return copy
 
 
 def check_connections(ports, bench, top):
@@ -324,6 +345,9 @@ def main():
     parser.add_argument("--reset-cycles", type=int, default=RESET_HCLK_CYCLES, help="hclk cycles in the first reset")
     parser.add_argument("--cycles", type=int, default=CHECK_CLK_CYCLES, help="clk cycles of idle bus after it")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
+    parser.add_argument("--period-ns", type=float,
+                        default=float(os.environ["CLK_PERIOD_PS"]) / 1000.0 if "CLK_PERIOD_PS" in os.environ else None,
+                        help="engine clock period, by default CLK_PERIOD_PS of the level; without either the bench's own")
     arguments = parser.parse_args()
 
     try:
@@ -339,7 +363,9 @@ def main():
             files, ports = rtl_sources(arguments)
         check_ports(ports, arguments.top)
         check_connections(ports, BENCH, arguments.top)
-        files += [str(REPOSITORY / name) for name in BENCH_FILES]
+        # The bench has its engine clock written in, and tb/ is locked, so a copy runs at the level's period
+        bench = BENCH if arguments.period_ns is None else bench_at_period(out, arguments.period_ns)
+        files += [str(REPOSITORY / name) for name in BENCH_FILES] + [str(bench)]
         plusargs = [f"+case={case}", f"+idle_cycles={arguments.cycles}", f"+reset_cycles={arguments.reset_cycles}"]
         (out / "files.f").write_text("\n".join(files + plusargs) + "\n")
         lines = simulate(arguments.sim, out, arguments.timeout)
