@@ -1,11 +1,27 @@
 TOP := monviso
 BUILD := build
 
+# LEVEL
+# Each sign-off level has its configuration in signoff/LEVEL.toml and its flow settings in
+# flow/levels/LEVEL.mk. The top level builds in build/, a level TOP_NAME in build/NAME.
+LEVELS := $(TOP) $(TOP)_eco1
+LEVEL ?= $(TOP)
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error unknown level $(LEVEL), not one of $(LEVELS))
+endif
+level_dir = $(if $(filter $(TOP),$(1)),$(BUILD),$(BUILD)/$(patsubst $(TOP)_%,%,$(1)))
+LEVEL_DIR := $(call level_dir,$(LEVEL))
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+include flow/levels/$(LEVEL).mk
+
 # SOURCES
-# RTL files in the order that the design description lists them
-RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+# A level with patches builds from a patched copy of the frozen sources in its own folder
 FUNC_SDC := constraints/$(TOP)_func.sdc
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SOURCE_DIR := $(LEVEL_DIR)/src
+DESIGN := $(if $(PATCHES),$(LEVEL_DIR)/design.json,design.json)
+# RTL files in the order that the design description lists them, read when a rule runs, so after
+# the copy is made
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))" 2>/dev/null)
 
 # LEVEL SETTINGS
 # The engine period and port budgets that the constraints read, from the functional mode of the
@@ -17,14 +33,17 @@ endif
 $(foreach assignment,$(LEVEL_VARS),$(eval export $(assignment)))
 
 # RESULTS
-SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_DIR := $(LEVEL_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 HIER_NETLIST := $(SYNTH_DIR)/$(TOP)_hier.v
-EQUIV_DIR ?= $(BUILD)/equiv
-PNR_DIR ?= $(BUILD)/pnr
-EQUIV_PLACED_DIR ?= $(BUILD)/equiv_placed
+EQUIV_DIR := $(LEVEL_DIR)/equiv
+EQUIV_PLACED_DIR := $(LEVEL_DIR)/equiv_placed
+PNR_DIR := $(LEVEL_DIR)/pnr
+HANDOFF_DIR := $(LEVEL_DIR)/handoff
+CHECKS_DIR := $(LEVEL_DIR)/signoff_scripts
+SIGNOFF_DIR := $(BUILD)/signoff/$(LEVEL)
 EARLY_INPUT ?= $(NETLIST)
-EARLY_OUT ?= $(BUILD)/signoff/$(TOP).early
+EARLY_OUT ?= $(SIGNOFF_DIR).early
 
 # STAMPS
 # A stage depends on a stamp that holds the sha256 of its inputs. The stamp is remade on every
@@ -36,15 +55,40 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@ changed"; fi
 endef
 
+# PATCHED COPY
+# The bench reads the engine period from +period_ns=, so a level at another period than the
+# frozen design.json sets it in the copy's clock and in every bench run.
+.PHONY: source
+source: $(DESIGN)
+
+ifneq ($(PATCHES),)
+$(LEVEL_DIR)/source.sha256: FORCE
+	$(call write_stamp,find design.json rtl tb model tests $(PATCHES) scripts/eco_design.py -type f | sort | xargs sha256sum; \
+	    echo $(LEVEL_VARS))
+
+$(DESIGN): $(LEVEL_DIR)/source.sha256
+	rm -rf $(SOURCE_DIR) && mkdir -p $(SOURCE_DIR)
+	cp -r design.json rtl tb model tests $(SOURCE_DIR)/
+	for patch in $(PATCHES); do patch -p1 -s -d $(SOURCE_DIR) < $$patch || exit 1; done
+	python3 scripts/eco_design.py --design $(SOURCE_DIR)/design.json --prefix $(SOURCE_DIR) \
+	    --period-ps $(CLK_PERIOD_PS) --out $@
+endif
+
 # STAGES
 include tools/tools.mk
+include flow/layout.mk
+ifeq ($(LAYOUT),eco)
+include flow/patch.mk
+else
 include flow/flow.mk
 include flow/route.mk
-include flow/eco1.mk
+endif
+include flow/handoff.mk
 
 .PHONY: synth equiv equiv-placed early count ci ci-function ci-layout ci-early FORCE
 .PHONY: release signoff signoff-layout signoff-run scan-flush xcheck xcheck-rtl vt-share-final check-final clock-final
 .PHONY: check-views bench-probes
+
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -61,13 +105,34 @@ count: $(NETLIST)
 	python3 scripts/cell_count.py $(HIER_NETLIST)
 	python3 scripts/vt_share.py $(NETLIST)
 
+# OTHER LEVELS
+# A target of another level carries the level's short name: eco1-layout runs layout with
+# LEVEL=monviso_eco1, and ci-eco1-function runs ci-function there.
+level_prefix = $(if $(filter $(TOP),$(1)),,$(patsubst $(TOP)_%,%,$(1))-)
+
+define level_targets
+$(1)-%:
+	+@$$(MAKE) --no-print-directory LEVEL=$(TOP)_$(1) $$*
+
+ci-$(1)-%:
+	+@$$(MAKE) --no-print-directory LEVEL=$(TOP)_$(1) ci-$$*
+endef
+$(foreach level,$(filter-out $(TOP),$(LEVELS)),$(eval $(call level_targets,$(patsubst $(TOP)_%,%,$(level)))))
+
+# Names of release 1.1
+.PHONY: eco1-vt-share eco1-clock
+eco1-vt-share: eco1-vt-share-final
+eco1-clock: eco1-clock-final
+
 # CONTINUOUS INTEGRATION
 # The steps run one at a time, so that no two of them share the cores, and each runs even after
 # another has failed. The steps after the layout read its checkpoint and count as failed, without
 # a run, once it fails. The last line counts the steps.
 SIGNOFF_THREADS := 8
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-function bench-probes xcheck-rtl ci-eco1-function ci-eco1-early ci-layout equiv-placed ci-early check_scan
+CI_STEPS := ci-function bench-probes xcheck-rtl ci-eco1-function ci-eco1-early ci-layout equiv-placed ci-early \
+            check_scan
+CI_EARLY_INPUT ?= $(NETLIST)
 
 # Steps $(1) with the layout steps $(2), each line of the summary headed $(3)
 define run_steps
@@ -82,11 +147,11 @@ define run_steps
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
-# Sign-off run with the options $(1) into the folder $(2), of the configuration $(3) or else the
-# top's. The verdict decides, because an OPEN verdict exits 0 as well.
+# Sign-off run with the options $(1) into the folder $(2). The verdict decides, because an OPEN
+# verdict exits 0 as well.
 define signoff_check
 	@mkdir -p $(dir $(2))
-	signoff run $(or $(3),$(SIGNOFF_CONFIG)) $(1) --out $(2) -j $(SIGNOFF_THREADS) > $(2).log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) $(1) --out $(2) -j $(SIGNOFF_THREADS) > $(2).log 2>&1; \
 	    status=$$?; cat $(2).log; \
 	    test $$status -eq 0 && tail -n 1 $(2).log | grep -Eq '^SIGNOFF (PASS|PARTIAL)( |$$)'
 endef
@@ -94,20 +159,18 @@ endef
 ci:
 	$(call run_steps,$(CI_STEPS),ci-layout,CI)
 
-ci-function:
-	$(call signoff_check,--only $(FUNCTION_CHECKS),$(BUILD)/signoff/ci_function)
+ci-function: $(DESIGN)
+	$(call signoff_check,--only $(FUNCTION_CHECKS),$(BUILD)/signoff/ci_$(LEVEL)_function)
 
 ci-layout: $(PNR_DIR)/2_stitch.odb
 
-ci-early: $(PNR_DIR)/2_stitch.def
-	$(call signoff_check,--early $(PNR_DIR)/2_stitch.def,$(BUILD)/signoff/ci_early)
+ci-early: $(CI_EARLY_INPUT)
+	$(call signoff_check,--early $(CI_EARLY_INPUT),$(BUILD)/signoff/ci_$(LEVEL)_early)
 
 # CHECKS OF THE FINAL LAYOUT
 # The netlist is written from the routed checkpoint without fill and tap cells, as for the
 # hand-off views. The simulations run from X with the kit's RVT cell models and the macro models.
-CHECKS_DIR ?= $(BUILD)/signoff_scripts
 FINAL_NETLIST := $(CHECKS_DIR)/$(TOP)_final.v
-SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
 
 $(FINAL_NETLIST): $(FINAL_ODB)
 	@mkdir -p $(@D)
@@ -124,11 +187,11 @@ xcheck: $(FINAL_NETLIST)
 
 # The bench's runs on the RTL with the internal scoreboards bound in: bank writes against the
 # model's pixels and the write buffer's order, drained block rows and the row schedule
-bench-probes:
-	python3 scripts/bench_probes.py --design design.json --out $(CHECKS_DIR)/bench_probes --sim "$(SIM_RTL)"
+bench-probes: $(DESIGN)
+	python3 scripts/bench_probes.py --design $(DESIGN) --out $(CHECKS_DIR)/bench_probes --sim "$(SIM_RTL)"
 
-xcheck-rtl:
-	python3 scripts/xcheck.py --design design.json --top $(TOP) --out $(CHECKS_DIR)/xcheck_rtl --sim "$(SIM_RTL)"
+xcheck-rtl: $(DESIGN)
+	python3 scripts/xcheck.py --design $(DESIGN) --top $(TOP) --out $(CHECKS_DIR)/xcheck_rtl --sim "$(SIM_RTL)"
 
 vt-share-final: $(FINAL_NETLIST)
 	python3 scripts/vt_share.py $(FINAL_NETLIST)
@@ -139,7 +202,7 @@ check-final: $(FINAL_DEF)
 clock-final: $(FINAL_ODB)
 	@mkdir -p $(CHECKS_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/clock_report.py --tool "$(PNR_BATCH)" --odb $(FINAL_ODB) \
-	    --sdc $(FUNC_SDC) --spef $(PNR_REPORTS)/6_final.spef --log $(CHECKS_DIR)/clock_report.log
+	    --sdc $(FUNC_SDC) --spef $(FINAL_SPEF) --log $(CHECKS_DIR)/clock_report.log
 
 # The Liberty models against the flat block's port timing, one corner a session, and the LEF's
 # pins against the pin order and the routed DEF
@@ -148,23 +211,26 @@ check-views: $(HANDOFF_VIEWS) $(FINAL_DEF)
 	    --def $(FINAL_DEF) --sdc $(FUNC_SDC) --lef $(HANDOFF_DIR)/$(TOP).lef --pin-order $(PIN_ORDER) \
 	    $(foreach corner,slow fast,--lib $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib \
 	        --spef $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
-	    --out $(BUILD)/views
+	    --out $(LEVEL_DIR)/views
 
 # SIGN-OFF
-# The layout and its hand-off views are rebuilt first, then the sign-off run writes to its default
-# folder, the hand-off package takes the IR maps of that run, and the project's own checks read
-# the final layout. Only a PASS or PARTIAL verdict passes, because an OPEN verdict exits 0 as well.
+# Level after level, the layout and its hand-off views are rebuilt first, then the sign-off run
+# writes to its default folder, the hand-off package takes the IR maps of that run, and the
+# project's own checks read the final layout. Only a PASS or PARTIAL verdict passes, because an
+# OPEN verdict exits 0 as well.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_STEPS := signoff-layout signoff-run handoff-views scan-flush xcheck vt-share-final check-final clock-final \
                  check-views
+LEVEL_SIGNOFF_STEPS := $(foreach level,$(LEVELS),$(addprefix $(call level_prefix,$(level)),$(SIGNOFF_STEPS)))
+LEVEL_LAYOUT_STEPS := $(foreach level,$(LEVELS),$(call level_prefix,$(level))signoff-layout)
 
 signoff:
-	$(call run_steps,$(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS),signoff-layout eco1-signoff-layout,SIGNOFF)
+	$(call run_steps,$(LEVEL_SIGNOFF_STEPS),$(LEVEL_LAYOUT_STEPS),SIGNOFF)
 
 signoff-layout: final handoff
 
 signoff-run:
-	$(call signoff_check,$(SIGNOFF_OPTIONS),$(BUILD)/signoff/$(TOP))
+	$(call signoff_check,$(SIGNOFF_OPTIONS),$(SIGNOFF_DIR))
 
 # RELEASE
 # The same steps with the release bars, from a checkout without local changes, so that the run

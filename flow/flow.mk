@@ -1,19 +1,11 @@
 # LAYOUT THROUGH PLACEMENT
 # Each stage reads the checkpoint of the one before (ODB_IN) and writes its own (ODB_OUT), with a
 # DEF copy beside it. A stage reruns when the sums of its inputs change.
-PNR_DIR ?= $(BUILD)/pnr
-PNR_REPORTS ?= $(PNR_DIR)/reports
-PNR_LOGS ?= $(PNR_DIR)/logs
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-PIN_ORDER := flow/pin_order.csv
-OPENROAD ?= openroad
 
-# Floorplan and placement settings
-CORE_UTILIZATION ?= 53
 # Core fixed at RTL freeze (die 217.728 x 155.520 um)
 CORE_WIDTH_UM ?= 213.408
 CORE_HEIGHT_UM ?= 151.200
-PLACE_DENSITY ?= 0.62
+$(foreach setting,CORE_UTILIZATION PLACE_DENSITY,$(if $($(setting)),,$(error $(setting) is not set for level $(LEVEL))))
 
 # Scan: 1 puts the flop swap after the floorplan and the chain stitch after global placement
 # as stages of their own; 0 leaves both out
@@ -22,6 +14,7 @@ SCAN_SWAP_TCL ?= flow/scan_swap.tcl
 SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 PINS_INPUT := $(PNR_DIR)/$(if $(filter 1,$(SCAN)),1_scan,1_floorplan).odb
 DETAIL_INPUT := $(PNR_DIR)/$(if $(filter 1,$(SCAN)),2_stitch,2_global).odb
+PLACED_ODB := $(PNR_DIR)/2_place.odb
 
 # Spare cells: 1 puts islands of spare gates and flops after global placement, ahead of the
 # scan stitch, as a stage of its own
@@ -34,12 +27,9 @@ PLACE_REPAIR_SETUP ?= 0
 
 PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) \
            SYNTH_NETLIST_FILES=$(NETLIST) SDC_FUNC=$(FUNC_SDC) PIN_ORDER=$(PIN_ORDER) \
-           BUMPS_FILE=$(PNR_DIR)/bumps.csv SCAN_CHAINS_FILE=$(PNR_DIR)/scan_chains.txt \
+           BUMPS_FILE=$(PNR_DIR)/bumps.csv SCAN_CHAINS_FILE=$(SCAN_CHAINS) \
            CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_WIDTH_UM=$(CORE_WIDTH_UM) CORE_HEIGHT_UM=$(CORE_HEIGHT_UM) \
            PLACE_DENSITY=$(PLACE_DENSITY) PLACE_REPAIR_SETUP=$(PLACE_REPAIR_SETUP)
-LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-             $(foreach ram,fakeram_256x64 fakeram7_256x256 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(ram).lef)
 
 # Run a stage script: $(1) script, $(2) input checkpoint or empty, $(3) log name, $(4) more settings
 define pnr_run
@@ -140,15 +130,9 @@ $(PNR_DIR)/layout.png: $(PNR_DIR)/2_place.odb flow/picture.tcl
 	    || { tail -n 20 $(PNR_LOGS)/picture.log; exit 1; }
 
 # FLOORPLAN TARGETS
-# Floorplan and scan chain check of a placed DEF: $(1) DEF, $(2) more options
-define check_floorplan_run
-	python3 scripts/check_floorplan.py --def $(1) --netlist $(NETLIST) \
-	    $(addprefix --lef ,$(LEF_FILES)) --pin-order $(PIN_ORDER) --flow flow $(2)
-endef
-
 check_floorplan: $(PNR_DIR)/2_place.odb
-	$(call check_floorplan_run,$(PNR_DIR)/2_place.def,$(if $(filter 1,$(SCAN)),--scan-chains $(PNR_DIR)/scan_chains.txt))
+	$(call check_floorplan_run,$(PNR_DIR)/2_place.def,$(if $(filter 1,$(SCAN)),--scan-chains $(SCAN_CHAINS)))
 
 # The stitched checkpoint is not legalized yet, so its keep-outs are left to check_floorplan
 check_scan: $(PNR_DIR)/2_stitch.odb
-	$(call check_floorplan_run,$(PNR_DIR)/2_stitch.def,--global-placement --scan-chains $(PNR_DIR)/scan_chains.txt)
+	$(call check_floorplan_run,$(PNR_DIR)/2_stitch.def,--global-placement --scan-chains $(SCAN_CHAINS))

@@ -1,0 +1,100 @@
+# ECO ON A START DATABASE
+# The level's netlist is compared with that of the start level, and the changed logic is copied
+# into the start level's routed database, which a make of that level builds.
+START_DIR := $(call level_dir,$(START_LEVEL))
+START_NETLIST := $(START_DIR)/synth/$(TOP).v
+START_ODB := $(START_DIR)/pnr/6_final.odb
+START_DEF := $(START_DIR)/pnr/6_final.def
+START_CHAINS := $(START_DIR)/pnr/scan_chains.txt
+
+PATCH_DIR := $(LEVEL_DIR)/patch
+FINAL_ODB := $(PNR_DIR)/8_$(ECO_NAME).odb
+FINAL_DEF := $(PNR_DIR)/8_$(ECO_NAME).def
+FINAL_GDS := $(PNR_DIR)/8_$(ECO_NAME).gds
+FINAL_SPEF := $(PNR_REPORTS)/$(ECO_NAME).spef
+CHANGES := $(PNR_DIR)/$(ECO_NAME)_changes.txt
+BUMPS := $(START_DIR)/pnr/bumps.csv
+FLOORPLAN_NETLIST := $(START_NETLIST)
+
+.PHONY: patch layout frozen
+
+patch: $(PATCH_DIR)/patch.tcl
+layout: $(FINAL_ODB)
+
+$(START_ODB) $(START_DEF) $(START_NETLIST) &: FORCE
+	+$(MAKE) --no-print-directory LEVEL=$(START_LEVEL) route
+
+# FUNCTIONAL PATCH
+# The new netlist's registers are compared with the old one's by their input cones, and the cones
+# of the changed and new registers are copied into the routed database, reusing its gates where a
+# gate of the same function reads the same nets.
+$(PATCH_DIR)/start.sha256: $(START_ODB) FORCE
+	$(call write_stamp,sha256sum $(START_ODB))
+
+$(PATCH_DIR)/start.v: $(PATCH_DIR)/start.sha256
+	printf 'read_db %s\nwrite_verilog -remove_cells {FILLER* TAPCELL*} %s\n' $(START_ODB) $@ > $(PATCH_DIR)/write_start.tcl
+	$(PNR_BATCH) $(PATCH_DIR)/write_start.tcl > $(PATCH_DIR)/write_start.log 2>&1 \
+	    || { tail -n 20 $(PATCH_DIR)/write_start.log; exit 1; }
+
+$(PATCH_DIR)/patch.sha256: $(START_NETLIST) $(NETLIST) $(PATCH_DIR)/start.v FORCE
+	$(call write_stamp,sha256sum $(START_NETLIST) $(NETLIST) $(PATCH_DIR)/start.v scripts/eco_patch.py $(SYNTH_DIR)/liberty.txt)
+
+$(PATCH_DIR)/patch.tcl: $(PATCH_DIR)/patch.sha256
+	python3 scripts/eco_patch.py --old $(START_NETLIST) --new $(NETLIST) --layout $(PATCH_DIR)/start.v \
+	    --lef $(LEF_FILES) --liberty $(SYNTH_DIR)/liberty.txt --scope $(ECO_SCOPE) --out $(PATCH_DIR)
+	python3 scripts/eco_frozen.py --cells $(PATCH_DIR)/cells.txt --registers $(PATCH_DIR)/registers.txt \
+	    --start $(START_DEF) --out $(PATCH_DIR)/frozen.toml
+
+# The [frozen] table of the sign-off configuration, generated from the patch lists
+frozen: $(PATCH_DIR)/patch.tcl
+	cp $(PATCH_DIR)/frozen.toml signoff/$(LEVEL)_frozen.toml
+
+# ECO LAYOUT
+# The patch is placed in free sites beside the logic it joins, with every start cell locked, its
+# registers join the scan chains and clock leaves of their neighbours, and only the touched nets
+# are routed again.
+$(PNR_DIR)/8_$(ECO_NAME).sha256: $(START_ODB) $(PATCH_DIR)/patch.tcl FORCE
+	$(call write_stamp,sha256sum $(START_ODB) $(PATCH_DIR)/patch.tcl $(PATCH_DIR)/registers.txt \
+	    $(START_CHAINS) flow/$(ECO_NAME).tcl flow/eco_route.tcl flow/corners.tcl $(FUNC_SDC); echo $(LEVEL_VARS))
+
+$(FINAL_ODB): $(PNR_DIR)/8_$(ECO_NAME).sha256
+	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
+	$(ROUTE_ENV) ODB_IN=$(START_ODB) ODB_OUT=$@ ECO_PATCH=$(PATCH_DIR)/patch.tcl ECO_REGISTERS=$(PATCH_DIR)/registers.txt \
+	    SCAN_CHAINS_IN=$(START_CHAINS) SCAN_CHAINS_OUT=$(SCAN_CHAINS) \
+	    $(PNR_BATCH) flow/$(ECO_NAME).tcl > $(PNR_LOGS)/8_$(ECO_NAME).log 2>&1 \
+	    || { tail -n 20 $(PNR_LOGS)/8_$(ECO_NAME).log; exit 1; }
+	grep -h "^ECO[0-9]* [a-z]" $(PNR_LOGS)/8_$(ECO_NAME).log | grep -v "^ECO[0-9]* scan"
+
+# PATHS THROUGH THE PATCH
+# The worst setup and hold paths through the new cells at SS and FF, timed with the parasitics of
+# the level's sign-off run
+.PHONY: patch-paths
+patch-paths: $(CHANGES)
+	@mkdir -p $(CHECKS_DIR)
+	awk '$$1 == "added" {print $$2}' $(CHANGES) > $(CHECKS_DIR)/new_cells.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(FUNC_SDC) ODB_IN=$(FINAL_ODB) NEW_CELLS=$(CHECKS_DIR)/new_cells.txt \
+	    SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/SS.spef SPEF_FAST=$(SIGNOFF_DIR)/parasitics/FF.spef \
+	    REPORTS_DIR=$(CHECKS_DIR) $(PNR_BATCH) flow/$(ECO_NAME)_paths.tcl > $(CHECKS_DIR)/patch_paths.log 2>&1 \
+	    || { tail -n 20 $(CHECKS_DIR)/patch_paths.log; exit 1; }
+	grep -h "^ECO[0-9]*" $(CHECKS_DIR)/patch_paths.log
+
+# PICTURE OF THE PATCH
+# The ECO layout with its new cells marked, at 0.25 um a pixel as the release picture
+.PHONY: picture
+picture: $(FINAL_DEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(PNR_DIR)/layout_$(ECO_NAME).png IMAGE_RESOLUTION=0.25 \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_LOGS)/picture_$(ECO_NAME).log 2>&1 \
+	    || { tail -n 20 $(PNR_LOGS)/picture_$(ECO_NAME).log; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py --start $(START_DEF) --final $(FINAL_DEF) \
+	    --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --image $(PNR_DIR)/layout_$(ECO_NAME).png --out $(PNR_DIR)/$(ECO_NAME)_patch.png
+
+# CHANGE LIST
+# The cells that the ECO added, removed and resized, and the nets that it routed again
+.PHONY: changes
+changes: $(CHANGES)
+	head -n 3 $(CHANGES)
+
+$(CHANGES): $(FINAL_DEF)
+	python3 scripts/eco_changes.py --start $(START_DEF) --final $(FINAL_DEF) \
+	    --rerouted $(PNR_REPORTS)/$(ECO_NAME)_rerouted_nets.txt > $@
