@@ -4,7 +4,7 @@ BUILD := build
 # LEVEL
 # Each sign-off level has its configuration in signoff/LEVEL.toml and its flow settings in
 # flow/levels/LEVEL.mk. The top level builds in build/, a level TOP_NAME in build/NAME.
-LEVELS := $(TOP) $(TOP)_eco1
+LEVELS := $(TOP) $(TOP)_eco1 $(TOP)_1g25
 LEVEL ?= $(TOP)
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error unknown level $(LEVEL), not one of $(LEVELS))
@@ -107,7 +107,7 @@ count: $(NETLIST)
 
 # OTHER LEVELS
 # A target of another level carries the level's short name: eco1-layout runs layout with
-# LEVEL=monviso_eco1, and ci-eco1-function runs ci-function there.
+# LEVEL=monviso_eco1, and ci-1g25-function runs ci-function with LEVEL=monviso_1g25.
 level_prefix = $(if $(filter $(TOP),$(1)),,$(patsubst $(TOP)_%,%,$(1))-)
 
 define level_targets
@@ -130,8 +130,8 @@ eco1-clock: eco1-clock-final
 # a run, once it fails. The last line counts the steps.
 SIGNOFF_THREADS := 8
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-function bench-probes xcheck-rtl ci-eco1-function ci-eco1-early ci-layout equiv-placed ci-early \
-            check_scan
+CI_STEPS := ci-function bench-probes xcheck-rtl ci-eco1-function ci-eco1-early ci-1g25-function ci-1g25-early \
+            ci-layout equiv-placed ci-early check_scan
 CI_EARLY_INPUT ?= $(NETLIST)
 
 # Steps $(1) with the layout steps $(2), each line of the summary headed $(3)

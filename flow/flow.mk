@@ -5,7 +5,9 @@
 # Core fixed at RTL freeze (die 217.728 x 155.520 um)
 CORE_WIDTH_UM ?= 213.408
 CORE_HEIGHT_UM ?= 151.200
-$(foreach setting,CORE_UTILIZATION PLACE_DENSITY,$(if $($(setting)),,$(error $(setting) is not set for level $(LEVEL))))
+# Grid settings of the level as NAME=VALUE words, which reach flow/pdn.tcl in its environment
+GRID_SETTINGS ?=
+$(foreach setting,CORE_UTILIZATION PLACE_DENSITY PLACE_REPAIR_SETUP SPARES,$(if $($(setting)),,$(error $(setting) is not set for level $(LEVEL))))
 
 # Scan: 1 puts the flop swap after the floorplan and the chain stitch after global placement
 # as stages of their own; 0 leaves both out
@@ -18,12 +20,8 @@ PLACED_ODB := $(PNR_DIR)/2_place.odb
 
 # Spare cells: 1 puts islands of spare gates and flops after global placement, ahead of the
 # scan stitch, as a stage of its own
-SPARES ?= 0
 SPARES_TCL ?= flow/spares.tcl
 STITCH_INPUT := $(PNR_DIR)/$(if $(filter 1,$(SPARES)),2_spares,2_global).odb
-
-# Setup repair in the placement stage as well as after the tree
-PLACE_REPAIR_SETUP ?= 0
 
 PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) \
            SYNTH_NETLIST_FILES=$(NETLIST) SDC_FUNC=$(FUNC_SDC) PIN_ORDER=$(PIN_ORDER) \
@@ -76,10 +74,10 @@ $(PNR_DIR)/1_pins.odb: $(PNR_DIR)/1_pins.sha256
 	$(call pnr_run,flow/pins.tcl,$(PINS_INPUT),1_pins)
 
 $(PNR_DIR)/1_pdn.sha256: $(PNR_DIR)/1_pins.odb FORCE
-	$(call write_stamp,sha256sum $(PNR_DIR)/1_pins.odb flow/pdn.tcl)
+	$(call write_stamp,sha256sum $(PNR_DIR)/1_pins.odb flow/pdn.tcl$(if $(GRID_SETTINGS),; echo $(GRID_SETTINGS)))
 
 $(PNR_DIR)/1_pdn.odb: $(PNR_DIR)/1_pdn.sha256
-	$(call pnr_run,flow/pdn.tcl,$(PNR_DIR)/1_pins.odb,1_pdn)
+	$(call pnr_run,flow/pdn.tcl,$(PNR_DIR)/1_pins.odb,1_pdn,$(GRID_SETTINGS))
 
 # PLACEMENT
 $(PNR_DIR)/2_global.sha256: $(PNR_DIR)/1_pdn.odb FORCE
