@@ -63,10 +63,9 @@ only documents, run records, the report of the ECO's changes (`make eco1-changes
 builds nothing, and two clean-ups of the ECO scripts after which `make eco1-layout` gave the
 released DEF and GDS again. It is the ECO level `monviso_eco1` (`signoff/monviso_eco1.toml`,
 with the same locked limits, a frozen table against the 1.0 routed database and goals on the
-patch size). `make
-signoff` builds and judges both levels. The specification's section Release 1.1: row-mark ECO
-gives the patch's logic, crossing, cells, scan and clock handling; the review of the change is
-in `doc/design_review.rst` (E1 to E9).
+patch size). `make signoff` builds and judges each level in turn. The specification's section
+Release 1.1: row-mark ECO gives the patch's logic, crossing, cells, scan and clock handling;
+the review of the change is in `doc/design_review.rst` (E1 to E9).
 `make release` refuses a checkout with local changes; run it from a clone beside the project
 folder that holds the locked limits, or the lock check has nothing to compare (run r14 at
 `ecfe0fe`, `runs/r14_release_trial.rst`).
@@ -156,24 +155,37 @@ Open and known weaknesses:
 
 ## Building and testing
 
-The test command is `make ci`; `.ci/run` installs what it needs and calls it (about 15
-minutes). It runs, one step at a time: the sign-off command's function checks (lock, design,
-bench, coverage, mutants); the bench on the RTL with the internal scoreboards
-(`make bench-probes`); the four-state check on the RTL (`make xcheck-rtl`); the ECO level's
-function checks on the patched copy and its early check on the patched copy's synthesized
-netlist (`make ci-eco1-function ci-eco1-early`); the layout flow
-through placement with the scan chains stitched; the equivalence of that netlist with the RTL;
-`signoff run --early` on the placed design; and the floorplan and scan check. It ends with a
-pass and fail count.
+Every target runs at one sign-off level, which `LEVEL` names: `monviso` (release 1.0, the
+default), `monviso_eco1` (release 1.1) or `monviso_1g25` (the 1.25 GHz grade). A level's period
+and port budgets are in its configuration `signoff/LEVEL.toml`, and its flow settings in
+`flow/levels/LEVEL.mk`: the layout kind (the full flow, or an ECO on the routed database of a
+start level), the patches of its source copy, and its placement and spare-cell settings. Release
+1.0 builds in `build/`, the others in `build/eco1/` and `build/1g25/`. The short name of a level
+in front of a target runs it there, so `make eco1-layout` is `make LEVEL=monviso_eco1 layout`
+and `make 1g25-final` lays the grade out to GDS. The grade is laid out from RTL with the full
+flow, from a copy patched with `eco/` and `grade/rtl.patch`, and its design description gives
+every bench run its 800 ps clock (`+period_ns=0.8`).
 
-`make signoff` rebuilds both levels from a clean checkout: release 1.0 to GDS and the hand-off
-views, then the ECO on its routed database. For each level it runs the whole sign-off, collects
-the hand-off package (`build/handoff/` and `build/eco1/handoff/`, each with `MANIFEST.txt`) and
-runs the project's own checks on the final layout: the scan flush through every chain, the
-four-state check on the routed netlist (idle, a frame with bus traffic, and a reset of each
-domain and of both in mid-frame), the SLVT share, the floorplan, pin-order and chain check on
-the routed DEF, the clock skew and insertion report, and the check of the hand-off views.
-`make release` does the same with the release bars, and refuses a checkout with local changes.
+The test command is `make ci`; `.ci/run` installs what it needs and calls it. It runs, one step
+at a time: the sign-off command's function checks (lock, design, bench, coverage, mutants); the
+bench on the RTL with the internal scoreboards (`make bench-probes`); the four-state check on the
+RTL (`make xcheck-rtl`); the function checks of the ECO level and of the grade on their patched
+copies and the early check on each copy's synthesized netlist (`make ci-eco1-function
+ci-eco1-early ci-1g25-function ci-1g25-early`); the layout flow through placement with the scan
+chains stitched; the equivalence of that netlist with the RTL; `signoff run --early` on the
+placed design; and the floorplan and scan check. It ends with a pass and fail count. CI took 15
+minutes before the grade's steps were added, and these should add about seven, as the ECO
+level's took in r19.
+
+`make signoff` rebuilds every level from a clean checkout: release 1.0 to GDS and the hand-off
+views, then the ECO on its routed database, then the grade. For each level it runs the whole
+sign-off, collects the hand-off package (`build/handoff/`, `build/eco1/handoff/` and
+`build/1g25/handoff/`, each with `MANIFEST.txt`) and runs the project's own checks on the final
+layout: the scan flush through every chain, the four-state check on the routed netlist (idle, a
+frame with bus traffic, and a reset of each domain and of both in mid-frame), the SLVT share, the
+floorplan, pin-order and chain check on the routed DEF, the clock skew and insertion report, and
+the check of the hand-off views. `make release` does the same with the release bars, and refuses
+a checkout with local changes.
 `make eco` runs the hold and slew repair stage on the routed database, `make eco1-layout` the
 ECO of release 1.1 alone, `make eco1-patch-paths` times the paths through its new cells, and
 `make ir-report` and `make eco1-ir-report` (with `IR_RUN="..."`) renew `doc/ir/` from a
@@ -194,7 +206,7 @@ picture), Python 3 with the klayout module (for the GDS) and the four tools that
 | `model/` | bit-exact reference model and its checks |
 | `tests/cases/` | test inputs generated by the model |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | layout stage scripts, pin order and make includes |
+| `flow/` | layout stage scripts, pin order, make includes and the levels' settings (`levels/`) |
 | `scripts/` | analysis and check scripts |
 | `signoff/` | sign-off configuration, the locked limits and the bump feed points |
 | `tools/` | tool-specific make include, synthesis script and versions |
