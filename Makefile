@@ -134,13 +134,14 @@ CI_STEPS := ci-function bench-probes xcheck-rtl ci-eco1-function ci-eco1-early c
             ci-layout equiv-placed ci-early check_scan
 CI_EARLY_INPUT ?= $(NETLIST)
 
-# Steps $(1) with the layout steps $(2), each line of the summary headed $(3)
+# Steps $(1) with the layout steps $(2), each line of the summary headed $(3). A step without a
+# level's short name runs at the top level, whatever LEVEL the call was given.
 define run_steps
 	+@passed=0; failed=0; layout=passed; \
 	for step in $(1); do \
 	    if [ $$layout = failed ]; then echo "$(3) $$step: not run"; failed=$$((failed + 1)); continue; fi; \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	    if $(MAKE) --no-print-directory LEVEL=$(TOP) $$step; then result=passed; passed=$$((passed + 1)); \
 	    else result=failed; failed=$$((failed + 1)); case " $(2) " in *" $$step "*) layout=failed;; esac; fi; \
 	    echo "$(3) $$step: $$result in $$(($$(date +%s) - start)) s"; \
 	done; \
