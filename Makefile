@@ -13,6 +13,8 @@ level_dir = $(if $(filter $(TOP),$(1)),$(BUILD),$(BUILD)/$(patsubst $(TOP)_%,%,$
 LEVEL_DIR := $(call level_dir,$(LEVEL))
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 include flow/levels/$(LEVEL).mk
+# Feed points of the sign-off IR check, written by make power-sources
+BUMPS_SOURCES ?= signoff/$(TOP)_bumps.toml
 
 # SOURCES
 # A level with patches builds from a patched copy of the frozen sources in its own folder

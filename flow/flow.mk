@@ -115,11 +115,11 @@ $(PNR_REPORTS)/ir_placed.rpt: $(PNR_DIR)/2_place.odb flow/ir_placed.tcl
 	cat $@
 
 # FEED POINTS OF THE SIGN-OFF IR CHECK
-# The committed signoff/monviso_bumps.toml is written here from the placed design's M9 straps
+# The committed feed points of the level (BUMPS_SOURCES) are written here from the placed design's M9 straps
 # under the bump plan's pads. Run it again after any change to the outline or the grid.
 power-sources: $(PNR_REPORTS)/ir_placed.rpt
 	python3 scripts/power_sources.py --vdd $(PNR_REPORTS)/ir_placed_VDD.vsrc --vss $(PNR_REPORTS)/ir_placed_VSS.vsrc \
-	    --out signoff/$(TOP)_bumps.toml
+	    --out $(BUMPS_SOURCES)
 
 # PICTURE
 $(PNR_DIR)/layout.png: $(PNR_DIR)/2_place.odb flow/picture.tcl

@@ -19,5 +19,5 @@ ROUTE_ENV := PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(FUNC_SDC) REPORTS_DIR=$(PNR
 # Floorplan and scan chain check of a placed DEF: $(1) DEF, $(2) more options
 define check_floorplan_run
 	python3 scripts/check_floorplan.py --def $(1) --netlist $(FLOORPLAN_NETLIST) \
-	    $(addprefix --lef ,$(LEF_FILES)) --pin-order $(PIN_ORDER) --flow flow $(2)
+	    $(addprefix --lef ,$(LEF_FILES)) --pin-order $(PIN_ORDER) --flow flow --utilization-target $(CORE_UTILIZATION) $(2)
 endef

@@ -56,10 +56,19 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offs
 # Upper straps run under every bump row (M8) and column (M9), and at the thirds between them:
 # two straps of each net in a group, so each bump lands on two straps of its own net whichever
 # net it carries. Groups under the bumps alone leave most of the spreading to M7 and below,
-# which are far more resistive; the groups between them carry it on M8 and M9.
+# which are far more resistive; the groups between them carry it on M8 and M9. A level with
+# more power may close the straps up and add a group between bumps. The straps are at the
+# deck's widest (2 um), so spacing and groups are what can change.
 set upper_width 2.0
 set upper_spacing 2.0
-set upper_pitch [expr {$bump_pitch / 3.0}]
+set upper_groups 3
+if {[info exists ::env(UPPER_STRAP_SPACING)]} {
+  set upper_spacing $::env(UPPER_STRAP_SPACING)
+}
+if {[info exists ::env(UPPER_GROUPS_PER_BUMP)]} {
+  set upper_groups $::env(UPPER_GROUPS_PER_BUMP)
+}
+set upper_pitch [expr {$bump_pitch / double($upper_groups)}]
 foreach {layer origin first} [list M8 $core_y0 $bump_y0 M9 $core_x0 $bump_x0] {
   set offset [expr {fmod($first - 1.5 * ($upper_width + $upper_spacing) - $origin, $upper_pitch)}]
   add_pdn_stripe -grid core -layer $layer -width $upper_width -spacing $upper_spacing \

@@ -470,6 +470,8 @@ def main():
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--flow", default="flow", help="folder of the layout flow's scripts")
     parser.add_argument("--scan-chains", help="chain file of the scan stitch, checked against the DEF")
+    parser.add_argument("--utilization-target", type=float, default=UTILIZATION_TARGET,
+                        help="starting utilization of the level, in percent of the placeable area")
     parser.add_argument("--global-placement", action="store_true",
                         help="the DEF is from global placement, so keep-outs are not judged")
     args = parser.parse_args()
@@ -601,10 +603,10 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2
     placeable = core_area - union_area(keepouts, core) / dbu ** 2
     utilization = 100.0 * scan_area / placeable
-    report(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE, "starting utilization",
+    report(abs(utilization - args.utilization_target) <= UTILIZATION_TOLERANCE, "starting utilization",
            f"{utilization:.1f}% = {scan_area:.1f} um2 of scan netlist cells over {placeable:.1f} um2 placeable "
            f"(core {core_area:.1f} um2 less macros, halos and channels), target "
-           f"{UTILIZATION_TARGET:.0f} +/- {UTILIZATION_TOLERANCE:.0f}")
+           f"{args.utilization_target:.0f} +/- {UTILIZATION_TOLERANCE:.0f}")
 
     placed_area = 0.0
     intruders = []

@@ -1,4 +1,4 @@
-include = ["signoff/monviso_1g25.limits.toml", "signoff/monviso_bumps.toml"]
+include = ["signoff/monviso_1g25.limits.toml", "signoff/monviso_1g25_bumps.toml"]
 design = "build/1g25/design.json"
 patience = 3
 
