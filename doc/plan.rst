@@ -1086,6 +1086,25 @@ voltage of each cell by its timing, from the RVT, LVT and SLVT libraries. We cha
 first and use the SLVT share as a lever only for what the RTL changes leave. The trial
 synthesis used 11.7% SLVT, and the grade's synthesis 9.4%.
 
+IR plan
+-------
+
+The grade keeps release 1.0's bump plan (4 x 3 bumps on a 50 um pitch, VDD and VSS
+alternating) and its grid below M8. Power scales with the clock: the cells' switching and the
+macros' figures rise by 909/800, and the three-stage multipliers add registers, so we expected
+about 120 mW against 101.75 mW in release 1.1, and a drop of about 2.3% on the 1.1 grid.
+
+The first sign-off of the grade (run r22, on the layout of trial g5 of r20) measured 122.07 mW and 2.58% on VSS at
+the bottom-left corner beside the first bank, 63 um from the nearest VSS feed point. Of its
+18.1 mV, 1.5 mV built up along the M1 and M2 rails, and the rest came through the straps from
+the bumps, so the spreading on M8 and M9 limits it. Those straps are already at the deck's
+widest, 2 um (M8.W.5, M9.W.5), so the grade closes them up to the deck's spacing of 1 um for
+long edges (M8.S.8, M9.S.8) and puts four groups of four straps in each bump pitch instead of
+three. Each net then has 32% of M8 and M9 against 24%, and more of each pad lies over straps of
+its net, so the feed points rose from 192 to 288 a net. The drop fell to 1.81% on VDD and
+1.73% on VSS at 121.99 mW (run r23), against the limit of 2.4% at the workload. The lower layers and the
+lane array's denser M5 and M6 straps are unchanged.
+
 Spare cells
 -----------
 
