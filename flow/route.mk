@@ -72,3 +72,11 @@ $(PNR_DIR)/layout_final.png: $(PNR_DIR)/layout_final.sha256
 
 picture_final: $(PNR_DIR)/layout_final.png
 .PHONY: picture_final
+
+# The routed layout with the spare cells marked, for a level that has them
+$(PNR_DIR)/layout_spares.png: $(PNR_DIR)/layout_final.png
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py --final $(FINAL_DEF) --prefix spare_ \
+	    --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --image $< --out $@
+
+picture-spares: $(PNR_DIR)/layout_spares.png
+.PHONY: picture-spares

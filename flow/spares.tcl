@@ -9,10 +9,13 @@ set spare_block [ord::get_db_block]
 set spare_db [ord::get_db]
 set spare_dbu [$spare_block getDbUnitsPerMicron]
 
-set spare_columns 21
-set spare_rows 15
+set spare_columns 17
+set spare_rows 12
 set spare_halo [expr {round(6.0 * $spare_dbu)}]
 set spare_gates {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 BUFx2 AND2x2 OR2x2 AOI22x1 OAI22x1 AO21x1}
+# Islands in the lane array are smaller and on every other point, because its routing is the
+# tightest of the block: full islands there made hot spots in global routing.
+set spare_lane_gates {NAND2x1 NOR2x1 INVx2 AOI22x1}
 set spare_flop SDFHx1
 
 proc spare_master {name} {
@@ -32,15 +35,16 @@ foreach inst [$spare_block getInsts] {
       [expr {[$box xMax] + $spare_halo}] [expr {[$box yMax] + $spare_halo}]]
   }
 }
+set spare_lane_boxes {}
 foreach blockage [$spare_block getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
     set box [$blockage getBBox]
-    lappend spare_keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend spare_lane_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 
-proc spare_kept_out {x y} {
-  foreach box $::spare_keepouts {
+proc spare_inside {boxes x y} {
+  foreach box $boxes {
     lassign $box x0 y0 x1 y1
     if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
       return 1
@@ -51,9 +55,7 @@ proc spare_kept_out {x y} {
 
 # GRID
 # Points at the centres of an even grid over the core. Those on a macro or its halo are
-# skipped, and so are those in the lane array, whose routing is the tightest of the block: an
-# island there made a hot spot in global routing. An ECO in the lanes takes the islands at the
-# array's edge.
+# skipped, and in the lane array every other point takes a small island.
 set core [$spare_block getCoreArea]
 set clock_net [[$spare_block findBTerm clk] getNet]
 set scan_enable_net [[$spare_block findBTerm scan_en] getNet]
@@ -63,8 +65,15 @@ for {set row 0} {$row < $spare_rows} {incr row} {
   for {set column 0} {$column < $spare_columns} {incr column} {
     set x [expr {[$core xMin] + round(([$core dx]) * ($column + 0.5) / $spare_columns)}]
     set y [expr {[$core yMin] + round(([$core dy]) * ($row + 0.5) / $spare_rows)}]
-    if {[spare_kept_out $x $y]} {
+    if {[spare_inside $spare_keepouts $x $y]} {
       continue
+    }
+    set gates $spare_gates
+    if {[spare_inside $spare_lane_boxes $x $y]} {
+      if {($row + $column) % 2} {
+        continue
+      }
+      set gates $spare_lane_gates
     }
 
     # ISLAND
@@ -74,7 +83,7 @@ for {set row 0} {$row < $spare_rows} {incr row} {
     [$tie findITerm L] connect $tie_net
     set members [list $tie]
     set index 0
-    foreach gate $spare_gates {
+    foreach gate $gates {
       lappend members [odb::dbInst_create $spare_block [spare_master $gate] ${prefix}_gate${index}]
       incr index
     }

@@ -1,11 +1,12 @@
-"""Mark the cells of a DEF that another DEF lacks on a picture of the layout."""
+"""Mark the cells of a DEF that another DEF lacks, or those of a name prefix, on a picture of the layout."""
 import argparse
 import re
 
 import klayout.lay as lay
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--start", required=True, help="DEF before the ECO")
+parser.add_argument("--start", help="DEF before the ECO")
+parser.add_argument("--prefix", help="mark the cells whose names begin with this, instead of the new ones")
 parser.add_argument("--final", required=True, help="DEF after the ECO")
 parser.add_argument("--lef", nargs="+", required=True, help="cell LEF files, for the cell sizes")
 parser.add_argument("--image", required=True, help="picture of the final DEF, the whole die")
@@ -35,9 +36,16 @@ def read_def(path):
     return die, cells
 
 
-_, start = read_def(args.start)
+if (args.start is None) == (args.prefix is None):
+    parser.error("give either --start or --prefix")
 die, final = read_def(args.final)
-new = [cell for name, cell in final.items() if name not in start and not name.startswith("FILLER")]
+if args.prefix:
+    new = [cell for name, cell in final.items() if name.startswith(args.prefix)]
+else:
+    _, start = read_def(args.start)
+    new = [cell for name, cell in final.items() if name not in start and not name.startswith("FILLER")]
+if not new:
+    raise SystemExit("no cell to mark")
 
 # DIE IN THE PICTURE
 # The picture shows the die with a dark margin; its edges are found along the middle row and column.
