@@ -20,3 +20,5 @@ r18,d23bd91,signoff,23.3,0,6.3,0,0,9340,48760,make signoff --record at 631e105: 
 r19,d23bd91,release,23.3,0,6.3,0,0,9340,48760,release 1.1: make release on a clone of bce8511 beside the project: monviso SIGNOFF PASS (29) and monviso_eco1 SIGNOFF PASS (31) with --release; own checks 18 passed; both layouts byte for byte as r15 and r18
 r20,d23bd91,placement,-32.8,-67.2,,0,,,50840,trial of the 1.1 RTL at 800 ps: lane multiplier classes worst; routed +10.7 ps (flow) and +16.8 ps sign-off timing; three-stage multiplier +17.7 ps routed (flow)
 r21,d23bd91,layout,,,,0,0,,,one set of make rules for the levels (LEVEL) and a shared ECO route script: from an empty build folder the 1.0 and 1.1 DEF and GDS byte for byte as r19; hold ECO unchanged at margins of 5 and 10 and 25 ps; function and own checks of both released levels and the grade's function and early checks passed; no sign-off run
+r22,d23bd91,signoff,13.5,0,7.2,0,0,10461,55387,first whole sign-off of the grade on trial g5: 26 passed; power and IR not run (workload name) and no record row; then power and IR: 122.07 mW and 2.58% on VSS
+r23,d23bd91,route,9.2,0,5.2,0,0,,55387,grade with M8 and M9 straps at 1 um spacing and four groups a bump pitch: power and IR only, 1.81% at 121.99 mW; flow's own extraction
