@@ -117,9 +117,11 @@ the specification, section Output stream.
 * A frame is finished when its last beat is accepted.
 
 The 1.25 GHz grade (release 1.2) runs ``clk`` at 800 ps and has one more stage in each
-stencil lane. On the same stimulus every beat leaves one ``clk`` cycle later than in
-release 1.1, and the stream still carries one beat a cycle. No statement of this note
-changes, because none of them counts cycles from START to a beat.
+stencil lane. With TREADY held at 1, every beat leaves one ``clk`` cycle later than in
+release 1.1 on the same stimulus, and the stream still carries one beat a cycle. Under
+backpressure a beat leaves when TREADY takes it, which can be the same cycle as in release
+1.1. No other statement of this note changes, because none of them counts cycles from START
+to a beat.
 
 AHB-Lite slave
 ==============

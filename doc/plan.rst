@@ -1034,9 +1034,10 @@ The other classes of the trial (reconstruction's transpose from +9.8 ps, the ste
 register into the pre-add from +12.1 ps, the adder tree from +19.1 ps) met at placement and are
 unchanged. The output flags of ``stencil`` follow ``LANE_LATENCY``, and the output FIFO reserves
 its entries when the stencil issues a beat, so its depth of 16 still covers the lane pipeline
-and the stream keeps one beat a cycle. At the ports the only change is that every output beat
-leaves one ``clk`` cycle later after its window was read. The interface specification states
-no lane latency, so it is unchanged.
+(14 beats in flight with TREADY at 1) and the stream keeps one beat a cycle. At the ports, with
+TREADY held at 1, every beat leaves one ``clk`` cycle later than in release 1.1 on the same
+stimulus. Under backpressure a beat leaves when TREADY takes it, which can be the same cycle as
+in release 1.1. The interface specification says so in its section on the stream master.
 
 Constraints
 -----------
@@ -1094,16 +1095,19 @@ alternating) and its grid below M8. Power scales with the clock: the cells' swit
 macros' figures rise by 909/800, and the three-stage multipliers add registers, so we expected
 about 120 mW against 101.75 mW in release 1.1, and a drop of about 2.3% on the 1.1 grid.
 
-The first sign-off of the grade (run r22, on the layout of trial g5 of r20) measured 122.07 mW and 2.58% on VSS at
-the bottom-left corner beside the first bank, 63 um from the nearest VSS feed point. Of its
+The first sign-off of the grade (run r22, on the layout of trial g5 of r20) stopped its power
+and IR checks on a configuration error. Run alone on the same layout they gave 122.07 mW and
+2.58% on VSS at the bottom-left corner beside the first bank, 63 um from the nearest VSS feed
+point. Of its
 18.1 mV, 1.5 mV built up along the M1 and M2 rails, and the rest came through the straps from
 the bumps, so the spreading on M8 and M9 limits it. Those straps are already at the deck's
 widest, 2 um (M8.W.5, M9.W.5), so the grade closes them up to the deck's spacing of 1 um for
 long edges (M8.S.8, M9.S.8) and puts four groups of four straps in each bump pitch instead of
 three. Each net then has 32% of M8 and M9 against 24%, and more of each pad lies over straps of
 its net, so the feed points rose from 192 to 288 a net. The drop fell to 1.81% on VDD and
-1.73% on VSS at 121.99 mW (run r23), against the limit of 2.4% at the workload. The lower layers and the
-lane array's denser M5 and M6 straps are unchanged.
+1.73% on VSS at 121.99 mW (run r23, power and IR alone), against the limit of 2.4% at the
+workload. The lower layers and the lane array's denser M5 and M6 straps are unchanged. The
+grade's whole sign-off judges the closer straps against the deck, the grid check and timing.
 
 Spare cells
 -----------
