@@ -1113,15 +1113,18 @@ Spare cells
 -----------
 
 The grade carries spare cells so that a later fix can be made in metal alone. After global
-placement, ``flow/spares.tcl`` puts an island on each point of a 21 x 15 grid over the core
-that lies outside the macros, their 6 um halos and the lane array. Each island holds a tie-low
-cell, twelve gates (two NAND2, two NOR2, two inverters, a buffer, AND2, OR2, AOI22, OAI22 and
-AO21, all RVT) with every input tied low, and one SDFHx1 scan flop with D tied low. There are
-41 islands, 574 cells, about 1% of the block. The lane array is left out because an island
-there made a hot spot in global routing. Detailed placement legalizes the islands with the
-rest of the logic. The gates are dont_touch, so repair neither sizes nor removes them. The flop
-hangs on ``clk`` and joins a ``clk`` chain in the stitch, so it is clocked and scanned like
-any other register.
+placement, ``flow/spares.tcl`` puts an island on each point of a 17 x 12 grid over the core
+that lies outside the macros and their 6 um halos. A full island holds a tie-low cell, twelve
+gates (two NAND2, two NOR2, two inverters, a buffer, AND2, OR2, AOI22, OAI22 and AO21, all RVT)
+with every input tied low, and one SDFHx1 scan flop with D tied low. The lane array's routing
+is the tightest of the block, and full islands on its grid points made three hot spots in
+global routing in a trial of r20, so the array takes a small island (tie cell, NAND2, NOR2,
+inverter, AOI22 and the flop) on every other point. There are 65 islands and 654 cells, about
+1% of the block. Every placed cell lies within 18 um of an island's centre, and half of them
+within 6.3 um (on the layout of r24). Detailed placement legalizes the islands with the rest
+of the logic, and global routing had no overflow with them. The gates are dont_touch, so
+repair neither sizes nor removes them. The flop hangs on ``clk`` and joins a ``clk`` chain in
+the stitch, so it is clocked and scanned like any other register.
 
 A metal-only ECO takes the gates it needs from the nearest islands. Their inputs are cut from
 the island's tie net and wired to the nets of the fix, and their outputs to the loads. A new

@@ -63,6 +63,11 @@ x1 inverters of about 100 ps each. A setup repair on the placed design removes t
 +20.9 ps placed), and the later stages came out alike within the spread of a few ps between
 runs. Building for a later derate in synthesis made the placed slack worse and was dropped.
 
+The first placement of spare cells, full islands of 14 cells on a 14 x 8 grid with the lane
+array included, left three global-routing overflow markers next to island points in the array
+(at (104, 84), (113, 86) and (87, 111) um), so g4 kept the islands out of the array. A later
+layout put small islands on every other point of the array instead (r24).
+
 The grade therefore takes the three-stage multiplier (``grade/rtl.patch``) and a setup repair at
 placement. The other classes of the list (reconstruction's transpose, the stencil's token
 register into the pre-add, the adder tree) stayed above +9 ps at placement and were left as
