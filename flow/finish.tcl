@@ -24,12 +24,17 @@ foreach ram {fakeram_256x64 fakeram7_256x256 fakeram7_64x256} {
 
 # CONSTRAINTS FOR THE VIEWS
 # The functional constraints less set_driving_cell: a timing model would count the driving cell
-# of the clock port into every arc, and the integrating level gives its own drivers.
+# of the clock port into every arc, and the integrating level gives its own drivers. The level's
+# period and budgets are written in as values, so that the views time the level outside make.
+set level_values {}
+foreach name {CLK_PERIOD_PS AXI_DELAY_PS STREAM_DELAY_PS} {
+  lappend level_values "\$::env($name)" $::env($name)
+}
 set source [open $::env(SDC_FUNC) r]
 set lines {}
 foreach line [split [read $source] \n] {
   if {![string match "set_driving_cell *" [string trimleft $line]]} {
-    lappend lines $line
+    lappend lines [string map $level_values $line]
   }
 }
 close $source
