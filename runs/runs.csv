@@ -22,3 +22,4 @@ r20,d23bd91,placement,-32.8,-67.2,,0,,,50840,trial of the 1.1 RTL at 800 ps: lan
 r21,d23bd91,layout,,,,0,0,,,one set of make rules for the levels (LEVEL) and a shared ECO route script: from an empty build folder the 1.0 and 1.1 DEF and GDS byte for byte as r19; hold ECO unchanged at margins of 5 and 10 and 25 ps; function and own checks of both released levels and the grade's function and early checks passed; no sign-off run
 r22,d23bd91,signoff,13.5,0,7.2,0,0,10461,55387,first whole sign-off of the grade on trial g5: 26 passed; power and IR not run (workload name) and no record row; then power and IR: 122.07 mW and 2.58% on VSS
 r23,d23bd91,route,9.2,0,5.2,0,0,,55387,grade with M8 and M9 straps at 1 um spacing and four groups a bump pitch: power and IR only, 1.81% at 121.99 mW; flow's own extraction
+r24,d23bd91,signoff,19.1,0,5.2,0,0,10557,55387,whole sign-off of the grade with --record at 19830ae: SIGNOFF PASS (28 checks); IR 1.77% at 122.17 mW; own checks passed; SLVT 7.6%; 65 spare islands

@@ -16,6 +16,23 @@ monviso,setup_slack_ns,0.023335
 monviso,synth_cells,48371
 monviso,timed_endpoints,53361
 monviso,wire_length_um,492961
+monviso_1g25,bench_cycles,17977
+monviso_1g25,bench_steady_end_ns,10991.2
+monviso_1g25,bench_steady_start_ns,4437.6
+monviso_1g25,bench_tile_cycles,512
+monviso_1g25,cell_area_um2,10557.1
+monviso_1g25,core_area_um2,32267.3
+monviso_1g25,die_area_um2,33861.1
+monviso_1g25,excepted_endpoints,2696
+monviso_1g25,exceptions,16
+monviso_1g25,hold_slack_ns,0.005214
+monviso_1g25,max_delays_ns,5.8
+monviso_1g25,period_ns,0.8
+monviso_1g25,power_mw,122.167
+monviso_1g25,setup_slack_ns,0.019119
+monviso_1g25,synth_cells,55387
+monviso_1g25,timed_endpoints,61151
+monviso_1g25,wire_length_um,521269
 monviso_eco1,bench_cycles,17976
 monviso_eco1,bench_steady_end_ns,12489.7
 monviso_eco1,bench_steady_start_ns,5043.1
