@@ -1085,7 +1085,8 @@ SLVT budget
 The limit is 32% of the cells. Synthesis and the timing repairs choose the threshold
 voltage of each cell by its timing, from the RVT, LVT and SLVT libraries. We change the RTL
 first and use the SLVT share as a lever only for what the RTL changes leave. The trial
-synthesis used 11.7% SLVT, and the grade's synthesis 9.4%.
+synthesis used 11.7% SLVT, the grade's synthesis 9.4%, and the routed netlist of r24 7.6%, so
+the lever was not needed.
 
 IR plan
 -------
@@ -1132,3 +1133,16 @@ register uses the island's flop: D is cut from the tie net, and its clock and sc
 stay. The script destroys the wires of every touched net and routes them again on M2 to M7,
 first incrementally in global routing and then in detail, with no cell placed, moved or
 resized. The base layers and M8 and M9 stay as they are.
+
+Verification
+------------
+
+The grade runs the locked bench with the locked test patch at 800 ps: all twelve runs pass on
+the RTL and on the routed netlist, and the workload measures 512 cycles a tile. On the patched
+RTL the sign-off's mutants caught both mutants of the grade's changed files. One survivor of
+the draw, in 1.0 logic of the write buffer's age order, is caught by an added bench of its own
+(``tb_grade/write_buffer_tb.sv``): twelve frames of 2 to 3 by 3 to 4 tiles under random TREADY
+and memory latency, checked beat by beat against the reference. The other two survivors are
+those of release 1.0. CI runs the grade's function checks on its patched copy and the early
+check on its synthesized netlist. The first whole sign-off at the grade's commit passed (r24).
+
