@@ -173,24 +173,23 @@ the run that covers it. Coverage states the result of the latest bench run.
      - minor
      - The ECO section gives the chain lengths after the change (829 or 830 flops on ``clk``, 244 on ``hclk``), and the flush test reads the chain file that the ECO stage writes.
      - scan flush of the ECO layout in ``make signoff``
-
    * - G1 spare cells in the lane array
      - The islands leave out the lane array, which holds 31,930 of the 62,143 placed cells of the layout that r23 measured. Those cells lie 36 um from the nearest island at the median and up to 72 um, and the array's centre (108, 80 um) is 67 um from one. A metal-only fix there that puts one island gate into a lane path adds about 133 um of wire, 22 fF at the 0.164 fF/um of r22's routing. An RVT NAND2x1 drives that in about 160 ps at SS, against about 35 ps beside its loads, where the lane's multiplier and adder-tree paths had +13.5 ps (r22) to +20 ps (r20).
      - serious
-     - Islands in the lane array too, smaller (tie cell, NAND2, NOR2, inverter, AOI22 and the flop) and on every other grid point of its capped region, with full islands elsewhere. The section gives the island count, the largest distance from a cell to an island and the global-routing overflow of the run that placed them. No recorded run shows the hot spot that the section gives as the reason for leaving the array out.
-     - open
+     - Islands in the lane array too, smaller (tie cell, NAND2, NOR2, inverter, AOI22 and the flop) and on every other grid point of its capped region, with full islands elsewhere. The section gives the island count, the largest distance from a cell to an island and the global-routing overflow of the run that placed them. The overflow of full islands in the array is recorded in r20.
+     - r24: 65 islands and 654 cells, every placed cell within 18 um of an island and half within 6.3 um, no global-routing overflow, SIGNOFF PASS
    * - G2 grade IR runs
      - The IR plan rests on runs r22 and r23, which have no record and no row in the table of runs. The whole sign-off of the layout of trial g5 stopped its power and IR checks on a configuration error (the power workload named no run of the bench), so the 122.07 mW and 2.58% that the section gives to that sign-off came from a later power and IR run on the same layout. r23 ran power and IR alone, so the closer M8 and M9 straps have been through no DRC, grid or timing check.
      - minor
      - Records of r22 (the error, then 122.07 mW, 2.58% on VSS with 18.1 mV at a lane 1 clock leaf at (11.7, 10.3) um, and 2.28% on VDD) and of r23 (121.99 mW, 1.81% on VDD with 12.6 mV at (205.5, 5.7) um, and 1.73% on VSS), each with its row. The section names the power and IR run as the source of the first figures.
-     - open until a whole sign-off of the current grid (drc, grid, routing and slack checks)
+     - runs/r22_grade_first_signoff.rst and runs/r23_grade_grid.rst with their rows; r24 judged the closer straps in a whole sign-off (drc, grid, routing, slack and ir: pass, 1.77%)
    * - G3 beat timing under backpressure
      - The section and the interface specification (AXI4-Stream master) say that on the same stimulus every beat leaves one ``clk`` cycle later than in release 1.1. With TREADY held low for 100 cycles in mid-frame, both releases fill the 16 FIFO entries, the skid buffer and the output register with the same 19 beats. From the first cycle with TREADY high the beats leave in the same cycles in both, because departures then follow TREADY, and a credit freed by a read brings a beat into the FIFO 14 cycles later (13 in release 1.1), before its 16 entries have drained.
      - minor
      - With TREADY held at 1, every beat leaves one ``clk`` cycle later than in release 1.1. Under backpressure a beat leaves when TREADY takes it, which can be the same cycle as in release 1.1. The section no longer says that the interface specification is unchanged, since it carries this note.
-     - test=backpressure and test=workload at 0.8 ns: pass, but the bench checks data, order and tile cycles, not departure cycles, so the statement is open
+     - texts corrected. test=backpressure and test=workload at 0.8 ns pass, but the bench checks data, order and tile cycles, not departure cycles, so no run checks the statement itself
    * - G4 view constraints of a level
      - The hand-off's view constraints (``monviso_views_slow.sdc``, ``monviso_views_fast.sdc``) are the functional SDC as each session read it, so the grade's begin by reading ``CLK_PERIOD_PS``, ``AXI_DELAY_PS`` and ``STREAM_DELAY_PS`` from the environment and hold no period of their own. A timer that reads them outside make stops at the first of these lines, and one started from a shell that still holds release 1.1's values times the grade's models at 909 ps with budgets of 360 and 410 ps.
      - minor
      - The views step writes the level's three values as plain ``set`` commands in place of the environment reads, and the section's constraints paragraph says that the hand-off carries them.
-     - open. The check of the hand-off views runs under the values that make exports, so it cannot see this
+     - the view constraints of r24's hand-off begin with ``set engine_period 800``, ``set axi_budget 320`` and ``set stream_budget 360`` and read no environment variable (read, not run outside make). The check of the hand-off views runs under the values that make exports, so it cannot see this
