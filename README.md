@@ -4,68 +4,71 @@ Monviso-STE is the compressed-frame stencil engine of a camera SoC. It reads fra
 pixels, coded as one 64-bit word per 4x4 block, over a 128-bit AXI4 read port, rebuilds them
 tile by tile, filters them with a programmable symmetric 5x5 kernel in four lanes and streams
 the result out on a 64-bit AXI4-Stream, one 64x32 tile every 512 cycles. A 32-bit AHB-Lite port
-on its own 500 MHz clock sets the frame and starts it. The block is flat in ASAP7 at 1.1 GHz,
-with 48,371 standard cells after synthesis (54,998 placed with scan, tree, buffers and hold
-cells, without fill and taps) and 11 SRAM macros.
+on its own 500 MHz clock sets the frame and starts it. The block is flat in ASAP7 with 11 SRAM
+macros, in three releases:
 
-![Routed layout of release 1.1, the cells of the ECO in red](doc/eco1_patch.png)
+| Release | Level | Engine clock | Made as | Cells after synthesis | Released by |
+|---|---|---|---|---|---|
+| 1.0 | `monviso` | 1.1 GHz (909 ps) | RTL to GDS | 48,371 | run r15, commit `cc46180` |
+| 1.1 | `monviso_eco1` | 1.1 GHz | functional ECO on the 1.0 database (row-mark interrupt) | 48,827 | run r19, commit `bce8511` |
+| 1.2 | `monviso_1g25` | 1.25 GHz (800 ps) | new base from RTL, with the function of 1.1 | 55,387 | run r25, commit `8f3dd23` |
 
-Release 1.1 adds a row-mark interrupt (ROW_MARK at 0x034, IRQ_STATUS.ROW and IRQ_ENABLE.ROW),
-so that software learns when a chosen tile row has left the block. It is made as a functional
-ECO on the routed database of release 1.0: the 1.0 RTL, bench and scripts stay as they are,
-the RTL and test changes are patches in `eco/`, and the ECO stage copies the changed logic
-into the 1.0 layout without moving a start cell. The picture marks its 360 new cells in red
-(release 1.0 alone: `doc/layout.png`).
+![Routed layout of release 1.2, the 1.25 GHz grade, with its spare-cell islands in red](doc/layout_1g25.png)
 
-The design is **released as 1.1**. `make release` on a fresh clone of commit `bce8511` (run r19, empty build folder and HOME) gave **SIGNOFF PASS** with the release bars on
-both levels: `monviso` (release 1.0, 29 checks) and `monviso_eco1` (the ECO, 31 checks, the
-lock, record, frozen and rebuilt checks included). The project's own checks passed on both
-layouts (18 passed, 0 failed). r19 rebuilt the 1.0 layout byte for byte as r13 and r15 and the
-ECO layout as r18 (`make signoff` with the record option at `631e105`), and its figures equal
-r18's (`runs/r19_release_1_1.rst`, with the 1.1 package's manifest and the before-and-after
-table). In r18 the ECO level had failed only its gate simulation, through a race in the bench's
-AHB reset check, which the test patch mended (`runs/r18_signoff_eco1.rst`).
+Release 1.2 is a faster grade of the same block for a SoC whose network runs at 1.25 GHz. It
+takes the RTL of release 1.1 with one change of its own (`grade/rtl.patch`: each lane
+multiplier in three stages), tighter port budgets, a denser M8 and M9 grid for its higher power,
+and 654 spare cells in 65 islands (red above) for later metal-only fixes. Its plan is the
+specification's section Release 1.2: 1.25 GHz grade. Releases 1.0 and 1.1 stay as they were
+released, and `make` rebuilds their layouts byte for byte (runs r21 and r25).
 
-| Target (the specification's) | Limit | 1.0 (r13, r15, r18, r19) | 1.1 (r18, r19) |
-|---|---|---|---|
-| Engine clock, setup at SS | 909 ps | +23.3 ps slack (func); +532.9 ps (shift) | +23.3 ps (func); +531.7 ps (shift) |
-| Hold at FF and SS | >= 0 | +6.4 ps at FF, +16.7 ps at SS | +6.3 ps at FF, +17.0 ps at SS |
-| Setup / hold uncertainty, OCV | 27 ps / 8 ps, 5% | in both SDC files, held by sign-off's sdc check | same constraints |
-| Port budgets | AXI 360 ps, stream out 410 ps, TREADY 360 ps, AHB 1,000 ps | met; port skew 16.1 ps | met; port skew 16.0 ps |
-| Throughput | one tile per 512 cycles | 512.0 (bench `tile_cycles`, interior tile rows) | 512.0 |
-| SLVT share | at most 32% of cells | 8.5% of the final netlist (own check) | 8.6% |
-| Signal routing | M1 to M7, M8/M9 power only | signals on M2 to M7, no router violation | M8, M9, V8 unchanged (frozen check) |
-| Static IR drop | 3% at 1.25 times the workload power (2.4% at it) | 1.98% (13.89 mV on VSS) at 101.68 mW | 1.99% (13.90 mV) at 101.75 mW |
-| Starting utilization | 53% | 52.4% of the placeable area (68.6% with macros, sign-off's `utilisation_pct`) | 68.7% with macros |
-| Outline | about 1.4:1, fixed at RTL freeze | 217.728 x 155.520 um (1.40:1, 33,861 um2; goal at most 33,862) | unchanged |
-| DRC / LVS | kit deck, no class of error beyond a stock block's | 0 judged markers / pass | 0 judged markers / pass |
-| Coverage / mutants | 90% lines and branches / 85% and 70% | 100% and 99.1% / 100% and 90% (control) | 100% and 99.1% / 100% and 90% |
-| ECO size (the ECO section's bounds) | cells added 400, removed 100, nets rerouted 1,200 | | 360 added, 78 removed, 0 moved, 939 nets rerouted |
+**Sign-off**: the grade passed its first whole sign-off at commit `19830ae` (run r24, **SIGNOFF
+PASS**, 28 checks). RELEASE_LINE
 
-Release 1.0 stays as it was released: `make release` on a fresh clone of commit `cc46180`
-(run r15, empty build folder and HOME, RTL frozen at `d23bd91`) gave SIGNOFF PASS
-with the release bars, 29 checks, the lock and record checks included, and the project's own
-checks passed (`runs/r15_release.rst`, with the hand-off package's manifest).
+| Target (the specification's) | Limit 1.0 and 1.1 / 1.2 | 1.0 (r15, r19) | 1.1 (r19) | 1.2 (r24) |
+|---|---|---|---|---|
+| Engine clock, setup at SS | 909 ps / 800 ps | +23.3 ps (func), +532.9 ps (shift) | +23.3 ps, +531.7 ps | +19.1 ps, +480.6 ps |
+| Hold at FF and SS | >= 0 | +6.4 ps at FF, +16.7 ps at SS | +6.3 ps, +17.0 ps | +5.2 ps, +26.8 ps |
+| Setup / hold uncertainty, OCV | 27 ps / 8 ps, 5% | in both SDC files, held by sign-off's sdc check | same | same |
+| AXI4 read in and out | 360 ps / 320 ps | met | met | met |
+| Stream outputs, TREADY | 410 and 360 ps / 360 and 320 ps | met; port skew 16.1 ps | met; 16.0 ps | met; 12.0 ps |
+| AHB-Lite | 1,000 ps | met | met | met |
+| Throughput | one tile per 512 cycles | 512.0 (bench `tile_cycles`) | 512.0 | 512.0, 5 Gpixel/s |
+| SLVT share | at most 32% of cells | 8.5% (own check) | 8.6% | 7.6% |
+| Signal routing | M1 to M7, M8/M9 power only | signals on M2 to M7, no router violation | M8, M9, V8 unchanged (frozen check) | signals on M2 to M7, no router violation |
+| Static IR drop at the workload | 2.4% (3% at 1.25 times) | 1.98% at 101.68 mW | 1.99% at 101.75 mW | 1.77% at 122.17 mW |
+| Starting utilization | 53% / the 1.0 outline | 52.4% of the placeable area (68.6% with macros) | 68.7% with macros | 59.1% (72.5% with macros) |
+| Outline | about 1.4:1, at most 33,862 um2 | 217.728 x 155.520 um (1.40:1, 33,861 um2) | unchanged | unchanged |
+| DRC / LVS | kit deck, no class of error beyond a stock block's | 0 judged markers / pass | 0 / pass | 0 / pass |
+| Coverage / mutants | 90% / 85% and 70% | 100% and 99.1% / 100% and 90% (control) | same | 100% and 99.1% / 100% and 90% (85% by the locked bench alone) |
+| ECO size | 400 added, 100 removed, 1,200 nets | | 360, 78, 939 | |
+| Cells | 102,000 (locked ceiling) | 48,371 | 48,827 | 55,387 |
 
 ## Status
 
 RTL freeze: the RTL is frozen at commit `d23bd91`. The outline is fixed in `flow/flow.mk`
-(core 213.408 x 151.200 um, die 217.728 x 155.520 um, 33,861 um2). Later RTL changes need a
-reason from a report, a review or a failing test; none was made after the freeze. The change of
-release 1.1 is a patch in `eco/` that make applies to a copy, not an edit of `rtl/`.
+(core 213.408 x 151.200 um, die 217.728 x 155.520 um, 33,861 um2). The changes of releases 1.1
+and 1.2 are patches in `eco/` and `grade/` that make applies to copies, not edits of `rtl/`.
 
-Release 1.0: commit `cc46180`, released by run r15. Its RTL, bench, layout
-scripts and routed database are frozen; `make` still rebuilds that database byte for byte
-(r18), and the lock holds its `rtl/` and `tb/`.
+Release 1.0: commit `cc46180`, released by run r15 (`runs/r15_release.rst`). Its RTL, bench,
+layout scripts and routed database are frozen, and the lock holds its `rtl/` and `tb/`. After
+the level variable came in, an empty build folder gave its DEF and GDS byte for byte again (r21,
+sha256 `6c3078e92b59a9e7` and `d0e83bd3c5333f13`).
 
-Release 1.1: commit `bce8511`, released by run r19. The commits after it change
-only documents, run records, the report of the ECO's changes (`make eco1-changes`), which
-builds nothing, and two clean-ups of the ECO scripts after which `make eco1-layout` gave the
-released DEF and GDS again. It is the ECO level `monviso_eco1` (`signoff/monviso_eco1.toml`,
-with the same locked limits, a frozen table against the 1.0 routed database and goals on the
-patch size). `make signoff` builds and judges each level in turn. The specification's section
-Release 1.1: row-mark ECO gives the patch's logic, crossing, cells, scan and clock handling;
-the review of the change is in `doc/design_review.rst` (E1 to E9).
+Release 1.1: commit `bce8511`, released by run r19 (`runs/r19_release_1_1.rst`). It is the ECO
+level `monviso_eco1`, with the same locked limits, a frozen table against the 1.0 routed
+database and goals on the patch size. The specification's section Release 1.1: row-mark ECO
+gives the patch, and the review of the change is in `doc/design_review.rst` (E1 to E9). Its DEF
+and GDS came out byte for byte again in r21 (`4c6095e372f78b77`, `e06f9c0451273010`).
+
+Release 1.2: the grade `monviso_1g25` (`signoff/monviso_1g25.toml` with the grade's locked
+limits). The trial of r20 placed the 1.1 RTL unchanged at 800 ps within 5% of the period and
+named the lane multipliers as the worst class, so the grade's patch pipelines them
+(`runs/r20_grade_trial.rst`). r22 and r23 found and mended the IR drop (2.58% on the 1.0 grid,
+1.77% to 1.81% on the closer upper straps), and r24 is its first whole sign-off. The review of
+the grade's section is in `doc/design_review.rst` (G1 to G4), its integration notes in
+`doc/integration.rst` and its IR report in `doc/ir_1g25/`. RELEASE_STATUS
+
 `make release` refuses a checkout with local changes; run it from a clone beside the project
 folder that holds the locked limits, or the lock check has nothing to compare (run r14 at
 `ecfe0fe`, `runs/r14_release_trial.rst`).
@@ -103,6 +106,15 @@ Closed:
   package of release 1.1 (`build/eco1/handoff/`).
 - The timing models of 1.1 give the `rst_n` setup arc as the flat bound counts it, and the
   view check compares it (within 0.2 ps at SS and FF on the ECO layout).
+- The 1.25 GHz grade (release 1.2): the lock of its limits, the specification's section with its
+  targets, RTL change, constraints, floorplan, IR plan, SLVT budget and spare cells, the review
+  of that section (G1 to G4), the trial (r20), the grade's RTL patch with mutants run on it and
+  an added write-buffer bench for a survivor, spare cells, the denser upper grid, the whole
+  sign-off with SIGNOFF PASS (r24), the project's own checks on its layout, its hand-off views,
+  integration notes and IR report.
+- One set of make rules and stage scripts for the three levels (`LEVEL`), one SDC per mode with
+  the period and budgets as variables of the level, and one routed-ECO script that both ECO
+  stages source; the released layouts are unchanged by it (r21).
 
 Open and known weaknesses:
 - Two control mutants of the sign-off's mutants check survive (18 of 20 caught, above the 70%
@@ -152,6 +164,22 @@ Open and known weaknesses:
 - The locked limits give 102,000 cells as the planned size, twice the specification's
   51,000. The design counts 48,371 after synthesis, within 1.5 times either figure.
 - No chip-level integration has read the hand-off views yet.
+- The grade starts at 59.1% of the placeable area, not the specification's 53%, because it
+  keeps the 1.0 outline that its requirements fix; the floorplan check holds it to 59%.
+- Under random TREADY the write buffer's wait assertion in the RTL (at most 10 cycles) fires
+  with a wait of 11, on release 1.1 and on the grade alike, with no data error; the plan's
+  count (review A2) said 10. The sign-off's simulator builds leave RTL assertions out. The
+  added write-buffer bench runs seeds 2 and 6, which keep the assertion quiet, so that bench
+  does not show it either.
+- The sign-off's rtl check of the grade proved 45,349 of 45,353 compare points; 4 bits of
+  `u_recon.dequant.coefficient_row1` rest on 20,000 random cycles (r24).
+- The statement that the grade's beats leave one cycle later with TREADY at 1 (review G3) was
+  seen in simulation but no run checks departure cycles.
+- No metal-only ECO has used the spare cells yet, so the procedure in the specification is
+  untried on this block; the spares are RVT only.
+- The hand-off view constraints of every level now carry the period and budgets as `set`
+  lines; the packages of releases 1.0 and 1.1 therefore differ in that text from the released
+  ones, with the same constraints.
 
 ## Building and testing
 
@@ -174,8 +202,10 @@ copies and the early check on each copy's synthesized netlist (`make ci-eco1-fun
 ci-eco1-early ci-1g25-function ci-1g25-early`); the layout flow through placement with the scan
 chains stitched; the equivalence of that netlist with the RTL; `signoff run --early` on the
 placed design; and the floorplan and scan check. It ends with a pass and fail count. CI took 15
-minutes before the grade's steps were added, and these should add about seven, as the ECO
-level's took in r19.
+minutes before the grade's steps were added. With them, `.ci/run` on a clean clone of
+`9195f06` with an empty HOME passed its 11 steps in 26 minutes 41 seconds, with a whole
+sign-off running beside it on the same machine (the grade's function checks took 340 s and its
+early check 143 s).
 
 `make signoff` rebuilds every level from a clean checkout: release 1.0 to GDS and the hand-off
 views, then the ECO on its routed database, then the grade. For each level it runs the whole
