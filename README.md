@@ -11,7 +11,7 @@ macros, in three releases:
 |---|---|---|---|---|---|
 | 1.0 | `monviso` | 1.1 GHz (909 ps) | RTL to GDS | 48,371 | run r15, commit `cc46180` |
 | 1.1 | `monviso_eco1` | 1.1 GHz | functional ECO on the 1.0 database (row-mark interrupt) | 48,827 | run r19, commit `bce8511` |
-| 1.2 | `monviso_1g25` | 1.25 GHz (800 ps) | new base from RTL, with the function of 1.1 | 55,387 | run r25, commit `8f3dd23` |
+| 1.2 | `monviso_1g25` | 1.25 GHz (800 ps) | new base from RTL, with the function of 1.1 | 55,387 | not yet: run r25 on commit `8f3dd23` has not ended |
 
 ![Routed layout of release 1.2, the 1.25 GHz grade, with its spare-cell islands in red](doc/layout_1g25.png)
 
@@ -23,7 +23,8 @@ specification's section Release 1.2: 1.25 GHz grade. Releases 1.0 and 1.1 stay a
 released, and `make` rebuilds their layouts byte for byte (runs r21 and r25).
 
 **Sign-off**: the grade passed its first whole sign-off at commit `19830ae` (run r24, **SIGNOFF
-PASS**, 28 checks). RELEASE_LINE
+PASS**, 28 checks). The release run of all three levels with the release bars (r25, `make release`
+on a fresh clone of `8f3dd23`) has not ended, so release 1.2 is not yet released.
 
 | Target (the specification's) | Limit 1.0 and 1.1 / 1.2 | 1.0 (r15, r19) | 1.1 (r19) | 1.2 (r24) |
 |---|---|---|---|---|
@@ -67,7 +68,7 @@ named the lane multipliers as the worst class, so the grade's patch pipelines th
 (`runs/r20_grade_trial.rst`). r22 and r23 found and mended the IR drop (2.58% on the 1.0 grid,
 1.77% to 1.81% on the closer upper straps), and r24 is its first whole sign-off. The review of
 the grade's section is in `doc/design_review.rst` (G1 to G4), its integration notes in
-`doc/integration.rst` and its IR report in `doc/ir_1g25/`. RELEASE_STATUS
+`doc/integration.rst` and its IR report in `doc/ir_1g25/`.
 
 `make release` refuses a checkout with local changes; run it from a clone beside the project
 folder that holds the locked limits, or the lock check has nothing to compare (run r14 at
