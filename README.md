@@ -20,7 +20,7 @@ takes the RTL of release 1.1 with one change of its own (`grade/rtl.patch`: each
 multiplier in three stages), tighter port budgets, a denser M8 and M9 grid for its higher power,
 and 654 spare cells in 65 islands (red above) for later metal-only fixes. Its plan is the
 specification's section Release 1.2: 1.25 GHz grade. Releases 1.0 and 1.1 stay as they were
-released, and `make` rebuilds their layouts byte for byte (runs r21 and r25).
+released, and `make` rebuilds their layouts byte for byte (run r21).
 
 **Sign-off**: the grade passed its first whole sign-off at commit `19830ae` (run r24, **SIGNOFF
 PASS**, 28 checks). The release run of all three levels with the release bars (r25, `make release`
