@@ -8,6 +8,11 @@ AXI4-Stream master on the engine clock ``clk`` (909 ps) and an AHB-Lite register
 engineer who places the block in the SoC. Ports and registers are given in the interface
 specification, and the function and the floorplan in the specification.
 
+The block has three releases. Release 1.0 is the first layout, release 1.1 adds the row-mark
+interrupt to it as an ECO, and release 1.2 is a 1.25 GHz speed grade, a new layout with the
+function of release 1.1. Up to the last section these notes describe release 1.1. The last
+section, Release 1.2: 1.25 GHz grade, gives what differs for the grade.
+
 The layout is release 1.1. It adds the row-mark interrupt of the interface specification
 (sections Registers and Row mark) as a functional ECO on the routed database of release 1.0,
 as the plan gives in section Release 1.1: row-mark ECO. Release 1.0 is the layout signed off in
@@ -470,3 +475,381 @@ What is not signed off or not checked
   a 10 ps hold margin on a copy of the release layout it inserted 47 hold cells and routed 94
   nets again without a router violation (run r16). It was not adopted. The row-mark ECO of
   release 1.1 is the first ECO layout that a whole sign-off has judged (r18 and r19).
+
+Release 1.2: 1.25 GHz grade
+===========================
+
+Release 1.2 is a speed grade of the block for a SoC whose network runs at 1.25 GHz. It runs
+``clk`` at 800 ps instead of 909 ps and has the function of release 1.1, row mark included.
+It is a new layout, built from RTL in ``build/1g25`` at the sign-off level ``monviso_1g25``. To
+meet 800 ps the multiplier of each stencil lane has one stage more, as the plan gives in
+section Release 1.2: 1.25 GHz grade. The outline, the pins, their order and the macro
+positions are those of release 1.0. The grade also carries spare cells for a later fix in
+metal alone.
+
+Run r24 (``make 1g25-signoff-run`` with the record option at commit 19830ae) judged the
+grade's layout, whose routed DEF has the sha256 ``e11d3300ea0f8083``. It gave SIGNOFF PASS
+with 28 checks passed, the gate simulation of the routed netlist at 800 ps included. It ran
+without the release bars, and no release run has judged the grade yet. The project's own
+checks passed on the same layout in r24, among them the scan flush, the four-state check of the
+routed netlist and the view check. The figures below are from r24, from the hand-off views of
+the same layout, read by ``scripts/model_summary.py``, and from ``make 1g25-check-views`` on
+them, unless they name another run. Figures of release 1.1 are those of r18 above, which equal
+r19's.
+
+What the top keeps
+------------------
+
+For a top that holds release 1.1, these stay as they are:
+
+* the outline (217.728 x 155.520 um), the core margin and the obstruction of M1 to M9 over the
+  whole block
+* the 401 signal pins, with their names, layers, positions and order (the LEF pins are those
+  of release 1.1 line for line)
+* the register map, the row mark and the behaviour at every port, apart from the beat timing
+  below
+* ``hclk`` at 2.0 ns, the AHB budgets, the resets and the entry to scan shift
+* the assumed bump plan (4 x 3 bumps on a 50 um pitch with 16 um pads)
+
+What changes for the top is the engine period and the budgets that follow it, the timing arcs
+of the models, the M9 supply straps, the power, the scan chains and the cycle in which a beat
+leaves.
+
+Sign-off figures
+----------------
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   "Figure", "Release 1.1 (r18)", "Grade (r24)"
+   "``clk`` period", "909 ps", "800 ps"
+   "cells after synthesis", "48,827", "55,387"
+   "placed cells", "55,280", "63,249"
+   "cell area", "9,339.9 um\ :sup:`2`", "10,557.1 um\ :sup:`2`"
+   "utilization with macros", "68.7%", "72.5%"
+   "setup, func SS / TT / FF", "+23.3 / +247.5 / +307.2 ps", "+19.1 / +188.1 / +253.1 ps"
+   "setup, shift SS", "+531.7 ps", "+480.6 ps"
+   "hold, func FF / TT / SS", "+6.3 / +14.3 / +17.0 ps", "+5.2 / +16.7 / +26.8 ps"
+   "wire length (M2 to M7)", "503,127 um", "521,269 um"
+   "power at the workload", "101.75 mW", "122.17 mW"
+   "static IR drop, worst rail", "13.90 mV (1.99%), VSS", "12.38 mV (1.77%), VDD"
+   "cycles a tile", "512", "512"
+
+Clocks and port budgets
+-----------------------
+
+The engine-side budgets keep their share of the period, 40% for AXI and TREADY and 45% for
+the stream outputs. The AHB budgets count in ``hclk`` and are unchanged. As in release 1.1,
+every port has a minimum delay of 0, and every budget counts from the mean register arrival of
+its clock.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 40 18 21 21
+
+   "Ports", "Clock", "Release 1.1", "Grade"
+   "``clk`` period", "", "909 ps", "800 ps"
+   "``m_axi_*`` inputs and outputs", "``clk``", "360 ps", "320 ps"
+   "``m_axis_tvalid``, ``tdata``, ``tlast``, ``tuser``", "``clk``", "410 ps", "360 ps"
+   "``m_axis_tready``", "``clk``", "360 ps", "320 ps"
+   "``s_ahb_*``, ``hresetn``, ``irq``", "``hclk``", "1,000 ps", "1,000 ps"
+   "``scan_in``, ``scan_out`` (in func)", "``clk``, chain 15 on ``hclk``", "360 ps", "320 ps"
+   "``rst_n``, maximum delay without clock", "", "909 ps", "800 ps"
+
+In shift mode both clocks stay at 10 ns, and the AXI and stream ports keep their functional
+budgets (320 and 360 ps), as the shift constraints give them. The clock uncertainty (27 ps
+setup, 8 ps hold) and the derates are unchanged.
+
+r24 measured the mean register arrival of ``clk`` at 300.7 ps at SS and 174.7 ps at FF, and of
+``hclk`` at 121.1 ps and 69.2 ps (release 1.1: 294.1, 170.6, 128.5 and 74.0 ps). The clock skew
+was 23.9 ps, the clock slew 25.8 ps and the port skew 12.0 ps (release 1.1: 35.5, 39.6 and
+16.0 ps).
+
+The clock report of the layout (``make 1g25-clock-final``, run in r24) gives these arrivals.
+The ``clk`` registers include the 1,880 new registers of the multipliers and the 65 spare
+flops. The SRAM clock pins are still hung 30 to 50 ps ahead of the registers for the SRAMs'
+input hold, and the ``hclk`` registers spread over 4.0 ps at SS, against 16.5 ps in release
+1.1.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 12 10 30 12 12 12 12
+
+   "Clock", "Corner", "Sinks", "Min (ps)", "Mean (ps)", "Max (ps)", "Spread (ps)"
+   "``clk``", "SS", "2,555 registers", "292.3", "304.8", "315.1", "22.8"
+   "``clk``", "SS", "11,840 registers behind clock gates", "292.0", "301.9", "315.9", "23.9"
+   "``clk``", "SS", "11 SRAM clock pins", "241.2", "254.8", "274.1", "32.9"
+   "``clk``", "FF", "2,555 registers", "170.3", "176.3", "181.5", "11.2"
+   "``clk``", "FF", "11,840 registers behind clock gates", "165.7", "174.5", "185.1", "19.4"
+   "``clk``", "FF", "11 SRAM clock pins", "136.0", "144.9", "154.6", "18.6"
+   "``hclk``", "SS", "244 registers", "118.9", "121.6", "122.9", "4.0"
+   "``hclk``", "FF", "244 registers", "65.0", "69.4", "71.1", "6.1"
+
+The models of the grade give these clock pins, with the tree paths at 0 ps transition, rise
+and fall pooled. The largest transition in every model is 319 ps, as before.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 12 10 14 32 32
+
+   "Pin", "Corner", "Load", "Latest tree path", "Earliest tree path"
+   "``clk``", "SS", "2.47 fF", "289.1 to 299.6 ps", "202.8 to 202.9 ps"
+   "``clk``", "FF", "2.93 fF", "174.2 to 182.3 ps", "119.4 to 120.6 ps"
+   "``hclk``", "SS", "2.89 fF", "87.8 to 94.2 ps", "79.6 to 86.7 ps"
+   "``hclk``", "FF", "3.35 fF", "56.8 to 58.7 ps", "48.5 to 49.4 ps"
+
+The ``hclk`` pin loads rose by 0.46 fF at both corners against release 1.1, and its latest
+tree path at SS is about 22 ps shorter. The slow model's ``minimum_period`` of ``clk`` reads
+800.0 ps, the constrained period, and the fast model's 460.9 ps (``hclk``: 932.7 and
+447.3 ps). As in release 1.1, it should not be read as the block's highest frequency.
+
+Port timing of the grade's models
+---------------------------------
+
+The arcs are read as in section Port timing: at 0 ps transition and, for a clock-to-output
+arc, at the smallest load of the table (5.5 fF), rise and fall pooled, over the bits of the
+group.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   "Ports", "Arc", "SS model (ps)", "FF model (ps)"
+   "AXI inputs (``arready``, ``rdata``, ``rresp``, ``rvalid``)", "setup", "-119.7 to -29.9", "-86.0 to -49.7"
+   "AXI inputs", "hold", "135.7 to 217.9", "105.3 to 142.2"
+   "``m_axis_tready``", "setup", "68.3 to 74.1", "13.4 to 15.2"
+   "``m_axis_tready``", "hold", "203.3 to 211.1", "134.9 to 136.6"
+   "AHB inputs and ``hresetn``", "setup", "67.5 to 463.7", "24.6 to 229.3"
+   "AHB inputs and ``hresetn``", "hold", "-121.3 to 48.5", "-38.9 to 36.2"
+   "``rst_n``", "setup", "98.8", "47.9"
+   "AXI AR outputs", "clock to output", "362.8 to 429.9", "204.3 to 233.2"
+   "``m_axi_rready``", "clock to output", "525.1 to 578.4", "306.1 to 340.3"
+   "stream outputs", "clock to output", "354.8 to 428.9", "204.7 to 237.4"
+   "AHB outputs and ``irq``", "clock to output", "183.6 to 372.8", "98.7 to 184.0"
+   "``scan_in``", "setup", "-123.9 to 40.7", "-87.2 to 3.1"
+   "``scan_in``", "hold", "1.4 to 212.8", "17.4 to 134.1"
+   "``scan_out``", "clock to output", "287.4 to 546.9", "153.9 to 306.0"
+
+On the engine side the room against the budgets is smaller than in release 1.1, and TREADY and
+RREADY now set it. Before the 27 ps clock uncertainty, and counted as in section Port timing:
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   "Port at its full budget", "Release 1.1", "Grade"
+   "AXI input, inside the latest setup arc", "roughly 270 ps", "roughly 210 ps"
+   "``m_axis_tready``, inside its setup arc", "roughly 175 ps", "roughly 105 ps"
+   "AXI AR output, earlier than its budget needs", "roughly 420 ps", "roughly 350 ps"
+   "``m_axi_rready``, earlier than its budget needs", "roughly 320 ps", "roughly 200 ps"
+   "stream output, earlier than its budget needs", "roughly 360 ps", "roughly 310 ps"
+   "AHB input, inside the latest setup arc", "roughly 270 ps", "roughly 415 ps"
+
+The AHB inputs gained because their latest setup arc fell from 600.1 to 463.7 ps at SS, and
+the view check's worst AHB input setup slack at SS rose from 238.5 ps (r18) to 387.5 ps.
+
+Hold at the inputs is left to the SoC, as in release 1.1. At FF an AXI input must stay until
+142.2 ps after the ``clk`` edge at the pin, TREADY until 136.6 ps, and an AHB input until
+36.2 ps after the ``hclk`` edge. At SS the AXI figure is 217.9 ps and the TREADY figure
+211.1 ps, against 176.1 ps in release 1.1. An SoC driver clocked at the block's mean register
+arrival (174.7 ps at FF, 300.7 ps at SS) meets these with any path. One clocked earlier, or
+balanced to the bare pin, must add delay.
+
+At FF the earliest outputs change 204.7 ps (stream), 204.3 ps (AXI) and 98.7 ps (AHB) after
+the clock edge at the pin, which is 30.0 ps, 29.6 ps and 29.5 ps after the mean register
+arrival. The receiver's hold time and its clock skew against the block must fit within that.
+
+The ``rst_n`` arc is shorter than in release 1.1 (143.1 and 67.3 ps) and still holds no clock
+insertion. A top that keeps the block's bound of one engine period, now
+``set_max_delay -ignore_clock_latency 800 -from [get_ports rst_n]``, gets the flat block's
+slack: 662.7 against 662.6 ps at SS and 736.4 ps in both at FF. A top that times the release
+as an input clocked by ``clk`` reads it pessimistic by the flops' clock insertion, 250.8 ps at
+SS and 149.4 ps at FF, the difference between the arc and the one the hand-off sessions wrote
+before they timed it again.
+
+View check
+----------
+
+``make 1g25-check-views`` timed the grade's models against the flat routed block with the
+grade's budgets and passed. Every group's worst setup and hold slack agreed within 1.3 ps at
+SS and FF, against the tolerance of 3 ps, ``rst_n`` included (0.2 ps at SS, 0.1 ps at FF). No
+single port read more than 1.0 ps better in the model than flat, and the largest difference of
+a single port was 3.9 ps on the pessimistic side (an AXI input setup at SS). The LEF's 401
+pins matched the pin order file and the routed DEF. The worst slacks in the models:
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   "Group", "Setup SS (ps)", "Hold SS (ps)", "Setup FF (ps)", "Hold FF (ps)"
+   "AXI inputs", "139.5", "42.5", "309.7", "10.4"
+   "AXI outputs", "72.8", "58.0", "235.2", "22.6"
+   "stream outputs", "179.0", "52.0", "300.4", "21.3"
+   "TREADY", "59.6", "42.5", "252.1", "10.9"
+   "AHB inputs", "387.5", "38.1", "672.7", "14.1"
+   "AHB outputs", "624.5", "88.5", "814.4", "35.5"
+   "``irq``", "806.5", "90.9", "898.7", "36.6"
+   "scan inputs", "92.9", "40.4", "292.3", "14.1"
+   "scan outputs", "106.4", "101.0", "270.3", "46.7"
+   "engine reset", "662.7", "", "736.4", ""
+
+The two points of section Port timing hold for the grade too. The block must be timed with
+propagated clocks, and the clock-to-output arcs carry no derate, so the top applies its own.
+
+Stream timing
+-------------
+
+Each lane has one stage more, so with TREADY held at 1 every beat leaves one ``clk`` cycle
+later than in release 1.1 on the same stimulus, and the stream still carries one beat a cycle.
+In r24 the bench's workload frame took 17,977 cycles from START to its last beat, against
+17,976 in r18, at 512 cycles a tile in both. Under backpressure a beat leaves when TREADY takes
+it, which can be the same cycle as in release 1.1. The interface specification gives this in
+section AXI4-Stream master.
+
+A top whose testbench or monitor expects a beat in a fixed cycle after START must allow for
+the extra cycle with TREADY at 1. Nothing else at the ports counts cycles from START, so
+``irq``, DONE and ROW follow the accepted beats as before. Four pixels a cycle at 1.25 GHz
+give 5 Gpixel/s, against 4.4 Gpixel/s in release 1.1.
+
+Hand-off views and package
+--------------------------
+
+``make 1g25-handoff`` built the grade's views from the layout of r24 with the same script as
+release 1.1, into ``build/1g25/handoff/``, and ``make 1g25-handoff-views`` gathers the package
+there with the GDS, the pin order, the scan chains, the IR report and maps of r24, and
+``MANIFEST.txt``. The package holds the same files as in release 1.1 (section Hand-off views),
+under the same names, and the models keep the library names ``monviso_slow`` and
+``monviso_fast`` and the cell name ``monviso``. A top must therefore take every view of one
+release from one package and check it against that package's ``MANIFEST.txt``. These are the
+main files of the grade's package:
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   "File", "Size (bytes)", "sha256, first 16 digits"
+   "``monviso.gds``", "117,390,572", "``dd2d8a97c84b96ca``"
+   "``monviso.lef``", "68,276", "``8d455d3452d109f1``"
+   "``monviso.v``", "22,604,065", "``0b1095f3977cf882``"
+   "``monviso.sdc``", "164,155", "``b4823cfaadd1adfd``"
+   "``monviso_slow.lib``", "911,918", "``9b4644bd5bbeaca8``"
+   "``monviso_fast.lib``", "927,996", "``dddf31c45e4feecc``"
+   "``monviso_views_slow.sdc``, ``monviso_views_fast.sdc``", "5,015", "``69b2bea7020c16cf``"
+   "``scan_chains.txt``", "1,263,104", "``38e78f47d016eb6c``"
+
+The two view constraint files are identical. They begin with the grade's period and budgets
+as plain values (``set engine_period 800``, ``set axi_budget 320``, ``set stream_budget 360``)
+and use these variables below, so a timer reads the grade at 800 ps outside make as well.
+Release 1.1's files hold the numbers in the commands instead. The files still source the
+sign-off installation's script for the mean clock arrival, as in release 1.1. ``monviso.sdc``
+has the reference pins resolved, the period of 800 ps and the grade's budgets, for a flat run
+with ``monviso.v`` and the SPEF.
+
+The models' ``area`` reads 23,082.08 um\ :sup:`2`, not the outline's 33,861 um\ :sup:`2`. The
+two SPEF files again hold the same values, apart from the last digit on 495 of their 3.0
+million lines. The SRAMs have no layout and one typical timing view, as in release 1.1, so
+everything under What the views leave out holds for the grade.
+
+Supply and power
+----------------
+
+The grade draws about 20% more power than release 1.1, so its M8 and M9 straps are closer.
+The LEF differs from release 1.1's in the M9 straps alone.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   "M9 straps", "Release 1.1", "Grade"
+   "straps of each rail", "25", "34"
+   "width, extent", "2 um, y = 2.151 to 153.369 um", "unchanged"
+   "group", "VDD, VSS, VDD, VSS at 4 um pitch", "VDD, VSS, VDD, VSS at 3 um pitch"
+   "groups", "12, centred on x = 17.197 + 16.667 k um (k = 0 to 11), and two straps at the east edge", "17, centred on x = 8.864 + 12.5 k um (k = 0 to 16)"
+   "assumed feed points", "32 a bump on 2 straps, 192 a rail", "48 a bump on 3 straps, 288 a rail"
+
+M8 carries the same groups horizontally below them, centred on the bump rows and every 12.5 um
+between them. M5 to M7 are as in release 1.1. The straps of release 1.1 and of the grade lie
+at different x, so a top's landing on the M9 straps must be drawn again from the grade's LEF.
+Each pad of the assumed plan is centred over one group and reaches the outer strap of the next
+group on either side. A pad wider than 4.5 um always covers straps of both rails, so the
+connection must select the right ones. If the chip's bump grid differs, the feed points are
+written from it with ``make 1g25-power-sources`` (``signoff/monviso_1g25_bumps.toml``), and the
+power and IR checks run again with ``signoff run signoff/monviso_1g25.toml --only power,ir``.
+
+The power check of r24 puts the block at 122.17 mW on the sign-off workload, the testbench's
+sustained streaming run at 800 ps (activity from 4,437.6 to 10,991.2 ns), at TT and 0.700 V,
+without glitch power. The specification's macro figures are those of release 1.1 scaled by
+909/800 (3.41, 6.82 and 5.68 mW), because macro power follows the access rate.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   "Part", "Internal (mW)", "Switching (mW)", "Total (mW)"
+   "standard cells (leakage 0.06 mW)", "27.43", "16.56", "44.05"
+   "SRAM macros, their own Liberty power (leakage 1.42 mW)", "29.19", "0.91", "31.52"
+   "SRAM macros, the specification's figures that sign-off adds", "", "", "46.60"
+   "total", "", "", "122.17"
+
+With the specification's macro figures alone the block would draw about 91 mW. The SoC's power
+budget should carry the grade at 122.2 mW, against 101.7 mW for release 1.1, until the SRAMs
+have real models. The workload window covers the same 8,192 cycles in both releases, and its
+energy rose from 757.7 nJ (r18) to 800.6 nJ, so the same work costs about 6% more energy at
+the grade.
+
+The IR check of r24 loads the grid with that power. Its figures are within the specification's
+3% at 1.25 times the workload (21.0 mV), which is 2.4% at the workload itself:
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 10 22 22 30 16
+
+   "Rail", "At the workload", "At 1.25 times (scaled)", "Worst node", "Nearest own feed point"
+   "VDD", "12.38 mV (1.77%)", "15.48 mV (2.21%)", "(203.1, 20.2) um, beside the east outer window bank", "51.3 um"
+   "VSS", "12.06 mV (1.72%)", "15.07 mV (2.15%)", "(9.9, 5.9) um, beside the west outer window bank", "66.3 um"
+
+Release 1.1 dropped 13.63 mV (1.95%) on VDD and 13.90 mV (1.99%) on VSS at 101.75 mW. The
+figure is an estimate and an upper bound on account of the macro power, and it holds only for
+the assumed bump plan. The grade's IR report, Static IR drop, names r24 and gives the maps and
+the power behind the figure.
+
+Scan chains and spare cells
+---------------------------
+
+The 16 chains hold 14,637 flops, with the multipliers' registers and the 65 spare flops in the
+``clk`` chains. The rules of section Resets and modes hold, and the lengths and parities are
+from ``scan_chains.txt`` of the grade's package. The scan flush of r24 (``make
+1g25-scan-flush``) shifted every chain with these lengths and parities without error. Test
+patterns must be made from that file, because every ``clk`` chain changed length and the
+complement now comes from the odd chains.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   "Chains", "Clock", "Flops each", "Output"
+   "0, 2, 4, 6, 8, 10, 12, 14", "``clk``", "960", "the bits as shifted in"
+   "1, 3, 5, 7, 9, 11, 13", "``clk``", "959", "the complement of the bits shifted in"
+   "15", "``hclk``", "244", "the bits as shifted in"
+
+The grade holds 65 islands of spare cells, 654 cells in all: full islands of a tie cell, twelve
+gates and a scan flop over the standard-cell area, and smaller islands in the lane array. On
+the routed DEF of r24 every placed cell lies within 18 um of an island's centre, and half of
+them within about 6 um. The gates have their inputs tied low, and the flops are clocked and
+scanned like any other register. A later fix
+in metal alone takes gates from the nearest islands and routes again on M2 to M7 only, with no
+cell placed, moved or resized. Such a fix keeps the LEF, the pins and the supply straps, so the
+top's floorplan and supply landing stand. The netlist, the SPEF, the models and the GDS change,
+and come as a new package.
+
+What is not checked on the grade
+--------------------------------
+
+Everything under What is not signed off or not checked holds for the grade too. In addition:
+
+* DRC judged 0 markers in r24 on 71 of the die's 352 windows. It does not judge the 123,389
+  markers in 16 rules that stock blocks break too (103,283 on release 1.1).
+* The ideal-clock trial of section Port timing was not repeated on the grade.
+* ``build/eco1/handoff/`` held the views of release 1.1 but not its GDS or ``MANIFEST.txt``, so
+  the two releases were compared view by view and not by their manifests.
