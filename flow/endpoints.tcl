@@ -3,16 +3,8 @@ set_thread_count 8
 set platform_dir $::env(PLATFORM_DIR)
 read_db $::env(ODB_IN)
 
-# SLOW CORNER
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                 SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
-  }
-}
-foreach ram {fakeram_256x64 fakeram7_256x256 fakeram7_64x256} {
-  read_liberty $platform_dir/lib/NLDM/$ram.lib
-}
+source [file dirname [info script]]/corners.tcl
+
 # Port budgets count from the registers' mean clock arrival once the tree exists.
 set tree_built [expr {[llength [get_nets -quiet clknet*]] > 0}]
 if {$tree_built} {

@@ -134,3 +134,18 @@ check_floorplan: $(PNR_DIR)/2_place.odb
 # The stitched checkpoint is not legalized yet, so its keep-outs are left to check_floorplan
 check_scan: $(PNR_DIR)/2_stitch.odb
 	$(call check_floorplan_run,$(PNR_DIR)/2_stitch.def,--global-placement --scan-chains $(SCAN_CHAINS))
+
+# WORST ENDPOINTS BY CLASS
+# The worst setup endpoints of a checkpoint, the placed one unless ENDPOINT_ODB names another,
+# grouped by the registers at their two ends
+ENDPOINT_ODB ?= $(PNR_DIR)/2_place.odb
+
+endpoints: $(ENDPOINT_ODB)
+	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
+	PLATFORM_DIR=$(PLATFORM_DIR) ODB_IN=$(ENDPOINT_ODB) SDC_FUNC=$(FUNC_SDC) ENDPOINT_COUNT=2000 \
+	    ENDPOINT_REPORT=$(PNR_REPORTS)/endpoints.txt $(PNR_BATCH) flow/endpoints.tcl > $(PNR_LOGS)/endpoints.log 2>&1 \
+	    || { tail -n 20 $(PNR_LOGS)/endpoints.log; exit 1; }
+	grep -h "^worst slack\|^tns" $(PNR_LOGS)/endpoints.log
+	python3 scripts/endpoint_classes.py $(PNR_REPORTS)/endpoints.txt --below 40
+
+.PHONY: endpoints
