@@ -222,6 +222,12 @@ ECO of release 1.1 alone, `make eco1-patch-paths` times the paths through its ne
 `make ir-report` and `make eco1-ir-report` (with `IR_RUN="..."`) renew `doc/ir/` from a
 sign-off run of either level.
 
+`make 1g25-endpoints` groups the worst setup endpoints of a level's placed checkpoint by the
+registers at their ends (r20 judged the grade's RTL change by it), `make 1g25-picture-spares`
+draws the routed grade with its spare cells marked (`doc/layout_1g25.png`), and `make
+1g25-power-sources` writes the grade's feed points (`signoff/monviso_1g25_bumps.toml`) from its
+grid; each works at any level.
+
 Besides the sign-off command, the ECO's patch computation runs Yosys (`tools/README.rst`).
 
 The project needs the installed `signoff` command (the sign-off: only SIGNOFF PASS is signed
