@@ -18,6 +18,7 @@ ROUTE_ENV := PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(FUNC_SDC) REPORTS_DIR=$(PNR
 # FLOORPLAN CHECK
 # Floorplan and scan chain check of a placed DEF: $(1) DEF, $(2) more options
 define check_floorplan_run
+	@test -n "$(FLOORPLAN_UTILIZATION)" || { echo "no starting utilization for level $(LEVEL)" >&2; exit 1; }
 	python3 scripts/check_floorplan.py --def $(1) --netlist $(FLOORPLAN_NETLIST) \
-	    $(addprefix --lef ,$(LEF_FILES)) --pin-order $(PIN_ORDER) --flow flow --utilization-target $(CORE_UTILIZATION) $(2)
+	    $(addprefix --lef ,$(LEF_FILES)) --pin-order $(PIN_ORDER) --flow flow --utilization-target $(FLOORPLAN_UTILIZATION) $(2)
 endef

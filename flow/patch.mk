@@ -15,6 +15,8 @@ FINAL_SPEF := $(PNR_REPORTS)/$(ECO_NAME).spef
 CHANGES := $(PNR_DIR)/$(ECO_NAME)_changes.txt
 BUMPS := $(START_DIR)/pnr/bumps.csv
 FLOORPLAN_NETLIST := $(START_NETLIST)
+# The floorplan check holds the ECO layout to the starting utilization of its start level
+FLOORPLAN_UTILIZATION := $(shell sed -n 's/^CORE_UTILIZATION := //p' flow/levels/$(START_LEVEL).mk)
 
 .PHONY: patch layout frozen
 

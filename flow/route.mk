@@ -8,6 +8,7 @@ FINAL_SPEF := $(PNR_REPORTS)/6_final.spef
 ECO_ODB := $(PNR_DIR)/7_eco.odb
 BUMPS := $(PNR_DIR)/bumps.csv
 FLOORPLAN_NETLIST := $(NETLIST)
+FLOORPLAN_UTILIZATION := $(CORE_UTILIZATION)
 
 # Sign-off's extracted parasitics for the ECO, one file a corner; without them it extracts its own
 ECO_SPEF_SLOW ?=
