@@ -23,3 +23,4 @@ r21,d23bd91,layout,,,,0,0,,,one set of make rules for the levels (LEVEL) and a s
 r22,d23bd91,signoff,13.5,0,7.2,0,0,10461,55387,first whole sign-off of the grade on trial g5: 26 passed; power and IR not run (workload name) and no record row; then power and IR: 122.07 mW and 2.58% on VSS
 r23,d23bd91,route,9.2,0,5.2,0,0,,55387,grade with M8 and M9 straps at 1 um spacing and four groups a bump pitch: power and IR only, 1.81% at 121.99 mW; flow's own extraction
 r24,d23bd91,signoff,19.1,0,5.2,0,0,10557,55387,whole sign-off of the grade with --record at 19830ae: SIGNOFF PASS (28 checks); IR 1.77% at 122.17 mW; own checks passed; SLVT 7.6%; 65 spare islands
+r25,d23bd91,release,19.1,0,5.2,0,0,10557,55387,release of the three levels: make release on a clone of 8f3dd23: SIGNOFF PASS with --release on monviso (29) monviso_eco1 (31) and monviso_1g25 (29); 1.0 and 1.1 byte for byte; own checks 26 of 27 (the ECO level's floorplan check had no utilization; passed at 5155607)
