@@ -489,8 +489,9 @@ metal alone.
 
 Run r24 (``make 1g25-signoff-run`` with the record option at commit 19830ae) judged the
 grade's layout, whose routed DEF has the sha256 ``e11d3300ea0f8083``. It gave SIGNOFF PASS
-with 28 checks passed, the gate simulation of the routed netlist at 800 ps included. It ran
-without the release bars, and no release run has judged the grade yet. The project's own
+with 28 checks passed, the gate simulation of the routed netlist at 800 ps included. The
+release run r25 (``make release`` on a fresh clone of commit 8f3dd23) rebuilt the same DEF and
+GDS and gave SIGNOFF PASS with the release bars, 29 checks. The project's own
 checks passed on the same layout in r24, among them the scan flush, the four-state check of the
 routed netlist and the view check. The figures below are from r24, from the hand-off views of
 the same layout, read by ``scripts/model_summary.py``, and from ``make 1g25-check-views`` on

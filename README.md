@@ -11,7 +11,7 @@ macros, in three releases:
 |---|---|---|---|---|---|
 | 1.0 | `monviso` | 1.1 GHz (909 ps) | RTL to GDS | 48,371 | run r15, commit `cc46180` |
 | 1.1 | `monviso_eco1` | 1.1 GHz | functional ECO on the 1.0 database (row-mark interrupt) | 48,827 | run r19, commit `bce8511` |
-| 1.2 | `monviso_1g25` | 1.25 GHz (800 ps) | new base from RTL, with the function of 1.1 | 55,387 | not yet: run r25 on commit `8f3dd23` has not ended |
+| 1.2 | `monviso_1g25` | 1.25 GHz (800 ps) | new base from RTL, with the function of 1.1 | 55,387 | run r25, commit `8f3dd23` (one own check at `5155607`) |
 
 ![Routed layout of release 1.2, the 1.25 GHz grade, with its spare-cell islands in red](doc/layout_1g25.png)
 
@@ -20,13 +20,19 @@ takes the RTL of release 1.1 with one change of its own (`grade/rtl.patch`: each
 multiplier in three stages), tighter port budgets, a denser M8 and M9 grid for its higher power,
 and 654 spare cells in 65 islands (red above) for later metal-only fixes. Its plan is the
 specification's section Release 1.2: 1.25 GHz grade. Releases 1.0 and 1.1 stay as they were
-released, and `make` rebuilds their layouts byte for byte (run r21).
+released, and `make` rebuilds their layouts byte for byte (runs r21 and r25).
 
-**Sign-off**: the grade passed its first whole sign-off at commit `19830ae` (run r24, **SIGNOFF
-PASS**, 28 checks). The release run of all three levels with the release bars (r25, `make release`
-on a fresh clone of `8f3dd23`) has not ended, so release 1.2 is not yet released.
+The design is **released as 1.2**. `make release` on a fresh clone of commit `8f3dd23` (run r25,
+empty build folder and HOME, beside the locked limits) gave **SIGNOFF PASS** with the release
+bars on all three levels: `monviso` (29 checks), `monviso_eco1` (31) and `monviso_1g25` (29), with
+the 1.0 and 1.1 layouts byte for byte as released and the grade's as r24's. Of the project's own
+checks 26 passed and one did not run: the ECO level's floorplan check was called without a
+starting utilization. Commit `5155607` mends that call, and the check then passed on r25's ECO
+layout; a whole `make release` at that commit has not been run (`runs/r25_release_1_2.rst`, with
+the 1.1 against 1.2 table and the grade's manifest). The grade first passed its whole sign-off
+in r24 at `19830ae`.
 
-| Target (the specification's) | Limit 1.0 and 1.1 / 1.2 | 1.0 (r15, r19) | 1.1 (r19) | 1.2 (r24) |
+| Target (the specification's) | Limit 1.0 and 1.1 / 1.2 | 1.0 (r15, r19, r25) | 1.1 (r19, r25) | 1.2 (r24, r25) |
 |---|---|---|---|---|
 | Engine clock, setup at SS | 909 ps / 800 ps | +23.3 ps (func), +532.9 ps (shift) | +23.3 ps, +531.7 ps | +19.1 ps, +480.6 ps |
 | Hold at FF and SS | >= 0 | +6.4 ps at FF, +16.7 ps at SS | +6.3 ps, +17.0 ps | +5.2 ps, +26.8 ps |
