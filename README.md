@@ -25,8 +25,8 @@ released, and `make` rebuilds their layouts byte for byte (runs r21 and r25).
 The design is **released as 1.2**. `make release` on a fresh clone of commit `8f3dd23` (run r25,
 empty build folder and HOME, beside the locked limits) gave **SIGNOFF PASS** with the release
 bars on all three levels: `monviso` (29 checks), `monviso_eco1` (31) and `monviso_1g25` (29), with
-the 1.0 and 1.1 layouts byte for byte as released and the grade's as r24's. Of the project's own
-checks 26 passed and one did not run: the ECO level's floorplan check was called without a
+the 1.0 and 1.1 layouts byte for byte as released and the grade's as r24's. Of the run's 27 make
+steps 26 passed, and one did not run: the ECO level's floorplan check was called without a
 starting utilization. Commit `5155607` mends that call, and the check then passed on r25's ECO
 layout; a whole `make release` at that commit has not been run (`runs/r25_release_1_2.rst`, with
 the 1.1 against 1.2 table and the grade's manifest). The grade first passed its whole sign-off
@@ -57,16 +57,17 @@ RTL freeze: the RTL is frozen at commit `d23bd91`. The outline is fixed in `flow
 (core 213.408 x 151.200 um, die 217.728 x 155.520 um, 33,861 um2). The changes of releases 1.1
 and 1.2 are patches in `eco/` and `grade/` that make applies to copies, not edits of `rtl/`.
 
-Release 1.0: commit `cc46180`, released by run r15 (`runs/r15_release.rst`). Its RTL, bench,
-layout scripts and routed database are frozen, and the lock holds its `rtl/` and `tb/`. After
-the level variable came in, an empty build folder gave its DEF and GDS byte for byte again (r21,
+Release 1.0: commit `cc46180`, released by run r15 (`runs/r15_release.rst`). Its RTL and bench
+are frozen, and the lock holds its `rtl/` and `tb/`. Its layout scripts are now shared with the
+other levels and may change only where its routed database stays byte for byte the same: after
+the level variable came in, an empty build folder gave its DEF and GDS again (r21 and r25,
 sha256 `6c3078e92b59a9e7` and `d0e83bd3c5333f13`).
 
 Release 1.1: commit `bce8511`, released by run r19 (`runs/r19_release_1_1.rst`). It is the ECO
 level `monviso_eco1`, with the same locked limits, a frozen table against the 1.0 routed
 database and goals on the patch size. The specification's section Release 1.1: row-mark ECO
 gives the patch, and the review of the change is in `doc/design_review.rst` (E1 to E9). Its DEF
-and GDS came out byte for byte again in r21 (`4c6095e372f78b77`, `e06f9c0451273010`).
+and GDS came out byte for byte again in r21 and r25 (`4c6095e372f78b77`, `e06f9c0451273010`).
 
 Release 1.2: the grade `monviso_1g25` (`signoff/monviso_1g25.toml` with the grade's locked
 limits). The trial of r20 placed the 1.1 RTL unchanged at 800 ps within 5% of the period and
