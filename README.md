@@ -188,6 +188,9 @@ Open and known weaknesses:
 - The hand-off view constraints of every level now carry the period and budgets as `set`
   lines; the packages of releases 1.0 and 1.1 therefore differ in that text from the released
   ones, with the same constraints.
+- The added write-buffer bench repeats the locked bench's hook-up of the block (about 70 lines),
+  because the locked bench may not change to share it; the library and constraint header of
+  `flow/route.tcl` still repeats that of `flow/eco_route.tcl`.
 
 ## Building and testing
 
