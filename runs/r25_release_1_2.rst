@@ -30,8 +30,11 @@ the ECO level has no floorplan of its own and passed none, so its check did not 
 that commit, ``make eco1-check-final`` then passed on r25's ECO layout in 19 s without
 rebuilding anything (``PASS floorplan check: 0 failures``, chains of 829 and 830 flops). So
 every sign-off of r25 passed with the release bars and every own check passed, one of them at the
-next commit. A whole ``make release`` at ``5155607`` has not been run; it would take about
-two hours.
+next commit. A second ``make release`` (r26), on a clone of ``f56595c``, which holds that fix, at 14
+sign-off threads, passed every step of the first two levels with the release bars, the ECO
+level's floorplan check included, and rebuilt all three layouts byte for byte as r25. Its
+sign-off of the grade had not finished when the session ended, so no whole release run at the
+fixed commit has ended.
 
 SLVT shares of the final netlists (own check): 8.5% (1.0), 8.6% (1.1) and 7.6% (1.2).
 

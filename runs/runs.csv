@@ -24,3 +24,4 @@ r22,d23bd91,signoff,13.5,0,7.2,0,0,10461,55387,first whole sign-off of the grade
 r23,d23bd91,route,9.2,0,5.2,0,0,,55387,grade with M8 and M9 straps at 1 um spacing and four groups a bump pitch: power and IR only, 1.81% at 121.99 mW; flow's own extraction
 r24,d23bd91,signoff,19.1,0,5.2,0,0,10557,55387,whole sign-off of the grade with --record at 19830ae: SIGNOFF PASS (28 checks); IR 1.77% at 122.17 mW; own checks passed; SLVT 7.6%; 65 spare islands
 r25,d23bd91,release,19.1,0,5.2,0,0,10557,55387,release of the three levels: make release on a clone of 8f3dd23: SIGNOFF PASS with --release on monviso (29) monviso_eco1 (31) and monviso_1g25 (29); 1.0 and 1.1 byte for byte; own checks 26 of 27 (the ECO level's floorplan check had no utilization; passed at 5155607)
+r26,d23bd91,release,,,,0,0,,,make release on a clone of f56595c (with the floorplan-check fix) at 14 sign-off threads: monviso and monviso_eco1 SIGNOFF PASS with --release and all 18 of their steps passed (the ECO floorplan check included); all three layouts byte for byte as r25; the grade's sign-off run was still running at the end of the session and did not finish

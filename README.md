@@ -28,8 +28,10 @@ bars on all three levels: `monviso` (29 checks), `monviso_eco1` (31) and `monvis
 the 1.0 and 1.1 layouts byte for byte as released and the grade's as r24's. Of the run's 27 make
 steps 26 passed, and one did not run: the ECO level's floorplan check was called without a
 starting utilization. Commit `5155607` mends that call, and the check then passed on r25's ECO
-layout; a whole `make release` at that commit has not been run (`runs/r25_release_1_2.rst`, with
-the 1.1 against 1.2 table and the grade's manifest). The grade first passed its whole sign-off
+layout. A second release run at `f56595c` (r26) passed every step of 1.0 and 1.1, that check
+included, and rebuilt all three layouts byte for byte, but its grade sign-off had not ended with
+the session (`runs/r25_release_1_2.rst`, with the 1.1 against 1.2 table and the grade's
+manifest). The grade first passed its whole sign-off
 in r24 at `19830ae`.
 
 | Target (the specification's) | Limit 1.0 and 1.1 / 1.2 | 1.0 (r15, r19, r25) | 1.1 (r19, r25) | 1.2 (r24, r25) |
