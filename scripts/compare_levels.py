@@ -35,11 +35,7 @@ ROWS = [
 def figures(path):
     with open(path) as handle:
         report = json.load(handle)
-    values = {}
-    for check in report["checks"].values():
-        for name, figure in (check.get("figures") or {}).items():
-            values[name] = figure["value"] if isinstance(figure, dict) else figure
-    return report["verdict"], values
+    return report["verdict"], report["figures"]
 
 
 def main():
