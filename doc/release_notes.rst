@@ -1,0 +1,303 @@
+=========================
+Monviso-STE release notes
+=========================
+
+Monviso-STE is the compressed-frame stencil engine of a camera SoC. It reads frames of 12-bit
+pixels, coded as one 64-bit word per 4x4 block, over a 128-bit AXI4 read port, rebuilds them
+tile by tile, filters them with a programmable symmetric 5x5 kernel in four lanes and streams
+the result out on a 64-bit AXI4-Stream, one 64x32 tile every 512 cycles. A 32-bit AHB-Lite port
+on its own 500 MHz clock sets the frame and starts it. The block is flat in ASAP7 with 11 SRAM
+macros.
+
+The RTL is frozen at commit ``d23bd91``. The outline is fixed in ``flow/flow.mk`` (core
+213.408 x 151.200 um, die 217.728 x 155.520 um, 33,861 um2). The changes of the later releases
+are patches in ``eco/`` and ``grade/`` that make applies to copies of the sources, not edits of
+``rtl/``.
+
+.. csv-table::
+   :header-rows: 1
+
+   "Release", "Level", "Engine clock", "Made as", "Cells after synthesis", "Released by"
+   "1.0", "``monviso``", "1.1 GHz (909 ps)", "RTL to GDS", "48,371", "run r15, commit ``cc46180``"
+   "1.1", "``monviso_eco1``", "1.1 GHz", "functional ECO on the 1.0 database (row-mark interrupt)", "48,827", "run r19, commit ``bce8511``"
+   "1.2", "``monviso_1g25``", "1.25 GHz (800 ps)", "new base from RTL, with the function of 1.1", "55,387", "run r25, commit ``8f3dd23`` (one own check at ``5155607``)"
+   "1.3", "``monviso_1g25_eco1``", "1.25 GHz (800 ps)", "metal-only fix on the 1.2 database", "in progress", "not signed off"
+
+A level is signed off only by SIGNOFF PASS of the sign-off command. ``make release`` refuses a
+checkout with local changes. We run it from a clone beside the project folder that holds the
+locked limits, because otherwise the lock check has nothing to compare (run r14 at ``ecfe0fe``,
+``runs/r14_release_trial.rst``).
+
+Release 1.0
+===========
+
+Release 1.0 is commit ``cc46180``, released by run r15 (``runs/r15_release.rst``). The design
+first passed its whole sign-off in r13, and r15 gave SIGNOFF PASS with the release bars (29
+checks, lock and record compared). Its RTL and bench are frozen, and the lock holds its
+``rtl/`` and ``tb/``. Its layout scripts are now shared with the other levels and may change
+only where its routed database stays byte for byte the same. After the level variable came in,
+an empty build folder gave its DEF and GDS again (r21 and r25, sha256 ``6c3078e92b59a9e7`` and
+``d0e83bd3c5333f13``).
+
+.. csv-table::
+   :header-rows: 1
+
+   "Figure", "1.0 (r15, r19, r25)"
+   "setup at SS, func / shift", "+23.3 ps / +532.9 ps"
+   "hold at FF / SS", "+6.4 ps / +16.7 ps"
+   "port budgets (AXI4, stream, AHB-Lite)", "met, port skew 16.1 ps"
+   "throughput", "512.0 cycles a tile"
+   "static IR drop at the workload", "1.98% at 101.68 mW"
+   "SLVT share (own check)", "8.5%"
+   "signal routing", "signals on M2 to M7, no router violation"
+   "starting utilization", "52.4% of the placeable area (68.6% with macros)"
+   "outline", "217.728 x 155.520 um (1.40:1, 33,861 um2)"
+   "DRC / LVS", "0 judged markers / pass"
+   "coverage, lines and branches", "100% and 99.1%"
+   "mutants, all and control", "100% and 90%"
+   "cells after synthesis", "48,371"
+
+Closed in release 1.0:
+
+* The specification (``doc/plan.rst``, with the cause of the 52.4% starting utilization in its
+  floorplan section), the interface (``doc/interface.rst``), the review table
+  (``doc/design_review.rst``), the bit-exact model (``model/``) and its committed cases
+  (``tests/cases/``).
+* Full RTL at full size. It has four lanes of nine multipliers, eight window banks, two line
+  stores and the fetch buffer, with clock gates on the lanes, banks, seam rows and output FIFO.
+* A self-checking bench of 12 runs, all passing on the RTL and on both netlists. Internal
+  scoreboards are bound into the RTL runs (``make bench-probes``). They check the bank writes
+  against the model's pixels before any read, the write buffer's oldest-first order, the
+  drained block rows and the row schedule of 15, 16 and 17 cycles.
+* Synthesis, floorplan, scan (16 chains, ordered by placement and clock gate), power grid to
+  M9, placement, clock tree, routing, GDS and hand-off views, each a scripted stage driven by
+  ``make``. The GDS is written without a stream date, so a rebuild repeats it byte for byte.
+* Hold repair by cause (``runs/r12_hold_cells.rst``). It leaves 470 hold cells (28.6 um2)
+  against 1,994 (151.5 um2) in r08, after ordering the chains by clock gate and using the kit's
+  delay cells.
+* An ECO stage (``make eco``). It ran on the signed-off database with nothing to repair
+  (``runs/r10_eco.rst``) and with a wider hold margin that made it repair
+  (``runs/r16_eco_repair.rst``).
+* The integration notes (``doc/integration.rst``), the IR report with its maps (``doc/ir/``),
+  and a check of the hand-off views against the flat block (``make check-views``).
+  ``make ir-report`` (with ``IR_RUN="..."``) renews ``doc/ir/`` from a sign-off run.
+* Whole sign-off with SIGNOFF PASS (r13), and release 1.0 with the release bars (r15).
+  ``signoff/pending`` is empty, so it is not committed.
+
+Open in release 1.0:
+
+* Two control mutants of the sign-off's mutants check survive (18 of 20 caught, above the 70%
+  bar). In r13 all 12 bench runs tried both, the ``write_buffer`` run (buffer held full, stream
+  stalled) included, and no run's output changed. Mutant 100 inverts ``beat >= 6`` in the
+  first-column prefetch of ``rtl/stencil_ctrl.sv``, so the prefetch of the next row's side
+  words moves to the first beats of the row. By our reading of the RTL this changes when the
+  read is issued, not which words are read, and the row schedule absorbs it. Mutant 107 inverts
+  the block-row tag of write-buffer entry 6 in ``rtl/write_buffer.sv``, an entry that is filled
+  only when seven words wait at once. By our reading, a misjudged row is released early or late
+  by the cycles that entry 6 waits, and no run made the stencil read that word in those cycles.
+  The internal scoreboards of ``make bench-probes`` catch both (107 in nine runs, 100 in the
+  ``write_buffer`` run). The sign-off's bench sees only the ports, and we found no port-level
+  stimulus that reaches them.
+* The IR figure rests on the macros' Liberty power plus the specification's macro figures
+  (68.89 mW against the specification's 41 mW). It also rests on an assumed 4 x 3 bump array
+  centred on the die, since the chip's bump grid is not known. The worst drop sits in the
+  bottom corners beside the outer banks (``doc/ir/``).
+* The SRAMs have typical-only models and no layout. Their timing, power and IR figures are
+  estimates, and DRC and LVS treat them as black boxes.
+* The scan flush tests shift only, not capture. There is no fault coverage figure.
+* The sign-off's DRC deck ran on 71 of the die's 352 windows in r13 and r15, as the sign-off
+  command draws them. The other windows were not run.
+* The four-state check runs one frame size, one clock phase and one reset point in each of its
+  five phases, with zero-delay cells. It resets no domain during the START capture and does not
+  drop ``hresetn`` in the middle of an AHB transfer.
+* The locked limits give 102,000 cells as the planned size, twice the specification's 51,000.
+  The design counts 48,371 after synthesis, within 1.5 times either figure.
+* No chip-level integration has read the hand-off views yet, of this or any later release.
+
+Release 1.1
+===========
+
+Release 1.1 is commit ``bce8511``, released by run r19 (``runs/r19_release_1_1.rst``). It is
+the ECO level ``monviso_eco1``, with the same locked limits, a frozen table against the 1.0
+routed database and goals on the patch size. The specification's section Release 1.1: row-mark
+ECO gives the patch, and the review of the change is in ``doc/design_review.rst`` (E1 to E9).
+In r19 ``make release`` on a fresh clone gave SIGNOFF PASS with the release bars on ``monviso``
+(29 checks) and ``monviso_eco1`` (31), and the project's own checks passed on both layouts. Its
+DEF and GDS came out byte for byte again in r21 and r25 (``4c6095e372f78b77``,
+``e06f9c0451273010``).
+
+.. csv-table::
+   :header-rows: 1
+
+   "Figure", "1.1 (r19, r25)"
+   "setup at SS, func / shift", "+23.3 ps / +531.7 ps"
+   "hold at FF / SS", "+6.3 ps / +17.0 ps"
+   "port budgets (AXI4, stream, AHB-Lite)", "met, port skew 16.0 ps"
+   "throughput", "512.0 cycles a tile"
+   "static IR drop at the workload", "1.99% at 101.75 mW"
+   "SLVT share (own check)", "8.6%"
+   "starting utilization", "68.7% with macros"
+   "signal routing", "M8, M9 and V8 unchanged (frozen check)"
+   "ECO size, added / removed / nets (limit 400 / 100 / 1,200)", "360 / 78 / 939"
+   "DRC / LVS", "0 judged markers / pass"
+   "coverage and mutants", "as release 1.0"
+   "cells after synthesis", "48,827"
+
+Closed in release 1.1:
+
+* Release 1.1 as an ECO (``runs/r17_eco1_stage.rst``, ``runs/r18_signoff_eco1.rst``). This
+  covers the RTL and test patches in ``eco/``, the change in the interface specification and
+  the specification's ECO section, and its review (E1 to E9). The computed patch has 35 new and
+  10 changed registers, 290 gates copied, 47 reused and 78 removed. It was placed with every
+  start cell locked, the new registers went into the scan chains of their clock and onto
+  existing clock leaves, and only touched nets were routed again. The project's own checks on
+  the ECO layout (scan flush, four-state check, SLVT share, floorplan and chain check, clock
+  report, view check) all passed in r18 and r19.
+* Whole sign-off of both levels with SIGNOFF PASS and the release bars (r19), and the hand-off
+  package of release 1.1 (``build/eco1/handoff/``).
+* The timing models of 1.1 give the ``rst_n`` setup arc as the flat bound counts it, and the
+  view check compares it (within 0.2 ps at SS and FF on the ECO layout).
+* The patch computation proves the register cones of ``scripts/eco_patch.py`` with Yosys
+  (``tools/README.rst``).
+* Make targets of the level. ``make eco1-layout`` runs the ECO of release 1.1 alone,
+  ``make eco1-patch-paths`` times the paths through its new cells, and ``make eco1-ir-report``
+  (with ``IR_RUN="..."``) renews the IR report from a sign-off run of the level.
+
+Open in release 1.1:
+
+* The view check found two things that a top must observe (``doc/integration.rst``, Port
+  timing). The models need propagated clocks, and their clock-to-output arcs carry no derate.
+  A top that times the ``rst_n`` release as an input clocked by ``clk``, rather than by the
+  block's bound, reads the new arc pessimistic by the reset flops' clock insertion.
+  ``monviso.sdc`` in the hand-off package refers to internal register pins and serves flat
+  chip-level timing only.
+* Release 1.1 sets IRQ_STATUS.ROW in every frame at the reset MARK of 0, as the change
+  request's register table fixes. Three exact expectations of the 1.0 bench had to follow the
+  new bits (review E1). The sign-off takes at most 12 bench runs, so the row-mark cases run as
+  parts of the existing runs, not as runs of their own.
+* Mutants on the patched RTL. The sign-off's draw caught every mutant in the changed files.
+  Three further draws (seeds 2 to 4) left one survivor there, in 1.0 logic that the patch only
+  moved (``s_ahb_hrdata`` also loads during writes). The interface leaves HRDATA open during
+  writes, so no test was added.
+* The router moved the wires of neighbouring nets to make room for the ECO's nets, so the
+  frozen check counts 939 rerouted nets where the stage touched 611. No option of the router
+  holds other wires.
+* The ECO stage repaired setup and slew on its own cells only. The AHB input arcs of the 1.1
+  models lengthened through the new read logic (worst setup arc 600.1 ps at SS against
+  493.6 ps in 1.0), still within the 1,000 ps budget.
+
+Release 1.2
+===========
+
+Release 1.2 is the 1.25 GHz grade ``monviso_1g25``, a faster grade of the same block for a SoC
+whose network runs at 1.25 GHz. Its configuration is ``signoff/monviso_1g25.toml`` with the
+grade's locked limits. It takes the RTL of release 1.1 with one change of its own
+(``grade/rtl.patch``, which puts each lane multiplier in three stages), tighter port budgets, a
+denser M8 and M9 grid for its higher power, and 654 spare cells in 65 islands for later
+metal-only fixes. Its plan is the specification's section Release 1.2: 1.25 GHz grade. The
+grade is laid out from RTL with the full flow, from a copy patched with ``eco/`` and
+``grade/rtl.patch``, and its design description gives every bench run its 800 ps clock
+(``+period_ns=0.8``).
+
+The trial of r20 placed the 1.1 RTL unchanged at 800 ps within 5% of the period and named the
+lane multipliers as the worst class, so the grade's patch pipelines them
+(``runs/r20_grade_trial.rst``). r22 and r23 found and mended the IR drop (2.58% on the 1.0 grid,
+1.77% to 1.81% on the closer upper straps). The grade first passed its whole sign-off in r24 at
+``19830ae``. The review of the grade's section is in ``doc/design_review.rst`` (G1 to G4), its
+integration notes in ``doc/integration.rst`` and its IR report in ``doc/ir_1g25/``.
+
+The grade was released by r25 (``runs/r25_release_1_2.rst``). ``make release`` on a fresh clone
+of commit ``8f3dd23``, with an empty build folder and HOME beside the locked limits, gave
+SIGNOFF PASS with the release bars on all three levels: ``monviso`` (29 checks),
+``monviso_eco1`` (31) and ``monviso_1g25`` (29). The 1.0 and 1.1 layouts came out byte for byte
+as released and the grade's as r24's. Of the run's 27 make steps 26 passed, and one did not run
+because the ECO level's floorplan check was called without a starting utilization. Commit
+``5155607`` mends that call, and the check then passed on r25's ECO layout. A second release
+run at ``f56595c`` (r26) passed every step of 1.0 and 1.1, that check included, and rebuilt all
+three layouts byte for byte, but its grade sign-off had not ended with the session.
+
+A whole ``make release`` at a commit that holds the fix has since ended. It ran on a clean clone of
+``bc070dc`` beside the locked limits, with an empty HOME, an empty build folder and 14 sign-off
+threads, and passed 27 of 27 steps in 95 minutes. It gave SIGNOFF PASS with the release bars on
+all three levels, and the DEF and GDS of every level came out as released. Every sign-off
+figure came out as given in these notes.
+
+.. csv-table::
+   :header-rows: 1
+
+   "Level (run at ``bc070dc``)", "Sign-off with the release bars", "DEF sha256", "GDS sha256"
+   "``monviso`` (1.0)", "SIGNOFF PASS, 29 checks", "6c3078e92b59a9e7", "d0e83bd3c5333f13"
+   "``monviso_eco1`` (1.1)", "SIGNOFF PASS, 31 checks", "4c6095e372f78b77", "e06f9c0451273010"
+   "``monviso_1g25`` (1.2)", "SIGNOFF PASS, 29 checks", "e11d3300ea0f8083", "dd2d8a97c84b96ca"
+
+.. csv-table::
+   :header-rows: 1
+
+   "Figure", "1.2 (r24, r25)"
+   "setup at SS, func / shift", "+19.1 ps / +480.6 ps"
+   "hold at FF / SS", "+5.2 ps / +26.8 ps"
+   "port budgets (AXI4, stream, AHB-Lite)", "met, port skew 12.0 ps"
+   "throughput", "512.0 cycles a tile, 5 Gpixel/s"
+   "static IR drop at the workload", "1.77% at 122.17 mW"
+   "SLVT share (own check)", "7.6%"
+   "starting utilization", "59.1% (72.5% with macros)"
+   "signal routing", "signals on M2 to M7, no router violation"
+   "DRC / LVS", "0 judged markers / pass"
+   "coverage, lines and branches", "100% and 99.1%"
+   "mutants, all and control", "100% and 90% (85% by the locked bench alone)"
+   "cells after synthesis", "55,387"
+
+Closed in release 1.2:
+
+* The 1.25 GHz grade. This covers the lock of its limits, and the specification's section with
+  its targets, RTL change, constraints, floorplan, IR plan, SLVT budget and spare cells. It also
+  covers the review of that section (G1 to G4), the trial (r20), the grade's RTL patch with
+  mutants run on it and an added write-buffer bench for a survivor, the spare cells, the denser
+  upper grid, the whole sign-off with SIGNOFF PASS (r24), the project's own checks on its
+  layout, its hand-off views, integration notes and IR report.
+* One set of make rules and stage scripts for the three levels (``LEVEL``), one SDC per mode
+  with the period and budgets as variables of the level, and one routed-ECO script that both
+  ECO stages source. The released layouts are unchanged by it (r21).
+* Make targets that work at any level. ``make 1g25-endpoints`` groups the worst setup endpoints
+  of a placed checkpoint by the registers at their ends (r20 judged the grade's RTL change by
+  it). ``make 1g25-picture-spares`` draws the routed grade with its spare cells marked
+  (``doc/layout_1g25.png``). ``make 1g25-power-sources`` writes the grade's feed points
+  (``signoff/monviso_1g25_bumps.toml``) from its grid.
+* The function checks of the ECO level and of the grade on their patched copies, and the early
+  check on each copy's synthesized netlist, run in ``make ci`` (``make ci-eco1-function
+  ci-eco1-early ci-1g25-function ci-1g25-early``). CI took 15 minutes before these steps were
+  added. With them, ``.ci/run`` on a clean clone of ``9195f06`` with an empty HOME passed its 11
+  steps in 26 minutes 41 seconds, with a whole sign-off running beside it on the same machine
+  (the grade's function checks took 340 s and its early check 143 s).
+* A whole ``make release`` at a commit that holds the floorplan-check fix has ended, at
+  ``bc070dc`` with 27 of 27 steps passed.
+
+Open in release 1.2:
+
+* The grade starts at 59.1% of the placeable area, not the specification's 53%, because it
+  keeps the 1.0 outline that its requirements fix. The floorplan check holds it to 59%.
+* Under random TREADY the write buffer's wait assertion in the RTL (at most 10 cycles) fires
+  with a wait of 11, on release 1.1 and on the grade alike, with no data error. The plan's
+  count (review A2) said 10. The sign-off's simulator builds leave RTL assertions out. The added
+  write-buffer bench runs seeds 2 and 6, which keep the assertion quiet, so that bench does not
+  show it either.
+* The sign-off's rtl check of the grade proved 45,349 of 45,353 compare points. 4 bits of
+  ``u_recon.dequant.coefficient_row1`` rest on 20,000 random cycles (r24).
+* The statement that the grade's beats leave one cycle later with TREADY at 1 (review G3) was
+  seen in simulation, but no run checks departure cycles.
+* No metal-only ECO has used the spare cells yet, so the procedure in the specification is
+  untried on this block. The spares are RVT only.
+* The hand-off view constraints of every level now carry the period and budgets as ``set``
+  lines. The packages of releases 1.0 and 1.1 therefore differ in that text from the released
+  ones, with the same constraints.
+* The added write-buffer bench repeats the locked bench's hook-up of the block (about 70 lines),
+  because the locked bench may not change to share it. The library and constraint header of
+  ``flow/route.tcl`` still repeats that of ``flow/eco_route.tcl``.
+
+Release 1.3 (in progress)
+=========================
+
+Release 1.3 is a metal-only fix on the 1.25 GHz grade, the level ``monviso_1g25_eco1``. With
+it IRQ_STATUS.ROW sets only while IRQ_ENABLE.ROW is 1. The fix is an RTL patch on the grade's
+sources (``eco/row_irq_rtl.patch``), and the level's locked limits are the grade's, unchanged.
+It is not signed off yet.
