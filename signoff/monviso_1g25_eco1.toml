@@ -1,4 +1,4 @@
-include = ["signoff/monviso_1g25_eco1.limits.toml", "signoff/monviso_1g25_bumps.toml"]
+include = ["signoff/monviso_1g25_eco1.limits.toml", "signoff/monviso_1g25_bumps.toml", "signoff/monviso_1g25_eco1_frozen.toml"]
 design = "build/1g25_eco1/design.json"
 patience = 3
 
@@ -125,3 +125,32 @@ reason = "each 12-bit pixel sits in a 16-bit field whose top four bits are zero,
 workload = "test=workload,period_ns=0.8"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# METAL-ONLY FIX
+# The start is the routed database of release 1.2 as make builds it. The fix takes spare gates and
+# reroutes its nets on M2 to M4, so the cells, their places, the fill and everything from V4 up
+# stay as they are.
+[frozen]
+start = "build/1g25/pnr/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+
+[[rebuilt]]
+committed = "signoff/monviso_1g25_eco1_frozen.toml"
+built = "build/1g25_eco1/patch/frozen.toml"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

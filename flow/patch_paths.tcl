@@ -12,20 +12,20 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 
-# PATHS THROUGH THE NEW CELLS
+# PATHS THROUGH THE PATCH CELLS
 set source [open $::env(NEW_CELLS) r]
 set names [split [string trim [read $source]] \n]
 close $source
 set pins [get_pins -of_objects [get_cells $names]]
-puts "ECO1 paths through [llength $names] new cells"
+puts "PATCH paths through [llength $names] patch cells"
 foreach {corner delay} {slow max fast max slow min fast min} {
   set paths [find_timing_paths -through $pins -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
-    error "no $delay path through the new cells at the $corner corner"
+    error "no $delay path through the patch cells at the $corner corner"
   }
   set worst [lindex $paths 0]
-  puts [format "ECO1 worst %s slack through new cells, %s corner: %.1f ps to %s" \
+  puts [format "PATCH worst %s slack through the patch cells, %s corner: %.1f ps to %s" \
     [dict get {max setup min hold} $delay] $corner [sta::time_sta_ui [$worst slack]] [get_full_name [$worst pin]]]
   report_checks -through $pins -path_delay $delay -corner $corner -fields {slew cap fanout} -digits 1 \
-    > $::env(REPORTS_DIR)/eco1_paths_${corner}_$delay.rpt
+    > $::env(REPORTS_DIR)/$::env(ECO_NAME)_paths_${corner}_$delay.rpt
 }
