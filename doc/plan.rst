@@ -1130,9 +1130,8 @@ the stitch, so it is clocked and scanned like any other register.
 A metal-only ECO takes the gates it needs from the nearest islands. Their inputs are cut from
 the island's tie net and wired to the nets of the fix, and their outputs to the loads. A new
 register uses the island's flop: D is cut from the tie net, and its clock and scan connections
-stay. The script destroys the wires of every touched net and routes them again on M2 to M7,
-first incrementally in global routing and then in detail, with no cell placed, moved or
-resized. The base layers and M8 and M9 stay as they are.
+stay. Only the nets whose pins change are routed again, with every other wire held where it
+is, and no cell is placed, moved or resized. Release 1.3 below is the first such fix.
 
 Verification
 ------------
@@ -1146,3 +1145,99 @@ and memory latency, checked beat by beat against the reference. The other two su
 those of release 1.0. CI runs the grade's function checks on its patched copy and the early
 check on its synthesized netlist. The first whole sign-off at the grade's commit passed (r24).
 
+Release 1.3: metal-only fix
+===========================
+
+Release 1.3 changes one rule of the row-mark interrupt on the 1.25 GHz grade, in metal alone.
+Review E1 of release 1.1 found that IRQ_STATUS.ROW sets in every frame at the reset MARK of 0,
+so software of release 1.0 that compares IRQ_STATUS exactly reads 0x5 where it read 0x1. From
+release 1.3 on, ROW sets only at an ``hclk`` edge at which IRQ_ENABLE.ROW is 1, and a row
+event that reaches ``hclk`` while it is 0 is dropped. Nothing else changes. The interface
+specification gives the outcome where the rule meets other requests (section Interrupts).
+
+The base masks of release 1.2 are taken as made. The cells, their places and the fill stay
+exactly as they are, and only metal and via layers change. The level is
+``monviso_1g25_eco1``, with the grade's limits unchanged, and its RTL and test changes are
+patches in ``eco/`` that make applies after those of releases 1.1 and 1.2.
+
+Change
+------
+
+In ``ahb_regs`` the set term of IRQ_STATUS.ROW becomes the row event AND the IRQ_ENABLE.ROW
+register. The register is read as it stands before the edge, so a write of IRQ_ENABLE on the
+edge at which the event arrives does not count yet: a write of 1 drops the event, and a write
+of 0 lets it set ROW. A W1C of ROW on that edge loses to the set, as it does for DONE.
+
+The synthesized netlist of the changed RTL differs from the grade's in two registers, found by
+the cone comparison of release 1.1: IRQ_STATUS.ROW, and bit 2 of HRDATA, which reads the next
+value of IRQ_STATUS. Copying their new cones as release 1.1 did would take 112 new gates,
+because synthesis built the read multiplexer afresh.
+
+Spare gates
+-----------
+
+A metal-only fix must be built from the islands, so ``scripts/eco_spares.py`` looks for a
+single gate input of the grade's logic whose old value, ANDed or ORed with one signal of the
+new logic in either polarity, gives both registers their new function and leaves every other
+register behind that gate as it was. The new signal is the one that the new cones read and the
+old ones don't (here the IRQ_ENABLE.ROW register). Random simulation over 4,096 vectors sorts
+the candidates, and the chosen fix is then proved by the cone comparison.
+
+Two inputs qualify, both of the AO21 that ORs the row event (synchronized request AND NOT
+acknowledge) into the held status bit. We take A1, the synchronized request, so the fix is
+``A1 = row_sync AND irq_enable[2]``. The scan flops give only QN, and both QN nets exist, so
+the function maps onto one NOR2 of the inverted signals, with no inverter. Every island holds a
+NOR2. A function that no single island gate gives from the nets at hand is built from a gate
+and an inverter of one island.
+
+The AHB register logic (769 cells) is spread over x 2 to 60 um and y 38 to 105 um, and the
+fix's three cells stand at about (41, 90 to 97) um. The nearest islands are 27 at (45.5, 71.3)
+and 38 at (45.5, 96.8), both small islands of the lane array's kind, then the full islands 16,
+12 and 17 on the west side and 44 at (45.9, 109.5). The script takes the free gate of the right
+kind nearest to the centre of the pins that it will join: NOR2 ``spare_38_gate1``, 10.3 um
+away. The island's other gates and its flop stay tied.
+
+Layers
+------
+
+Five nets gain or lose a pin: the new net from the NOR2 to the AO21, the two QN nets that feed
+the NOR2, the synchronized request (which loses the AO21 input), and island 38's tie net
+(which loses the NOR2's inputs). A net that is routed again loses all of its old wires, and
+these five lie on M2 to M4 with V1 to V3 in release 1.2, so those six layers change in any
+case. The fix is therefore routed on M2 to M4 alone, and V4 and every layer above stay as
+released. The mask list of the hand-off gives the layers that differ in the GDS and their
+shape counts.
+
+Holding the other wires
+-----------------------
+
+The router moves neighbouring wires and clock trunks even when they are marked FIXED or
+dont_touch, so the stage routes in a scratch session read from the patched DEF. There every
+net but the five becomes special wiring, each shape of its wire a box at exactly its place
+(67,947 nets and 1.27 million shapes), and global and detailed routing see them only as
+obstructions. The five nets' wiring is then spliced into the patched DEF.
+``scripts/def_splice.py`` checks that the patched DEF equals the grade's outside the NETS
+section and in every untouched net's entry, character for character, and the database is read
+back from the spliced DEF. The sign-off's ``[frozen]`` table holds the ports, pins, pin order,
+outline, placement, base layers and clock tree, and V4 to M9.
+
+Timing of the new path
+----------------------
+
+The NOR2 adds one gate and about 20 um of wire to the path from the request synchronizer's
+second stage through the AO21 to IRQ_STATUS.ROW and on through the read multiplexer to HRDATA,
+inside ``hclk`` at 2 ns. The other input comes from the IRQ_ENABLE register. Both paths had
+over a nanosecond to spare in release 1.2. The run record gives the slack through the NOR2 at
+SS and FF.
+
+Verification
+------------
+
+The test patch restores the three expectations of the 1.0 bench that release 1.1 changed,
+where ROW is not enabled, and adds runs with ROW enabled and disabled, with IRQ_ENABLE.ROW
+written in the cycle in which the event arrives, with each reset alone in mid-traffic, and
+with an access in the first cycle after each reset ends. Mutants run with the sign-off's draw
+and three more seeds. The fix is proved twice: by the cone comparison when it is chosen, and
+by the sign-off's equivalence of the final netlist to the RTL. The sign-off's frozen check
+compares the layout with the grade's DEF, and its goals allow no cell added, removed, moved or
+resized and at most the five nets that the stage reroutes.
