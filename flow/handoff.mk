@@ -44,7 +44,8 @@ IR_REPORT_OPTIONS = --ir $(IR_DIR) --def $(FINAL_DEF) --bumps $(BUMPS) \
                     --limits signoff/$(LEVEL).limits.toml --sources $(BUMPS_SOURCES) \
                     --lef $(foreach ram,$(MACROS),$(PLATFORM_DIR)/lef/$(ram).lef) --run "$(IR_RUN)"
 HANDOFF_COPIES := $(PIN_ORDER) $(SCAN_CHAINS) $(IR_MAP_DIR)/ir_report.txt $(IR_MAP_DIR)/ir_report.rst \
-                  $(foreach net,VDD VSS,$(IR_MAP_DIR)/$(net)_ir_map.png $(IR_MAP_DIR)/$(net)_ir_map.txt)
+                  $(foreach net,VDD VSS,$(IR_MAP_DIR)/$(net)_ir_map.png $(IR_MAP_DIR)/$(net)_ir_map.txt) \
+                  $(HANDOFF_COPIES_LEVEL)
 HANDOFF_PACKAGE := $(TOP).gds $(HANDOFF_VIEW_FILES) $(notdir $(HANDOFF_COPIES))
 
 handoff-views:

@@ -102,6 +102,26 @@ $(FINAL_ODB): $(PNR_DIR)/8_$(ECO_NAME).sha256
 	  echo "[[goal]]"; echo 'figure = "nets_rerouted"'; echo "max = $$(grep -c . $(PATCH_DIR)/touched_nets.txt)"; \
 	} > $(PATCH_DIR)/frozen.toml
 	grep -h "^METAL\|^SPLICE" $(PNR_LOGS)/8_$(ECO_NAME).log $(PNR_LOGS)/8_$(ECO_NAME)_route.log
+
+# MASK LIST
+# The GDS layers that differ from the start's stream, with their changed shapes. Base layers are
+# those of the cells and the fill, up to M1 and V0, since signal wiring starts on M2; any change
+# on them fails the list.
+START_GDS := $(START_DIR)/pnr/6_final.gds
+MASK_LIST := $(PNR_DIR)/mask_list.rst
+METAL_BASE_LAYERS := WELL WELL.PIN P_SUB.PIN FIN GATE DUMMY GCUT ACTIVE NSELECT PSELECT LIG LISD SDT LVT SLVT \
+                     SRAMVT SRAMDRC BOUNDARY DIEAREA V0 M1 M1.PIN M1.LABEL
+
+$(START_GDS): FORCE
+	+$(MAKE) --no-print-directory LEVEL=$(START_LEVEL) final
+
+$(MASK_LIST): $(FINAL_GDS) $(START_GDS)
+	$(KLAYOUT_PYTHON) scripts/mask_list.py --old $(START_GDS) --new $(FINAL_GDS) --top $(TOP) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --base $(METAL_BASE_LAYERS) --out $@
+
+.PHONY: mask-list
+mask-list final: $(MASK_LIST)
+HANDOFF_COPIES_LEVEL := $(MASK_LIST)
 else
 $(PNR_DIR)/8_$(ECO_NAME).sha256: $(START_ODB) $(PATCH_DIR)/patch.tcl FORCE
 	$(call write_stamp,sha256sum $(START_ODB) $(PATCH_DIR)/patch.tcl $(PATCH_DIR)/registers.txt \
