@@ -146,6 +146,7 @@ patch-paths: $(CHANGES)
 	awk '$$1 == "used" {print $$2}' $(PATCH_DIR)/cells.txt >> $(CHECKS_DIR)/new_cells.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(FUNC_SDC) ODB_IN=$(FINAL_ODB) NEW_CELLS=$(CHECKS_DIR)/new_cells.txt \
 	    SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/SS.spef SPEF_FAST=$(SIGNOFF_DIR)/parasitics/FF.spef ECO_NAME=$(ECO_NAME) \
+	    REROUTED_NETS=$(PNR_REPORTS)/$(ECO_NAME)_rerouted_nets.txt \
 	    REPORTS_DIR=$(CHECKS_DIR) $(PNR_BATCH) flow/patch_paths.tcl > $(CHECKS_DIR)/patch_paths.log 2>&1 \
 	    || { tail -n 20 $(CHECKS_DIR)/patch_paths.log; exit 1; }
 	grep -h "^PATCH" $(CHECKS_DIR)/patch_paths.log

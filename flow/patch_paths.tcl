@@ -29,3 +29,26 @@ foreach {corner delay} {slow max fast max slow min fast min} {
   report_checks -through $pins -path_delay $delay -corner $corner -fields {slew cap fanout} -digits 1 \
     > $::env(REPORTS_DIR)/$::env(ECO_NAME)_paths_${corner}_$delay.rpt
 }
+
+# PATHS THROUGH THE REROUTED NETS
+# Every load of a net that was routed again sees new wire, not only the patch's own path
+if {[info exists ::env(REROUTED_NETS)]} {
+  set source [open $::env(REROUTED_NETS) r]
+  set net_names [split [string trim [read $source]] \n]
+  close $source
+  set nets [get_nets $net_names]
+  if {[llength $nets] != [llength $net_names]} {
+    error "[llength $net_names] rerouted nets listed, [llength $nets] found"
+  }
+  set net_pins [get_pins -of_objects $nets]
+  puts "PATCH paths through [llength $nets] rerouted nets"
+  foreach {corner delay} {slow max fast max slow min fast min} {
+    set paths [find_timing_paths -through $net_pins -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      error "no $delay path through the rerouted nets at the $corner corner"
+    }
+    set worst [lindex $paths 0]
+    puts [format "PATCH worst %s slack through the rerouted nets, %s corner: %.1f ps to %s" \
+      [dict get {max setup min hold} $delay] $corner [sta::time_sta_ui [$worst slack]] [get_full_name [$worst pin]]]
+  }
+}
