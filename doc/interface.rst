@@ -155,10 +155,10 @@ Registers
    "", "", "4", "ENGINE_RESET", "RO", "live", "the engine domain is in reset, or its end has not yet reached hclk"
    "0x008", "IRQ_STATUS", "0", "DONE", "W1C", "0", "sets when STATUS.DONE sets"
    "", "", "1", "ERROR", "W1C", "0", "sets when STATUS.START_ERROR or STATUS.AXI_ERROR sets"
-   "", "", "2", "ROW", "W1C", "0", "sets at most once in a frame, when the stream accepts the TLAST beat of the last tile of tile row MARK (release 1.1)"
+   "", "", "2", "ROW", "W1C", "0", "sets at most once in a frame, when the stream accepts the TLAST beat of the last tile of tile row MARK (release 1.1), and from release 1.3 on only while IRQ_ENABLE.ROW is 1"
    "0x00C", "IRQ_ENABLE", "0", "DONE", "RW", "0", "enables IRQ_STATUS.DONE onto irq"
    "", "", "1", "ERROR", "RW", "0", "enables IRQ_STATUS.ERROR onto irq"
-   "", "", "2", "ROW", "RW", "0", "enables IRQ_STATUS.ROW onto irq (release 1.1)"
+   "", "", "2", "ROW", "RW", "0", "enables IRQ_STATUS.ROW onto irq (release 1.1), and from release 1.3 on also its setting"
    "0x010", "BASE_LOW", "31:7", "base[31:7]", "RW", "0", "frame base, bits 6:0 read 0 (128-byte aligned)"
    "0x014", "BASE_HIGH", "7:0", "base[39:32]", "RW", "0", "frame base, upper bits"
    "0x018", "GEOMETRY", "4:0", "width_tiles-1", "RW", "0", "TW = value + 1 (1 to 32)"
@@ -182,8 +182,37 @@ identity kernel, so out(y, x) = p(y, x)) and 0 elsewhere, apart from the live ST
 bits. Kernel coefficients are 12-bit two's complement with 8 fraction bits. W1C bits
 clear when written with 1 and ignore 0.
 
+Interrupts
+==========
+
 ``irq`` is 1 while any bit of IRQ_STATUS AND IRQ_ENABLE is 1. It is a registered
 output and follows those bits one ``hclk`` cycle later at most.
+
+From release 1.3 on, a row event sets IRQ_STATUS.ROW only at an ``hclk`` edge at which the
+IRQ_ENABLE.ROW register already holds 1. The event arrives at one edge (section Row mark gives
+its latency), and if IRQ_ENABLE.ROW holds 0 there the event is dropped. It is not kept, so
+enabling ROW later in the frame does not set ROW. Software that leaves ROW disabled, as
+software of release 1.0 does, reads IRQ_STATUS as in release 1.0, for example 0x1 and not 0x5
+after a frame. DONE and ERROR set whatever IRQ_ENABLE holds. In releases 1.1 and 1.2 ROW
+sets at every mark row, enabled or not, and IRQ_ENABLE.ROW gates only ``irq``.
+
+The table gives the outcome from release 1.3 on wherever the rule meets another request. The
+edge is the ``hclk`` edge at which the row event arrives, and a write takes effect at the edge
+that ends its data phase.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   "Case", "Outcome"
+   "IRQ_ENABLE.ROW is 1 and not written at the edge", "ROW sets, and ``irq`` rises one cycle later."
+   "IRQ_ENABLE.ROW is 0 and not written at the edge", "The event is dropped. A write of 1 to IRQ_ENABLE.ROW later in the frame leaves ROW clear."
+   "IRQ_ENABLE written at the edge, ROW from 0 to 1", "The event is dropped, because the register still held 0 at that edge."
+   "IRQ_ENABLE written at the edge, ROW from 1 to 0", "ROW sets, because the register still held 1 at that edge. ``irq`` does not rise for it, since ROW is no longer enabled one cycle later."
+   "W1C of ROW at the edge", "With ROW enabled the set wins, and ROW reads 1. With ROW not enabled the write clears ROW."
+   "MARK = TH-1, ROW and DONE from one beat", "With ROW enabled, ROW and DONE set in the same cycle or one cycle apart, in either order. With ROW not enabled, DONE sets alone and IRQ_STATUS reads 0x1."
+   "``hresetn`` alone in mid-frame", "IRQ_ENABLE resets to 0 and ROW clears. The engine keeps the MARK captured at the start, but the mark row that completes after ``hresetn`` rises sets ROW only if IRQ_ENABLE.ROW has been written 1 before its event arrives. A write in the first cycle after the reset counts for any mark row whose last beat is accepted after ``hresetn`` rises."
+   "engine reset alone", "The frame stops and gives no further ROW. IRQ_ENABLE, ROW_MARK and a ROW already set keep their values, so the next frame sets ROW at its mark row with no new write."
 
 Start and completion
 ====================
@@ -229,7 +258,9 @@ TLAST beat of tile ty*TW + TW-1.
   start is pending waits, and the engine captures MARK at the start. A later write takes
   effect at the next start.
 * IRQ_STATUS.ROW sets at most once in a frame: when tile row MARK of that frame is complete
-  and the event has crossed to ``hclk``. A MARK of TH or more never sets it.
+  and the event has crossed to ``hclk``. A MARK of TH or more never sets it. In releases 1.1
+  and 1.2 every mark row sets it, and from release 1.3 on only one whose event arrives while
+  IRQ_ENABLE.ROW is 1 (section Interrupts).
 * The row event leaves the engine two ``clk`` edges after the edge that accepts the beat.
   IRQ_STATUS.ROW is set from the third ``hclk`` edge after that, or the fourth where the
   synchronizer's first stage resolves late, and a read whose address phase ends at that
@@ -241,8 +272,9 @@ TLAST beat of tile ty*TW + TW-1.
 * A W1C write in the same cycle as a hardware set leaves ROW set, as for the other bits.
 * A row event that would cross while the engine domain is in reset is lost, as DONE is, and
   the frame gives no further ROW. A row event that crosses while ``hresetn`` is 0 is lost. The
-  engine keeps the MARK captured at the start through an AHB reset, so a mark row that
-  completes after ``hresetn`` rises sets ROW.
+  engine keeps the MARK captured at the start through an AHB reset, so in releases 1.1 and 1.2
+  a mark row that completes after ``hresetn`` rises sets ROW. From release 1.3 on it sets ROW
+  only once IRQ_ENABLE.ROW, which the reset clears, has been written 1 again.
 
 GEOMETRY values give TW from 1 to 32 and TH from 1 to 128, so every register value
 is a legal frame.
@@ -265,7 +297,8 @@ them changes the data.
    "start while ENGINE_RESET", "ERROR response, nothing changes."
    "configuration write while a start is pending", "Wait states until the pending flag clears, then the write completes."
    "W1C write and a hardware set of the same bit in one cycle", "The hardware set wins and the bit reads 1."
-   "row event and done event from the same beat (MARK = TH-1)", "ROW and DONE set in the same ``hclk`` cycle or one cycle apart, in either order."
+   "row event and done event from the same beat (MARK = TH-1)", "ROW and DONE set in the same ``hclk`` cycle or one cycle apart, in either order. From release 1.3 on, ROW only if it is enabled."
+   "IRQ_ENABLE write and a row event at one ``hclk`` edge (from release 1.3)", "The value that IRQ_ENABLE.ROW held before the edge decides, so a write of 1 drops the event and a write of 0 lets ROW set (section Interrupts)."
    "last beat of the mark row accepted and an engine reset within a few cycles", "ROW may or may not be set, depending on whether the row event crossed before the reset cleared it."
    "write followed directly by a read of the same register", "The read returns the written value."
    "end of a frame and the next start", "A start is accepted only once BUSY reads 0. BUSY falling and DONE setting come in either order within two ``hclk`` cycles."
@@ -311,5 +344,7 @@ is ignored. A transfer in progress when ``hresetn`` falls is abandoned.
   AXI and stream ports go on unchanged.
 * A done event, a row event or an AXI error that crosses during the reset is lost. BUSY still reads
   the live engine state.
+* From release 1.3 on, IRQ_ENABLE.ROW is 0 after the reset, so the frame in progress sets ROW at
+  its mark row only if software enables ROW again first (section Interrupts).
 * If ``hresetn`` is asserted while the engine captures a start, the engine discards the
   capture and no frame starts.
