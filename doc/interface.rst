@@ -198,7 +198,15 @@ sets at every mark row, enabled or not, and IRQ_ENABLE.ROW gates only ``irq``.
 
 The table gives the outcome from release 1.3 on wherever the rule meets another request. The
 edge is the ``hclk`` edge at which the row event arrives, and a write takes effect at the edge
-that ends its data phase.
+that ends its data phase. Section Row mark lets the event arrive at the third or the fourth
+edge after the beat, so for a write of IRQ_ENABLE whose data phase ends at the third edge the
+outcome is free: the event may meet the old value or the new one.
+
+Two kinds of older software see a difference. A driver of release 1.0 that writes ones to the
+unused bits of IRQ_ENABLE enables ROW, and with the reset MARK of 0 it then reads ROW and gets
+``irq`` after tile row 0, as in release 1.1. Software of release 1.1 or 1.2 that polls
+IRQ_STATUS.ROW with the interrupt masked never sees ROW from release 1.3 on, so it must enable
+ROW and, if it does not want ``irq``, leave the interrupt masked at the SoC.
 
 .. csv-table::
    :header-rows: 1
@@ -299,7 +307,7 @@ them changes the data.
    "W1C write and a hardware set of the same bit in one cycle", "The hardware set wins and the bit reads 1."
    "row event and done event from the same beat (MARK = TH-1)", "ROW and DONE set in the same ``hclk`` cycle or one cycle apart, in either order. From release 1.3 on, ROW only if it is enabled."
    "IRQ_ENABLE write and a row event at one ``hclk`` edge (from release 1.3)", "The value that IRQ_ENABLE.ROW held before the edge decides, so a write of 1 drops the event and a write of 0 lets ROW set (section Interrupts)."
-   "last beat of the mark row accepted and an engine reset within a few cycles", "ROW may or may not be set, depending on whether the row event crossed before the reset cleared it."
+   "last beat of the mark row accepted and an engine reset within a few cycles", "ROW may or may not be set, depending on whether the row event crossed before the reset cleared it. From release 1.3 on it is never set while IRQ_ENABLE.ROW is 0."
    "write followed directly by a read of the same register", "The read returns the written value."
    "end of a frame and the next start", "A start is accepted only once BUSY reads 0. BUSY falling and DONE setting come in either order within two ``hclk`` cycles."
    "last beat accepted and an engine reset within a few cycles", "DONE may or may not be set, depending on whether the done event crossed before the reset cleared it."

@@ -1202,11 +1202,19 @@ Layers
 
 Five nets gain or lose a pin: the new net from the NOR2 to the AO21, the two QN nets that feed
 the NOR2, the synchronized request (which loses the AO21 input), and island 38's tie net
-(which loses the NOR2's inputs). A net that is routed again loses all of its old wires, and
-these five lie on M2 to M4 with V1 to V3 in release 1.2, so those six layers change in any
-case. The fix is therefore routed on M2 to M4 alone, and V4 and every layer above stay as
-released. The mask list of the hand-off gives the layers that differ in the GDS and their
-shape counts.
+(which loses the NOR2's inputs). The stage routes a touched net again as a whole, so it loses
+all of its old wires. The four nets that exist in release 1.2 lie on M2 to M4 with V1 to V3,
+so those six layers change in any case, and the new net is routed on the same layers. V4 and
+every layer above stay as released. Six masks are therefore what a reroute of whole nets
+needs. Keeping the four old trees and redrawing only the stubs at the changed pins could leave
+V3 and M4 as released as well, but the router can't extend a held tree, so we did not try it.
+
+Signal wiring starts on M2 in this kit, and M1 carries only the cells, the rails and the M1
+pads of the V1 vias. A V1 via added or removed at a pin leaves M1 as it was where its pad lies
+inside the pin, which the mask list checks: it compares the merged M1 of the two streams and
+fails if M1 or any layer of the cells differs. The fill is the filler cells. The flow draws no
+metal fill, so there is none to hold. The mask list of the hand-off gives the layers that
+differ in the GDS and their shape counts.
 
 Holding the other wires
 -----------------------
@@ -1226,9 +1234,12 @@ Timing of the new path
 
 The NOR2 adds one gate and about 20 um of wire to the path from the request synchronizer's
 second stage through the AO21 to IRQ_STATUS.ROW and on through the read multiplexer to HRDATA,
-inside ``hclk`` at 2 ns. The other input comes from the IRQ_ENABLE register. Both paths had
-over a nanosecond to spare in release 1.2. The run record gives the slack through the NOR2 at
-SS and FF.
+inside ``hclk`` at 2 ns, where that path had over a nanosecond to spare in release 1.2. The
+path from the IRQ_ENABLE register through the NOR2 is new. Every other load of the four
+rerouted old nets (gates of the read multiplexer and the status logic, the acknowledge
+register and two scan inputs) sees new wire too, so ``make 1g25_eco1-patch-paths`` reports
+the worst setup and hold through the NOR2 and through every rerouted net at SS and FF, and the
+run record gives them.
 
 Verification
 ------------
