@@ -239,6 +239,7 @@ module monviso_buffer_tb;
   endtask
 
   // REFERENCE
+  frame_config_t reference_settings;
   logic [11:0] frame_pixels [MAX_PIXELS];
   logic [11:0] filtered_pixels [MAX_PIXELS];
 
@@ -341,6 +342,7 @@ module monviso_buffer_tb;
     u_memory.latency_min = latency;
     u_memory.latency_max = latency;
 
+    reference_settings = settings;
     blocks = int'(settings.width_tiles) * int'(settings.height_tiles) * 128;
     for (int i = 0; i < blocks; i++) begin
       state = random_advance(state);
