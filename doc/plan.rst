@@ -394,8 +394,35 @@ columns make the phase between the pipelines drift across a tile row, and each
 first-column row starts three banks further on, so some banks stay busy for 7 of 8
 cycles. In the unit bench the occupancy reached 8 and the longest wait 10 cycles, and
 reconstruction was held 2 to 6 cycles a frame. The three-tile lead above absorbs
-that, so throughput stays at 512. Assertions bound the occupancy at 8 and the wait at
-10 cycles.
+that, so throughput stays at 512.
+
+Backpressure on the stream raises the longest wait to 12 cycles. A beat held by the stream
+reads no bank, so a stall never lengthens a bank's busy run. It does stop the read rotation
+while reconstruction goes on writing, and in a stall cycle the write ports take the oldest
+words. Reconstruction writes the four rows of a block into four consecutive banks and the next
+block one bank further on, so a bank receives its words in runs of four, three cycles apart.
+The longest waits fall in the bank of the first-column prefetch of row c, bank (c+3) mod 8. It
+is read in beats 9 to 13 of row c-1, in beats 0 to 4 of row c, by the prefetch in beat 6 and in
+beats 8 to 12, and is free only in beat 14 of row c-1 and in beats 5, 7 and 13 of row c. Four
+words that reach it from beat 9 of row c-1 on leave in those four free cycles, and the last,
+which arrives in beat 3 of row c, waits 10 cycles. If the first word arrives as the stream
+stalls for two cycles just before beat 9, and older words take both ports in both cycles, it
+still leaves only in beat 14, while the last word arrives in beat 1 of row c and waits 12
+cycles. We counted the buffer's picks over every read sequence that the stencil control can
+make in frames of up to 4 by 4 tiles, with any gate outcome in any cycle, and over every pause
+of reconstruction. With TREADY at 1, where only the block-row gate and the line stores hold a
+beat, the count gives 10 cycles. With a stall allowed in any cycle it gives 12, and the grade's
+write-buffer bench reached 12 (run r28).
+
+The wait bounds throughput only. Every row start, prefetch and side-register load waits for the
+drained count of its block row, and a block row counts as drained only once its last word has
+left the buffer, so a longer wait delays a row but never lets a read reach a word before it is
+written. Under backpressure the stencil is held by the stream, so the later drain costs no
+throughput, and with TREADY at 1 the wait stays within 10 cycles. A block whose row words are
+not refused by a full buffer is in the banks at most 15 + 12 = 27 cycles after its read.
+Assertions bound the occupancy at 8 and the wait at 10 cycles in releases 1.0 to 1.2, where
+random TREADY makes the wait assertion fail with no data error, and at 12 cycles from release
+1.3.
 
 Fetch latency
 -------------
@@ -1141,9 +1168,12 @@ the RTL and on the routed netlist, and the workload measures 512 cycles a tile. 
 RTL the sign-off's mutants caught both mutants of the grade's changed files. One survivor of
 the draw, in 1.0 logic of the write buffer's age order, is caught by an added bench of its own
 (``tb_grade/write_buffer_tb.sv``): twelve frames of 2 to 3 by 3 to 4 tiles under random TREADY
-and memory latency, checked beat by beat against the reference. The other two survivors are
-those of release 1.0. CI runs the grade's function checks on its patched copy and the early
-check on its synthesized netlist. The first whole sign-off at the grade's commit passed (r24).
+and memory latency, checked beat by beat against the reference. The sign-off runs it with seeds
+1 to 4. These are the first four seeds in order, chosen by that rule alone, and they stay
+whatever the runs show, so that no seed is kept because it passes or keeps an assertion quiet.
+The other two survivors are those of release 1.0. CI runs the grade's function checks on its
+patched copy and the early check on its synthesized netlist. The first whole sign-off at the
+grade's commit passed (r24).
 
 Release 1.3: metal-only fix
 ===========================
