@@ -158,7 +158,8 @@ picture: $(FINAL_DEF)
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(PNR_DIR)/layout_$(ECO_NAME).png IMAGE_RESOLUTION=0.25 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_LOGS)/picture_$(ECO_NAME).log 2>&1 \
 	    || { tail -n 20 $(PNR_LOGS)/picture_$(ECO_NAME).log; exit 1; }
-	$(KLAYOUT_PYTHON) scripts/eco_picture.py --start $(START_DEF) --final $(FINAL_DEF) \
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py $(if $(filter metal,$(LAYOUT)),--cells $(PATCH_DIR)/cells.txt,--start $(START_DEF)) \
+	    --final $(FINAL_DEF) \
 	    --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    --image $(PNR_DIR)/layout_$(ECO_NAME).png --out $(PNR_DIR)/$(ECO_NAME)_patch.png
 

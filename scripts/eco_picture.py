@@ -7,6 +7,7 @@ import klayout.lay as lay
 parser = argparse.ArgumentParser()
 parser.add_argument("--start", help="DEF before the ECO")
 parser.add_argument("--prefix", help="mark the cells whose names begin with this, instead of the new ones")
+parser.add_argument("--cells", help="file whose lines name the cells to mark, with the name second")
 parser.add_argument("--final", required=True, help="DEF after the ECO")
 parser.add_argument("--lef", nargs="+", required=True, help="cell LEF files, for the cell sizes")
 parser.add_argument("--image", required=True, help="picture of the final DEF, the whole die")
@@ -36,11 +37,17 @@ def read_def(path):
     return die, cells
 
 
-if (args.start is None) == (args.prefix is None):
-    parser.error("give either --start or --prefix")
+if sum(option is not None for option in (args.start, args.prefix, args.cells)) != 1:
+    parser.error("give one of --start, --prefix or --cells")
 die, final = read_def(args.final)
 if args.prefix:
     new = [cell for name, cell in final.items() if name.startswith(args.prefix)]
+elif args.cells:
+    names = [line.split()[1] for line in open(args.cells) if line.strip()]
+    missing = [name for name in names if name not in final]
+    if missing:
+        raise SystemExit(f"cells not in the DEF: {' '.join(missing)}")
+    new = [final[name] for name in names]
 else:
     _, start = read_def(args.start)
     new = [cell for name, cell in final.items() if name not in start and not name.startswith("FILLER")]
@@ -69,4 +76,4 @@ for master, x, y in new:
         for py in range(max(y0, 0), min(y1 + 1, height)):
             picture.set_pixel(px, py, colour)
 picture.write_png(args.out)
-print(f"eco_picture: {len(new)} new cells marked on {args.out}")
+print(f"eco_picture: {len(new)} cells marked on {args.out}")
