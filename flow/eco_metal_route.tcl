@@ -57,7 +57,8 @@ foreach net [$block getNets] {
 puts "METAL held nets $held, shapes $shapes"
 
 # ROUTE THE FIX
-set_routing_layers -signal $::env(ECO_LAYERS)
+# The touched nets lie on M2 to M4 in the start, so their new wires stay there too
+set_routing_layers -signal M2-M4
 global_route -verbose
 detailed_route -output_drc $reports_dir/metal_route_drc.rpt -droute_end_iter 64 -verbose 1
 set violations 0

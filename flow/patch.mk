@@ -73,13 +73,12 @@ ifeq ($(LAYOUT),metal)
 # that DEF holds every other net as special wiring and routes the touched nets on the layers that
 # the fix may change, and their wiring is spliced into the patched DEF, which must equal the start
 # outside those nets. The database is read back from the spliced DEF.
-METAL_LAYERS := M2-M4
 METAL_STAGE_FILES := flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_final.tcl flow/eco_route.tcl \
                      scripts/def_splice.py
 
 $(PNR_DIR)/8_$(ECO_NAME).sha256: $(START_ODB) $(PATCH_DIR)/patch.tcl FORCE
 	$(call write_stamp,sha256sum $(START_ODB) $(START_DEF) $(PATCH_DIR)/patch.tcl $(PATCH_DIR)/touched_nets.txt \
-	    $(START_CHAINS) $(METAL_STAGE_FILES) flow/corners.tcl $(FUNC_SDC); echo $(LEVEL_VARS) $(METAL_LAYERS))
+	    $(START_CHAINS) $(METAL_STAGE_FILES) flow/corners.tcl $(FUNC_SDC); echo $(LEVEL_VARS))
 
 $(FINAL_ODB): $(PNR_DIR)/8_$(ECO_NAME).sha256
 	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
@@ -87,7 +86,7 @@ $(FINAL_ODB): $(PNR_DIR)/8_$(ECO_NAME).sha256
 	    DEF_OUT=$(PNR_DIR)/8_$(ECO_NAME)_patched.def $(PNR_BATCH) flow/eco_metal.tcl > $(PNR_LOGS)/8_$(ECO_NAME).log 2>&1 \
 	    || { tail -n 20 $(PNR_LOGS)/8_$(ECO_NAME).log; exit 1; }
 	$(ROUTE_ENV) DEF_IN=$(PNR_DIR)/8_$(ECO_NAME)_patched.def ECO_TOUCHED=$(PATCH_DIR)/touched_nets.txt \
-	    ECO_LAYERS=$(METAL_LAYERS) DEF_OUT=$(PNR_DIR)/8_$(ECO_NAME)_routed.def \
+	    DEF_OUT=$(PNR_DIR)/8_$(ECO_NAME)_routed.def \
 	    $(PNR_BATCH) flow/eco_metal_route.tcl > $(PNR_LOGS)/8_$(ECO_NAME)_route.log 2>&1 \
 	    || { tail -n 20 $(PNR_LOGS)/8_$(ECO_NAME)_route.log; exit 1; }
 	python3 scripts/def_splice.py --start $(START_DEF) --patched $(PNR_DIR)/8_$(ECO_NAME)_patched.def \
