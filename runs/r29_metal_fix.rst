@@ -99,8 +99,11 @@ four-state check (8 control outputs in 5 phases), SLVT 7.6%, the floorplan check
 clock report and the view check (0 failures, 3 ps tolerance). The clock report reads the
 ``clk`` registers' mean arrival at SS as 309.2 ps, against 304.8 ps for release 1.2 in r24,
 although the clock wiring is unchanged and the sign-off's own extraction gives 300.7 ps for both.
-The report reads the stage's SPEF, extracted from a database read back from the DEF, and the
-difference was not traced.
+The report reads the stage's SPEF, extracted from a database read back from the DEF. The same
+last session run on release 1.2's DEF gave the flow's worst setup and hold slack as 12.43 and
+5.42 ps, as on release 1.3, where the router's own session of release 1.2 had given 13.07 and
+6.27 ps. So the difference comes from extracting a database read from the DEF, not from the
+layout, and it reaches the hand-off models too (their table ends move by under 0.5 ps).
 
 Not run here: the function checks (bench, coverage, mutants, gate simulation), which the whole
 sign-off of the level runs.
