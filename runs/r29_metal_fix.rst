@@ -103,7 +103,8 @@ The report reads the stage's SPEF, extracted from a database read back from the 
 last session run on release 1.2's DEF gave the flow's worst setup and hold slack as 12.43 and
 5.42 ps, as on release 1.3, where the router's own session of release 1.2 had given 13.07 and
 6.27 ps. So the difference comes from extracting a database read from the DEF, not from the
-layout, and it reaches the hand-off models too (their table ends move by under 0.5 ps).
+layout. The hand-off models are written from that database, so they differ from release 1.2's in their
+values by the same cause (for example the largest transition index, 319.335 against 319.168 ps).
 
 Not run here: the function checks (bench, coverage, mutants, gate simulation), which the whole
 sign-off of the level runs.
