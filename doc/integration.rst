@@ -854,3 +854,55 @@ Everything under What is not signed off or not checked holds for the grade too. 
 * The ideal-clock trial of section Port timing was not repeated on the grade.
 * ``build/eco1/handoff/`` held the views of release 1.1 but not its GDS or ``MANIFEST.txt``, so
   the two releases were compared view by view and not by their manifests.
+
+Release 1.3: row interrupt fix in metal
+=======================================
+
+Release 1.3 is the 1.25 GHz grade with one change to the row-mark interrupt, made in metal
+only on the masks of release 1.2. IRQ_STATUS.ROW now sets only at an ``hclk`` edge at which
+IRQ_ENABLE.ROW is 1, and a row event that arrives while it is 0 is dropped. Software that
+never enables ROW therefore reads IRQ_STATUS as it did on release 1.0 (for example 0x1 after
+a frame, not 0x5). The interface specification, section Interrupts, gives the outcome where the
+rule meets other requests, and the two kinds of older software that see a difference: a
+release 1.0 driver that writes ones to the unused bits of IRQ_ENABLE, and release 1.1 or 1.2
+software that polls ROW with the interrupt masked. The sign-off level is
+``monviso_1g25_eco1``, built in ``build/1g25_eco1``.
+
+What the top keeps
+------------------
+
+Everything that section Release 1.2 lists stays: the outline, the 401 pins with their order,
+the obstruction, the M9 straps, the clocks and budgets, the bump plan, the scan chains and the
+spare islands other than the one gate taken. The cells, their places and the fill are those of
+release 1.2, and only V1, M2, V2, M3, V3 and M4 differ in the GDS, which the mask list of the
+package names with its shape counts. Five nets were routed again, all inside the AHB register
+area. Timing, power and IR are those of release 1.2 to the reported digit.
+
+The LEF has the same pins, obstruction and straps as release 1.2's. The file lists the two
+supply pins first instead of last, because the hand-off session reads the database back from
+the DEF. The netlist differs in the one NOR2's connections. The SPEF and the two models come
+from that database's own extraction and differ from release 1.2's by small amounts in their
+values (for example the largest transition index of 319.168 ps, against 319.335 ps), so a top
+must take every view of one release from one package, as before.
+
+Sign-off figures
+----------------
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   "Figure", "Release 1.2 (r24)", "Release 1.3 (r29)"
+   "setup, func SS / FF", "+19.1 / +253.1 ps", "+19.1 / +253.1 ps"
+   "hold, func SS / FF", "+26.8 / +5.2 ps", "+26.8 / +5.2 ps"
+   "slack through the fix, setup SS / hold FF", "", "+1663.3 / +80.6 ps"
+   "power at the workload", "122.17 mW", "122.17 mW"
+   "static IR drop, worst rail", "12.38 mV (1.77%), VDD", "12.38 mV (1.77%), VDD"
+   "cells added, removed, moved, resized", "", "0, 0, 0, 0"
+   "nets routed again", "", "5"
+   "masks changed", "", "V1, M2, V2, M3, V3, M4"
+
+The spare NOR2 taken is ``spare_38_gate1`` at about (45.1, 96.9) um, and the new path runs
+from the row request synchronizer and the IRQ_ENABLE register through it into the status bit,
+within ``hclk``. The view check passed on the release 1.3 models (``make 1g25_eco1-check-views``,
+r29).
