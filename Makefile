@@ -127,17 +127,37 @@ eco1-vt-share: eco1-vt-share-final
 eco1-clock: eco1-clock-final
 
 # CONTINUOUS INTEGRATION
-# The steps run one at a time, so that no two of them share the cores, and each runs even after
-# another has failed. The steps after the layout read its checkpoint and count as failed, without
-# a run, once it fails. The last line counts the steps.
+# The steps run in lanes side by side, and each step runs even after another has failed. The
+# steps that read the layout's checkpoint count as failed, without a run, once the layout fails.
+# The summary at the end counts the steps.
 SIGNOFF_THREADS := 8
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-function bench-probes xcheck-rtl ci-eco1-function ci-eco1-early ci-1g25-function ci-1g25-early \
-            ci-layout equiv-placed ci-early check_scan
 CI_EARLY_INPUT ?= $(NETLIST)
+CI_LOGS := $(BUILD)/ci_logs
 
-# Steps $(1) with the layout steps $(2), each line of the summary headed $(3). A step without a
-# level's short name runs at the top level, whatever LEVEL the call was given.
+# CI lanes
+# A lane runs its steps one after another, and STEP:N gives the step's sign-off run N threads.
+# The lanes keep within the 15 cores. Synthesis, the router and equivalence take 8 threads while
+# the layout lane places, and the simulator takes 4. Two lanes start beside the layout, release
+# 1.3's with the RTL simulations first, and three more when the layout's equivalence has ended,
+# in the cores that it leaves. Release 1.3's function checks take longest, so its lane has 4
+# threads and the top level's function checks 2. The steps of a patched level stay in one lane,
+# because two makes of one level rewrite the same stamps.
+CI_LAYOUT := ci-layout
+CI_PLACED_STEPS := equiv-placed ci-early check_scan
+CI_LANE_LAYOUT := $(CI_LAYOUT) equiv-placed
+CI_LANE_1G25_ECO1 := bench-probes xcheck-rtl ci-1g25_eco1-function:4 ci-1g25_eco1-early:4
+CI_LANE_GRADE := ci-1g25-function:3 ci-1g25-early:3
+CI_LANE_PLACED := ci-early:3 check_scan
+CI_LANE_TOP := ci-function:2
+CI_LANE_ECO1 := ci-eco1-function:3 ci-eco1-early:3
+CI_LANES_BESIDE := CI_LANE_1G25_ECO1 CI_LANE_GRADE
+CI_LANES_AFTER := CI_LANE_PLACED CI_LANE_TOP CI_LANE_ECO1
+CI_STEPS := $(foreach lane,CI_LANE_LAYOUT $(CI_LANES_AFTER) $(CI_LANES_BESIDE),\
+                $(foreach word,$($(lane)),$(firstword $(subst :, ,$(word)))))
+
+# Steps $(1) with the layout steps $(2), each line of the summary headed $(3), one at a time. A
+# step without a level's short name runs at the top level, whatever LEVEL the call was given.
 define run_steps
 	+@passed=0; failed=0; layout=passed; \
 	for step in $(1); do \
@@ -159,8 +179,30 @@ define signoff_check
 	    test $$status -eq 0 && tail -n 1 $(2).log | grep -Eq '^SIGNOFF (PASS|PARTIAL)( |$$)'
 endef
 
+# Each step writes its own log in $(CI_LOGS) and its summary line beside it. The log is printed
+# when the step ends, only its last 40 lines if it failed, under a lock on the folder so that
+# the lanes' output stays apart.
 ci:
-	$(call run_steps,$(CI_STEPS),ci-layout,CI)
+	+@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); begin=$$(date +%s); \
+	lane() { \
+	    for word; do \
+	        step=$${word%%:*}; threads=$${word#$$step}; log=$(CI_LOGS)/$$step.log; start=$$(date +%s); \
+	        case " $(CI_PLACED_STEPS) " in *" $$step "*) grep -q passed $(CI_LOGS)/$(CI_LAYOUT).result || { \
+	            echo "CI $$step: not run" | tee $(CI_LOGS)/$$step.result | flock $(CI_LOGS) cat; continue; };; esac; \
+	        if $(MAKE) --no-print-directory LEVEL=$(TOP) $${threads:+SIGNOFF_THREADS=$${threads#:}} $$step \
+	            > $$log 2>&1; then result=passed; show=cat; note=; \
+	        else result=failed; show="tail -n 40"; note=", the last lines of $$log"; fi; \
+	        echo "CI $$step: $$result in $$(($$(date +%s) - start)) s" > $(CI_LOGS)/$$step.result; \
+	        { echo "$$(cat $(CI_LOGS)/$$step.result)$$note"; $$show $$log; } | flock $(CI_LOGS) cat; \
+	    done; \
+	}; \
+	{ lane $(CI_LANE_LAYOUT); $(foreach lane,$(CI_LANES_AFTER),lane $($(lane)) &) wait; } & \
+	$(foreach lane,$(CI_LANES_BESIDE),lane $($(lane)) &) wait; \
+	for step in $(CI_STEPS); do cat $(CI_LOGS)/$$step.result 2>/dev/null || echo "CI $$step: no result"; done \
+	    > $(CI_LOGS)/summary.txt; \
+	passed=$$(grep -c ': passed' $(CI_LOGS)/summary.txt); failed=$$(($(words $(CI_STEPS)) - passed)); \
+	echo "CI summary"; cat $(CI_LOGS)/summary.txt; \
+	echo "$$passed passed, $$failed failed, in $$(($$(date +%s) - begin)) s"; test $$failed -eq 0
 
 ci-function: $(DESIGN)
 	$(call signoff_check,--only $(FUNCTION_CHECKS),$(BUILD)/signoff/ci_$(LEVEL)_function)
