@@ -6,8 +6,10 @@ Each row is a fault found by working a concrete case through the plan (R1 to R12
 through the revised plan (S1 to S4), or found while building it (A1 to A6), or by working
 cases through the row-mark change of release 1.1 with only the requirements, the interface
 and the specification's ECO section (E1 to E9), or by working cases through the 1.25 GHz grade
-with only the requirements, the interface and the grade's section (G1 to G4), with its fix and
-the run that covers it. Coverage states the result of the latest bench run.
+with only the requirements, the interface and the grade's section (G1 to G4), or by working
+cases through the metal-only fix of release 1.3 with only the requirements, the interface and
+its section (M1 to M8), with its fix and the run that covers it. Coverage states the result of
+the latest bench run.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +195,43 @@ the run that covers it. Coverage states the result of the latest bench run.
      - minor
      - The views step writes the level's three values as plain ``set`` commands in place of the environment reads, and the section's constraints paragraph says that the hand-off carries them.
      - the view constraints of r24's hand-off begin with ``set engine_period 800``, ``set axi_budget 320`` and ``set stream_budget 360`` and read no environment variable (read, not run outside make). The check of the hand-off views runs under the values that make exports, so it cannot see this
+   * - M1 M1 of the fix
+     - Every V1 via added or removed at the NOR2, the AO21's input, the tie net's pins and the QN pins carries an M1 pad, but M1 is not among the frozen layers and the goals allow any shape on the five rerouted nets, so an M1 change would pass the frozen check while the section says that six layers change. The section also said that all five nets lie on M2 to M4 in release 1.2, although the NOR2's output net is new.
+     - minor
+     - The section says how M1 is judged: the mask list compares the merged M1 of the two streams and fails if M1 or any layer of the cells differs. The new net is named as new.
+     - ``make 1g25_eco1-mask-list`` in r29: ``M1 (19/0): 5 shapes added, 4 removed, same geometry``, masks V1 M2 V2 M3 V3 M4; the list fails on a changed base layer (shown on release 1.1's stream)
+   * - M2 fewest masks
+     - Four of the five nets keep all their loads but one. Keeping their old trees and redrawing only the stubs at the changed pins would need about V1, M2, V2 and M3, so V3 and M4 could stay as released. The section showed that six masks suffice, not that six are the fewest.
+     - minor
+     - The section says that six masks are what a reroute of whole nets needs, and that keeping the old trees could save V3 and M4 but was not tried, because the router can't extend a held tree. Listed as open.
+     - r29's mask list (six masks); the saving was not tried
+   * - M3 timing of the rerouted nets
+     - Rerouting the whole QN nets of IRQ_ENABLE[2] and of the request synchronizer changes the wire to every other load of those nets (read multiplexer, status logic, acknowledge register, scan inputs), but the section gave only the path through the NOR2, and the IRQ_ENABLE path through it did not exist in release 1.2.
+     - minor
+     - ``make 1g25_eco1-patch-paths`` reports the worst setup and hold through every rerouted net as well as through the NOR2, at SS and FF, and the section says so.
+     - r29: through the NOR2 +1663.3 ps setup at SS and +80.6 ps hold at FF; through the rerouted nets +1617.0 ps setup at SS and +30.1 ps hold at FF (a scan input); the sign-off's slack check passed in every mode and corner
+   * - M4 cases without a run
+     - The section named five kinds of run. It did not name a W1C of ROW on the arrival edge, MARK = TH-1 with ROW enabled and not, enabling later in the frame, enabling before and after the mark row after ``hresetn``, the next frame after an engine reset with no new write, or ``irq`` after a write of 0 on the arrival edge.
+     - minor
+     - The test patch adds phases to the ``registers``, ``reset_ahb`` and ``reset_engine`` runs: ROW not enabled across the event; ROW enabled later in the frame, after the event and before the mark row; enabled and then disabled before the mark row; DONE enabled alone at MARK = TH-1, and ROW and DONE of one beat read at the same edge; IRQ_ENABLE.ROW written to 1 and to 0 at the event's edge; ``hresetn`` alone with a re-enable as the first transfer, or none; the frame after an engine reset with nothing written again. Three cases have no run and stay open: a W1C of ROW at the event's edge, enabling after the mark row once ``hresetn`` has risen, and ``irq`` after a write of 0 at the edge with DONE not pending (their outcome is derived from the RTL only).
+     - r27: 12 of 12 runs BENCH PASS at ``782eb3a``, each new check seen to fail once on the 1.2 RTL or on a hand-made variant of the fix
+   * - M5 arrival edge
+     - Section Row mark lets the row event arrive at the third or the fourth ``hclk`` edge after the beat, so for a write of IRQ_ENABLE whose data phase ends at the third edge the event may meet the old value or the new one, and a testbench written from the interface could not know which.
+     - minor
+     - The interface specification says that the outcome of such a write is free.
+     - no run needed (the order is free); the bench checks a write against the edge it observes
+   * - M6 engine reset and ROW
+     - The row of section Where requests meet for the mark row's last beat and an engine reset said only that ROW may or may not be set, leaving out that it never sets while IRQ_ENABLE.ROW is 0.
+     - note
+     - The row says so.
+     - text corrected
+   * - M7 older software
+     - A release 1.0 driver that writes ones to the unused bits of IRQ_ENABLE enables ROW, and with the reset MARK of 0 reads 0x5 and gets ``irq`` after tile row 0. Software of release 1.1 or 1.2 that polls ROW with the interrupt masked never sees ROW from release 1.3 on.
+     - note
+     - The interface specification and the integration notes name both.
+     - text added
+   * - M8 fill
+     - If the fill meant metal fill on M2 to M4, holding it exactly would conflict with routing new wires through space it takes, and the routing session holds only nets.
+     - note
+     - The section says that the fill is the filler cells and that the flow draws no metal fill.
+     - r29: ``frozen`` base_layers (the same cells in the same places, fill included) 0 changes
