@@ -25,3 +25,7 @@ r23,d23bd91,route,9.2,0,5.2,0,0,,55387,grade with M8 and M9 straps at 1 um spaci
 r24,d23bd91,signoff,19.1,0,5.2,0,0,10557,55387,whole sign-off of the grade with --record at 19830ae: SIGNOFF PASS (28 checks); IR 1.77% at 122.17 mW; own checks passed; SLVT 7.6%; 65 spare islands
 r25,d23bd91,release,19.1,0,5.2,0,0,10557,55387,release of the three levels: make release on a clone of 8f3dd23: SIGNOFF PASS with --release on monviso (29) monviso_eco1 (31) and monviso_1g25 (29); 1.0 and 1.1 byte for byte; own checks 26 of 27 (the ECO level's floorplan check had no utilization; passed at 5155607)
 r26,d23bd91,release,,,,0,0,,,make release on a clone of f56595c (with the floorplan-check fix) at 14 sign-off threads: monviso and monviso_eco1 SIGNOFF PASS with --release and all 18 of their steps passed (the ECO floorplan check included); all three layouts byte for byte as r25; the grade's sign-off run was still running at the end of the session and did not finish
+r27,350a33b,function,,,,,,,,row interrupt tests of release 1.3 at 782eb3a: 12 of 12 runs pass; lines 100% and branches 99.1%; mutants of the sign-off's draw 30 of 30; seeds 1 to 3 caught 83.3% 96.7% 93.3% (seed 1 under the bar as on the grade); each new check fails once on the 1.2 RTL or a variant
+r28,c0b580f,function,,,,,,,,write-buffer wait under stream stalls: bound 12 cycles by the schedule (10 with TREADY at 1); seed 297 of the added bench reaches 12 and passes on data with the scoreboards; the sign-off's added bench runs seeds 1 to 4; the 1.3 patch sets the assertion to 12
+r29,c0b580f,route,19.1,0,5.2,0,0,10557,55387,metal-only fix of release 1.3: one NOR2 spare on the AO21's request input; 5 nets rerouted with every other wire held; layout sign-off 23 checks passed with frozen 17 of 17 and no cell changed; new path +1663.3 setup SS and +80.6 hold FF; masks V1 to M4
+r30,c0b580f,signoff,19.1,0,5.2,0,0,10557,55387,whole sign-off of monviso_1g25_eco1 with --record (figures landed in the sign-off record at eac256a): SIGNOFF PASS (30 checks); 122.17 mW; IR 1.77%; own checks on its layout passed
