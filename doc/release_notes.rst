@@ -21,7 +21,7 @@ are patches in ``eco/`` and ``grade/`` that make applies to copies of the source
    "1.0", "``monviso``", "1.1 GHz (909 ps)", "RTL to GDS", "48,371", "run r15, commit ``cc46180``"
    "1.1", "``monviso_eco1``", "1.1 GHz", "functional ECO on the 1.0 database (row-mark interrupt)", "48,827", "run r19, commit ``bce8511``"
    "1.2", "``monviso_1g25``", "1.25 GHz (800 ps)", "new base from RTL, with the function of 1.1", "55,387", "run r25, commit ``8f3dd23`` (one own check at ``5155607``)"
-   "1.3", "``monviso_1g25_eco1``", "1.25 GHz (800 ps)", "metal-only fix on the 1.2 database", "in progress", "not signed off"
+   "1.3", "``monviso_1g25_eco1``", "1.25 GHz (800 ps)", "metal-only fix on the 1.2 database", "55,525", "run r31, commit ``793ecbe``"
 
 A level is signed off only by SIGNOFF PASS of the sign-off command. ``make release`` refuses a
 checkout with local changes. We run it from a clone beside the project folder that holds the
@@ -294,10 +294,45 @@ Open in release 1.2:
   because the locked bench may not change to share it. The library and constraint header of
   ``flow/route.tcl`` still repeats that of ``flow/eco_route.tcl``.
 
-Release 1.3 (in progress)
-=========================
+Release 1.3
+===========
 
 Release 1.3 is a metal-only fix on the 1.25 GHz grade, the level ``monviso_1g25_eco1``. With
 it IRQ_STATUS.ROW sets only while IRQ_ENABLE.ROW is 1. The fix is an RTL patch on the grade's
-sources (``eco/row_irq_rtl.patch``), and the level's locked limits are the grade's, unchanged.
-It is not signed off yet.
+sources (``eco/row_irq_rtl.patch``), mapped onto one spare NOR2 by ``make 1g25_eco1-layout``
+(r29), and the level's locked limits are the grade's, unchanged. It was released by run r31
+(``runs/r31_release_1_3.rst``): one ``make release`` on a clean clone of ``793ecbe`` gave
+SIGNOFF PASS with the release bars on all four levels in 63 minutes, 36 of 36 steps, with the
+layouts of 1.0, 1.1 and 1.2 byte for byte as released (DEF and GDS of 1.3: ``482f01d4149e14f8``,
+``e3284f5638cb9d18``). Timing, power and IR equal release 1.2's; the new path has +1663.3 ps of
+setup slack at SS and +80.6 ps of hold at FF (r29). Frozen 17 of 17 with no change, no cell
+added, removed, moved or resized, 5 nets rerouted, masks V1, M2, V2, M3, V3 and M4 changed.
+
+Closed in release 1.3:
+
+* The lock of the level's limits; the plan's section "Release 1.3: metal-only fix" and its
+  review (M1 to M8); the RTL and test patches (r27); the write-buffer wait bound of 12 cycles
+  under stream stalls and the assertion patch that sets it (r28); the metal-only stage, the
+  sign-off configuration with its frozen table and goals, SIGNOFF PASS (r30, r31), the own checks
+  on its layout, the mask list in the hand-off and the integration notes' section.
+* The README shortened and these notes; CI in lanes side by side.
+
+Open in release 1.3:
+
+* Fewest masks (review M2): keeping the old trees could leave V3 and M4 as released; not tried.
+* Three cases of review M4 have no run: a W1C of ROW at the event's edge, enabling after the
+  mark row once ``hresetn`` has risen, and ``irq`` after a write of 0 at the edge with DONE not
+  pending.
+* Mutants of seeds 1 to 3 (r27) left survivors outside the changed logic with no better test;
+  seed 1 catches 83.3%, under the bar of 85%, on this level and on the grade. Survivor 5 (START
+  refused during an engine reset while BUSY is 1) is a real gap of the bench.
+* The write-buffer count's model and search are scratch scripts, not in the repository, and the
+  added bench's seeds 1 to 3 run the same frames in another order (r28).
+* The write-buffer wait assertion miss of releases 1.0 to 1.2 stays listed. The grade's
+  configuration keeps its released added-bench seeds 2 and 6, because with seeds 1 to 4 its
+  function check fails on that miss; release 1.3 runs seeds 1 to 4 under the bound of 12.
+* The hand-off session reads the database back from the DEF, so the LEF lists the supply pins
+  first and the models and SPEF differ from 1.2's by small amounts; the flow's clock report
+  reads a mean clk insertion of 309.2 ps at SS against 304.8 ps (r29).
+* The rtl check rests 5 of 45,353 compare points on 20,000 random cycles.
+* The open items of release 1.2 other than the untried spare cells still hold.

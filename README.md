@@ -17,30 +17,32 @@ frame and starts it. The block is flat in ASAP7 with 11 SRAM macros.
   run r25 at commit `8f3dd23`, with one own check passed at `5155607`. A whole `make release`
   at `bc070dc` passed 27 of 27 steps.
 - **1.3** (`monviso_1g25_eco1`, a metal-only fix on the 1.2 database, so that IRQ_STATUS.ROW
-  sets only while IRQ_ENABLE.ROW is 1): in progress, not signed off.
+  sets only while IRQ_ENABLE.ROW is 1): signed off by run r31, one `make release` at commit
+  `793ecbe` that gave SIGNOFF PASS on all four levels with 1.0 to 1.2 byte for byte. One spare
+  NOR2, 5 nets rerouted, masks V1, M2, V2, M3, V3 and M4 changed (mask list in the package).
 
 Releases 1.0 and 1.1 stay as released, and `make` rebuilds their layouts byte for byte (r21,
 r25). Every release's sign-off, figures, closed items and open items are in
 `doc/release_notes.rst`, and the run table and run records in `runs/`.
 
-| Target (the specification's) | Limit 1.0 and 1.1 / 1.2 | 1.0 (r15, r19, r25) | 1.1 (r19, r25) | 1.2 (r24, r25) | 1.3 |
+| Target (the specification's) | Limit 1.0 and 1.1 / 1.2 | 1.0 (r15, r19, r25) | 1.1 (r19, r25) | 1.2 (r24, r25) | 1.3 (r29, r31) |
 |---|---|---|---|---|---|
-| Engine clock, setup at SS | 909 ps / 800 ps | +23.3 ps (func), +532.9 ps (shift) | +23.3 ps, +531.7 ps | +19.1 ps, +480.6 ps | in progress |
-| Hold at FF and SS | >= 0 | +6.4 ps at FF, +16.7 ps at SS | +6.3 ps, +17.0 ps | +5.2 ps, +26.8 ps | in progress |
-| Setup / hold uncertainty, OCV | 27 ps / 8 ps, 5% | in both SDC files, held by sign-off's sdc check | same | same | in progress |
-| AXI4 read in and out | 360 ps / 320 ps | met | met | met | in progress |
-| Stream outputs, TREADY | 410 and 360 ps / 360 and 320 ps | met; port skew 16.1 ps | met; 16.0 ps | met; 12.0 ps | in progress |
-| AHB-Lite | 1,000 ps | met | met | met | in progress |
-| Throughput | one tile per 512 cycles | 512.0 (bench `tile_cycles`) | 512.0 | 512.0, 5 Gpixel/s | in progress |
-| SLVT share | at most 32% of cells | 8.5% (own check) | 8.6% | 7.6% | in progress |
-| Signal routing | M1 to M7, M8/M9 power only | signals on M2 to M7, no router violation | M8, M9, V8 unchanged (frozen check) | signals on M2 to M7, no router violation | in progress |
-| Static IR drop at the workload | 2.4% (3% at 1.25 times) | 1.98% at 101.68 mW | 1.99% at 101.75 mW | 1.77% at 122.17 mW | in progress |
-| Starting utilization | 53% / the 1.0 outline | 52.4% of the placeable area (68.6% with macros) | 68.7% with macros | 59.1% (72.5% with macros) | in progress |
-| Outline | about 1.4:1, at most 33,862 um2 | 217.728 x 155.520 um (1.40:1, 33,861 um2) | unchanged | unchanged | in progress |
-| DRC / LVS | kit deck, no class of error beyond a stock block's | 0 judged markers / pass | 0 / pass | 0 / pass | in progress |
-| Coverage / mutants | 90% / 85% and 70% | 100% and 99.1% / 100% and 90% (control) | same | 100% and 99.1% / 100% and 90% (85% by the locked bench alone) | in progress |
-| ECO size | 400 added, 100 removed, 1,200 nets | | 360, 78, 939 | | in progress |
-| Cells | 102,000 (locked ceiling) | 48,371 | 48,827 | 55,387 | in progress |
+| Engine clock, setup at SS | 909 ps / 800 ps | +23.3 ps (func), +532.9 ps (shift) | +23.3 ps, +531.7 ps | +19.1 ps, +480.6 ps | +19.1 ps, +480.6 ps; new path +1663.3 ps (r29) |
+| Hold at FF and SS | >= 0 | +6.4 ps at FF, +16.7 ps at SS | +6.3 ps, +17.0 ps | +5.2 ps, +26.8 ps | +5.2 ps, +26.8 ps; new path +80.6 ps at FF (r29) |
+| Setup / hold uncertainty, OCV | 27 ps / 8 ps, 5% | in both SDC files, held by sign-off's sdc check | same | same | as 1.2 |
+| AXI4 read in and out | 360 ps / 320 ps | met | met | met | as 1.2 |
+| Stream outputs, TREADY | 410 and 360 ps / 360 and 320 ps | met; port skew 16.1 ps | met; 16.0 ps | met; 12.0 ps | as 1.2 |
+| AHB-Lite | 1,000 ps | met | met | met | as 1.2 |
+| Throughput | one tile per 512 cycles | 512.0 (bench `tile_cycles`) | 512.0 | 512.0, 5 Gpixel/s | as 1.2 |
+| SLVT share | at most 32% of cells | 8.5% (own check) | 8.6% | 7.6% | 7.6% |
+| Signal routing | M1 to M7, M8/M9 power only | signals on M2 to M7, no router violation | M8, M9, V8 unchanged (frozen check) | signals on M2 to M7, no router violation | as 1.2 |
+| Static IR drop at the workload | 2.4% (3% at 1.25 times) | 1.98% at 101.68 mW | 1.99% at 101.75 mW | 1.77% at 122.17 mW | 1.77% at 122.17 mW |
+| Starting utilization | 53% / the 1.0 outline | 52.4% of the placeable area (68.6% with macros) | 68.7% with macros | 59.1% (72.5% with macros) | as 1.2 |
+| Outline | about 1.4:1, at most 33,862 um2 | 217.728 x 155.520 um (1.40:1, 33,861 um2) | unchanged | unchanged | as 1.2 |
+| DRC / LVS | kit deck, no class of error beyond a stock block's | 0 judged markers / pass | 0 / pass | 0 / pass | 0 / pass |
+| Coverage / mutants | 90% / 85% and 70% | 100% and 99.1% / 100% and 90% (control) | same | 100% and 99.1% / 100% and 90% (85% by the locked bench alone) | 100% and 99.1% / 100% and 85% (control) |
+| ECO size | 400 added, 100 removed, 1,200 nets | | 360, 78, 939 | | 0 cells added, removed, moved or resized; 5 nets rerouted |
+| Cells | 102,000 (locked ceiling) | 48,371 | 48,827 | 55,387 | 55,525 (synthesis of the patched copy); placed as 1.2 |
 
 ## Building and testing
 
@@ -54,8 +56,9 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 sign-off command's function checks, the bench with its internal scoreboards, the four-state
 check on the RTL, the function and early checks of the patched levels, the layout through
 placement, equivalence, the early sign-off and the floorplan and scan check, and ends with a
-pass and fail count. On a clean clone of `9195f06` with an empty HOME, `.ci/run` passed its 11
-steps in 26 minutes 41 seconds, with a whole sign-off running beside it.
+pass and fail count. Its 13 steps run in lanes side by side. On an idle machine, a clean clone
+of `462991d` with an empty HOME ran `.ci/run` in 8 minutes 52 seconds with 12 of 13 steps
+passed (the grade's function check failed on the added bench's seeds, since set back).
 
 `make signoff` rebuilds every level from a clean checkout, runs its whole sign-off, collects
 its hand-off package with `MANIFEST.txt` (`build/handoff/`, or `handoff/` in the level's
