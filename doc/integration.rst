@@ -906,3 +906,21 @@ The spare NOR2 taken is ``spare_38_gate1`` at about (45.1, 96.9) um, and the new
 from the row request synchronizer and the IRQ_ENABLE register through it into the status bit,
 within ``hclk``. The view check passed on the release 1.3 models (``make 1g25_eco1-check-views``,
 r29).
+
+The package of release 1.3 (``build/1g25_eco1/handoff/``, made by the release run r31 at
+``793ecbe``) holds the same files as release 1.2's and ``mask_list.rst``. Its main files:
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   "File", "Size (bytes)", "sha256, first 16 digits"
+   "``monviso.gds``", "117,391,978", "``e3284f5638cb9d18``"
+   "``monviso.lef``", "68,276", "``ac113ef6a77b5ee7``"
+   "``monviso.v``", "22,604,135", "``59aa6d465a9541c4``"
+   "``monviso.sdc``", "178,267", "``2cc845a66d04e3b7``"
+   "``monviso_slow.lib``", "914,073", "``b3ef974a17fa1cc3``"
+   "``monviso_fast.lib``", "931,162", "``3859acf12b797046``"
+   "``scan_chains.txt``", "1,263,104", "``38e78f47d016eb6c``"
+   "``mask_list.rst``", "3,549", "``c37c0682a96ff3cb``"
+
