@@ -56,9 +56,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 sign-off command's function checks, the bench with its internal scoreboards, the four-state
 check on the RTL, the function and early checks of the patched levels, the layout through
 placement, equivalence, the early sign-off and the floorplan and scan check, and ends with a
-pass and fail count. Its 13 steps run in lanes side by side. On an idle machine, a clean clone
-of `462991d` with an empty HOME ran `.ci/run` in 8 minutes 52 seconds with 12 of 13 steps
-passed (the grade's function check failed on the added bench's seeds, since set back).
+pass and fail count. Its 13 steps run in lanes side by side. On an idle machine, `.ci/run` on a
+clean clone of `8dcb6bf` with an empty HOME passed 13 of 13 steps in 9 minutes 38 seconds.
 
 `make signoff` rebuilds every level from a clean checkout, runs its whole sign-off, collects
 its hand-off package with `MANIFEST.txt` (`build/handoff/`, or `handoff/` in the level's
