@@ -1282,3 +1282,116 @@ and three more seeds. The fix is proved twice: by the cone comparison when it is
 by the sign-off's equivalence of the final netlist to the RTL. The sign-off's frozen check
 compares the layout with the grade's DEF, and its goals allow no cell added, removed, moved or
 resized and at most the five nets that the stage reroutes.
+
+Release 1.4: power recovery
+===========================
+
+Release 1.4 lowers the power of the 1.25 GHz grade on the sign-off's workload from 122.17 mW to
+at most 116.0 mW, with the function of release 1.3 cycle for cycle at the ports. The clock of
+800 ps, the port budgets, the outline, the pin order, the grid's limits and the spare islands
+stay as they are. The level is ``monviso_1g25_lp``, a new base from RTL through the same flow
+as the grade. Its RTL change is ``lp/rtl.patch``, which make applies after the patches of
+releases 1.1 to 1.3, and its bench is the locked bench with the test patches of releases 1.1
+and 1.3 and the added benches.
+
+Of the 122.17 mW, 46.6 mW are the specification's macro figures, which no implementation
+changes, so the 6.2 mW to save are 8% of the 75.6 mW that the design controls. Run r34 breaks
+the power down by unit and by kind, and each measure below answers a line of it.
+
+Measures
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 12
+
+   * - Measure
+     - Cause in the breakdown (r34)
+     - Expected saving
+   * - Clock gate in front of each line store, enabled by its registered chip enable
+     - The stores' clocks run every cycle, and the SRAM model charges 1.345 pJ on every clock
+       edge whether the macro is enabled or not. The stores are enabled in 40 of 512 cycles,
+       so 92% of their 6.73 mW of clock power is idle.
+     - 6.2 mW
+   * - Clock gate in front of the fetch buffer, enabled by its chip enable
+     - The buffer is enabled in 160 of 512 cycles (32 writes of two beats, 128 block reads), and
+       its clock runs in all of them.
+     - 2.3 mW
+   * - Clock gates on the fetch unit's burst state and on each half of the write word
+     - About 520 flops of the fetch path (write word, read data, burst addresses) are clocked
+       every cycle and change in 64 beats and eight bursts a tile (0.76 mW).
+     - 0.6 mW
+   * - Clock gate on each lane's kernel copy, and on the engine's shadow registers
+     - The 431 flops of the lanes' kernel copies and the 108 of the engine's kernel hold their
+       value for the whole frame, clocked every cycle at about 1.5 uW each (0.83 mW).
+     - 0.6 mW
+   * - Power recovery after the tree (stage ``power``)
+     - Combinational cells draw 14.33 mW, two thirds in the lanes, and many lie on paths with
+       spare slack after the tree.
+     - 0.3 mW, judged at placement
+
+The measures add up to about 10 mW. New clock gates and the leaf buffers behind them draw a
+little, and a stopped branch saves the switching of its leaf wires as well, which the table
+leaves out on both sides.
+
+Budget
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 16
+
+   * - Part
+     - 1.3 (r34)
+     - 1.4 budget
+   * - Specification's macro figures
+     - 46.60 mW
+     - 46.60 mW
+   * - SRAMs' own Liberty power
+     - 31.52 mW
+     - 23.0 mW
+   * - Standard cells, clock tree included
+     - 44.05 mW
+     - 43.0 mW
+   * - Total
+     - 122.17 mW
+     - 112.6 mW
+
+The budget leaves 3.4 mW below the goal of 116.0 mW, for the new gates, for the routed wires
+and for the spread between the placement estimate and the routed design.
+
+Judged and not taken
+--------------------
+
+* **Window banks.** Their clocks already stop with their enables, and they are enabled in 362
+  of 512 cycles for the five row reads and the one row write that each cycle needs. Fewer
+  accesses would take wider words or a new bank order, a change of the architecture that the
+  saving does not justify here.
+* **Lane registers and operand isolation.** The lanes hold 6,364 of the 14,639 flops and
+  two thirds of the combinational power, but on the workload they work in every cycle of the
+  tile, so neither a gate nor isolation of their inputs stops anything. The lane gate now stops
+  the lanes between frames as well, which the workload does not measure.
+* **A clock tree built for power.** 4.64 mW of the tree's 7.23 mW lies in the lanes' gated
+  branches, which run every cycle. Most of it is switching of the flops' clock pins and leaf
+  wires, which larger clusters and fewer buffers do not change, while the skew that the port
+  registers need binds the cluster size. We keep the grade's tree settings. The new SRAM gates
+  drive their macro alone and the tree step hangs them as it hangs the bank gates.
+
+Clock gates and scan
+--------------------
+
+Every new gate is an instance of ``clock_gate`` with ``scan_en`` on its test enable, so every
+register and every SRAM is clocked in shift, as the grade's gates are. Each enable covers every
+cycle in which its registers or its macro take a new value, so the function at the ports is
+unchanged. The SRAM gates take the macro's own chip enable, which is a register or logic of
+registers one cycle ahead, so the gate's latch sees a settled enable in the low phase.
+
+Verification
+------------
+
+The level runs the locked bench with the test patches of releases 1.1 and 1.3 and the added
+benches, and the sign-off's coverage and mutants on the patched RTL. The function is shown
+equal to release 1.3's by the same bench, reference model and scoreboards on both, and by the
+same tile cycle count. The four-state check runs with the new gates, and the gate-level runs
+and equivalence on the final netlist. Each measure is judged at placement with the power
+script, and a measure that saves nothing is dropped before routing.
