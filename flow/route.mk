@@ -37,13 +37,35 @@ $(CTS_ODB): $(PNR_DIR)/4_cts.sha256
 	    --log $(PNR_LOGS)/4_cts_clock.log > $(PNR_REPORTS)/4_cts_clock.txt
 	cat $(PNR_REPORTS)/4_cts_clock.txt
 
+# POWER RECOVERY
+# A level that sets POWER_RECOVERY_PERCENT downsizes cells with spare slack after the tree, as a
+# stage of its own, and routes from its checkpoint
+POWER_ODB := $(PNR_DIR)/4_power.odb
+POWER_SETUP_MARGIN_PS ?= 30
+ROUTE_INPUT := $(if $(POWER_RECOVERY_PERCENT),$(POWER_ODB),$(CTS_ODB))
+
+.PHONY: power
+power: $(POWER_ODB)
+
+$(PNR_DIR)/4_power.sha256: $(CTS_ODB) FORCE
+	$(call write_stamp,sha256sum $(CTS_ODB) flow/power.tcl flow/corners.tcl $(FUNC_SDC); \
+	    echo $(LEVEL_VARS) $(POWER_RECOVERY_PERCENT) $(POWER_SETUP_MARGIN_PS))
+
+$(POWER_ODB): $(PNR_DIR)/4_power.sha256
+	@test -n "$(POWER_RECOVERY_PERCENT)" || { echo "level $(LEVEL) has no power recovery stage" >&2; exit 1; }
+	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
+	$(ROUTE_ENV) ODB_IN=$(CTS_ODB) ODB_OUT=$@ POWER_RECOVERY_PERCENT=$(POWER_RECOVERY_PERCENT) \
+	    POWER_SETUP_MARGIN_PS=$(POWER_SETUP_MARGIN_PS) $(PNR_BATCH) flow/power.tcl > $(PNR_LOGS)/4_power.log 2>&1 \
+	    || { tail -n 20 $(PNR_LOGS)/4_power.log; exit 1; }
+	grep -h "^POWER \|^worst slack\|^tns" $(PNR_LOGS)/4_power.log
+
 # ROUTING AND FILL
-$(PNR_DIR)/6_final.sha256: $(CTS_ODB) FORCE
-	$(call write_stamp,sha256sum $(CTS_ODB) flow/route.tcl flow/corners.tcl $(FUNC_SDC) scripts/clock_report.py; echo $(LEVEL_VARS))
+$(PNR_DIR)/6_final.sha256: $(ROUTE_INPUT) FORCE
+	$(call write_stamp,sha256sum $(ROUTE_INPUT) flow/route.tcl flow/corners.tcl $(FUNC_SDC) scripts/clock_report.py; echo $(LEVEL_VARS))
 
 $(FINAL_ODB): $(PNR_DIR)/6_final.sha256
 	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
-	$(ROUTE_ENV) ODB_IN=$(CTS_ODB) ROUTE_ODB=$(ROUTE_ODB) ODB_OUT=$@ $(PNR_BATCH) flow/route.tcl > $(PNR_LOGS)/5_route.log 2>&1 \
+	$(ROUTE_ENV) ODB_IN=$(ROUTE_INPUT) ROUTE_ODB=$(ROUTE_ODB) ODB_OUT=$@ $(PNR_BATCH) flow/route.tcl > $(PNR_LOGS)/5_route.log 2>&1 \
 	    || { tail -n 20 $(PNR_LOGS)/5_route.log; exit 1; }
 	grep -h "^ROUTE " $(PNR_LOGS)/5_route.log
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/clock_report.py --tool "$(PNR_BATCH)" --odb $@ --sdc $(FUNC_SDC) \
