@@ -149,3 +149,25 @@ endpoints: $(ENDPOINT_ODB)
 	python3 scripts/endpoint_classes.py $(PNR_REPORTS)/endpoints.txt --below 40
 
 .PHONY: endpoints
+
+# POWER ESTIMATE OF A CHECKPOINT
+# The workload's activity on a checkpoint's netlist comes from the sign-off's power check, run on
+# the checkpoint's DEF (-D stage=NAME). Before routing that check stops at extraction, after its
+# activity is written, so only a missing activity file fails here. The estimate is the typical
+# corner's power with placement parasitics, by unit and kind.
+POWER_STAGE ?= 2_place
+POWER_RUN := $(BUILD)/signoff/$(LEVEL)_$(POWER_STAGE)_power
+POWER_ESTIMATE := $(PNR_DIR)/power_$(POWER_STAGE)
+
+power-estimate: $(PNR_DIR)/$(POWER_STAGE).odb
+	-signoff run $(SIGNOFF_CONFIG) -D stage=$(POWER_STAGE) --only power --out $(POWER_RUN) -j 4 > $(POWER_RUN).log 2>&1
+	@test -s $(POWER_RUN)/activity/activity.tcl || { tail -n 20 $(POWER_RUN).log; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(FUNC_SDC) ODB_IN=$< POWER_OUT=$(POWER_ESTIMATE) \
+	    ACTIVITY_FILE=$(POWER_RUN)/activity/activity.tcl CLOCK_TREE_BUILT=$(if $(filter 1_% 2_%,$(POWER_STAGE)),0,1) \
+	    $(PNR_BATCH) flow/power_estimate.tcl > $(PNR_LOGS)/power_$(POWER_STAGE).log 2>&1 \
+	    || { tail -n 20 $(PNR_LOGS)/power_$(POWER_STAGE).log; exit 1; }
+	grep -h "^POWER" $(PNR_LOGS)/power_$(POWER_STAGE).log
+	python3 scripts/power_breakdown.py --estimate $(POWER_ESTIMATE) --activity $(POWER_RUN)/activity/activity.tcl \
+	    --config $(SIGNOFF_CONFIG) --def $(PNR_DIR)/$(POWER_STAGE).def --out $(POWER_ESTIMATE)/breakdown.txt
+
+.PHONY: power-estimate

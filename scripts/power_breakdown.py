@@ -131,12 +131,19 @@ def unit_of(name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--run", required=True, help="output folder of a sign-off run with the power check")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--run", help="output folder of a sign-off run with the power check")
+    source.add_argument("--estimate", help="output folder of flow/power_estimate.tcl, with --activity")
+    parser.add_argument("--activity", help="the workload activity that the estimate used")
     parser.add_argument("--def", dest="def_file", required=True, help="the DEF that the run judged")
     parser.add_argument("--config", required=True, help="the run's sign-off configuration")
     parser.add_argument("--out", help="write the tables here as well")
     args = parser.parse_args()
-    run = Path(args.run)
+    run = Path(args.run or args.estimate)
+    if args.estimate and not args.activity:
+        raise SystemExit("power_breakdown: an estimate needs --activity")
+    activity_file = Path(args.activity) if args.estimate else run / "activity" / "activity.tcl"
+    instance_file = run / "instances.tsv" if args.estimate else run / "power" / "instances.tsv"
 
     # FIXED MACRO FIGURES
     macro_mw = {}
@@ -148,7 +155,7 @@ def main():
 
     # INSTANCES
     instances = []
-    with open(run / "power" / "instances.tsv") as handle:
+    with open(instance_file) as handle:
         header = handle.readline().rstrip("\n").split("\t")
         if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
             raise SystemExit(f"power_breakdown: unexpected header {header}")
@@ -195,17 +202,19 @@ def main():
             unit_row[kind] += value
 
     # TOTAL AGAINST THE SIGN-OFF'S FIGURE
-    report = json.loads((run / "report.json").read_text())
-    figures = report.get("figures", {})
+    total = sum(sum(row.values()) for row in table.values())
+    if args.estimate:
+        figures = {"power_mw": total}
+    else:
+        figures = json.loads((run / "report.json").read_text()).get("figures", {})
     if "power_mw" not in figures:
         raise SystemExit(f"power_breakdown: no power_mw in {run / 'report.json'}")
-    total = sum(sum(row.values()) for row in table.values())
     if abs(total - figures["power_mw"]) > 0.01:
         raise SystemExit(f"power_breakdown: units sum to {total:.3f} mW, the sign-off's power_mw is "
                          f"{figures['power_mw']:.3f}")
 
     # USEFUL CYCLES
-    activity = read_activity(run / "activity" / "activity.tcl")
+    activity = read_activity(activity_file)
     work = {}
     for unit, signals, low, combine, meaning in WORK_SIGNALS:
         missing = [signal for signal in signals if signal not in activity]
@@ -215,7 +224,8 @@ def main():
         work[unit] = (TILE_CYCLES * (1.0 - duty if low else duty), meaning)
 
     # TABLES
-    lines = [f"Power by unit in mW, from {run} (power_mw {figures['power_mw']:.2f})", ""]
+    kind = "estimate" if args.estimate else "sign-off run"
+    lines = [f"Power by unit in mW, {kind} {run} (power_mw {figures['power_mw']:.2f})", ""]
     short = ["tree", "gates", "reg int", "reg sw", "comb int", "comb sw", "leak", "ram acc", "ram fig"]
     lines.append(f"{'unit':24}" + "".join(f"{name:>9}" for name in short) + f"{'total':>9}  work in 512 cycles")
     order = sorted(table, key=lambda unit: -sum(table[unit].values()))
@@ -226,7 +236,7 @@ def main():
     sums = {kind: sum(table[unit][kind] for unit in table) for kind in KINDS}
     lines.append(f"{'total':24}" + "".join(f"{sums[kind]:9.2f}" for kind in KINDS) + f"{total:9.2f}")
     lines.append("")
-    lines.append("Sign-off figures: " + ", ".join(f"{key} {value:.2f}" for key, value in sorted(figures.items())
+    lines.append(("Figures: " if args.estimate else "Sign-off figures: ") + ", ".join(f"{key} {value:.2f}" for key, value in sorted(figures.items())
                                                   if key.endswith("_mw")))
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
