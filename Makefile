@@ -129,11 +129,11 @@ eco1-clock: eco1-clock-final
 # CONTINUOUS INTEGRATION
 # The steps run in lanes side by side, and each step runs even after another has failed. The
 # steps that read the layout's checkpoint count as failed, without a run, once the layout fails.
-# The summary at the end counts the steps.
+# A sign-off step whose verdict is OPEN counts as open, not as passed, and fails nothing. The
+# summary at the end counts the steps passed, open and failed.
 SIGNOFF_THREADS := 8
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_EARLY_INPUT ?= $(NETLIST)
-CI_LOGS := $(BUILD)/ci_logs
 
 # CI lanes
 # A lane runs its steps one after another, and STEP:N gives the step's sign-off run N threads.
@@ -153,56 +153,30 @@ CI_LANE_TOP := ci-function:2
 CI_LANE_ECO1 := ci-eco1-function:3 ci-eco1-early:3
 CI_LANES_BESIDE := CI_LANE_1G25_ECO1 CI_LANE_GRADE
 CI_LANES_AFTER := CI_LANE_PLACED CI_LANE_TOP CI_LANE_ECO1
-CI_STEPS := $(foreach lane,CI_LANE_LAYOUT $(CI_LANES_AFTER) $(CI_LANES_BESIDE),\
-                $(foreach word,$($(lane)),$(firstword $(subst :, ,$(word)))))
 
-# Steps $(1) with the layout steps $(2), each line of the summary headed $(3), one at a time. A
-# step without a level's short name runs at the top level, whatever LEVEL the call was given.
+# Steps of the lanes $(3) with the layout steps $(1) and the steps $(2) that read the layout, each
+# result line headed $(4), the logs in $(BUILD)/$(5). A step without a level's short name runs at
+# the top level, whatever LEVEL the call was given.
 define run_steps
-	+@passed=0; failed=0; layout=passed; \
-	for step in $(1); do \
-	    if [ $$layout = failed ]; then echo "$(3) $$step: not run"; failed=$$((failed + 1)); continue; fi; \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory LEVEL=$(TOP) $$step; then result=passed; passed=$$((passed + 1)); \
-	    else result=failed; failed=$$((failed + 1)); case " $(2) " in *" $$step "*) layout=failed;; esac; fi; \
-	    echo "$(3) $$step: $$result in $$(($$(date +%s) - start)) s"; \
-	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	+@python3 scripts/run_steps.py --head $(4) --logs $(BUILD)/$(5) --layout "$(1)" --reads-layout "$(2)" $(3) \
+	    -- $(MAKE) --no-print-directory LEVEL=$(TOP)
 endef
 
-# Sign-off run with the options $(1) into the folder $(2). The verdict decides, because an OPEN
-# verdict exits 0 as well.
+# Sign-off run with the options $(1) into the folder $(2). The verdict decides, because OPEN and a
+# PARTIAL verdict with open checks exit 0 as well. Both fail here, and the step runner counts
+# such a step as open.
 define signoff_check
 	@mkdir -p $(dir $(2))
 	signoff run $(SIGNOFF_CONFIG) $(1) --out $(2) -j $(SIGNOFF_THREADS) > $(2).log 2>&1; \
 	    status=$$?; cat $(2).log; \
-	    test $$status -eq 0 && tail -n 1 $(2).log | grep -Eq '^SIGNOFF (PASS|PARTIAL)( |$$)'
+	    test $$status -eq 0 && tail -n 1 $(2).log | grep -E '^SIGNOFF (PASS|PARTIAL)( |$$)' | grep -Evq '[:;] open: '
 endef
 
-# Each step writes its own log in $(CI_LOGS) and its summary line beside it. The log is printed
-# when the step ends, only its last 40 lines if it failed, under a lock on the folder so that
-# the lanes' output stays apart.
+# Each step writes its own log in build/ci_logs, with summary.txt beside them. The log is printed
+# when the step ends, only its last 40 lines if it failed.
 ci:
-	+@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); begin=$$(date +%s); \
-	lane() { \
-	    for word; do \
-	        step=$${word%%:*}; threads=$${word#$$step}; log=$(CI_LOGS)/$$step.log; start=$$(date +%s); \
-	        case " $(CI_PLACED_STEPS) " in *" $$step "*) grep -q passed $(CI_LOGS)/$(CI_LAYOUT).result || { \
-	            echo "CI $$step: not run" | tee $(CI_LOGS)/$$step.result | flock $(CI_LOGS) cat; continue; };; esac; \
-	        if $(MAKE) --no-print-directory LEVEL=$(TOP) $${threads:+SIGNOFF_THREADS=$${threads#:}} $$step \
-	            > $$log 2>&1; then result=passed; show=cat; note=; \
-	        else result=failed; show="tail -n 40"; note=", the last lines of $$log"; fi; \
-	        echo "CI $$step: $$result in $$(($$(date +%s) - start)) s" > $(CI_LOGS)/$$step.result; \
-	        { echo "$$(cat $(CI_LOGS)/$$step.result)$$note"; $$show $$log; } | flock $(CI_LOGS) cat; \
-	    done; \
-	}; \
-	{ lane $(CI_LANE_LAYOUT); $(foreach lane,$(CI_LANES_AFTER),lane $($(lane)) &) wait; } & \
-	$(foreach lane,$(CI_LANES_BESIDE),lane $($(lane)) &) wait; \
-	for step in $(CI_STEPS); do cat $(CI_LOGS)/$$step.result 2>/dev/null || echo "CI $$step: no result"; done \
-	    > $(CI_LOGS)/summary.txt; \
-	passed=$$(grep -c ': passed' $(CI_LOGS)/summary.txt); failed=$$(($(words $(CI_STEPS)) - passed)); \
-	echo "CI summary"; cat $(CI_LOGS)/summary.txt; \
-	echo "$$passed passed, $$failed failed, in $$(($$(date +%s) - begin)) s"; test $$failed -eq 0
+	$(call run_steps,$(CI_LAYOUT),$(CI_PLACED_STEPS),--lane "$(CI_LANE_LAYOUT)" \
+	    $(foreach lane,$(CI_LANES_AFTER),--then "$($(lane))") $(foreach lane,$(CI_LANES_BESIDE),--lane "$($(lane))"),CI,ci_logs)
 
 ci-function: $(DESIGN)
 	$(call signoff_check,--only $(FUNCTION_CHECKS),$(BUILD)/signoff/ci_$(LEVEL)_function)
@@ -261,16 +235,18 @@ check-views: $(HANDOFF_VIEWS) $(FINAL_DEF)
 # SIGN-OFF
 # Level after level, the layout and its hand-off views are rebuilt first, then the sign-off run
 # writes to its default folder, the hand-off package takes the IR maps of that run, and the
-# project's own checks read the final layout. Only a PASS or PARTIAL verdict passes, because an
-# OPEN verdict exits 0 as well.
+# project's own checks read the final layout. Only a PASS or PARTIAL verdict passes. With the
+# release bars nothing may be open, so there an open sign-off step counts as failed.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_STEPS := signoff-layout signoff-run handoff-views scan-flush xcheck vt-share-final check-final clock-final \
                  check-views
 LEVEL_SIGNOFF_STEPS := $(foreach level,$(LEVELS),$(addprefix $(call level_prefix,$(level)),$(SIGNOFF_STEPS)))
 LEVEL_LAYOUT_STEPS := $(foreach level,$(LEVELS),$(call level_prefix,$(level))signoff-layout)
 
+# One lane, printed as it runs, with the logs in build/signoff_logs
 signoff:
-	$(call run_steps,$(LEVEL_SIGNOFF_STEPS),$(LEVEL_LAYOUT_STEPS),SIGNOFF)
+	$(call run_steps,$(LEVEL_LAYOUT_STEPS),$(LEVEL_SIGNOFF_STEPS),--lane "$(LEVEL_SIGNOFF_STEPS)" \
+	    $(if $(filter --release,$(SIGNOFF_OPTIONS)),--no-open),SIGNOFF,signoff_logs)
 
 signoff-layout: final handoff
 
