@@ -50,7 +50,7 @@ load_ff = 4
 [[extra_bench]]
 top = "monviso_buffer_tb"
 files = ["build/1g25/src/tb/monviso_reference_pkg.sv", "build/1g25/src/tb/ahb_master.sv", "build/1g25/src/tb/axi_memory.sv", "build/1g25/src/tb/stream_monitor.sv", "tb_grade/write_buffer_tb.sv"]
-plusargs = ["+seed=2 +period_ns=0.8", "+seed=6 +period_ns=0.8"]
+plusargs = ["+seed=1 +period_ns=0.8", "+seed=2 +period_ns=0.8", "+seed=3 +period_ns=0.8", "+seed=4 +period_ns=0.8"]
 
 # MACROS
 [[macro]]
