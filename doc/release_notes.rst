@@ -329,8 +329,10 @@ Open in release 1.3:
 * The write-buffer count's model and search are scratch scripts, not in the repository, and the
   added bench's seeds 1 to 3 run the same frames in another order (r28).
 * The write-buffer wait assertion miss of releases 1.0 to 1.2 stays listed. The grade's
-  configuration keeps its released added-bench seeds 2 and 6, because with seeds 1 to 4 its
-  function check fails on that miss; release 1.3 runs seeds 1 to 4 under the bound of 12.
+  sign-off runs the added bench with seeds 1 to 4, as release 1.3's does, and its coverage check
+  fails on that miss (seeds 1, 3 and 4 at 11 cycles against the bound of 10). The item is a row
+  of the sign-off's pending list, so CI counts the grade's function checks as open. At a release
+  only the design's own bench binds (r31), and no release run has been made with the row.
 * The hand-off session reads the database back from the DEF, so the LEF lists the supply pins
   first and the models and SPEF differ from 1.2's by small amounts; the flow's clock report
   reads a mean clk insertion of 309.2 ps at SS against 304.8 ps (r29).

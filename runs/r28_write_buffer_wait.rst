@@ -84,6 +84,17 @@ show (specification, section Release 1.2, Verification).
 Every run printed BENCH PASS and no scoreboard error. The locked bench's 12 runs of release 1.0
 with the script passed, with a longest wait of 10 cycles (``+test=workload``).
 
+In the sign-off the added bench's runs count for the coverage and mutants checks, not for the
+bench check. In the grade's function checks with seeds 1 to 4 (``make ci-1g25-function`` on the
+files of ``e09d1d7``) the coverage check fails, because its build keeps the RTL assertions and
+the runs of seeds 1, 3 and 4 stop on the wait assertion at 11 cycles. Its item names seed 1
+("write-buffer entry 3 waited 11 cycles"). The failure stands as the grade's listed miss, a row
+of the sign-off's pending list (item ``coverage:run``), so the grade's function checks end
+PARTIAL with coverage open, and CI counts that step as open. The mutants check passed with these
+seeds. Release 1.3's function checks pass them under the bound of 12 (CI at ``8dcb6bf``). At a
+release only the design's own bench binds, as in r31, and no release run has been made with the
+pending row.
+
 Fix
 ---
 
@@ -94,8 +105,9 @@ applies after the row interrupt patches. It changes only the limit that the asse
 Not run
 -------
 
-* No sign-off run of either level, so the mutants check has not run the new seeds. Seed 2, which
-  caught the age-order mutant at the grade's sign-off, is among them.
+* No sign-off run of either level in this run. The mutants check ran the new seeds later in the
+  function checks of both levels (release 1.3's in CI at ``8dcb6bf``). Seed 2, which caught the
+  age-order mutant at the grade's sign-off, is among them.
 * No synthesis or equivalence of the patched 1.3 copy.
 * The count's model and search are scratch scripts and are not in the repository.
 * The locked bench's runs on the 1.2 and 1.3 copies with the script, and a make target for the
