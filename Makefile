@@ -129,8 +129,8 @@ eco1-clock: eco1-clock-final
 # CONTINUOUS INTEGRATION
 # The steps run in lanes side by side, and each step runs even after another has failed. The
 # steps that read the layout's checkpoint count as failed, without a run, once the layout fails.
-# A sign-off step whose verdict is OPEN counts as open, not as passed, and fails nothing. The
-# summary at the end counts the steps passed, open and failed.
+# A sign-off step whose failures are all pending counts as open, not as passed, and fails
+# nothing. The summary at the end counts the steps passed, open and failed.
 SIGNOFF_THREADS := 8
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_EARLY_INPUT ?= $(NETLIST)
@@ -235,8 +235,8 @@ check-views: $(HANDOFF_VIEWS) $(FINAL_DEF)
 # SIGN-OFF
 # Level after level, the layout and its hand-off views are rebuilt first, then the sign-off run
 # writes to its default folder, the hand-off package takes the IR maps of that run, and the
-# project's own checks read the final layout. Only a PASS or PARTIAL verdict passes. With the
-# release bars nothing may be open, so there an open sign-off step counts as failed.
+# project's own checks read the final layout. Only PASS, or PARTIAL with nothing open, passes. With
+# the release bars nothing may be open, so there an open sign-off step counts as failed.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_STEPS := signoff-layout signoff-run handoff-views scan-flush xcheck vt-share-final check-final clock-final \
                  check-views
