@@ -89,7 +89,7 @@ include flow/handoff.mk
 
 .PHONY: synth equiv equiv-placed early count ci ci-function ci-layout ci-early FORCE
 .PHONY: release signoff signoff-layout signoff-run scan-flush xcheck xcheck-rtl vt-share-final check-final clock-final
-.PHONY: check-views bench-probes
+.PHONY: check-views bench-probes write-buffer-model
 
 .DELETE_ON_ERROR:
 
@@ -234,6 +234,11 @@ xcheck: $(FINAL_NETLIST)
 # model's pixels and the write buffer's order, drained block rows and the row schedule
 bench-probes: $(DESIGN)
 	python3 scripts/bench_probes.py --design $(DESIGN) --out $(CHECKS_DIR)/bench_probes --sim "$(SIM_RTL)"
+
+# The write buffer's cycle model against the RTL, word by word, on the runs of the level's added benches
+write-buffer-model: $(DESIGN)
+	python3 scripts/write_buffer_model.py check-rtl --design $(DESIGN) --config $(SIGNOFF_CONFIG) \
+	    --out $(CHECKS_DIR)/write_buffer_model --sim "$(SIM_RTL)" --period-ps $(CLK_PERIOD_PS)
 
 xcheck-rtl: $(DESIGN)
 	python3 scripts/xcheck.py --design $(DESIGN) --top $(TOP) --out $(CHECKS_DIR)/xcheck_rtl --sim "$(SIM_RTL)"
