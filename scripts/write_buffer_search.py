@@ -70,7 +70,8 @@ class Ready:
 
 
 def run_frame(width, height, ready, latency, ports, stall=None, horizon=None, start=None):
-    """Longest wait of one frame, with the cycle and bank of its first word. stall = (cycle,
+    """Longest wait of one frame, with the cycle, bank and stencil position of its first word,
+    and the longest count of cycles that a word lost with its bank free. stall = (cycle,
     length) holds TREADY low for length cycles from that cycle. start resumes a copied engine
     and fetch; horizon stops that many cycles after the stall."""
     if start is None:
@@ -79,7 +80,8 @@ def run_frame(width, height, ready, latency, ports, stall=None, horizon=None, st
     else:
         engine, fetch = copy.deepcopy(start)
     beats = 512 * width * height
-    longest = (-1, 0, 0, None)
+    longest = (-1, 0, 0, None, -1)
+    free_longest = -1
     end = FRAME_LIMIT if horizon is None else stall[0] + stall[1] + horizon
     while engine.beats_out < beats and engine.cycle < end:
         cycle = engine.cycle
@@ -87,12 +89,13 @@ def run_frame(width, height, ready, latency, ports, stall=None, horizon=None, st
         if stall and stall[0] <= cycle < stall[0] + stall[1]:
             tready = False
         place = (engine.tile_x, engine.tile_y, engine.row, engine.beat)
-        for bank, wait, _, _ in engine.step(tready, fetch.step(cycle, engine.fb_rows_freed)):
+        for bank, wait, free_wait, _ in engine.step(tready, fetch.step(cycle, engine.fb_rows_freed)):
+            free_longest = max(free_longest, free_wait)
             if wait > longest[0]:
                 longest = (wait, cycle, bank, place)
     if horizon is None and engine.beats_out < beats:
         raise RuntimeError(f"{width}x{height} frame not finished in {FRAME_LIMIT} cycles")
-    return longest, engine.cycle
+    return longest[:4] + (free_longest,), engine.cycle
 
 
 # SEARCHES
@@ -119,7 +122,8 @@ def burst_case(case):
     engine = model.Engine(width, height, ports=ports)
     fetch = Fetch(width * height * 8, latency)
     beats = 512 * width * height
-    best = (-1, 0, 0, None, None)
+    best = (-1, 0, 0, None, -1, None)
+    free_longest = -1
     always = Ready(0, 100, 1)
     while engine.beats_out < beats and engine.cycle < FRAME_LIMIT:
         cycle = engine.cycle
@@ -127,10 +131,11 @@ def burst_case(case):
         for length in lengths:
             longest, _ = run_frame(width, height, always, latency, ports, stall=(cycle, length), horizon=200,
                                    start=snapshot)
+            free_longest = max(free_longest, longest[4])
             if longest[0] > best[0]:
                 best = longest + ((cycle, length),)
         engine.step(True, fetch.step(cycle, engine.fb_rows_freed))
-    return case, best
+    return case, best[:4] + (free_longest, best[5])
 
 
 def describe(longest):
@@ -170,8 +175,10 @@ def main():
         row = table.setdefault((width, height), [-1, -1, -1])
         row[0] = max(row[0], longest[0])
     (width, height, latency, _), longest, cycles = steady_longest
+    steady_free = max(result[1][4] for result in steady)
     print(f"TREADY at 1, {len(steady)} frames (memory latency none, 4, 20 and 100 cycles): longest wait "
-          f"{longest[0]}, first in {width}x{height} tiles with latency {latency or 'none'}: {describe(longest)}")
+          f"{longest[0]}, first in {width}x{height} tiles with latency {latency or 'none'}: {describe(longest)}; "
+          f"passed over with its bank free at most {steady_free} times")
 
     # RANDOM TREADY
     cases = [(width, height, 1000 * index + 16 * width + height, args.ports) for width, height in sizes(args.sizes)
@@ -184,25 +191,30 @@ def main():
         row[1] = max(row[1], longest[0])
     random_longest = max(results, key=lambda result: result[2][0])
     (width, height, seed, _), (percent, run_max, latency), longest = random_longest
+    random_free = max(result[2][4] for result in results)
     print(f"random TREADY, {len(results)} frames: frames by longest wait "
           + ", ".join(f"{wait}: {count}" for wait, count in sorted(histogram.items())))
     print(f"  first with {longest[0]}: {width}x{height} tiles, seed {seed}, TREADY {percent}% in runs up to "
           f"{run_max}, memory latency {latency or 'none'}: {describe(longest)}")
+    print(f"  passed over with its bank free at most {random_free} times")
 
     # ONE TREADY BURST
     burst_longest = (-1,)
+    burst_free = -1
     bursts = pool.map(burst_case, [(width, height, None, args.ports, (1, 2, 3, 4))
                                    for width, height in sizes(args.burst_sizes)])
     for (width, height, _, _, _), best in bursts:
         table[(width, height)][2] = best[0]
+        burst_free = max(burst_free, best[4])
         if best[0] > burst_longest[0]:
             burst_longest = best + (width, height)
     if bursts:
-        stall, length = burst_longest[4]
-        width, height = burst_longest[5:]
+        stall, length = burst_longest[5]
+        width, height = burst_longest[6:]
         print(f"TREADY at 1 but one burst of 1 to 4 low cycles, at every cycle, {len(bursts)} frames: longest wait "
               f"{burst_longest[0]}, first in {width}x{height} tiles with TREADY low in cycles {stall} to "
-              f"{stall + length - 1}: {describe(burst_longest)}")
+              f"{stall + length - 1}: {describe(burst_longest)}; passed over with its bank free at most "
+              f"{burst_free} times")
     pool.close()
 
     print("longest wait by frame size (TREADY at 1 / random TREADY / one burst):")
