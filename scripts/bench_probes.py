@@ -3,17 +3,14 @@
 configuration, on the RTL with the internal scoreboards bound in."""
 
 import argparse
-import glob
 import json
 import re
-import shlex
-import subprocess
 import sys
 import time
-import tomllib
 from pathlib import Path
 
-PASS_LINE = re.compile(r"^BENCH PASS\b", re.M)
+from bench_runs import MODELS, PASS_LINE, benches, missing_files, model_files, run_name, simulate
+
 PROBE_LINE = re.compile(r"^probes: (\d+) bank writes, (\d+) bank reads, write buffer up to (\d+) words, "
                         r"(\d+) rows checked$", re.M)
 WAIT_LINE = re.compile(r"^probes: longest write-buffer wait (\d+) cycles, (\d+) words over (\d+) cycles(.*)$", re.M)
@@ -69,7 +66,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--probes", default="tb/monviso_probes.sv")
-    parser.add_argument("--models", nargs="+", default=["tb/macros/*.sv", "tb/cells/*.sv"])
+    parser.add_argument("--models", nargs="+", default=MODELS)
     parser.add_argument("--sim", required=True, help="simulator command with {filelist} and {top}")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
@@ -81,14 +78,11 @@ def main():
 
     # BENCHES
     design = json.loads(Path(args.design).read_text())
-    if args.extra_bench:
-        benches = tomllib.loads(Path(args.extra_bench).read_text()).get("extra_bench") or []
-    else:
-        benches = [design.get("bench") or {}]
-    if not benches or not all(bench.get("plusargs") and bench.get("files") and bench.get("top") for bench in benches):
+    runs = benches(design, args.extra_bench)
+    if not runs:
         print(f"FAIL {args.extra_bench or args.design} gives no bench top, files or runs")
         return 1
-    models = sorted({path for pattern in args.models for path in glob.glob(pattern)})
+    models = model_files(args.models)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
@@ -96,10 +90,10 @@ def main():
     failed = 0
     count = 0
     longest = (-1, "")
-    for bench in benches:
+    for bench in runs:
         top = bench["top"]
         files = models + design["files"] + bench["files"]
-        missing = [path for path in files + [args.probes] if not Path(path).is_file()]
+        missing = missing_files(files + [args.probes])
         if missing or not models:
             print(f"FAIL missing files: {', '.join(missing) or 'no model files'}")
             return 1
@@ -117,15 +111,9 @@ def main():
 
         for plusargs in args.plusargs or bench["plusargs"]:
             count += 1
-            name = re.sub(r"\W+", "_", f"{top} {plusargs}" if args.extra_bench else plusargs).strip("_")
-            command = shlex.split(args.sim.format(filelist=filelist, top=top)) + shlex.split(plusargs)
+            name = run_name(top, plusargs, bool(args.extra_bench))
             start = time.time()
-            try:
-                result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
-                text = result.stdout + result.stderr
-                status = result.returncode
-            except subprocess.TimeoutExpired:
-                text, status = "", "timeout"
+            text, status = simulate(args.sim, filelist, top, plusargs, args.timeout)
             (out / f"{name}.log").write_text(text)
             probe_lines = PROBE_LINE.findall(text)
             waits = WAIT_LINE.findall(text)
