@@ -89,7 +89,7 @@ include flow/handoff.mk
 
 .PHONY: synth equiv equiv-placed early count ci ci-function ci-layout ci-early FORCE
 .PHONY: release signoff signoff-layout signoff-run scan-flush xcheck xcheck-rtl vt-share-final check-final clock-final
-.PHONY: check-views bench-probes
+.PHONY: check-views bench-probes port-compare
 
 .DELETE_ON_ERROR:
 
@@ -234,6 +234,15 @@ xcheck: $(FINAL_NETLIST)
 # model's pixels and the write buffer's order, drained block rows and the row schedule
 bench-probes: $(DESIGN)
 	python3 scripts/bench_probes.py --design $(DESIGN) --out $(CHECKS_DIR)/bench_probes --sim "$(SIM_RTL)"
+
+# Every bench run on release 1.3's RTL and on the level's, with the top's ports compared at every
+# clock edge, because the bench's own checks pass a design that answers a cycle late
+PORT_REFERENCE := $(TOP)_1g25_eco1
+
+port-compare: $(DESIGN)
+	+@$(MAKE) --no-print-directory LEVEL=$(PORT_REFERENCE) source
+	python3 scripts/port_compare.py --reference $(call level_dir,$(PORT_REFERENCE))/design.json --design $(DESIGN) \
+	    --extra-bench signoff/$(PORT_REFERENCE).toml --out $(CHECKS_DIR)/port_compare --sim "$(SIM_RTL)"
 
 xcheck-rtl: $(DESIGN)
 	python3 scripts/xcheck.py --design $(DESIGN) --top $(TOP) --out $(CHECKS_DIR)/xcheck_rtl --sim "$(SIM_RTL)"
