@@ -31,3 +31,4 @@ r29,c0b580f,route,19.1,0,5.2,0,0,10557,55387,metal-only fix of release 1.3: one 
 r30,c0b580f,signoff,19.1,0,5.2,0,0,10557,55387,whole sign-off of monviso_1g25_eco1 with --record (figures landed in the sign-off record at eac256a): SIGNOFF PASS (30 checks); 122.17 mW; IR 1.77%; own checks on its layout passed
 r31,c0b580f,release,19.1,0,5.2,0,0,10557,55387,make release on a clone of 793ecbe at 14 sign-off threads: 36 of 36 steps in 63 minutes; SIGNOFF PASS with --release on monviso (29) monviso_eco1 (31) monviso_1g25 (29) monviso_1g25_eco1 (31); 1.0 to 1.2 byte for byte; 1.3 as r29
 r34,c0b580f,power,19.1,0,5.2,0,0,10557,55387,power check alone on the rebuilt 1.2 layout: 122.17 mW as released; breakdown by unit and kind (scripts/power_breakdown.py): line-store and fetch-buffer clocks run every cycle for 40 and 160 cycles of work a tile (6.2 and 2.3 mW of idle edges); lanes busy every cycle
+r35,c0b580f,function,,,,,,,,ports of the power patch draft (sha256 3154b45594f9803f) against release 1.3 by scripts/port_compare.py at fb1d4a9: 16 of 16 runs identical at every clk and hclk edge over 725656 clk cycles; a shadow gate one cycle late passes the bench yet differs at m_axi_arcache from clk cycle 112; release 1.2 differs first at s_ahb_hrdata in 4 runs
