@@ -4,7 +4,7 @@ BUILD := build
 # LEVEL
 # Each sign-off level has its configuration in signoff/LEVEL.toml and its flow settings in
 # flow/levels/LEVEL.mk. The top level builds in build/, a level TOP_NAME in build/NAME.
-LEVELS := $(TOP) $(TOP)_eco1 $(TOP)_1g25 $(TOP)_1g25_eco1
+LEVELS := $(TOP) $(TOP)_eco1 $(TOP)_1g25 $(TOP)_1g25_eco1 $(TOP)_1g25_lp
 LEVEL ?= $(TOP)
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error unknown level $(LEVEL), not one of $(LEVELS))
@@ -137,10 +137,10 @@ CI_EARLY_INPUT ?= $(NETLIST)
 
 # CI lanes
 # A lane runs its steps one after another, and STEP:N gives the step's sign-off run N threads.
-# The lanes keep within the 15 cores. Synthesis, the router and equivalence take 8 threads while
+# The lanes keep near the 15 cores. Synthesis, the router and equivalence take 8 threads while
 # the layout lane places, and the simulator takes 4. Two lanes start beside the layout, release
-# 1.3's with the RTL simulations first, and three more when the layout's equivalence has ended,
-# in the cores that it leaves. Release 1.3's function checks take longest, so its lane has 4
+# 1.3's with the RTL simulations first, and four more when the layout's equivalence has ended, in
+# the cores that it leaves. Release 1.3's function checks take longest, so its lane has 4
 # threads and the top level's function checks 2. The steps of a patched level stay in one lane,
 # because two makes of one level rewrite the same stamps.
 CI_LAYOUT := ci-layout
@@ -151,8 +151,9 @@ CI_LANE_GRADE := ci-1g25-function:3 ci-1g25-early:3
 CI_LANE_PLACED := ci-early:3 check_scan
 CI_LANE_TOP := ci-function:2
 CI_LANE_ECO1 := ci-eco1-function:3 ci-eco1-early:3
+CI_LANE_LP := ci-1g25_lp-function:3 ci-1g25_lp-early:3
 CI_LANES_BESIDE := CI_LANE_1G25_ECO1 CI_LANE_GRADE
-CI_LANES_AFTER := CI_LANE_PLACED CI_LANE_TOP CI_LANE_ECO1
+CI_LANES_AFTER := CI_LANE_PLACED CI_LANE_TOP CI_LANE_ECO1 CI_LANE_LP
 
 # Steps of the lanes $(3) with the layout steps $(1) and the steps $(2) that read the layout, each
 # result line headed $(4), the logs in $(BUILD)/$(5). A step without a level's short name runs at

@@ -1,0 +1,16 @@
+# SOURCES
+# The power recovery applies on top of release 1.3's patches, whose function it keeps
+PATCHES := eco/rtl.patch eco/tests.patch grade/rtl.patch eco/row_irq_rtl.patch eco/row_irq_tests.patch \
+           eco/write_buffer_wait.patch lp/rtl.patch
+
+# LAYOUT
+# The grade's outline, utilization, spare islands and grid, so that only the power measures differ
+LAYOUT := full
+CORE_UTILIZATION := 59
+PLACE_DENSITY := 0.62
+PLACE_REPAIR_SETUP := 1
+SPARES := 1
+
+# POWER GRID
+GRID_SETTINGS := UPPER_STRAP_SPACING=1.0 UPPER_GROUPS_PER_BUMP=4
+BUMPS_SOURCES := signoff/$(TOP)_1g25_bumps.toml
