@@ -7,7 +7,10 @@ PATCHES := eco/rtl.patch eco/tests.patch grade/rtl.patch eco/row_irq_rtl.patch e
 # The grade's outline, utilization, spare islands and grid, so that only the power measures differ
 LAYOUT := full
 CORE_UTILIZATION := 59
-PLACE_DENSITY := 0.62
+# The placer raises a density target below the cells' minimum of 0.693 to that minimum, which
+# left M2 one track short in eleven places of the line stores' read rows among the lane
+# pre-adds. At 0.70 global routing has no congested place; 0.72 left two (r36).
+PLACE_DENSITY := 0.70
 PLACE_REPAIR_SETUP := 1
 SPARES := 1
 
