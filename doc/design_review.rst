@@ -8,7 +8,8 @@ cases through the row-mark change of release 1.1 with only the requirements, the
 and the specification's ECO section (E1 to E9), or by working cases through the 1.25 GHz grade
 with only the requirements, the interface and the grade's section (G1 to G4), or by working
 cases through the metal-only fix of release 1.3 with only the requirements, the interface and
-its section (M1 to M8), with its fix and the run that covers it. Coverage states the result of
+its section (M1 to M8), or by working cases through the power recovery of release 1.4 with only
+the requirements and the plan (P1 to P5), with its fix and the run that covers it. Coverage states the result of
 the latest bench run.
 
 .. list-table::
@@ -235,3 +236,28 @@ the latest bench run.
      - note
      - The section says that the fill is the filler cells and that the flow draws no metal fill.
      - r29: ``frozen`` base_layers (the same cells in the same places, fill included) 0 changes
+   * - P1 gate enables and reset
+     - The section named no enable. A register group that resets synchronously but is clocked by a gate that opens only on its data events (a burst issue, say) would keep ARVALID high and a stale burst count through an engine reset, and would start as X after power-up.
+     - major
+     - Every new gate's enable is the register's own update condition, reset included (shadow registers: reset or capture; burst state: reset, frame start or issue). Groups without a reset (the write word) keep their old load condition. The plan lists the enables.
+     - Four-state check on the patched RTL and its synthesized netlist passed with the new gates; ``reset_engine`` and ``reset_ahb`` runs identical to release 1.3 at every port and edge (r35)
+   * - P2 kernel copies one edge late
+     - The lane copies load from the shadow kernel one edge after it. Clocked by the capture strobe itself, a copy would take the old kernel and stop, and the next frame would be filtered with the previous kernel.
+     - major
+     - Each lane sets a stale flag on a kernel load or reset and clocks its copy in the first active cycle while the flag is set, when the shadow kernel already holds the new value.
+     - The bench's frames change kernels between frames without a reset, and all runs are identical to release 1.3 at every port (r35); the faulty variant is run in r37
+   * - P3 cycle for cycle at the ports
+     - The scoreboards check data and order, and the tile figure is a mean, so a gate enable one cycle late could move every ARVALID by a cycle and pass every run.
+     - major
+     - ``make 1g25_lp-port-compare`` runs every bench run on release 1.3's RTL and the level's and compares every port at every ``clk`` and ``hclk`` edge.
+     - r35: 16 of 16 runs identical (725,656 ``clk`` cycles); a shadow gate one cycle late passes the bench and fails the compare at cycle 112 (ARCACHE)
+   * - P4 estimates
+     - 8.5 of the 10 mW rest on the SRAM views' clock-pin energy, a model without a datasheet, while the specification's macro figures already stand for the same macros. The section marked none of it as an estimate.
+     - minor
+     - The plan and the release notes mark the SRAM savings as estimates that rest on the views' Liberty power, and give the standard cells' saving apart.
+     - Text; r34 and the release record give the SRAM and cell parts separately
+   * - P5 recovery stage judged after the tree
+     - The power recovery stage runs after the tree, so it can't be judged at placement, and its margin was not stated.
+     - note
+     - It is judged at the tree against the tree's checkpoint, with a setup margin of 30 ps and then 10 ps.
+     - r36: the repair took its changes back at both margins (no cell changed), so the level does not use the stage

@@ -1328,11 +1328,41 @@ Measures
    * - Power recovery after the tree (stage ``power``)
      - Combinational cells draw 14.33 mW, two thirds in the lanes, and many lie on paths with
        spare slack after the tree.
-     - 0.3 mW, judged at placement
+     - 0.3 mW, judged at the tree
 
 The measures add up to about 10 mW. New clock gates and the leaf buffers behind them draw a
 little, and a stopped branch saves the switching of its leaf wires as well, which the table
-leaves out on both sides.
+leaves out on both sides. The SRAM savings rest on the clock-pin energy of the SRAM views, which
+have no datasheet behind them, so they are estimates, as the SRAM part of every power figure is.
+The standard cells' own saving is about 1.2 mW.
+
+The enables are the registers' own update conditions, reset included:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40
+
+   * - Gated group
+     - Enable
+   * - Line store ``s`` (macro clock)
+     - its registered chip enable ``store_ce[s]``
+   * - Fetch buffer (macro clock)
+     - its chip enable, the OR of the write and read enables
+   * - Fetch burst state and addresses
+     - engine reset, frame start or a burst issue
+   * - Write word, low and high half
+     - a beat taken with an even or an odd beat index
+   * - Engine shadow configuration
+     - engine reset or the capture of a start
+   * - Lane kernel copy
+     - an active lane cycle while the lane's stale flag is set; the flag sets on engine reset or
+       a kernel capture and clears in the next active cycle, so the copy loads after the shadow
+       kernel holds the new value
+
+Each measure was judged at placement with ``make power-estimate`` (the typical corner's power
+with placement parasitics and the workload's activity on the placed netlist) against the
+grade's placed design. Every measure saved power there (r36), and the recovery stage, judged at
+the tree, changed no cell and is left out of the level.
 
 Budget
 ------
