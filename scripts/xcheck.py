@@ -126,8 +126,9 @@ def netlist_sources(arguments, out):
 
 def rtl_sources(arguments):
     """RTL files of the design description, the macro models and the cell models."""
+    # Paths in a design description count from the project root, as the sign-off reads them.
     design = json.loads(Path(arguments.design).read_text())
-    root = Path(arguments.design).resolve().parent
+    root = REPOSITORY
     rtl = [root / name for name in design.get("files") or []]
     if not rtl:
         raise CheckError(f"{arguments.design} lists no RTL files")
