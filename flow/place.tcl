@@ -88,6 +88,11 @@ if {$::env(PLACE_STEP) eq "global"} {
 
   # A level may repair setup here as well, so that the placed slack counts the drive strengths
   # and fan-out buffers that synthesis leaves to layout.
+  # At 2 the input ports' buffers are dont_touch from here on, because the repair can remove one
+  # and leave the port on several gates, which sign-off's port buffer check fails.
+  if {$::env(PLACE_REPAIR_SETUP) == 2} {
+    set_dont_touch [get_cells input*]
+  }
   if {$::env(PLACE_REPAIR_SETUP)} {
     repair_timing -setup -setup_margin 0
   }
