@@ -11,7 +11,7 @@ CORE_UTILIZATION := 59
 # left M2 one track short in eleven places of the line stores' read rows among the lane
 # pre-adds. At 0.70 global routing has no congested place; 0.72 left two (r36).
 PLACE_DENSITY := 0.70
-# Setup repair at placement as on the grade, with the input ports' buffers kept (r37)
+# Setup repair at placement as on the grade, with the input ports' buffers kept (r36)
 PLACE_REPAIR_SETUP := 2
 SPARES := 1
 
