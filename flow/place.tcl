@@ -88,13 +88,24 @@ if {$::env(PLACE_STEP) eq "global"} {
 
   # A level may repair setup here as well, so that the placed slack counts the drive strengths
   # and fan-out buffers that synthesis leaves to layout.
-  # At 2 the input ports' buffers are dont_touch from here on, because the repair can remove one
-  # and leave the port on several gates, which sign-off's port buffer check fails.
-  if {$::env(PLACE_REPAIR_SETUP) == 2} {
-    set_dont_touch [get_cells input*]
-  }
   if {$::env(PLACE_REPAIR_SETUP)} {
     repair_timing -setup -setup_margin 0
+  }
+
+  # At 2, an input port that the repair left on several gates gets a buffer again, because
+  # sign-off fails a port without one. The clock ports are left to the tree.
+  if {$::env(PLACE_REPAIR_SETUP) == 2} {
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"
+          || [lsearch -exact {clk hclk} [$bterm getName]] >= 0 || [llength [$net getITerms]] < 2} {
+        continue
+      }
+      set name [string map {[ _ ] _} [$bterm getName]]
+      insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [$net getName] \
+        -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+      puts "PLACE input $name buffered again after the repair"
+    }
   }
 
   # DETAILED PLACEMENT

@@ -60,12 +60,15 @@ $(POWER_ODB): $(PNR_DIR)/4_power.sha256
 	grep -h "^POWER \|^worst slack\|^tns" $(PNR_LOGS)/4_power.log
 
 # ROUTING AND FILL
+ROUTE_OVERFLOW_LIMIT ?= 0
+
 $(PNR_DIR)/6_final.sha256: $(ROUTE_INPUT) FORCE
-	$(call write_stamp,sha256sum $(ROUTE_INPUT) flow/route.tcl flow/corners.tcl $(FUNC_SDC) scripts/clock_report.py; echo $(LEVEL_VARS))
+	$(call write_stamp,sha256sum $(ROUTE_INPUT) flow/route.tcl flow/corners.tcl $(FUNC_SDC) scripts/clock_report.py; \
+	    echo $(LEVEL_VARS) $(ROUTE_OVERFLOW_LIMIT))
 
 $(FINAL_ODB): $(PNR_DIR)/6_final.sha256
 	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
-	$(ROUTE_ENV) ODB_IN=$(ROUTE_INPUT) ROUTE_ODB=$(ROUTE_ODB) ODB_OUT=$@ $(PNR_BATCH) flow/route.tcl > $(PNR_LOGS)/5_route.log 2>&1 \
+	$(ROUTE_ENV) ODB_IN=$(ROUTE_INPUT) ROUTE_ODB=$(ROUTE_ODB) ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) ODB_OUT=$@ $(PNR_BATCH) flow/route.tcl > $(PNR_LOGS)/5_route.log 2>&1 \
 	    || { tail -n 20 $(PNR_LOGS)/5_route.log; exit 1; }
 	grep -h "^ROUTE " $(PNR_LOGS)/5_route.log
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/clock_report.py --tool "$(PNR_BATCH)" --odb $@ --sdc $(FUNC_SDC) \

@@ -40,8 +40,9 @@ global_route \
   -verbose
 
 # The congestion report lists each gcell whose use passes its adjusted capacity, and is written
-# only if there is one. Any entry stops the flow before the detailed router spends its time on a
-# route that can't close.
+# only if there is one. An entry stops the flow before the detailed router spends its time on a
+# route that can't close, unless the level lets a few through (ROUTE_OVERFLOW_LIMIT), whose
+# wires the detailed router and its check then judge.
 proc count_markers {file_name} {
   if {![file exists $file_name]} {
     return 0
@@ -53,7 +54,7 @@ proc count_markers {file_name} {
 }
 set overflow [count_markers $reports_dir/congestion.rpt]
 puts "ROUTE global route overflow markers $overflow"
-if {$overflow > 0} {
+if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
   error "global route ends with $overflow congested places, see $reports_dir/congestion.rpt"
 }
 

@@ -15,6 +15,12 @@ PLACE_DENSITY := 0.70
 PLACE_REPAIR_SETUP := 2
 SPARES := 1
 
+# ROUTING
+# Global routing leaves three places one track over their reserve at about (87, 105 to 116) um,
+# where the line stores' row logic meets the top-level wiring; the detailed router closes them
+# (r36)
+ROUTE_OVERFLOW_LIMIT := 3
+
 # POWER GRID
 GRID_SETTINGS := UPPER_STRAP_SPACING=1.0 UPPER_GROUPS_PER_BUMP=4
 BUMPS_SOURCES := signoff/$(TOP)_1g25_bumps.toml
