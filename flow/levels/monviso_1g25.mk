@@ -1,6 +1,6 @@
 # SOURCES
-# The grade's patch applies on top of those of release 1.1
-PATCHES := eco/rtl.patch eco/tests.patch grade/rtl.patch
+# The grade's patch applies on top of those of release 1.1, and the tests for mutant survivors last
+PATCHES := eco/rtl.patch eco/tests.patch grade/rtl.patch eco/survivor_tests.patch
 
 # LAYOUT
 # Setup is repaired at placement too, because the three-stage multiplier leaves x1 cells on the

@@ -1,6 +1,8 @@
 # SOURCES
-# The row interrupt fix applies on top of the grade's patches, which stay as released
-PATCHES := eco/rtl.patch eco/tests.patch grade/rtl.patch eco/row_irq_rtl.patch eco/row_irq_tests.patch eco/write_buffer_wait.patch
+# The row interrupt fix applies on top of the grade's patches, which stay as released, and the tests
+# for mutant survivors last
+PATCHES := eco/rtl.patch eco/tests.patch grade/rtl.patch eco/row_irq_rtl.patch eco/row_irq_tests.patch eco/write_buffer_wait.patch \
+           eco/survivor_tests.patch
 
 # LAYOUT
 # A metal-only change on the routed database of release 1.2: the fix is wired from the spare
