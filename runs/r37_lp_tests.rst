@@ -42,21 +42,30 @@ Mutant draws
 ------------
 
 We ran ``signoff run signoff/monviso_1g25_lp.toml --only lock,design,bench,coverage,mutants``
-with 4 jobs, once with the default draw and once with ``--seed 2``.
+with 4 jobs, with the default draw and with ``--seed 1``, ``2`` and ``3``. The draws with seeds
+1 and 2 ran at the same time, by a fault in our run script, so 8 jobs shared a loaded machine for
+13 minutes. A proof still undecided after its minute counts as a survivor, so that load may have
+left survivors that an idle machine would have proved equivalent. The draws before ran on the
+bench without ``lp/tests.patch`` and the one after with it.
 
 .. csv-table::
    :header-rows: 1
 
    "Draw", "All modules, caught", "Control, caught", "Survivors in the power patch's logic", "Time"
    "default", "30 of 30", "18 of 20", "none", "11 min 35 s"
+   "seed 1", "24 of 30 (fails the bar of 26)", "16 of 20", "3, lane ``active`` stuck at 1", "14 min 30 s"
    "seed 2", "29 of 30", "14 of 20", "93, ``rst`` inverted in the shadow gate's enable", "12 min 40 s"
 
 The other survivors are in logic that release 1.3 already had: 101 (``stencil_ctrl.sv:299``) and
 108 (``write_buffer.sv:90``) of the default draw, and 3 (``stencil_ctrl.sv:332``), 102
 (``recon_reader.sv:65``), 103 (``ahb_regs.sv:387``), 107 (``write_buffer.sv:90``), 108
-(``stencil_ctrl.sv:361``) and 109 (``fetch.sv:200``) of seed 2. They are not answered here. The
-sign-off notes 85.0% and 70.0% of control by the design's own bench alone, which is what binds
-at a release.
+(``stencil_ctrl.sv:361``) and 109 (``fetch.sv:200``) of seed 2, and 1 (``fetch.sv:259``), 5
+(``seam_store.sv:85``), 6 (``ahb_regs.sv:178``), 9 (``recon_reader.sv:60``), 21
+(``reset_sync.sv:28``), 90 (``recon_reader.sv:97``), 91 (``seam_store.sv:81``), 93
+(``recon_reader.sv:73``) and 95 (``fetch.sv:259``) of seed 1. They are not answered here. Seed 1
+fails the sign-off's bar of 26 of 30 over all modules, with its single new survivor among the
+six. By the design's own bench alone, which binds at a release, the sign-off notes 85.0%, 80.0%
+and 70.0% of control for the default draw and seeds 1 and 2.
 
 Shadow gate without its reset (seed 2, survivor 93)
 ---------------------------------------------------
@@ -83,13 +92,12 @@ The level with the test patch, against the mutant with the same bench, by the po
 The mutant failed the ``edges_w1``, ``edges_w2``, ``backpressure``, ``reset_engine``,
 ``reset_ahb`` and ``registers`` runs, each first at ``m_axi_arcache``.
 
-Power-only survivors (seeds 1 and 3)
-------------------------------------
+Survivors that only run a clock more (seeds 1 and 3)
+----------------------------------------------------
 
-These two survivors were reported from draws that we did not repeat (see below). The arguments
-rest on the RTL of ``stencil_lane.sv`` as patched.
+The arguments rest on the RTL of ``stencil_lane.sv`` as patched.
 
-*Lane ``active`` stuck at 1 (seed 1).* The data gate and the flag then see every cycle as
+*Lane ``active`` stuck at 1 (seed 1, survivor 3 at ``stencil_lane.sv:39``).* The data gate and the flag then see every cycle as
 active. This is more than a clock that runs more, because the pre-add, multiply, adder-tree and
 clamp registers now load in cycles where they hold no valid pixel, so their values do change.
 No output changes, for these reasons:
@@ -118,9 +126,7 @@ since, so ``lane_kernel`` is the same in every cycle. Only the copy's clock runs
 Not run
 -------
 
-* The draws with ``--seed 1`` and ``--seed 3`` were not run, for lack of time, so their
-  survivors are as reported from the RTL author's draws and were not seen by us.
-* No draw was repeated with ``lp/tests.patch``, so the table has no after column and the check's
+* The default draw and seeds 1 and 2 were not repeated with ``lp/tests.patch``, so the check's
   failure on mutant 93 was seen in the simulator of the port compare, not in the sign-off's own
   run of that mutant.
 * The bench's run time with the new check was not measured by the sign-off's bench step. The

@@ -33,4 +33,4 @@ r31,c0b580f,release,19.1,0,5.2,0,0,10557,55387,make release on a clone of 793ecb
 r33,c0b580f,function,,,,,,,,write-buffer model and wait search in the repository: the model equals the RTL word for word in 87 frames (wait 12 of seed 297 in frame 9 not 8); search of 1 to 4 by 1 to 4 tiles finds 12 under stalls and 10 with TREADY at 1 and no longer wait (a search not the exhaustive count of r28); new added bench whose seed draws its frames: seeds 1 to 4 pass in coverage at f6916d8 (25.6 s for all 20 runs)
 r34,c0b580f,power,19.1,0,5.2,0,0,10557,55387,power check alone on the rebuilt 1.2 layout: 122.17 mW as released; breakdown by unit and kind (scripts/power_breakdown.py): line-store and fetch-buffer clocks run every cycle for 40 and 160 cycles of work a tile (6.2 and 2.3 mW of idle edges); lanes busy every cycle
 r35,c0b580f,function,,,,,,,,ports of the power patch draft (sha256 3154b45594f9803f) against release 1.3 by scripts/port_compare.py at fb1d4a9: 16 of 16 runs identical at every clk and hclk edge over 725656 clk cycles; a shadow gate one cycle late passes the bench yet differs at m_axi_arcache from clk cycle 112; release 1.2 differs first at s_ahb_hrdata in 4 runs
-r37,605a083,function,,,,,,,,kernel copies and mutant draws of the power patch: copy gated by the capture strobe fails the bench and the port compare in 20 of 20 runs (first at m_axis_tdata clk cycle 1705); flag set on reset only fails 11 of 20; draws default 30/30 and 18/20 and seed 2 29/30 and 14/20; new-logic survivor 93 (shadow gate enable without reset) answered by lp/tests.patch (fails 6 of 20 runs on the mutant; level passes 20 of 20); seeds 1 and 3 argued not drawn
+r37,605a083,function,,,,,,,,kernel copies and mutant draws of the power patch: copy gated by the capture strobe fails the bench and the port compare in 20 of 20 runs (first at m_axis_tdata clk cycle 1705); flag set on reset only fails 11 of 20; draws default 30/30 and 18/20 and seed 2 29/30 and 14/20; new-logic survivor 93 (shadow gate enable without reset) answered by lp/tests.patch (fails 6 of 20 runs on the mutant; level passes 20 of 20); seed 1 drawn (24/30 fails the bar; its survivor 3 in new logic argued) at the same time as seed 2; seed 3 argued
