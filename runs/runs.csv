@@ -35,4 +35,4 @@ r34,c0b580f,power,19.1,0,5.2,0,0,10557,55387,power check alone on the rebuilt 1.
 r35,c0b580f,function,,,,,,,,ports of the power patch draft (sha256 3154b45594f9803f) against release 1.3 by scripts/port_compare.py at fb1d4a9: 16 of 16 runs identical at every clk and hclk edge over 725656 clk cycles; a shadow gate one cycle late passes the bench yet differs at m_axi_arcache from clk cycle 112; release 1.2 differs first at s_ahb_hrdata in 4 runs
 r36,c65e626,route,9.6,0,6.3,0,0,,55575,release 1.4 level: measures judged at placement 118.34 to 107.89 mW (estimate with placement parasitics); power recovery stage changed no cell (left out); density 0.62 raised to 0.693 gave 16 congested places on global routes; 0.70 routed clean
 r37,605a083,function,,,,,,,,kernel copies and mutant draws of the power patch: copy gated by the capture strobe fails the bench and the port compare in 20 of 20 runs (first at m_axis_tdata clk cycle 1705); flag set on reset only fails 11 of 20; draws default 30/30 and 18/20 and seed 2 29/30 and 14/20; new-logic survivor 93 (shadow gate enable without reset) answered by lp/tests.patch (fails 6 of 20 runs on the mutant; level passes 20 of 20); seed 1 drawn (24/30 fails the bar; its survivor 3 in new logic argued) at the same time as seed 2; seed 3 argued
-r38,9bbb9d7,signoff,16.0,0,4.0,0,0,10562,55575,whole sign-off of monviso_1g25_lp with --record: SIGNOFF PASS (28 checks) at 111.80 mW against the goal of 116.0; IR 1.76%; 85.2% of registers behind a gate; an earlier run failed only the port buffer of s_ahb_haddr[2]
+r38,c65e626,signoff,16.0,0,4.0,0,0,10562,55575,whole sign-off of monviso_1g25_lp with --record: SIGNOFF PASS (28 checks) at 111.80 mW against the goal of 116.0; IR 1.76%; 85.2% of registers behind a gate; an earlier run failed only the port buffer of s_ahb_haddr[2]
