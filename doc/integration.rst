@@ -924,3 +924,48 @@ The package of release 1.3 (``build/1g25_eco1/handoff/``, made by the release ru
    "``scan_chains.txt``", "1,263,104", "``38e78f47d016eb6c``"
    "``mask_list.rst``", "3,549", "``c37c0682a96ff3cb``"
 
+
+Release 1.4: power recovery
+===========================
+
+Release 1.4 is the 1.25 GHz grade with clock gates that stop the two line stores, the fetch
+buffer and four register groups in cycles in which they take no new value. Its function at the
+ports is that of release 1.3 in every cycle, the row interrupt fix included, so software and the
+top's verification see no difference. The sign-off level is ``monviso_1g25_lp``, built in
+``build/1g25_lp``. It is a new layout from RTL: the cells, their places and every mask differ
+from release 1.3's.
+
+What the top keeps
+------------------
+
+The outline, the 401 pins with their order, the obstruction, the M9 straps and the bump plan,
+the clocks and port budgets, the scan ports and the spare islands' kind and grid are those of
+release 1.2. The scan chains are stitched anew, so ``scan_chains.txt`` of this package must be
+used with its netlist. The new gates are ICG cells with ``scan_en`` on their test enable, so
+every register and SRAM is clocked in shift as before.
+
+Power for the SoC budget
+------------------------
+
+The block draws 111.80 mW on the sign-off's workload (full-rate streaming of a high-texture
+frame through a dense kernel, at 800 ps, typical corner), against 122.17 mW for releases 1.2 and
+1.3. The SoC's power budget should carry 111.8 mW for the grade at full rate. Of that, 46.6 mW
+are the specification's fixed figures for the 11 SRAMs and 22.9 mW the SRAM views' own Liberty
+power, both estimates, and 42.3 mW the standard cells.
+
+.. csv-table:: Sign-off figures, release 1.3 against 1.4 (r38)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   "Figure", "Release 1.3", "Release 1.4"
+   "power at the workload", "122.17 mW", "111.80 mW"
+   "clock network", "7.40 mW", "6.82 mW"
+   "setup, func SS / FF", "+19.1 / +253.1 ps", "+16.0 / +239.0 ps"
+   "hold, func FF / SS", "+5.2 / +26.8 ps", "+4.0 / +19.2 ps"
+   "clock insertion at SS, skew", "", "328.4 ps, 34.1 ps"
+   "port skew", "12.0 ps", "16.4 ps"
+   "static IR drop, worst rail", "12.38 mV (1.77%)", "12.33 mV (1.76%)"
+
+The SRAMs' clocks now stop between accesses, so a top that adds its own estimate for the
+macros from their access rate (the specification's 3, 6 and 5 mW at full rate) should not also
+add a running-clock figure for them.

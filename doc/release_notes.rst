@@ -338,3 +338,54 @@ Open in release 1.3:
   reads a mean clk insertion of 309.2 ps at SS against 304.8 ps (r29).
 * The rtl check rests 5 of 45,353 compare points on 20,000 random cycles.
 * The open items of release 1.2 other than the untried spare cells still hold.
+
+Release 1.4
+===========
+
+Release 1.4 is a power recovery of the 1.25 GHz grade, the level ``monviso_1g25_lp``, a new
+base from RTL through the grade's flow with the function of release 1.3 cycle for cycle at the
+ports. Its RTL patch (``lp/rtl.patch``) puts clock gates in front of the two line stores and
+the fetch buffer, whose SRAM views charge their clock power on every edge whether enabled or
+not, and on four register groups that hold for most of a tile (the fetch burst state, the
+fetch write word, the engine's shadow configuration and the lanes' kernel copies). The reasons
+come from the breakdown of the grade's power by unit and kind (r34) and the measures were judged
+at placement (r36). The level's locked limits are the grade's with the goal ``power_mw`` at
+most 116.0.
+
+The level signed off with ``--record`` (r38): SIGNOFF PASS, 28 checks, 111.80 mW against 122.17
+mW on release 1.3, setup +16.0 ps at SS and hold +4.0 ps at FF, IR 1.76%. 12,423 of 14,578
+registers are behind a clock gate (85.2%, against 81.2%), with 94 gates. The SRAM part of the
+saving (8.6 mW) rests on the SRAM views' Liberty power and is an estimate; the standard cells
+saved 1.7 mW.
+
+Closed in release 1.4:
+
+* The lock of the level's limits; the power breakdown script and its run record (r34); the
+  plan's section "Release 1.4: power recovery" with its budget and its review (P1 to P5); the
+  RTL patch and its test patch, with the port compare that shows every port of every bench run
+  equal to release 1.3's at every clock edge (r35, r37); the level, its power estimate at
+  placement and its sign-off (r36, r38).
+* Review finding a: the grade's added bench runs seeds 1 to 4 again, and the write-buffer wait
+  assertion miss of releases 1.0 to 1.2 stands as the grade's row in ``signoff/pending``.
+  r28 and review A2 say so.
+* Finding b: tests for the survivors of the seed draws of releases 1.2 and 1.3
+  (``eco/survivor_tests.patch``, r32) and of the power patch (``lp/tests.patch``, r37).
+* Finding c: the write-buffer model and wait search in the repository, checked word for word
+  against the RTL, and an added bench whose seed chooses its frames (r33).
+* Finding d: one step runner (``scripts/run_steps.py``) for CI and sign-off, which counts steps
+  passed, open and failed.
+
+Open in release 1.4:
+
+* The power recovery stage (``make power``) changed no cell on the level and is not used (r36).
+  Global routing of the level leaves three places one track over their reserve, which the
+  detailed router closes (r38).
+* The mutant draw of seed 1 on the level caught 24 of 30 before the survivor tests were in its
+  bench (r37), and was not run again with them. Survivors 3 and 99 of the power patch's logic
+  rest on written arguments, not proofs.
+* The three cases of review M4, the fewest masks of release 1.3 and the 5 compare points of the
+  rtl check on random cycles stay listed. The level's rtl check rests 9 of 45,377 points on
+  random cycles.
+* The bound of 12 cycles for the write-buffer wait rests on the derivation and on a search, not
+  on an exhaustive count (r33).
+* CI was last timed on a busy machine (20 minutes 22 seconds at ``9bbb9d7``).

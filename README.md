@@ -6,7 +6,7 @@ a programmable symmetric 5x5 kernel in four lanes and streams 64x32 tiles out on
 AXI4-Stream, one every 512 cycles. A 32-bit AHB-Lite port on its own 500 MHz clock sets the
 frame and starts it. The block is flat in ASAP7 with 11 SRAM macros.
 
-![Routed layout of release 1.2, the 1.25 GHz grade, with its spare-cell islands in red](doc/layout_1g25.png)
+![Routed layout of release 1.4, the 1.25 GHz grade with its power recovery, with its spare-cell islands in red](doc/layout_1g25_lp.png)
 
 ## Releases
 
@@ -20,29 +20,34 @@ frame and starts it. The block is flat in ASAP7 with 11 SRAM macros.
   sets only while IRQ_ENABLE.ROW is 1): signed off by run r31, one `make release` at commit
   `793ecbe` that gave SIGNOFF PASS on all four levels with 1.0 to 1.2 byte for byte. One spare
   NOR2, 5 nets rerouted, masks V1, M2, V2, M3, V3 and M4 changed (mask list in the package).
+- **1.4** (`monviso_1g25_lp`, 800 ps, a new base from RTL with the function of 1.3 and clock
+  gates in front of the line stores, the fetch buffer and four register groups): SIGNOFF PASS
+  with `--record` at 111.80 mW against the goal of 116.0 mW (run r38, layout at `7a85173`),
+  10.37 mW below release 1.3. The release run r39 is described in `doc/release_notes.rst`.
 
 Releases 1.0 and 1.1 stay as released, and `make` rebuilds their layouts byte for byte (r21,
 r25). Every release's sign-off, figures, closed items and open items are in
 `doc/release_notes.rst`, and the run table and run records in `runs/`.
 
-| Target (the specification's) | Limit 1.0 and 1.1 / 1.2 | 1.0 (r15, r19, r25) | 1.1 (r19, r25) | 1.2 (r24, r25) | 1.3 (r29, r31) |
-|---|---|---|---|---|---|
-| Engine clock, setup at SS | 909 ps / 800 ps | +23.3 ps (func), +532.9 ps (shift) | +23.3 ps, +531.7 ps | +19.1 ps, +480.6 ps | +19.1 ps, +480.6 ps; new path +1663.3 ps (r29) |
-| Hold at FF and SS | >= 0 | +6.4 ps at FF, +16.7 ps at SS | +6.3 ps, +17.0 ps | +5.2 ps, +26.8 ps | +5.2 ps, +26.8 ps; new path +80.6 ps at FF (r29) |
-| Setup / hold uncertainty, OCV | 27 ps / 8 ps, 5% | in both SDC files, held by sign-off's sdc check | same | same | as 1.2 |
-| AXI4 read in and out | 360 ps / 320 ps | met | met | met | as 1.2 |
-| Stream outputs, TREADY | 410 and 360 ps / 360 and 320 ps | met; port skew 16.1 ps | met; 16.0 ps | met; 12.0 ps | as 1.2 |
-| AHB-Lite | 1,000 ps | met | met | met | as 1.2 |
-| Throughput | one tile per 512 cycles | 512.0 (bench `tile_cycles`) | 512.0 | 512.0, 5 Gpixel/s | as 1.2 |
-| SLVT share | at most 32% of cells | 8.5% (own check) | 8.6% | 7.6% | 7.6% |
-| Signal routing | M1 to M7, M8/M9 power only | signals on M2 to M7, no router violation | M8, M9, V8 unchanged (frozen check) | signals on M2 to M7, no router violation | as 1.2 |
-| Static IR drop at the workload | 2.4% (3% at 1.25 times) | 1.98% at 101.68 mW | 1.99% at 101.75 mW | 1.77% at 122.17 mW | 1.77% at 122.17 mW |
-| Starting utilization | 53% / the 1.0 outline | 52.4% of the placeable area (68.6% with macros) | 68.7% with macros | 59.1% (72.5% with macros) | as 1.2 |
-| Outline | about 1.4:1, at most 33,862 um2 | 217.728 x 155.520 um (1.40:1, 33,861 um2) | unchanged | unchanged | as 1.2 |
-| DRC / LVS | kit deck, no class of error beyond a stock block's | 0 judged markers / pass | 0 / pass | 0 / pass | 0 / pass |
-| Coverage / mutants | 90% / 85% and 70% | 100% and 99.1% / 100% and 90% (control) | same | 100% and 99.1% / 100% and 90% (85% by the locked bench alone) | 100% and 99.1% / 100% and 85% (control) |
-| ECO size | 400 added, 100 removed, 1,200 nets | | 360, 78, 939 | | 0 cells added, removed, moved or resized; 5 nets rerouted |
-| Cells | 102,000 (locked ceiling) | 48,371 | 48,827 | 55,387 | 55,525 (synthesis of the patched copy); placed as 1.2 |
+| Target (the specification's) | Limit 1.0 and 1.1 / 1.2 to 1.4 | 1.0 (r15, r19, r25) | 1.1 (r19, r25) | 1.2 (r24, r25) | 1.3 (r29, r31) | 1.4 (r38) |
+|---|---|---|---|---|---|---|
+| Engine clock, setup at SS | 909 ps / 800 ps | +23.3 ps (func), +532.9 ps (shift) | +23.3 ps, +531.7 ps | +19.1 ps, +480.6 ps | +19.1 ps, +480.6 ps; new path +1663.3 ps (r29) | +16.0 ps, +481.8 ps |
+| Hold at FF and SS | >= 0 | +6.4 ps at FF, +16.7 ps at SS | +6.3 ps, +17.0 ps | +5.2 ps, +26.8 ps | +5.2 ps, +26.8 ps; new path +80.6 ps at FF (r29) | +4.0 ps, +19.2 ps |
+| Setup / hold uncertainty, OCV | 27 ps / 8 ps, 5% | in both SDC files, held by sign-off's sdc check | same | same | as 1.2 | as 1.2 |
+| AXI4 read in and out | 360 ps / 320 ps | met | met | met | as 1.2 | met |
+| Stream outputs, TREADY | 410 and 360 ps / 360 and 320 ps | met; port skew 16.1 ps | met; 16.0 ps | met; 12.0 ps | as 1.2 | met; 16.4 ps |
+| AHB-Lite | 1,000 ps | met | met | met | as 1.2 | met |
+| Throughput | one tile per 512 cycles | 512.0 (bench `tile_cycles`) | 512.0 | 512.0, 5 Gpixel/s | as 1.2 | 512.0 |
+| SLVT share | at most 32% of cells | 8.5% (own check) | 8.6% | 7.6% | 7.6% | in the release run |
+| Signal routing | M1 to M7, M8/M9 power only | signals on M2 to M7, no router violation | M8, M9, V8 unchanged (frozen check) | signals on M2 to M7, no router violation | as 1.2 | signals on M2 to M7, no router violation |
+| Static IR drop at the workload | 2.4% (3% at 1.25 times) | 1.98% at 101.68 mW | 1.99% at 101.75 mW | 1.77% at 122.17 mW | 1.77% at 122.17 mW | 1.76% at 111.80 mW |
+| Starting utilization | 53% / the 1.0 outline | 52.4% of the placeable area (68.6% with macros) | 68.7% with macros | 59.1% (72.5% with macros) | as 1.2 | as 1.2 |
+| Outline | about 1.4:1, at most 33,862 um2 | 217.728 x 155.520 um (1.40:1, 33,861 um2) | unchanged | unchanged | as 1.2 | as 1.2 |
+| DRC / LVS | kit deck, no class of error beyond a stock block's | 0 judged markers / pass | 0 / pass | 0 / pass | 0 / pass | 0 / pass |
+| Coverage / mutants | 90% / 85% and 70% | 100% and 99.1% / 100% and 90% (control) | same | 100% and 99.1% / 100% and 90% (85% by the locked bench alone) | 100% and 99.1% / 100% and 85% (control) | 100% and 98.7% / 100% and 90% (control) |
+| ECO size | 400 added, 100 removed, 1,200 nets | | 360, 78, 939 | | 0 cells added, removed, moved or resized; 5 nets rerouted | |
+| Power at the workload | 116.0 mW (goal of 1.4) | 101.68 mW | 101.75 mW | 122.17 mW | 122.17 mW | 111.80 mW; SRAM parts are estimates |
+| Cells | 102,000 (locked ceiling) | 48,371 | 48,827 | 55,387 | 55,525 (synthesis of the patched copy); placed as 1.2 | 55,575 |
 
 ## Building and testing
 
@@ -55,12 +60,14 @@ other levels in folders of their own below it (`build/eco1/`, `build/1g25/`).
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the
 sign-off command's function checks, the bench with its internal scoreboards, the four-state
 check on the RTL, the function and early checks of the patched levels, the layout through
-placement, equivalence, the early sign-off and the floorplan and scan check. Its 13 steps run in
+placement, equivalence, the early sign-off and the floorplan and scan check. Its 15 steps run in
 lanes side by side (`scripts/run_steps.py`, which `make signoff` uses as one lane), and it ends
 with a count of the steps passed, open and failed. A sign-off step whose failures are all rows of
 `signoff/pending` counts as open and does not fail CI. The grade's function checks are open on
-its listed write-buffer wait miss. On an idle machine, `.ci/run` on a clean clone of `8dcb6bf`
-with an empty HOME passed 13 of 13 steps in 9 minutes 38 seconds.
+its listed write-buffer wait miss. On a clean clone of `9bbb9d7` with an empty HOME, `.ci/run`
+gave 14 passed, 1 open (the grade) and 0 failed in 20 minutes 22 seconds, on a machine that was
+running a whole sign-off and mutant draws beside it; the last run on an idle machine (13 steps,
+`8dcb6bf`) took 9 minutes 38 seconds.
 
 `make signoff` rebuilds every level from a clean checkout, runs its whole sign-off, collects
 its hand-off package with `MANIFEST.txt` (`build/handoff/`, or `handoff/` in the level's
