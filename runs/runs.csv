@@ -30,3 +30,4 @@ r28,c0b580f,function,,,,,,,,write-buffer wait under stream stalls: bound 12 cycl
 r29,c0b580f,route,19.1,0,5.2,0,0,10557,55387,metal-only fix of release 1.3: one NOR2 spare on the AO21's request input; 5 nets rerouted with every other wire held; layout sign-off 23 checks passed with frozen 17 of 17 and no cell changed; new path +1663.3 setup SS and +80.6 hold FF; masks V1 to M4
 r30,c0b580f,signoff,19.1,0,5.2,0,0,10557,55387,whole sign-off of monviso_1g25_eco1 with --record (figures landed in the sign-off record at eac256a): SIGNOFF PASS (30 checks); 122.17 mW; IR 1.77%; own checks on its layout passed
 r31,c0b580f,release,19.1,0,5.2,0,0,10557,55387,make release on a clone of 793ecbe at 14 sign-off threads: 36 of 36 steps in 63 minutes; SIGNOFF PASS with --release on monviso (29) monviso_eco1 (31) monviso_1g25 (29) monviso_1g25_eco1 (31); 1.0 to 1.2 byte for byte; 1.3 as r29
+r32,c0b580f,function,,,,,,,,mutant survivors of release 1.3 and the grade: eco/survivor_tests.patch at 56d49d1 catches mutants 1 and 5 of seed 1 and 109 of seed 2 and 99 of seed 3; seed 1 83.3% to 90% and control 80% on both levels; default draw 30 of 30 and 18 of 20 unchanged; 6 survivors equivalent by argument and 3 only past AXI rules and 1 in HRDATA of writes and 5 timing only (caught by the internal scoreboards); synthesis inputs unchanged
