@@ -325,9 +325,12 @@ Open in release 1.3:
   pending.
 * Mutants of seeds 1 to 3 (r27) left survivors outside the changed logic with no better test;
   seed 1 catches 83.3%, under the bar of 85%, on this level and on the grade. Survivor 5 (START
-  refused during an engine reset while BUSY is 1) is a real gap of the bench.
+  refused during an engine reset while BUSY is 1) is a real gap of the bench. Mended in release 1.4
+  by ``eco/survivor_tests.patch`` on both levels: seed 1 catches 27 of 30 (90%), and survivor 5
+  has its test (r32).
 * The write-buffer count's model and search are scratch scripts, not in the repository, and the
-  added bench's seeds 1 to 3 run the same frames in another order (r28).
+  added bench's seeds 1 to 3 run the same frames in another order (r28). Mended in release 1.4
+  (r33).
 * The write-buffer wait assertion miss of releases 1.0 to 1.2 stays listed. The grade's
   sign-off runs the added bench with seeds 1 to 4, as release 1.3's does, and its coverage check
   fails on that miss (seeds 1, 3 and 4 at 11 cycles against the bound of 10). The item is a row
@@ -369,7 +372,13 @@ Closed in release 1.4:
   assertion miss of releases 1.0 to 1.2 stands as the grade's row in ``signoff/pending``.
   r28 and review A2 say so.
 * Finding b: tests for the survivors of the seed draws of releases 1.2 and 1.3
-  (``eco/survivor_tests.patch``, r32) and of the power patch (``lp/tests.patch``, r37).
+  (``eco/survivor_tests.patch``, r32: seed 1 from 25 to 27 of 30 on the grade and on 1.3, the
+  default draw 30 of 30) and of the power patch (``lp/tests.patch``, r37). The survivors left
+  have written arguments (equivalent, reachable only by breaking AXI, or changing only when a
+  row starts), which r32 and r37 give. Mutants 100 and 107 of release 1.0 (101 and 109 of the
+  default draw now) change only when a row starts; the internal scoreboards of ``make
+  bench-probes`` catch them, and they stay outside the sign-off bench, which may not reach
+  inside the design.
 * Finding c: the write-buffer model and wait search in the repository, checked word for word
   against the RTL, and an added bench whose seed chooses its frames (r33).
 * Finding d: one step runner (``scripts/run_steps.py``) for CI and sign-off, which counts steps
