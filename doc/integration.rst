@@ -969,3 +969,20 @@ power, both estimates, and 42.3 mW the standard cells.
 The SRAMs' clocks now stop between accesses, so a top that adds its own estimate for the
 macros from their access rate (the specification's 3, 6 and 5 mW at full rate) should not also
 add a running-clock figure for them.
+
+The package of release 1.4 (``build/1g25_lp/handoff/``, made by run r39 at ``9675f66``, whose
+release run did not cover all five levels) holds the same files as release 1.2's. Its main
+files:
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   "File", "Size (bytes)", "sha256, first 16 digits"
+   "``monviso.gds``", "116,852,666", "``f5f42128513335a5``"
+   "``monviso.lef``", "68,276", "``8d455d3452d109f1``"
+   "``monviso.v``", "22,522,653", "``f369db7bf47015cc``"
+   "``monviso.sdc``", "197,635", "``4f14039b49bbdbd7``"
+   "``monviso_slow.lib``", "923,454", "``53884afd24dad12d``"
+   "``monviso_fast.lib``", "936,910", "``8e88bdd06353d39e``"
+   "``scan_chains.txt``", "1,262,921", "``094d9644a1041f4b``"

@@ -361,6 +361,15 @@ registers are behind a clock gate (85.2%, against 81.2%), with 94 gates. The SRA
 saving (8.6 mW) rests on the SRAM views' Liberty power and is an estimate; the standard cells
 saved 1.7 mW.
 
+The release run (r39) at ``9675f66`` did not finish: each level's whole sign-off took about 22
+minutes, and the five levels did not fit the session. Release 1.0 gave SIGNOFF PASS with the
+release bars and its layout byte for byte; the run was then stopped, and the steps of 1.4 and
+the grade ran on the same clone. Release 1.4 gave SIGNOFF PASS with the release bars (29 checks)
+and passed its own checks (scan flush of 16 chains, four-state check, SLVT 11.1%, floorplan and
+chains, clock report, view check). The grade's layout came out byte for byte, and its sign-off
+was still running at the end. Releases 1.1 and 1.3 were not run. Release 1.4 is therefore not
+released: one ``make release`` over five levels at one commit is still to be run.
+
 Closed in release 1.4:
 
 * The lock of the level's limits; the power breakdown script and its run record (r34); the
@@ -398,3 +407,5 @@ Open in release 1.4:
 * The bound of 12 cycles for the write-buffer wait rests on the derivation and on a search, not
   on an exhaustive count (r33).
 * CI was last timed on a busy machine (20 minutes 22 seconds at ``9bbb9d7``).
+* The one ``make release`` over five levels (r39), and with it the grade's verdict under the
+  release bars with its pending row.

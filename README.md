@@ -23,7 +23,8 @@ frame and starts it. The block is flat in ASAP7 with 11 SRAM macros.
 - **1.4** (`monviso_1g25_lp`, 800 ps, a new base from RTL with the function of 1.3 and clock
   gates in front of the line stores, the fetch buffer and four register groups): SIGNOFF PASS
   with `--record` at 111.80 mW against the goal of 116.0 mW (run r38, layout at `7a85173`),
-  10.37 mW below release 1.3. The release run r39 is described in `doc/release_notes.rst`.
+  10.37 mW below release 1.3. SIGNOFF PASS with `--release` at `9675f66` (r39), with the
+  own checks passed; the one `make release` over all five levels is not done yet (r39).
 
 Releases 1.0 and 1.1 stay as released, and `make` rebuilds their layouts byte for byte (r21,
 r25). Every release's sign-off, figures, closed items and open items are in
@@ -38,7 +39,7 @@ r25). Every release's sign-off, figures, closed items and open items are in
 | Stream outputs, TREADY | 410 and 360 ps / 360 and 320 ps | met; port skew 16.1 ps | met; 16.0 ps | met; 12.0 ps | as 1.2 | met; 16.4 ps |
 | AHB-Lite | 1,000 ps | met | met | met | as 1.2 | met |
 | Throughput | one tile per 512 cycles | 512.0 (bench `tile_cycles`) | 512.0 | 512.0, 5 Gpixel/s | as 1.2 | 512.0 |
-| SLVT share | at most 32% of cells | 8.5% (own check) | 8.6% | 7.6% | 7.6% | in the release run |
+| SLVT share | at most 32% of cells | 8.5% (own check) | 8.6% | 7.6% | 7.6% | 11.1% (r39) |
 | Signal routing | M1 to M7, M8/M9 power only | signals on M2 to M7, no router violation | M8, M9, V8 unchanged (frozen check) | signals on M2 to M7, no router violation | as 1.2 | signals on M2 to M7, no router violation |
 | Static IR drop at the workload | 2.4% (3% at 1.25 times) | 1.98% at 101.68 mW | 1.99% at 101.75 mW | 1.77% at 122.17 mW | 1.77% at 122.17 mW | 1.76% at 111.80 mW |
 | Starting utilization | 53% / the 1.0 outline | 52.4% of the placeable area (68.6% with macros) | 68.7% with macros | 59.1% (72.5% with macros) | as 1.2 | as 1.2 |
