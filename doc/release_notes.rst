@@ -367,7 +367,8 @@ release bars and its layout byte for byte; the run was then stopped, and the ste
 the grade ran on the same clone. Release 1.4 gave SIGNOFF PASS with the release bars (29 checks)
 and passed its own checks (scan flush of 16 chains, four-state check, SLVT 11.1%, floorplan and
 chains, clock report, view check). The grade's layout came out byte for byte, and its sign-off
-was still running at the end. Releases 1.1 and 1.3 were not run. Release 1.4 is therefore not
+failed one item with the release bars: its pending row for the write-buffer wait miss has
+nothing under it at a release, where the added benches do not bind (28 checks passed). Releases 1.1 and 1.3 were not run. Release 1.4 is therefore not
 released: one ``make release`` over five levels at one commit is still to be run.
 
 Closed in release 1.4:
@@ -407,5 +408,5 @@ Open in release 1.4:
 * The bound of 12 cycles for the write-buffer wait rests on the derivation and on a search, not
   on an exhaustive count (r33).
 * CI was last timed on a busy machine (20 minutes 22 seconds at ``9bbb9d7``).
-* The one ``make release`` over five levels (r39), and with it the grade's verdict under the
-  release bars with its pending row.
+* The one ``make release`` over five levels (r39). The grade fails at the release bars because
+  its pending row has nothing under it there, while CI needs the row; that is to be mended.

@@ -25,7 +25,7 @@ Results
    "Level", "Sign-off with --release", "Own checks and layout"
    "``monviso`` (1.0)", "SIGNOFF PASS, 29 checks, 1,239 s", "all eight steps passed; DEF ``6c3078e92b59a9e7`` and GDS ``d0e83bd3c5333f13``, byte for byte as released"
    "``monviso_1g25_lp`` (1.4)", "SIGNOFF PASS, 29 checks, 1,389 s", "all eight steps passed; DEF ``c54c0f783654b875`` and GDS ``f5f42128513335a5``, as r38"
-   "``monviso_1g25`` (1.2)", "running at the end of the session", "DEF ``e11d3300ea0f8083`` and GDS ``dd2d8a97c84b96ca``, byte for byte as released"
+   "``monviso_1g25`` (1.2)", "SIGNOFF FAIL, 28 passed, coverage failed on its pending row, 1,379 s", "DEF ``e11d3300ea0f8083`` and GDS ``dd2d8a97c84b96ca``, byte for byte as released; own checks not run after the failed step"
 
 The level's own checks on its final layout::
 
@@ -86,7 +86,16 @@ Not run
 
 * The sign-off and own checks of releases 1.1 and 1.3 with the release bars at this commit, and
   their byte-for-byte layouts.
-* The grade's sign-off with the release bars was still running when the session's work had to
-  land, so how its pending row fares under ``--release`` (where the added benches do not bind)
-  is not known yet.
+* The grade's own checks after its failed sign-off step.
+
+The grade failed one item at the release bars::
+
+   FAIL  coverage     3 of 4 items passed, 341 s
+           fail pending/run: nothing fails under the pending row monviso_1g25:coverage:run: remove the row
+   SIGNOFF FAIL monviso_1g25 (not signed off): 28 passed; failed: coverage
+
+At a release the added benches do not bind, so the write-buffer wait miss does not fail there
+and its pending row has nothing under it, which the sign-off fails. In CI the same row is what
+makes the grade's function checks open. One configuration can't serve both as it stands; this
+is the next item to mend.
 * One ``make release`` over all five levels.
