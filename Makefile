@@ -89,7 +89,7 @@ include flow/handoff.mk
 
 .PHONY: synth equiv equiv-placed early count ci ci-function ci-layout ci-early FORCE
 .PHONY: release signoff signoff-layout signoff-run scan-flush xcheck xcheck-rtl vt-share-final check-final clock-final
-.PHONY: check-views bench-probes write-buffer-model port-compare
+.PHONY: check-views bench-probes write-buffer-model port-compare added-benches
 
 .DELETE_ON_ERROR:
 
@@ -132,6 +132,8 @@ eco1-clock: eco1-clock-final
 # A sign-off step whose failures are all pending counts as open, not as passed, and fails
 # nothing. The summary at the end counts the steps passed, open and failed.
 SIGNOFF_THREADS := 8
+# Settings of a level's runs that judge its added benches, from its flow/levels file
+ADDED_BENCH_DEFINES ?=
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_EARLY_INPUT ?= $(NETLIST)
 
@@ -180,7 +182,7 @@ ci:
 	    $(foreach lane,$(CI_LANES_AFTER),--then "$($(lane))") $(foreach lane,$(CI_LANES_BESIDE),--lane "$($(lane))"),CI,ci_logs)
 
 ci-function: $(DESIGN)
-	$(call signoff_check,--only $(FUNCTION_CHECKS),$(BUILD)/signoff/ci_$(LEVEL)_function)
+	$(call signoff_check,--only $(FUNCTION_CHECKS) $(ADDED_BENCH_DEFINES),$(BUILD)/signoff/ci_$(LEVEL)_function)
 
 ci-layout: $(PNR_DIR)/2_stitch.odb
 
@@ -252,21 +254,32 @@ check-views: $(HANDOFF_VIEWS) $(FINAL_DEF)
 # writes to its default folder, the hand-off package takes the IR maps of that run, and the
 # project's own checks read the final layout. Only PASS, or PARTIAL with nothing open, passes. With
 # the release bars nothing may be open, so there an open sign-off step counts as failed.
+#
+# The release bars leave the added benches out, so a release judges them in a step of its own,
+# added-benches, for each level that has them: the function checks that run benches, without the
+# release bars. That step may end open on a listed miss, which the release reports as open.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_STEPS := signoff-layout signoff-run handoff-views scan-flush xcheck vt-share-final check-final clock-final \
                  check-views
-LEVEL_SIGNOFF_STEPS := $(foreach level,$(LEVELS),$(addprefix $(call level_prefix,$(level)),$(SIGNOFF_STEPS)))
+ADDED_BENCH_LEVELS := $(patsubst signoff/%.toml,%,$(shell grep -l '^\[\[extra_bench\]\]' $(LEVELS:%=signoff/%.toml)))
+RELEASE_STEPS := $(if $(filter --release,$(SIGNOFF_OPTIONS)),added-benches)
+level_steps = $(addprefix $(call level_prefix,$(1)),$(SIGNOFF_STEPS) $(if $(filter $(1),$(ADDED_BENCH_LEVELS)),$(RELEASE_STEPS)))
+LEVEL_SIGNOFF_STEPS := $(foreach level,$(LEVELS),$(call level_steps,$(level)))
 LEVEL_LAYOUT_STEPS := $(foreach level,$(LEVELS),$(call level_prefix,$(level))signoff-layout)
+LEVEL_ADDED_STEPS := $(foreach level,$(ADDED_BENCH_LEVELS),$(call level_prefix,$(level))added-benches)
 
 # One lane, printed as it runs, with the logs in build/signoff_logs
 signoff:
 	$(call run_steps,$(LEVEL_LAYOUT_STEPS),$(LEVEL_SIGNOFF_STEPS),--lane "$(LEVEL_SIGNOFF_STEPS)" \
-	    $(if $(filter --release,$(SIGNOFF_OPTIONS)),--no-open),SIGNOFF,signoff_logs)
+	    $(if $(filter --release,$(SIGNOFF_OPTIONS)),--no-open --open-steps "$(LEVEL_ADDED_STEPS)"),SIGNOFF,signoff_logs)
 
 signoff-layout: final handoff
 
 signoff-run:
 	$(call signoff_check,$(SIGNOFF_OPTIONS),$(SIGNOFF_DIR))
+
+added-benches: $(DESIGN)
+	$(call signoff_check,--only coverage $(ADDED_BENCH_DEFINES),$(BUILD)/signoff/$(LEVEL)_added_benches)
 
 # RELEASE
 # The same steps with the release bars, from a checkout without local changes, so that the run

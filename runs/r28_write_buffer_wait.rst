@@ -95,6 +95,12 @@ seeds. Release 1.3's function checks pass them under the bound of 12 (CI at ``8d
 release only the design's own bench binds, as in r31, and no release run has been made with the
 pending row.
 
+Amended in release 1.4: at a release the row had nothing under it, which the sign-off fails (r39).
+The row now stands under the name ``monviso_1g25-added``, which the grade's configuration takes
+with ``-D added=-added`` in the runs that judge the added benches (CI's function step and the
+release's step ``1g25-added-benches``); the grade's whole sign-off keeps the name
+``monviso_1g25``.
+
 Fix
 ---
 

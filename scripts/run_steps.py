@@ -18,11 +18,14 @@ parser.add_argument("--lane", dest="lanes", action="append", default=[], type=la
 parser.add_argument("--then", dest="lanes", action="append", type=lambda words: (True, words.split()),
                     help="a lane that starts when the --lane before it has ended")
 parser.add_argument("--no-open", action="store_true", help="count an open step as failed, as at a release")
+parser.add_argument("--open-steps", default="", help="steps that may still end open with --no-open, because they "
+                    "judge without the release bars what the release bars leave out")
 parser.add_argument("make", nargs="+", help="the make command that runs one step")
 args = parser.parse_args()
 
 layout_steps = set(args.layout.split())
 reads_layout = set(args.reads_layout.split())
+open_steps = set(args.open_steps.split())
 live = len(args.lanes) == 1
 results = {}
 output_lock = threading.Lock()
@@ -61,7 +64,7 @@ def run_step(word):
     open_verdict = bool(verdicts) and re.match(r"SIGNOFF (OPEN|PARTIAL .*[:;] open: )", verdicts[-1])
     if status == 0:
         result, shown, note = "passed", text, ""
-    elif open_verdict and not args.no_open:
+    elif open_verdict and (not args.no_open or step in open_steps):
         result, shown, note = "open", text, ", all that failed is pending"
     elif open_verdict:
         result, shown, note = "failed", text, ", open checks, which a release does not allow"

@@ -1,6 +1,14 @@
 include = ["signoff/monviso_1g25.limits.toml", "signoff/monviso_1g25_bumps.toml"]
+# The added benches bind in every run but a release's. Runs that are made to judge them (CI's
+# function checks, the release's step for the added benches) take -D added=-added and are named
+# monviso_1g25-added, so that the pending row of the added bench's listed miss is read in them
+# alone: at a release the bench does not run, and the row would stand over nothing.
+name = "monviso_1g25$added"
 design = "build/1g25/design.json"
 patience = 3
+
+[vars]
+added = ""
 
 [files]
 synth = "build/1g25/synth/monviso.v"

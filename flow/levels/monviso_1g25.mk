@@ -2,6 +2,11 @@
 # The grade's patch applies on top of those of release 1.1, and the tests for mutant survivors last
 PATCHES := eco/rtl.patch eco/tests.patch grade/rtl.patch eco/survivor_tests.patch
 
+# SIGN-OFF
+# Runs that judge the added benches are named monviso_1g25-added, where the pending row of the
+# write-buffer bench's listed miss stands (see the sign-off configuration)
+ADDED_BENCH_DEFINES := -D added=-added
+
 # LAYOUT
 # Setup is repaired at placement too, because the three-stage multiplier leaves x1 cells on the
 # fan-out of the pre-add sums (r20)

@@ -65,7 +65,9 @@ placement, equivalence, the early sign-off and the floorplan and scan check. Its
 lanes side by side (`scripts/run_steps.py`, which `make signoff` uses as one lane), and it ends
 with a count of the steps passed, open and failed. A sign-off step whose failures are all rows of
 `signoff/pending` counts as open and does not fail CI. The grade's function checks are open on
-its listed write-buffer wait miss. On a clean clone of `9bbb9d7` with an empty HOME, `.ci/run`
+its listed write-buffer wait miss, whose row stands under the name `monviso_1g25-added`: the runs
+that judge the grade's added benches take `-D added=-added` (CI's function step and the
+release's added-bench step), and the grade's whole sign-off keeps its own name. On a clean clone of `9bbb9d7` with an empty HOME, `.ci/run`
 gave 14 passed, 1 open (the grade) and 0 failed in 20 minutes 22 seconds, on a machine that was
 running a whole sign-off and mutant draws beside it; the last run on an idle machine (13 steps,
 `8dcb6bf`) took 9 minutes 38 seconds.
@@ -74,8 +76,11 @@ running a whole sign-off and mutant draws beside it; the last run on an idle mac
 its hand-off package with `MANIFEST.txt` (`build/handoff/`, or `handoff/` in the level's
 folder) and runs the project's own checks on the final layout (scan flush, four-state check,
 SLVT share, floorplan and chain check, clock report and view check). `make release` does the
-same with the release bars, where an open step counts as failed, and refuses a checkout with
-local changes. Run it from a clone beside the project folder that holds the locked limits, or
+same with the release bars, where an open sign-off step counts as failed, and refuses a checkout
+with local changes. The release bars leave the added benches out, so the release runs them in a
+step of their own for each level that has them (`1g25-added-benches`, `1g25_eco1-added-benches`,
+`1g25_lp-added-benches`: the coverage check without the release bars), which may end open on a
+listed miss. Run it from a clone beside the project folder that holds the locked limits, or
 the lock check has nothing to compare (run r14).
 
 ## Tools
