@@ -953,7 +953,7 @@ frame through a dense kernel, at 800 ps, typical corner), against 122.17 mW for 
 are the specification's fixed figures for the 11 SRAMs and 22.9 mW the SRAM views' own Liberty
 power, both estimates, and 42.3 mW the standard cells.
 
-.. csv-table:: Sign-off figures, release 1.3 against 1.4 (r38)
+.. csv-table:: Sign-off figures, release 1.3 against 1.4 (r38; the same in the release run r40)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -970,9 +970,8 @@ The SRAMs' clocks now stop between accesses, so a top that adds its own estimate
 macros from their access rate (the specification's 3, 6 and 5 mW at full rate) should not also
 add a running-clock figure for them.
 
-The package of release 1.4 (``build/1g25_lp/handoff/``, made by run r39 at ``9675f66``, whose
-release run did not cover all five levels) holds the same files as release 1.2's. Its main
-files:
+The package of release 1.4 (``build/1g25_lp/handoff/``, made by the release run r40 at
+``99fe6d4``) holds the same files as release 1.2's. Its main files, the same bytes as in r39:
 
 .. csv-table::
    :header-rows: 1

@@ -361,15 +361,15 @@ registers are behind a clock gate (85.2%, against 81.2%), with 94 gates. The SRA
 saving (8.6 mW) rests on the SRAM views' Liberty power and is an estimate; the standard cells
 saved 1.7 mW.
 
-The release run (r39) at ``9675f66`` did not finish: each level's whole sign-off took about 22
-minutes, and the five levels did not fit the session. Release 1.0 gave SIGNOFF PASS with the
-release bars and its layout byte for byte; the run was then stopped, and the steps of 1.4 and
-the grade ran on the same clone. Release 1.4 gave SIGNOFF PASS with the release bars (29 checks)
-and passed its own checks (scan flush of 16 chains, four-state check, SLVT 11.1%, floorplan and
-chains, clock report, view check). The grade's layout came out byte for byte, and its sign-off
-failed one item with the release bars: its pending row for the write-buffer wait miss has
-nothing under it at a release, where the added benches do not bind (28 checks passed). Releases 1.1 and 1.3 were not run. Release 1.4 is therefore not
-released: one ``make release`` over five levels at one commit is still to be run.
+Release 1.4 is commit ``99fe6d4``, released by run r40: one ``make release`` on a clean clone
+with an empty HOME, which gave SIGNOFF PASS with the release bars on all five levels, with the
+layouts of releases 1.0 to 1.3 byte for byte as released and 1.4's as r38, and every level's
+own checks passed (scan flush, four-state check, SLVT share, floorplan and chains, clock report,
+view check). The release bars leave the added benches out, so the release judges them in a step
+of their own for each level that has them: 1.3's and 1.4's passed, and the grade's ended open on
+its listed write-buffer wait miss (47 steps passed, 1 open, 0 failed, in 7,410 s). An earlier
+release run (r39, at ``9675f66``) did not cover all five levels, and the grade failed there
+because its pending row stood under its own name and had nothing under it at a release.
 
 Closed in release 1.4:
 
@@ -379,8 +379,10 @@ Closed in release 1.4:
   equal to release 1.3's at every clock edge (r35, r37); the level, its power estimate at
   placement and its sign-off (r36, r38).
 * Review finding a: the grade's added bench runs seeds 1 to 4 again, and the write-buffer wait
-  assertion miss of releases 1.0 to 1.2 stands as the grade's row in ``signoff/pending``.
-  r28 and review A2 say so.
+  assertion miss of releases 1.0 to 1.2 stands as the grade's row in ``signoff/pending``, under
+  the name ``monviso_1g25-added`` that the runs judging the added benches take (CI's function
+  step, the release's added-bench step). CI counts the grade's function step as open, and the
+  release as an open step beside the grade's SIGNOFF PASS (r40). r28 and review A2 say so.
 * Finding b: tests for the survivors of the seed draws of releases 1.2 and 1.3
   (``eco/survivor_tests.patch``, r32: seed 1 from 25 to 27 of 30 on the grade and on 1.3, the
   default draw 30 of 30) and of the power patch (``lp/tests.patch``, r37). The survivors left
@@ -393,6 +395,10 @@ Closed in release 1.4:
   against the RTL, and an added bench whose seed chooses its frames (r33).
 * Finding d: one step runner (``scripts/run_steps.py``) for CI and sign-off, which counts steps
   passed, open and failed.
+* The one ``make release`` over five levels at one commit (r40), with the record of 1.3 against
+  1.4 by kind and unit, and the hand-off package of 1.4.
+* CI at the landing of ``9ccb02b``, with nothing else running: 1,013 s, 14 passed, 1 open (the
+  grade).
 
 Open in release 1.4:
 
@@ -407,6 +413,6 @@ Open in release 1.4:
   random cycles.
 * The bound of 12 cycles for the write-buffer wait rests on the derivation and on a search, not
   on an exhaustive count (r33).
-* CI was last timed on a busy machine (20 minutes 22 seconds at ``9bbb9d7``).
-* The one ``make release`` over five levels (r39). The grade fails at the release bars because
-  its pending row has nothing under it there, while CI needs the row; that is to be mended.
+* The grade's write-buffer wait miss stays its listed miss. A whole sign-off of the grade
+  without the release bars runs the added bench under the name ``monviso_1g25``, where no row
+  stands, and fails on it.

@@ -38,3 +38,4 @@ r36,c65e626,route,9.6,0,6.3,0,0,,55575,release 1.4 level: measures judged at pla
 r37,605a083,function,,,,,,,,kernel copies and mutant draws of the power patch: copy gated by the capture strobe fails the bench and the port compare in 20 of 20 runs (first at m_axis_tdata clk cycle 1705); flag set on reset only fails 11 of 20; draws default 30/30 and 18/20 and seed 2 29/30 and 14/20; new-logic survivor 93 (shadow gate enable without reset) answered by lp/tests.patch (fails 6 of 20 runs on the mutant; level passes 20 of 20); seed 1 drawn (24/30 fails the bar; its survivor 3 in new logic argued) at the same time as seed 2; seed 3 argued
 r38,c65e626,signoff,16.0,0,4.0,0,0,10562,55575,whole sign-off of monviso_1g25_lp with --record: SIGNOFF PASS (28 checks) at 111.80 mW against the goal of 116.0; IR 1.76%; 85.2% of registers behind a gate; an earlier run failed only the port buffer of s_ahb_haddr[2]
 r39,c65e626,release,16.0,0,4.0,0,0,10562,55575,release run of 1.4 at 9675f66 not complete: monviso and monviso_1g25_lp SIGNOFF PASS --release (29 each) with own checks passed; 1.0 and 1.2 layouts byte for byte; monviso_1g25 SIGNOFF FAIL --release on its pending row alone (nothing under it at a release); 1.1 and 1.3 not run
+r40,c65e626,release,16.0,0,4.0,0,0,10562,55575,release run of 1.4 at 99fe6d4 (make release on a clean clone with empty HOME; 7410 s): five levels SIGNOFF PASS --release (29/31/29/31/29 checks) with their own checks passed; layouts of 1.0 to 1.3 byte for byte as r31 and 1.4 as r38; added benches judged in a step of their own: 1.3 and 1.4 passed and the grade open on its listed write-buffer wait miss under monviso_1g25-added; 47 passed 1 open 0 failed

@@ -21,16 +21,17 @@ frame and starts it. The block is flat in ASAP7 with 11 SRAM macros.
   `793ecbe` that gave SIGNOFF PASS on all four levels with 1.0 to 1.2 byte for byte. One spare
   NOR2, 5 nets rerouted, masks V1, M2, V2, M3, V3 and M4 changed (mask list in the package).
 - **1.4** (`monviso_1g25_lp`, 800 ps, a new base from RTL with the function of 1.3 and clock
-  gates in front of the line stores, the fetch buffer and four register groups): SIGNOFF PASS
-  with `--record` at 111.80 mW against the goal of 116.0 mW (run r38, layout at `7a85173`),
-  10.37 mW below release 1.3. SIGNOFF PASS with `--release` at `9675f66` (r39), with the
-  own checks passed; the one `make release` over all five levels is not done yet (r39).
+  gates in front of the line stores, the fetch buffer and four register groups): released by
+  run r40, one `make release` at commit `99fe6d4` that gave SIGNOFF PASS with the release bars
+  on all five levels, with the layouts of 1.0 to 1.3 byte for byte and every level's own checks
+  passed (47 steps passed, 1 open: the grade's added bench on its listed miss). 111.80 mW
+  against the goal of 116.0 mW, 10.37 mW below release 1.3.
 
 Releases 1.0 and 1.1 stay as released, and `make` rebuilds their layouts byte for byte (r21,
 r25). Every release's sign-off, figures, closed items and open items are in
 `doc/release_notes.rst`, and the run table and run records in `runs/`.
 
-| Target (the specification's) | Limit 1.0 and 1.1 / 1.2 to 1.4 | 1.0 (r15, r19, r25) | 1.1 (r19, r25) | 1.2 (r24, r25) | 1.3 (r29, r31) | 1.4 (r38) |
+| Target (the specification's) | Limit 1.0 and 1.1 / 1.2 to 1.4 | 1.0 (r15, r19, r25) | 1.1 (r19, r25) | 1.2 (r24, r25) | 1.3 (r29, r31) | 1.4 (r38, r40) |
 |---|---|---|---|---|---|---|
 | Engine clock, setup at SS | 909 ps / 800 ps | +23.3 ps (func), +532.9 ps (shift) | +23.3 ps, +531.7 ps | +19.1 ps, +480.6 ps | +19.1 ps, +480.6 ps; new path +1663.3 ps (r29) | +16.0 ps, +481.8 ps |
 | Hold at FF and SS | >= 0 | +6.4 ps at FF, +16.7 ps at SS | +6.3 ps, +17.0 ps | +5.2 ps, +26.8 ps | +5.2 ps, +26.8 ps; new path +80.6 ps at FF (r29) | +4.0 ps, +19.2 ps |
@@ -39,16 +40,31 @@ r25). Every release's sign-off, figures, closed items and open items are in
 | Stream outputs, TREADY | 410 and 360 ps / 360 and 320 ps | met; port skew 16.1 ps | met; 16.0 ps | met; 12.0 ps | as 1.2 | met; 16.4 ps |
 | AHB-Lite | 1,000 ps | met | met | met | as 1.2 | met |
 | Throughput | one tile per 512 cycles | 512.0 (bench `tile_cycles`) | 512.0 | 512.0, 5 Gpixel/s | as 1.2 | 512.0 |
-| SLVT share | at most 32% of cells | 8.5% (own check) | 8.6% | 7.6% | 7.6% | 11.1% (r39) |
+| SLVT share | at most 32% of cells | 8.5% (own check) | 8.6% | 7.6% | 7.6% | 11.1% (r40) |
 | Signal routing | M1 to M7, M8/M9 power only | signals on M2 to M7, no router violation | M8, M9, V8 unchanged (frozen check) | signals on M2 to M7, no router violation | as 1.2 | signals on M2 to M7, no router violation |
 | Static IR drop at the workload | 2.4% (3% at 1.25 times) | 1.98% at 101.68 mW | 1.99% at 101.75 mW | 1.77% at 122.17 mW | 1.77% at 122.17 mW | 1.76% at 111.80 mW |
 | Starting utilization | 53% / the 1.0 outline | 52.4% of the placeable area (68.6% with macros) | 68.7% with macros | 59.1% (72.5% with macros) | as 1.2 | as 1.2 |
 | Outline | about 1.4:1, at most 33,862 um2 | 217.728 x 155.520 um (1.40:1, 33,861 um2) | unchanged | unchanged | as 1.2 | as 1.2 |
 | DRC / LVS | kit deck, no class of error beyond a stock block's | 0 judged markers / pass | 0 / pass | 0 / pass | 0 / pass | 0 / pass |
-| Coverage / mutants | 90% / 85% and 70% | 100% and 99.1% / 100% and 90% (control) | same | 100% and 99.1% / 100% and 90% (85% by the locked bench alone) | 100% and 99.1% / 100% and 85% (control) | 100% and 98.7% / 100% and 90% (control) |
+| Coverage / mutants | 90% / 85% and 70% | 100% and 99.1% / 100% and 90% (control) | same | 100% and 99.1% / 100% and 90% (85% by the locked bench alone) | 100% and 99.1% / 100% and 85% (control) | 100% and 98.7% / 100% and 90% (control; 85% by the locked bench alone, r40) |
 | ECO size | 400 added, 100 removed, 1,200 nets | | 360, 78, 939 | | 0 cells added, removed, moved or resized; 5 nets rerouted | |
 | Power at the workload | 116.0 mW (goal of 1.4) | 101.68 mW | 101.75 mW | 122.17 mW | 122.17 mW | 111.80 mW; SRAM parts are estimates |
 | Cells | 102,000 (locked ceiling) | 48,371 | 48,827 | 55,387 | 55,525 (synthesis of the patched copy); placed as 1.2 | 55,575 |
+
+## Open
+
+- The grade (1.2) carries its listed miss: the added write-buffer bench fails the wait assertion
+  of releases 1.0 to 1.2 (11 cycles against a bound of 10, no data error; mended in 1.3, r28).
+- 1.4: the power recovery stage changed no cell and is not used; global routing lets three
+  congested places through to the detailed router (no router violation, r38). Survivors 3 and
+  99 of the power patch's logic rest on written arguments (r37, r41).
+- The write-buffer bound of 12 cycles rests on a derivation and a search, not an exhaustive
+  count (r33). Mutants 100 and 107 of 1.0 are caught only by the internal scoreboards, which
+  the sign-off bench may not bind (r32).
+- From 1.3: the fewest masks of a metal-only fix, the three M4 cases of the review, and the rtl
+  check's points on random cycles (9 of 45,377 on 1.4).
+
+The release notes (`doc/release_notes.rst`) give each release's closed and open items.
 
 ## Building and testing
 
@@ -67,10 +83,9 @@ with a count of the steps passed, open and failed. A sign-off step whose failure
 `signoff/pending` counts as open and does not fail CI. The grade's function checks are open on
 its listed write-buffer wait miss, whose row stands under the name `monviso_1g25-added`: the runs
 that judge the grade's added benches take `-D added=-added` (CI's function step and the
-release's added-bench step), and the grade's whole sign-off keeps its own name. On a clean clone of `9bbb9d7` with an empty HOME, `.ci/run`
-gave 14 passed, 1 open (the grade) and 0 failed in 20 minutes 22 seconds, on a machine that was
-running a whole sign-off and mutant draws beside it; the last run on an idle machine (13 steps,
-`8dcb6bf`) took 9 minutes 38 seconds.
+release's added-bench step), and the grade's whole sign-off keeps its own name. The CI run at
+the landing of `9ccb02b`, after the session had stopped every other run, passed in 1,013 s (16
+minutes 53 seconds): 14 passed, 1 open (the grade), 0 failed.
 
 `make signoff` rebuilds every level from a clean checkout, runs its whole sign-off, collects
 its hand-off package with `MANIFEST.txt` (`build/handoff/`, or `handoff/` in the level's
@@ -80,7 +95,8 @@ same with the release bars, where an open sign-off step counts as failed, and re
 with local changes. The release bars leave the added benches out, so the release runs them in a
 step of their own for each level that has them (`1g25-added-benches`, `1g25_eco1-added-benches`,
 `1g25_lp-added-benches`: the coverage check without the release bars), which may end open on a
-listed miss. Run it from a clone beside the project folder that holds the locked limits, or
+listed miss. Without the release bars a whole sign-off of the grade runs its added bench under
+the name `monviso_1g25`, where no row stands, and fails on that miss. Run it from a clone beside the project folder that holds the locked limits, or
 the lock check has nothing to compare (run r14).
 
 ## Tools
