@@ -110,7 +110,7 @@ the latest bench run.
      - With the 15- and 17-cycle edge rows and the first-column reads, some banks stay busy 7 of 8 cycles. The buffer reached 8 entries and a 10-cycle wait, not 5 and 9.
      - minor
      - None in the design. The start-up lead absorbs the 2 to 6 cycles a frame in which reconstruction is held. Stream backpressure raises the longest wait to 12 cycles, when the first of four words for the prefetch bank of a first-column row loses two stall cycles to older words just before that bank's busy beats. That delays a drained block row but never lets a read reach an unwritten word, since every row start waits on the drained count. Assertions bound the occupancy at 8 and the wait at 10 in releases 1.0 to 1.2, where random TREADY fails the wait assertion with no data error (a listed miss), and the wait at 12 from release 1.3.
-     - RTL assertions in every run. r28: a count over every read sequence of the stencil control gives 10 cycles with TREADY at 1 and 12 with stalls. The added write-buffer bench with the scoreboards bound in reached 12 at seed 297 and passed on data. The grade's sign-off runs it with seeds 1 to 4, of which seeds 1, 3 and 4 fail the 10-cycle assertion at 11 cycles on release 1.2, so the grade's coverage check fails. That item is a row of the pending list, so the grade's function checks stay open. The same seeds pass on release 1.3 (CI at ``8dcb6bf``)
+     - RTL assertions in every run. r28: a count over every read sequence of the stencil control gives 10 cycles with TREADY at 1 and 12 with stalls. The added write-buffer bench with the scoreboards bound in reached 12 at seed 297 and passed on data. The grade's sign-off runs it with seeds 1 to 4, of which seeds 1, 3 and 4 fail the 10-cycle assertion at 11 cycles on release 1.2, so the grade's coverage check fails. That item is a row of the pending list under the name ``monviso_1g25-added``, which the runs judging the added benches take, so the grade's function checks stay open in CI and the release reports the grade's added-bench step as open (r40). The same seeds pass on release 1.3 (CI at ``8dcb6bf``; release run r40)
    * - A3 seam lookahead
      - The lookahead could never start a row earlier, because the drained-row count gates every row and wins wherever the two disagree.
      - minor
