@@ -58,6 +58,8 @@ define write_stamp
 endef
 
 # PATCHED COPY
+# The copy holds the grade's locked write-buffer bench too, since a patch makes another added bench
+# from it.
 # The bench reads the engine period from +period_ns=, so a level at another period than the
 # frozen design.json sets it in the copy's clock and in every bench run.
 .PHONY: source
@@ -65,12 +67,12 @@ source: $(DESIGN)
 
 ifneq ($(PATCHES),)
 $(LEVEL_DIR)/source.sha256: FORCE
-	$(call write_stamp,find design.json rtl tb model tests $(PATCHES) scripts/eco_design.py -type f | sort | xargs sha256sum; \
+	$(call write_stamp,find design.json rtl tb tb_grade model tests $(PATCHES) scripts/eco_design.py -type f | sort | xargs sha256sum; \
 	    echo $(LEVEL_VARS))
 
 $(DESIGN): $(LEVEL_DIR)/source.sha256
 	rm -rf $(SOURCE_DIR) && mkdir -p $(SOURCE_DIR)
-	cp -r design.json rtl tb model tests $(SOURCE_DIR)/
+	cp -r design.json rtl tb tb_grade model tests $(SOURCE_DIR)/
 	for patch in $(PATCHES); do patch -p1 -s -d $(SOURCE_DIR) < $$patch || exit 1; done
 	python3 scripts/eco_design.py --design $(SOURCE_DIR)/design.json --prefix $(SOURCE_DIR) \
 	    --period-ps $(CLK_PERIOD_PS) --out $@

@@ -126,6 +126,12 @@ TREADY (75% to 95% in runs of 1 to 8) and memory latency (4 or 20, plus 0 to 2).
 frames. We added it to ``signoff/monviso_1g25_eco1.toml``, with seeds 1 to 4 and
 ``+period_ns=0.8``, beside the grade's bench.
 
+Amended in release 1.4, after r40: the file was a copy of the locked bench with these changes.
+It is now made in each level's source copy by ``tests/write_buffer_frames.patch``, a copy diff
+from the locked bench, which levels 1.3 and 1.4 apply; the bench that comes out is the same file
+byte for byte, and both levels' added-bench steps passed with it (``make 1g25_eco1-added-benches``
+and ``make 1g25_lp-added-benches``, frame lines of seed 3 as in the table below).
+
 .. csv-table:: Frames of the sign-off run (tiles, TREADY percent and run length, latency)
    :header-rows: 1
 

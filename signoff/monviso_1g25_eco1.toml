@@ -55,7 +55,7 @@ plusargs = ["+seed=1 +period_ns=0.8", "+seed=2 +period_ns=0.8", "+seed=3 +period
 # Each seed draws its own frames of 1 to 4 by 1 to 4 tiles with their TREADY pattern and latency
 [[extra_bench]]
 top = "monviso_buffer_frames_tb"
-files = ["build/1g25_eco1/src/tb/monviso_reference_pkg.sv", "build/1g25_eco1/src/tb/ahb_master.sv", "build/1g25_eco1/src/tb/axi_memory.sv", "build/1g25_eco1/src/tb/stream_monitor.sv", "tests/write_buffer_frames_tb.sv"]
+files = ["build/1g25_eco1/src/tb/monviso_reference_pkg.sv", "build/1g25_eco1/src/tb/ahb_master.sv", "build/1g25_eco1/src/tb/axi_memory.sv", "build/1g25_eco1/src/tb/stream_monitor.sv", "build/1g25_eco1/src/tests/write_buffer_frames_tb.sv"]
 plusargs = ["+seed=1 +period_ns=0.8", "+seed=2 +period_ns=0.8", "+seed=3 +period_ns=0.8", "+seed=4 +period_ns=0.8"]
 
 # MACROS
