@@ -405,9 +405,10 @@ Open in release 1.4:
 * The power recovery stage (``make power``) changed no cell on the level and is not used (r36).
   Global routing of the level leaves three places one track over their reserve, which the
   detailed router closes (r38).
-* The mutant draw of seed 1 on the level caught 24 of 30 before the survivor tests were in its
-  bench (r37), and was not run again with them. Survivors 3 and 99 of the power patch's logic
-  rest on written arguments, not proofs.
+* Survivors 3 and 99 of the power patch's logic rest on written arguments, not proofs (r37).
+  The draw of seed 1 on the level caught 24 of 30 before the survivor tests were in its bench
+  (r37) and 26 of 30 (control 16 of 20) with them (r41); its other survivors are in the logic of
+  release 1.3's, argued in r32. Seeds 2 and 3 were not drawn again with the survivor tests.
 * The three cases of review M4, the fewest masks of release 1.3 and the 5 compare points of the
   rtl check on random cycles stay listed. The level's rtl check rests 9 of 45,377 points on
   random cycles.

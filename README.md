@@ -56,8 +56,9 @@ r25). Every release's sign-off, figures, closed items and open items are in
 - The grade (1.2) carries its listed miss: the added write-buffer bench fails the wait assertion
   of releases 1.0 to 1.2 (11 cycles against a bound of 10, no data error; mended in 1.3, r28).
 - 1.4: the power recovery stage changed no cell and is not used; global routing lets three
-  congested places through to the detailed router (no router violation, r38). Survivors 3 and
-  99 of the power patch's logic rest on written arguments (r37, r41).
+  congested places through to the detailed router (no router violation, r38). Survivors of the
+  power patch's logic rest on written arguments, not proofs (r37); seed 1 catches 26 of 30 on
+  1.4 with the survivor tests (r41), the other survivors on arguments of r32.
 - The write-buffer bound of 12 cycles rests on a derivation and a search, not an exhaustive
   count (r33). Mutants 100 and 107 of 1.0 are caught only by the internal scoreboards, which
   the sign-off bench may not bind (r32).
