@@ -91,7 +91,7 @@ include flow/handoff.mk
 
 .PHONY: synth equiv equiv-placed early count ci ci-function ci-layout ci-early FORCE
 .PHONY: release signoff signoff-layout signoff-run scan-flush xcheck xcheck-rtl vt-share-final check-final clock-final
-.PHONY: check-views bench-probes write-buffer-model port-compare added-benches
+.PHONY: check-views bench-probes write-buffer-model port-compare added-benches ar-cycles
 
 .DELETE_ON_ERROR:
 
@@ -227,6 +227,13 @@ port-compare: $(DESIGN)
 	+@$(MAKE) --no-print-directory LEVEL=$(PORT_REFERENCE) source
 	python3 scripts/port_compare.py --reference $(call level_dir,$(PORT_REFERENCE))/design.json --design $(DESIGN) \
 	    --extra-bench signoff/$(PORT_REFERENCE).toml --out $(CHECKS_DIR)/port_compare --sim "$(SIM_RTL)"
+
+# The AR handshake cycles of release 1.3's workload run, from the port compare's reference trace,
+# which the level's bench holds its workload run to (lp/ar_timing_tests.patch)
+ar-cycles: port-compare
+	python3 scripts/ar_cycles.py --trace $(CHECKS_DIR)/port_compare/reference/test_workload_*.trace \
+	    --out tests/cases/workload_ar_cycles.mem \
+	    --source "release 1.3's workload run (make 1g25_lp-port-compare, reference $(PORT_REFERENCE))"
 
 xcheck-rtl: $(DESIGN)
 	python3 scripts/xcheck.py --design $(DESIGN) --top $(TOP) --out $(CHECKS_DIR)/xcheck_rtl --sim "$(SIM_RTL)"
