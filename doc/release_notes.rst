@@ -390,13 +390,18 @@ Closed in release 1.4:
   row starts), which r32 and r37 give. Mutants 100 and 107 of release 1.0 (101 and 109 of the
   default draw now) change only when a row starts; the internal scoreboards of ``make
   bench-probes`` catch them, and they stay outside the sign-off bench, which may not reach
-  inside the design.
+  inside the design. Mutant 100 also moves AR requests, and release 1.4's bench catches it
+  there since r42; mutant 107 changes no port in any bench run (r42).
 * Finding c: the write-buffer model and wait search in the repository, checked word for word
   against the RTL, and an added bench whose seed chooses its frames (r33).
 * Finding d: one step runner (``scripts/run_steps.py``) for CI and sign-off, which counts steps
   passed, open and failed.
 * The one ``make release`` over five levels at one commit (r40), with the record of 1.3 against
   1.4 by kind and unit, and the hand-off package of 1.4.
+* After the release (tests only, no RTL or layout input): release 1.4's bench holds the workload
+  run's AR handshakes to release 1.3's cycles (``lp/ar_timing_tests.patch``, r42), which catches
+  release 1.0's control survivor 100 at the ports (101 in the level's default draw, control
+  from 18 to 19 of 20). The seeded-frames bench is made by a copy patch of the locked bench.
 * CI at the landing of ``9ccb02b``, with nothing else running: 1,013 s, 14 passed, 1 open (the
   grade).
 

@@ -60,8 +60,12 @@ r25). Every release's sign-off, figures, closed items and open items are in
   power patch's logic rest on written arguments, not proofs (r37); seed 1 catches 26 of 30 on
   1.4 with the survivor tests (r41), the other survivors on arguments of r32.
 - The write-buffer bound of 12 cycles rests on a derivation and a search, not an exhaustive
-  count (r33). Mutants 100 and 107 of 1.0 are caught only by the internal scoreboards, which
-  the sign-off bench may not bind (r32).
+  count (r33). Of release 1.0's control survivors, 100 is now caught at the ports by 1.4's
+  bench (AR handshake cycles held to 1.3's, r42); 107 changes no port in any bench run and is
+  caught only by the internal scoreboards, which the sign-off bench may not bind (r32, r42).
+- HEAD differs from the release commit `99fe6d4` in tests and checks only: 1.4's bench has the
+  AR timing test (r42), the seeded-frames bench is made by a patch, and the grade's pending row
+  is judged by name. No RTL or layout input changed.
 - From 1.3: the fewest masks of a metal-only fix, the three M4 cases of the review, and the rtl
   check's points on random cycles (9 of 45,377 on 1.4).
 
