@@ -71,6 +71,18 @@ With the patch as committed (the check armed by the workload run):
    "``signoff run signoff/monviso_1g25_lp.toml --only gatesim -j 7``", "PASS, 24 of 24 (synthesis and final netlists, three random starts and all ones)"
    "the bench with mutant 101 (port compare, reference side)", "``ERROR workload at 1495.600 ns: AR handshake 42 at clk cycle 1750, release 1.3 at 1749``; the level on the same bench: ``workload: 256 AR handshakes at release 1.3's cycles, 0 off``"
 
+Then a whole sign-off of the level with the release bars at ``24e965a``, on the layout of r40
+(DEF ``c54c0f783654b875``, GDS ``f5f42128513335a5``), alone at 14 threads, 1,477 s::
+
+   signoff run signoff/monviso_1g25_lp.toml --release -j 14
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS monviso_1g25_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with power 111.80 mW, setup +16.0 ps and hold +4.0 ps, IR 1.76%, lines 100% and branches 98.7%
+as in r40, and control mutants at 90% by the design's own bench (85% in r40).
+
 The first version's default draw (``--only mutants -j 14``, alone) gave the same counts.
 
 The one control survivor left is 108, entry 6's tag, which changes no port in any run.
@@ -83,5 +95,8 @@ Not done
 * The test is on release 1.4 only. Releases 1.0 to 1.3 are released with their benches, and
   release 1.0's frozen bench takes no patch.
 * The release run r40 at ``99fe6d4`` signed release 1.4 off without this test; the figures of
-  this record come from the runs above, at ``1ae288e`` for the first version and with the armed
-  check after it. No whole sign-off of the level has run with the test.
+  this record come from the runs above, at ``1ae288e`` for the first version and at ``24e965a``
+  with the armed check, including one whole sign-off of the level with the release bars. The
+  other four levels were not signed off again at ``24e965a``. Since r40 their RTL and layout
+  inputs are unchanged; release 1.3's added benches moved to the patched copy (``1cb669e``),
+  and its added-bench step passed on them.

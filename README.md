@@ -46,7 +46,7 @@ r25). Every release's sign-off, figures, closed items and open items are in
 | Starting utilization | 53% / the 1.0 outline | 52.4% of the placeable area (68.6% with macros) | 68.7% with macros | 59.1% (72.5% with macros) | as 1.2 | as 1.2 |
 | Outline | about 1.4:1, at most 33,862 um2 | 217.728 x 155.520 um (1.40:1, 33,861 um2) | unchanged | unchanged | as 1.2 | as 1.2 |
 | DRC / LVS | kit deck, no class of error beyond a stock block's | 0 judged markers / pass | 0 / pass | 0 / pass | 0 / pass | 0 / pass |
-| Coverage / mutants | 90% / 85% and 70% | 100% and 99.1% / 100% and 90% (control) | same | 100% and 99.1% / 100% and 90% (85% by the locked bench alone) | 100% and 99.1% / 100% and 85% (control) | 100% and 98.7% / 100% and 90% (control; 85% by the locked bench alone, r40) |
+| Coverage / mutants | 90% / 85% and 70% | 100% and 99.1% / 100% and 90% (control) | same | 100% and 99.1% / 100% and 90% (85% by the locked bench alone) | 100% and 99.1% / 100% and 85% (control) | 100% and 98.7% / 100% and 90% (control by the bench with its test patches, r42 at `24e965a`; 85% in r40) |
 | ECO size | 400 added, 100 removed, 1,200 nets | | 360, 78, 939 | | 0 cells added, removed, moved or resized; 5 nets rerouted | |
 | Power at the workload | 116.0 mW (goal of 1.4) | 101.68 mW | 101.75 mW | 122.17 mW | 122.17 mW | 111.80 mW; SRAM parts are estimates |
 | Cells | 102,000 (locked ceiling) | 48,371 | 48,827 | 55,387 | 55,525 (synthesis of the patched copy); placed as 1.2 | 55,575 |
