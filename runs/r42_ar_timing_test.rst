@@ -23,6 +23,10 @@ benches' 8).
    "101: in-row prefetch at ``beat < 6`` (``stencil_ctrl.sv:299``)", "16 of 20", "workload: clk cycle 1867, an AR request in another cycle; from the 43rd on, each AR handshake comes 1 to 14 cycles later than in the level"
    "108: entry 6's block-row tag inverted (``write_buffer.sv:90``)", "0 of 20", "none: every port equal in every cycle of every run"
 
+A wider search for mutant 108 on the same copies, at ``24e965a``: the locked bench's 12 runs,
+the seeded-frames bench with seeds 5 to 44 and the grade's write-buffer bench with seeds 5 to 24
+(a scratch list of added benches for the port compare): 72 runs, every port equal in every cycle.
+
 So mutant 101 moves the fetch's AR requests, which no check of the bench counted, and mutant 108
 changes no port in any run of the benches.
 
@@ -90,8 +94,8 @@ The one control survivor left is 108, entry 6's tag, which changes no port in an
 Not done
 --------
 
-* Mutant 108 (release 1.0's 107) has no port-level test: no run of the benches shows it at a
-  port. It stays answered by the scoreboards (r32), which the sign-off bench may not bind.
+* Mutant 108 (release 1.0's 107) has no port-level test: none of 72 runs shows it at a port, and
+  it is not proved equivalent either. It stays answered by the scoreboards (r32), which the sign-off bench may not bind.
 * The test is on release 1.4 only. Releases 1.0 to 1.3 are released with their benches, and
   release 1.0's frozen bench takes no patch.
 * The release run r40 at ``99fe6d4`` signed release 1.4 off without this test; the figures of
