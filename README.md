@@ -63,9 +63,10 @@ r25). Every release's sign-off, figures, closed items and open items are in
   count (r33). Of release 1.0's control survivors, 100 is now caught at the ports by 1.4's
   bench (AR handshake cycles held to 1.3's, r42); 107 changes no port in any bench run and is
   caught only by the internal scoreboards, which the sign-off bench may not bind (r32, r42).
-- HEAD differs from the release commit `99fe6d4` in tests and checks only: 1.4's bench has the
-  AR timing test (r42), the seeded-frames bench is made by a patch, and the grade's pending row
-  is judged by name. No RTL or layout input changed.
+- HEAD differs from the release commit `99fe6d4` in tests, checks and records only: 1.4's bench
+  has the AR timing test, and the seeded-frames bench is made by a patch. No RTL or layout input
+  changed. Only 1.4 was signed off again with the release bars after that, at `24e965a` (r42:
+  SIGNOFF PASS, 29 checks).
 - From 1.3: the fewest masks of a metal-only fix, the three M4 cases of the review, and the rtl
   check's points on random cycles (9 of 45,377 on 1.4).
 
