@@ -402,8 +402,8 @@ Closed in release 1.4:
   run's AR handshakes to release 1.3's cycles (``lp/ar_timing_tests.patch``, r42), which catches
   release 1.0's control survivor 100 at the ports (101 in the level's default draw, control
   from 18 to 19 of 20). The seeded-frames bench is made by a copy patch of the locked bench.
-* CI at the landing of ``9ccb02b``, with nothing else running: 1,013 s, 14 passed, 1 open (the
-  grade).
+* CI on clean clones with an empty HOME on an idle machine: 16 minutes 13 seconds at
+  ``b9d5159`` and 19 minutes 11 seconds at ``e71f061``, 14 passed, 1 open (the grade), 0 failed.
 
 Open in release 1.4:
 

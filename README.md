@@ -89,10 +89,10 @@ with a count of the steps passed, open and failed. A sign-off step whose failure
 `signoff/pending` counts as open and does not fail CI. The grade's function checks are open on
 its listed write-buffer wait miss, whose row stands under the name `monviso_1g25-added`: the runs
 that judge the grade's added benches take `-D added=-added` (CI's function step and the
-release's added-bench step), and the grade's whole sign-off keeps its own name. On a clean
-clone of `b9d5159` with an empty HOME and nothing else running, `.ci/run` took 16 minutes 13
-seconds: 14 passed, 1 open (the grade), 0 failed. The CI run at the landing of `9ccb02b` took
-1,013 s.
+release's added-bench step), and the grade's whole sign-off keeps its own name. On clean
+clones with an empty HOME and nothing else running, `.ci/run` took 16 minutes 13 seconds at
+`b9d5159` and 19 minutes 11 seconds at `e71f061` (the steps 1,147 s, the 1.4 lane with its AR
+timing test the longest): 14 passed, 1 open (the grade), 0 failed both times.
 
 `make signoff` rebuilds every level from a clean checkout, runs its whole sign-off, collects
 its hand-off package with `MANIFEST.txt` (`build/handoff/`, or `handoff/` in the level's
