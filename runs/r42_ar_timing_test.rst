@@ -95,7 +95,11 @@ Not done
 --------
 
 * Mutant 108 (release 1.0's 107) has no port-level test: none of 72 runs shows it at a port, and
-  it is not proved equivalent either. It stays answered by the scoreboards (r32), which the sign-off bench may not bind.
+  it is not proved equivalent either. By reading ``write_buffer.sv``, an inverted tag on entry 6
+  can make a block row complete late (entry 6 holds a word of the next row) or early (it holds
+  the last undrained word of the oldest open row), each by up to that entry's wait. r32's probes
+  saw only the late case. An equivalence argument would need the stencil's slack after every
+  completion, and is not written. It stays answered by the scoreboards (r32), which the sign-off bench may not bind.
 * The test is on release 1.4 only. Releases 1.0 to 1.3 are released with their benches, and
   release 1.0's frozen bench takes no patch.
 * The release run r40 at ``99fe6d4`` signed release 1.4 off without this test; the figures of
