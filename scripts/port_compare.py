@@ -80,13 +80,15 @@ def top_ports(design):
 
 def read_trace(path):
     """Changes as {clock: {cycle: (time, {port: value})}} and the cycle counts, both None for a
-    missing or unreadable trace."""
+    missing or unreadable trace, or one with a line after its end line."""
     changes = {clock: {} for clock in CLOCKS}
     lengths = None
     if not path.is_file():
         return None, None
     for line in path.read_text().splitlines():
         words = line.split()
+        if lengths is not None:
+            return None, None
         if len(words) == 3 and words[0] == "end":
             lengths = {"c": int(words[1]), "h": int(words[2])}
         elif len(words) == 5 and words[0] in CLOCKS:
