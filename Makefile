@@ -91,7 +91,7 @@ include flow/handoff.mk
 
 .PHONY: synth equiv equiv-placed early count ci ci-function ci-layout ci-early FORCE
 .PHONY: release signoff signoff-layout signoff-run scan-flush xcheck xcheck-rtl vt-share-final check-final clock-final
-.PHONY: check-views bench-probes write-buffer-model port-compare added-benches ar-cycles
+.PHONY: check-views bench-probes write-buffer-model port-compare added-benches valid-cycles
 
 .DELETE_ON_ERROR:
 
@@ -220,20 +220,27 @@ write-buffer-model: $(DESIGN)
 	    --out $(CHECKS_DIR)/write_buffer_model --sim "$(SIM_RTL)" --period-ps $(CLK_PERIOD_PS)
 
 # Every bench run on release 1.3's RTL and on the level's, with the top's ports compared at every
-# clock edge, because the bench's own checks pass a design that answers a cycle late
+# clock edge, because the bench's own checks pass a design that answers a cycle late. A level adds
+# runs of its own benches with PORT_COMPARE_RUNS (configurations that list them as added benches).
 PORT_REFERENCE := $(TOP)_1g25_eco1
 
 port-compare: $(DESIGN)
 	+@$(MAKE) --no-print-directory LEVEL=$(PORT_REFERENCE) source
 	python3 scripts/port_compare.py --reference $(call level_dir,$(PORT_REFERENCE))/design.json --design $(DESIGN) \
-	    --extra-bench signoff/$(PORT_REFERENCE).toml --out $(CHECKS_DIR)/port_compare --sim "$(SIM_RTL)"
+	    --extra-bench signoff/$(PORT_REFERENCE).toml $(addprefix --extra-bench ,$(PORT_COMPARE_RUNS)) \
+	    --out $(CHECKS_DIR)/port_compare --sim "$(SIM_RTL)"
 
-# The AR handshake cycles of release 1.3's workload run, from the port compare's reference trace,
-# which the level's bench holds its workload run to (lp/ar_timing_tests.patch)
-ar-cycles: port-compare
-	python3 scripts/ar_cycles.py --trace $(CHECKS_DIR)/port_compare/reference/test_workload_*.trace \
+# The cycles in which release 1.3 first offers each AR request of its workload run and each
+# stream beat of its stall run, from the port compare's reference traces, which the level's bench
+# holds those runs to (lp/ar_timing_tests.patch, lp/stall_timing_tests.patch)
+valid-cycles: port-compare
+	python3 scripts/valid_cycles.py --channel ar --trace $(CHECKS_DIR)/port_compare/reference/test_workload_*.trace \
 	    --out tests/cases/workload_ar_cycles.mem \
 	    --source "release 1.3's workload run (make 1g25_lp-port-compare, reference $(PORT_REFERENCE))"
+	python3 scripts/valid_cycles.py --channel stream \
+	    --trace $(CHECKS_DIR)/port_compare/reference/monviso_buffer_stall_tb_seed_444_*.trace \
+	    --out tests/cases/stall_stream_cycles.mem \
+	    --source "release 1.3's run of tests/stall_run.toml (make 1g25_lp-port-compare, reference $(PORT_REFERENCE))"
 
 xcheck-rtl: $(DESIGN)
 	python3 scripts/xcheck.py --design $(DESIGN) --top $(TOP) --out $(CHECKS_DIR)/xcheck_rtl --sim "$(SIM_RTL)"

@@ -119,7 +119,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reference", required=True, help="design description whose bench both designs run")
     parser.add_argument("--design", required=True, help="design description compared with the reference")
-    parser.add_argument("--extra-bench", metavar="CONFIG", help="sign-off configuration whose added benches run too")
+    parser.add_argument("--extra-bench", metavar="CONFIG", action="append", default=[],
+                        help="configuration whose added benches run too; may be given more than once")
     parser.add_argument("--models", nargs="+", default=MODELS)
     parser.add_argument("--sim", required=True, help="simulator command with {filelist} and {top}")
     parser.add_argument("--out", required=True)
@@ -139,10 +140,10 @@ def main():
     # BENCHES
     # Both designs run the reference's bench, so that both see the same stimulus.
     bench_sets = [(benches(designs[0]), False)]
-    if args.extra_bench:
-        bench_sets.append((benches(designs[0], args.extra_bench), True))
+    for config in args.extra_bench:
+        bench_sets.append((benches(designs[0], config), True))
     if not all(found for found, _ in bench_sets):
-        print(f"FAIL {args.reference} or {args.extra_bench} gives no bench top, files or runs")
+        print(f"FAIL {args.reference} or one of {', '.join(args.extra_bench) or 'no added configurations'} gives no bench top, files or runs")
         return 1
     if [Path(path).read_bytes() for path in designs[0]["bench"]["files"] if Path(path).is_file()] != \
             [Path(path).read_bytes() for path in designs[1]["bench"]["files"] if Path(path).is_file()]:

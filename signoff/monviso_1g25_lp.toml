@@ -61,6 +61,11 @@ top = "monviso_buffer_frames_tb"
 files = ["build/1g25_lp/src/tb/monviso_reference_pkg.sv", "build/1g25_lp/src/tb/ahb_master.sv", "build/1g25_lp/src/tb/axi_memory.sv", "build/1g25_lp/src/tb/stream_monitor.sv", "build/1g25_lp/src/tests/write_buffer_frames_tb.sv"]
 plusargs = ["+seed=1 +period_ns=0.8", "+seed=2 +period_ns=0.8", "+seed=3 +period_ns=0.8", "+seed=4 +period_ns=0.8"]
 
+[[extra_bench]]
+top = "monviso_buffer_stall_tb"
+files = ["build/1g25_lp/src/tb/monviso_reference_pkg.sv", "build/1g25_lp/src/tb/ahb_master.sv", "build/1g25_lp/src/tb/axi_memory.sv", "build/1g25_lp/src/tb/stream_monitor.sv", "build/1g25_lp/src/tests/write_buffer_stall_tb.sv"]
+plusargs = ["+seed=444 +frames=1 +stream_cycles=tests/cases/stall_stream_cycles.mem +period_ns=0.8"]
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
