@@ -370,6 +370,10 @@ of their own for each level that has them: 1.3's and 1.4's passed, and the grade
 its listed write-buffer wait miss (47 steps passed, 1 open, 0 failed, in 7,410 s). An earlier
 release run (r39, at ``9675f66``) did not cover all five levels, and the grade failed there
 because its pending row stood under its own name and had nothing under it at a release.
+After the tests of release 1.0's control survivors were added (r42, r43), run r44 made the
+release again at commit ``638fb51`` in the same way: SIGNOFF PASS with the release bars on all
+five levels, every layout byte for byte as r40, the same figures and hand-off files, 47 steps
+passed, 1 open, 0 failed, in 8,922 s.
 
 Closed in release 1.4:
 
@@ -387,11 +391,11 @@ Closed in release 1.4:
   (``eco/survivor_tests.patch``, r32: seed 1 from 25 to 27 of 30 on the grade and on 1.3, the
   default draw 30 of 30) and of the power patch (``lp/tests.patch``, r37). The survivors left
   have written arguments (equivalent, reachable only by breaking AXI, or changing only when a
-  row starts), which r32 and r37 give. Mutants 100 and 107 of release 1.0 (101 and 109 of the
-  default draw now) change only when a row starts; the internal scoreboards of ``make
+  row starts), which r32 and r37 give. Mutants 100 and 107 of release 1.0 (101 and 108 of the
+  level's default draw) change only when a row starts; the internal scoreboards of ``make
   bench-probes`` catch them, and they stay outside the sign-off bench, which may not reach
-  inside the design. Mutant 100 also moves AR requests, and release 1.4's bench catches it
-  there since r42; mutant 107 changes no port in any bench run (r42).
+  inside the design. Release 1.4's bench catches both at the ports since r42 and r43: mutant
+  100 moves AR requests, and mutant 107 delays a stream beat in one frame of the stall bench.
 * Finding c: the write-buffer model and wait search in the repository, checked word for word
   against the RTL, and an added bench whose seed chooses its frames (r33).
 * Finding d: one step runner (``scripts/run_steps.py``) for CI and sign-off, which counts steps
@@ -399,9 +403,13 @@ Closed in release 1.4:
 * The one ``make release`` over five levels at one commit (r40), with the record of 1.3 against
   1.4 by kind and unit, and the hand-off package of 1.4.
 * After the release (tests only, no RTL or layout input): release 1.4's bench holds the workload
-  run's AR handshakes to release 1.3's cycles (``lp/ar_timing_tests.patch``, r42), which catches
+  run's AR requests to release 1.3's cycles (``lp/ar_timing_tests.patch``, r42), which catches
   release 1.0's control survivor 100 at the ports (101 in the level's default draw, control
-  from 18 to 19 of 20). The seeded-frames bench is made by a copy patch of the locked bench.
+  from 18 to 19 of 20). Its added stall bench (``lp/stall_timing_tests.patch``, r43) holds the
+  cycle in which each stream beat is first offered to release 1.3's in seed 444's frame, with
+  bursts held back so that the stencil follows reconstruction, which catches survivor 107 (108
+  in the default draw, control 20 of 20). The seeded-frames bench is made by a copy patch of
+  the locked bench.
 * CI on clean clones with an empty HOME on an idle machine: 16 minutes 13 seconds at
   ``b9d5159`` and 19 minutes 11 seconds at ``e71f061``, 14 passed, 1 open (the grade), 0 failed.
 
@@ -413,7 +421,12 @@ Open in release 1.4:
 * Survivors 3 and 99 of the power patch's logic rest on written arguments, not proofs (r37).
   The draw of seed 1 on the level caught 24 of 30 before the survivor tests were in its bench
   (r37) and 26 of 30 (control 16 of 20) with them (r41); its other survivors are in the logic of
-  release 1.3's, argued in r32. Seeds 2 and 3 were not drawn again with the survivor tests.
+  release 1.3's, argued in r32; the same with the stall bench (r43). Seeds 2 and 3 were not
+  drawn again with the survivor tests.
+* The stall bench's check rests on one frame that a random search found (one in about 8,300);
+  an early completion of a block row that lets the stencil read a word before it is written was
+  not found and is not tested. The tests of survivors 100 and 107 are in release 1.4's bench
+  only, and the sign-off's gate-level check does not run the added benches (r43).
 * The three cases of review M4, the fewest masks of release 1.3 and the 5 compare points of the
   rtl check on random cycles stay listed. The level's rtl check rests 9 of 45,377 points on
   random cycles.

@@ -41,3 +41,5 @@ r39,c65e626,release,16.0,0,4.0,0,0,10562,55575,release run of 1.4 at 9675f66 not
 r40,c65e626,release,16.0,0,4.0,0,0,10562,55575,release run of 1.4 at 99fe6d4 (make release on a clean clone with empty HOME; 7410 s): five levels SIGNOFF PASS --release (29/31/29/31/29 checks) with their own checks passed; layouts of 1.0 to 1.3 byte for byte as r31 and 1.4 as r38; added benches judged in a step of their own: 1.3 and 1.4 passed and the grade open on its listed write-buffer wait miss under monviso_1g25-added; 47 passed 1 open 0 failed
 r41,c65e626,function,,,,,,,,mutant draw of seed 1 on monviso_1g25_lp with the survivor tests in its bench (1cb669e; alone on an idle machine; 291 s): 26 of 30 (86.7%) and control 16 of 20 (80%), passing the bar (24 of 30 in r37 without them); survivors 3 (power patch; r37 argument) and seven in the logic of release 1.3 survivors argued in r32
 r42,c65e626,function,,,,,,,,port-level test for release 1.0 control survivor 100 on monviso_1g25_lp (1ae288e): mutant 101 (in-row prefetch at beat<6) moves AR handshakes in 16 of 20 runs and mutant 108 (entry 6 tag) changes no port in 20 of 20; lp/ar_timing_tests.patch holds the workload AR handshake cycles to release 1.3s (256); bench 16 of 16; default draw 30 of 30 and control 19 of 20 (18 in r38); the mutant fails at handshake 42
+r43,c65e626,function,,,,,,,,port-level test for release 1.0 control survivor 107 (108 on monviso_1g25_lp): a search of about 8300 drawn frames with held bursts found one (seed 444) where the mutant moves TVALID; lp/stall_timing_tests.patch adds monviso_buffer_stall_tb holding each stream beat's first-offer cycle to release 1.3s; default draw 30 of 30 and control 20 of 20 (108 caught by the stall run); seed 1 draw 26 of 30 and 16 of 20 as r41
+r44,c65e626,release,16.0,0,4.0,0,0,10562,55575,release run at 638fb51 (make release on a clean clone with empty HOME; 8922 s): five levels SIGNOFF PASS --release (29/31/29/31/29) with own checks passed; layouts of all five byte for byte as r40; added benches: 1.3 and 1.4 passed and the grade open on its listed miss; 47 passed 1 open 0 failed; 1.4 control mutants 18 of 20 by its own bench at the release; stall run passed on the final netlist by hand

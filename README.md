@@ -25,7 +25,9 @@ frame and starts it. The block is flat in ASAP7 with 11 SRAM macros.
   run r40, one `make release` at commit `99fe6d4` that gave SIGNOFF PASS with the release bars
   on all five levels, with the layouts of 1.0 to 1.3 byte for byte and every level's own checks
   passed (47 steps passed, 1 open: the grade's added bench on its listed miss). 111.80 mW
-  against the goal of 116.0 mW, 10.37 mW below release 1.3.
+  against the goal of 116.0 mW, 10.37 mW below release 1.3. Made again with the tests of
+  release 1.0's control survivors by run r44 at commit `638fb51`, with the same result and
+  every layout byte for byte.
 
 Releases 1.0 and 1.1 stay as released, and `make` rebuilds their layouts byte for byte (r21,
 r25). Every release's sign-off, figures, closed items and open items are in
@@ -46,7 +48,7 @@ r25). Every release's sign-off, figures, closed items and open items are in
 | Starting utilization | 53% / the 1.0 outline | 52.4% of the placeable area (68.6% with macros) | 68.7% with macros | 59.1% (72.5% with macros) | as 1.2 | as 1.2 |
 | Outline | about 1.4:1, at most 33,862 um2 | 217.728 x 155.520 um (1.40:1, 33,861 um2) | unchanged | unchanged | as 1.2 | as 1.2 |
 | DRC / LVS | kit deck, no class of error beyond a stock block's | 0 judged markers / pass | 0 / pass | 0 / pass | 0 / pass | 0 / pass |
-| Coverage / mutants | 90% / 85% and 70% | 100% and 99.1% / 100% and 90% (control) | same | 100% and 99.1% / 100% and 90% (85% by the locked bench alone) | 100% and 99.1% / 100% and 85% (control) | 100% and 98.7% / 100% and 90% (control by the bench with its test patches, r42 at `24e965a`; 85% in r40) |
+| Coverage / mutants | 90% / 85% and 70% | 100% and 99.1% / 100% and 90% (control) | same | 100% and 99.1% / 100% and 90% (85% by the locked bench alone) | 100% and 99.1% / 100% and 85% (control) | 100% and 98.7% / 100% and 100% (control with the added benches, r43; 90% by its own bench, r44) |
 | ECO size | 400 added, 100 removed, 1,200 nets | | 360, 78, 939 | | 0 cells added, removed, moved or resized; 5 nets rerouted | |
 | Power at the workload | 116.0 mW (goal of 1.4) | 101.68 mW | 101.75 mW | 122.17 mW | 122.17 mW | 111.80 mW; SRAM parts are estimates |
 | Cells | 102,000 (locked ceiling) | 48,371 | 48,827 | 55,387 | 55,525 (synthesis of the patched copy); placed as 1.2 | 55,575 |
@@ -60,13 +62,14 @@ r25). Every release's sign-off, figures, closed items and open items are in
   power patch's logic rest on written arguments, not proofs (r37); seed 1 catches 26 of 30 on
   1.4 with the survivor tests (r41), the other survivors on arguments of r32.
 - The write-buffer bound of 12 cycles rests on a derivation and a search, not an exhaustive
-  count (r33). Of release 1.0's control survivors, 100 is now caught at the ports by 1.4's
-  bench (AR handshake cycles held to 1.3's, r42); 107 changes no port in any bench run and is
-  caught only by the internal scoreboards, which the sign-off bench may not bind (r32, r42).
-- HEAD differs from the release commit `99fe6d4` in tests, checks and records only: 1.4's bench
-  has the AR timing test, and the seeded-frames bench is made by a patch. No RTL or layout input
-  changed. Only 1.4 was signed off again with the release bars after that, at `24e965a` (r42:
-  SIGNOFF PASS, 29 checks).
+  count (r33). Release 1.0's control survivors 100 and 107 are caught at the ports by 1.4's
+  bench alone: its workload run holds the AR requests to 1.3's cycles (r42), and its added stall
+  bench, one frame found by a search of about 8,300, holds the stream beats to 1.3's (r43). On
+  1.0 to 1.3, whose benches stay as released, only the internal scoreboards catch them (r32).
+- The release bars do not count added benches, so at a release 1.4's control mutants stand at
+  18 of 20 by its own bench (r44); the stall test of survivor 107 rests on one frame that a
+  search found, and the added benches are not run on the netlists by the sign-off (the stall
+  run passed there once by hand, r44).
 - From 1.3: the fewest masks of a metal-only fix, the three M4 cases of the review, and the rtl
   check's points on random cycles (9 of 45,377 on 1.4).
 
