@@ -2,8 +2,9 @@
 # The power recovery applies on top of release 1.3's patches and its tests for mutant survivors,
 # whose function it keeps, and its test patch checks the AR attributes that an engine reset clears.
 # The added bench whose seed draws its frames is made from the grade's locked write-buffer bench.
-# The last two test patches hold the workload's AR handshakes and a stall run's stream handshakes
-# to release 1.3's cycles; the port compare runs that stall run without its check.
+# The last two test patches hold the cycles in which the workload's AR requests and a stall run's
+# stream beats are first offered to release 1.3's; the port compare runs that stall run without
+# its check.
 PATCHES := eco/rtl.patch eco/tests.patch grade/rtl.patch eco/row_irq_rtl.patch eco/row_irq_tests.patch \
            eco/write_buffer_wait.patch eco/survivor_tests.patch tests/write_buffer_frames.patch lp/rtl.patch lp/tests.patch \
            lp/ar_timing_tests.patch lp/stall_timing_tests.patch
