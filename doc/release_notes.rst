@@ -411,7 +411,8 @@ Closed in release 1.4:
   in the default draw, control 20 of 20). The seeded-frames bench is made by a copy patch of
   the locked bench.
 * CI on clean clones with an empty HOME on an idle machine: 16 minutes 13 seconds at
-  ``b9d5159`` and 19 minutes 11 seconds at ``e71f061``, 14 passed, 1 open (the grade), 0 failed.
+  ``b9d5159``, 19 minutes 11 seconds at ``e71f061`` and 18 minutes 40 seconds at ``fc24f8a``
+  (with the stall bench), 14 passed, 1 open (the grade), 0 failed each time.
 
 Open in release 1.4:
 

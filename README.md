@@ -93,9 +93,10 @@ with a count of the steps passed, open and failed. A sign-off step whose failure
 its listed write-buffer wait miss, whose row stands under the name `monviso_1g25-added`: the runs
 that judge the grade's added benches take `-D added=-added` (CI's function step and the
 release's added-bench step), and the grade's whole sign-off keeps its own name. On clean
-clones with an empty HOME and nothing else running, `.ci/run` took 16 minutes 13 seconds at
-`b9d5159` and 19 minutes 11 seconds at `e71f061` (the steps 1,147 s, the 1.4 lane with its AR
-timing test the longest): 14 passed, 1 open (the grade), 0 failed both times.
+clones with an empty HOME and nothing else running, `.ci/run` took 19 minutes 11 seconds at
+`e71f061` and 18 minutes 40 seconds at `fc24f8a` (the steps 1,115 s, the 1.4 lane the longest,
+its function step 836 s with the stall bench): 14 passed, 1 open (the grade), 0 failed both
+times. The later commits change comments and records only.
 
 `make signoff` rebuilds every level from a clean checkout, runs its whole sign-off, collects
 its hand-off package with `MANIFEST.txt` (`build/handoff/`, or `handoff/` in the level's
