@@ -430,7 +430,7 @@ Open in release 1.4:
   only, and the sign-off's gate-level check does not run the added benches (r43).
 * The three cases of review M4, the fewest masks of release 1.3 and the 5 compare points of the
   rtl check on random cycles stay listed. The level's rtl check rests 9 of 45,377 points on
-  random cycles.
+  random cycles in r40 and 8 in r44.
 * The bound of 12 cycles for the write-buffer wait rests on the derivation and on a search, not
   on an exhaustive count (r33).
 * The grade's write-buffer wait miss stays its listed miss. A whole sign-off of the grade

@@ -62,8 +62,8 @@ r25). Every release's sign-off, figures, closed items and open items are in
   power patch's logic rest on written arguments, not proofs (r37); seed 1 catches 26 of 30 on
   1.4 with the survivor tests (r41), the other survivors on arguments of r32.
 - The write-buffer bound of 12 cycles rests on a derivation and a search, not an exhaustive
-  count (r33). Release 1.0's control survivors 100 and 107 are caught at the ports by 1.4's
-  bench alone: its workload run holds the AR requests to 1.3's cycles (r42), and its added stall
+  count (r33). Release 1.0's control survivors 100 and 107 are caught at the ports, by 1.4's
+  bench only: its workload run holds the AR requests to 1.3's cycles (r42), and its added stall
   bench, one frame found by a search of about 8,300, holds the stream beats to 1.3's (r43). On
   1.0 to 1.3, whose benches stay as released, only the internal scoreboards catch them (r32).
 - The release bars do not count added benches, so at a release 1.4's control mutants stand at
@@ -71,7 +71,7 @@ r25). Every release's sign-off, figures, closed items and open items are in
   search found, and the added benches are not run on the netlists by the sign-off (the stall
   run passed there once by hand, r44).
 - From 1.3: the fewest masks of a metal-only fix, the three M4 cases of the review, and the rtl
-  check's points on random cycles (9 of 45,377 on 1.4).
+  check's points on random cycles (9 of 45,377 on 1.4 in r40, 8 in r44).
 
 The release notes (`doc/release_notes.rst`) give each release's closed and open items.
 
