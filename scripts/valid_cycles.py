@@ -4,8 +4,10 @@ offered, counted from the run's first AR request, as the $readmemh file that the
 checks the run against.
 
 A transfer is first offered in a cycle whose VALID reads 1 while no transfer is held from the
-cycle before (VALID 1 and READY 0 there). The memory and the stream sink of the bench drive READY
-by cycle, whatever the design does, so these cycles also fix every handshake.
+cycle before (VALID 1 and READY 0 there). The bench's stream sink drives TREADY by its own random
+sequence, cycle by cycle, so the stream's cycles also fix its handshakes. The memory's ARREADY
+depends on its queue, so AR offers fix the handshakes only where the memory takes each request
+at once, as in the workload run.
 
 The input is a port trace of scripts/port_compare.py, read by its read_trace: the ports that
 changed at each clk and hclk edge, sampled after the design settled, and the run's cycle counts
