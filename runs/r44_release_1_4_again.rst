@@ -45,6 +45,6 @@ The stall run on the final netlist
 The sign-off's gate-level check runs the level's own bench only. As an own check we built the
 sign-off's gate-level command line of this run (``gatesim/final/build.log.cmd``) again with the
 stall bench as the top, and ran seed 444's frame with its check from all ones and from three
-random starts (``+verilator+rand+reset+2``, seeds 1 to 3): all four passed, ``4608 stream beats
+random starts (the random-start option of the sign-off's run lines, seeds 1 to 3): all four passed, ``4608 stream beats
 offered at release 1.3's cycles, 0 off``, BENCH PASS. This was run once, by hand, and is not a
 step of the flow.
