@@ -4,7 +4,7 @@ BUILD := build
 # LEVEL
 # Each sign-off level has its configuration in signoff/LEVEL.toml and its flow settings in
 # flow/levels/LEVEL.mk. The top level builds in build/, a level TOP_NAME in build/NAME.
-LEVELS := $(TOP) $(TOP)_eco1 $(TOP)_1g25 $(TOP)_1g25_eco1 $(TOP)_1g25_lp
+LEVELS := $(TOP) $(TOP)_eco1 $(TOP)_1g25 $(TOP)_1g25_eco1 $(TOP)_1g25_lp $(TOP)_wide
 LEVEL ?= $(TOP)
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error unknown level $(LEVEL), not one of $(LEVELS))
@@ -222,7 +222,7 @@ write-buffer-model: $(DESIGN)
 # Every bench run on release 1.3's RTL and on the level's, with the top's ports compared at every
 # clock edge, because the bench's own checks pass a design that answers a cycle late. A level adds
 # runs of its own benches with PORT_COMPARE_RUNS (configurations that list them as added benches).
-PORT_REFERENCE := $(TOP)_1g25_eco1
+PORT_REFERENCE ?= $(TOP)_1g25_eco1
 
 port-compare: $(DESIGN)
 	+@$(MAKE) --no-print-directory LEVEL=$(PORT_REFERENCE) source

@@ -5,6 +5,8 @@
 # Core fixed at RTL freeze (die 217.728 x 155.520 um)
 CORE_WIDTH_UM ?= 213.408
 CORE_HEIGHT_UM ?= 151.200
+# Line-store macros that the floorplan places: two to release 1.4, four in the wide-frame level
+LINE_STORES ?= 2
 # Grid settings of the level as NAME=VALUE words, which reach flow/pdn.tcl in its environment
 GRID_SETTINGS ?=
 $(foreach setting,CORE_UTILIZATION PLACE_DENSITY PLACE_REPAIR_SETUP SPARES,$(if $($(setting)),,$(error $(setting) is not set for level $(LEVEL))))
@@ -27,7 +29,7 @@ PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR
            SYNTH_NETLIST_FILES=$(NETLIST) SDC_FUNC=$(FUNC_SDC) PIN_ORDER=$(PIN_ORDER) \
            BUMPS_FILE=$(PNR_DIR)/bumps.csv SCAN_CHAINS_FILE=$(SCAN_CHAINS) \
            CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_WIDTH_UM=$(CORE_WIDTH_UM) CORE_HEIGHT_UM=$(CORE_HEIGHT_UM) \
-           PLACE_DENSITY=$(PLACE_DENSITY) PLACE_REPAIR_SETUP=$(PLACE_REPAIR_SETUP)
+           LINE_STORES=$(LINE_STORES) PLACE_DENSITY=$(PLACE_DENSITY) PLACE_REPAIR_SETUP=$(PLACE_REPAIR_SETUP)
 
 # Run a stage script: $(1) script, $(2) input checkpoint or empty, $(3) log name, $(4) more settings
 define pnr_run
@@ -55,7 +57,7 @@ layout: place ir_placed picture check_floorplan
 
 # FLOORPLAN
 $(PNR_DIR)/1_floorplan.sha256: $(NETLIST) FORCE
-	$(call write_stamp,sha256sum $(NETLIST) flow/floorplan.tcl; echo $(CORE_UTILIZATION) $(CORE_WIDTH_UM) $(CORE_HEIGHT_UM))
+	$(call write_stamp,sha256sum $(NETLIST) flow/floorplan.tcl; echo $(CORE_UTILIZATION) $(CORE_WIDTH_UM) $(CORE_HEIGHT_UM) $(LINE_STORES))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha256
 	$(call pnr_run,flow/floorplan.tcl,,1_floorplan)

@@ -1,0 +1,25 @@
+# SOURCES
+# The wide-frame derivative applies on top of release 1.4's patches, which stay as released. Its
+# test patch widens the reference model and the level's bench to 64 tiles.
+PATCHES := eco/rtl.patch eco/tests.patch grade/rtl.patch eco/row_irq_rtl.patch eco/row_irq_tests.patch \
+           eco/write_buffer_wait.patch eco/survivor_tests.patch tests/write_buffer_frames.patch lp/rtl.patch lp/tests.patch \
+           lp/ar_timing_tests.patch lp/stall_timing_tests.patch $(wildcard wide/rtl.patch wide/tests.patch)
+
+# The port compare holds every bench run to release 1.4's
+PORT_REFERENCE := $(TOP)_1g25_lp
+PORT_COMPARE_RUNS := tests/stall_run.toml
+
+# LAYOUT
+# A new outline, solved for 53% of the placeable area with four line stores
+LAYOUT := full
+CORE_UTILIZATION := 53
+CORE_WIDTH_UM :=
+CORE_HEIGHT_UM :=
+LINE_STORES := 4
+PLACE_DENSITY := 0.70
+PLACE_REPAIR_SETUP := 2
+SPARES := 1
+
+# POWER GRID
+GRID_SETTINGS := UPPER_STRAP_SPACING=1.0 UPPER_GROUPS_PER_BUMP=4
+BUMPS_SOURCES := signoff/$(TOP)_wide_bumps.toml
