@@ -1425,3 +1425,193 @@ equal to release 1.3's by the same bench, reference model and scoreboards on bot
 same tile cycle count. The four-state check runs with the new gates, and the gate-level runs
 and equivalence on the final netlist. Each measure is judged at placement with the power
 script, and a measure that saves nothing is dropped before routing.
+
+Release 1.5: wide frames
+========================
+
+Release 1.5 is a derivative of release 1.4 for frames of 1 to 64 tiles wide (up to 4,096
+pixels), for a sensor twice as wide as the block takes. The level is ``monviso_wide``, a new
+base from RTL with its own outline. Its RTL change is ``wide/rtl.patch`` and its test change
+``wide/tests.patch``, which make applies after release 1.4's patches. The clock of 800 ps, the
+port budgets, the ports and their pin order, release 1.4's power measures, one tile per 512
+cycles, the grid's limits and the spare islands stay. For every frame of 1 to 32 tiles the
+function is release 1.4's, cycle for cycle at the ports.
+
+Line stores
+-----------
+
+Two stores of 256 patches cover 512 patches, or 2,048 columns. A 4,096-pixel row needs 1,024
+patches, so the level has four ``fakeram7_256x256`` stores and 13 macros in all.
+
+Patch p (frame columns 4p to 4p+3) is in store p[1:0] at address p[9:2], with patch row i in
+bits 48i+47:48i as before. Consecutive patches therefore rotate over the four stores, and the
+stores' addresses are release 1.4's with one more bit in the store index.
+
+The schedule of reads and writes is release 1.4's:
+
+* A line-store row (an output row with c-2 < 0) reads one patch a cycle, word j of the tile in
+  beat j. The patches of a row rotate over the stores, so each store is read at most once in
+  four cycles and is idle in the other three.
+* The stencil writes a tile's bottom patches during its last output row (c = 29), one a beat as
+  rows 28 to 31 pass through the slot registers, and patch 0 of a first-column tile from the
+  side register. That row reads no line-store patch, so a write never meets a read of the same
+  tile, and a patch is rewritten only after its last read.
+* The first row of a first-column tile loads its side register in the idle read cycle at the
+  end of the last row of the tile before it. The load reads patch 0 of tile column 0, which is
+  in store 0. In the same row the last write of the tile before goes to patch 16(TW-1)+15, which
+  is in store 3, and the last write to store 0 lies three beats earlier. The load therefore
+  always finds store 0 idle, as it found it idle among two stores.
+
+The first-column prefetch of word 0 for rows c+3 >= 0 reads the banks and is unchanged. The
+side-register load is the only line-store read outside a line-store row, and it now takes one
+of store 0's idle cycles without a further condition.
+
+Each store keeps its own clock gate, enabled by its registered chip enable, so a store is
+clocked only in the cycles in which it is read or written, as in release 1.4. Its test enable
+is ``scan_en``, so every store is clocked in shift. An assertion holds that no store is read
+and written in the same cycle.
+
+The read keeps its timing. The address and chip enable are registered one cycle after the
+stencil control asks for a patch, the macro is read in the next cycle, and a registered 2-bit
+store index selects one of the four outputs. The patch row alignment follows, and the result is
+registered into ``read_rows``, which the slots take in the same cycle as in release 1.4. The
+select grows from two inputs to four, one more level of 2-input multiplexers on the 192 read
+bits.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   "Item (line-store read, 800 ps)", "ps"
+   "clock period less 27 ps of setup uncertainty", "773"
+   "SRAM clock to output (library figure)", "218"
+   "4:1 store select on a registered index, two levels at SS", "70"
+   "4:1 patch row alignment, two levels", "70"
+   "wire and repeaters over up to 170 um from an outer store", "140"
+   "register setup", "40"
+   "skew between the gated macro clock and the register tree", "50"
+   "5% derate on the 498 ps of path delay", "25"
+   "total", "613"
+   "slack", "160"
+
+The bank read path keeps its structure and the bank row keeps its length of 158 um. At 800 ps
+its budget of 571 ps (see Bank read path) leaves 202 ps of the 773. Both budgets rest on the
+typical-only SRAM model and are estimates.
+
+Widths
+------
+
+The width field of GEOMETRY grows to bits 5:0, and every count of tile columns grows with it:
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   "Signal", "Release 1.4", "Release 1.5"
+   "GEOMETRY width field, ``config_width_minus_one``, engine shadow", "5 bits", "6 bits"
+   "``cfg_width_tiles`` (TW, 1 to 64)", "6 bits", "7 bits"
+   "tile column of fetch, reconstruction and stencil control", "5 bits", "6 bits"
+   "line-store patch index (tile column, word)", "9 bits", "10 bits"
+   "line-store address", "8 bits", "8 bits"
+   "``MAX_WIDTH_TILES``", "32", "64"
+
+The fetch unit's block-row stride is TW x 128 bytes, at most 8,192, and a frame of 64 by 128
+tiles takes 8 MiB of coded data, well inside the 40-bit address. The row mark counts tile rows
+and the tile scheduler counts tiles of one tile row, so neither needs a wider count than its
+tile-column term.
+
+GEOMETRY's reset value stays 0. Bit 5 was reserved and read 0, and release 1.4's software
+writes it 0 because TW was at most 32, so that software sees the same frames and reads the same
+values. Software that wrote 1 to the reserved bit gets a frame 32 tiles wider. The read mask of
+GEOMETRY becomes ``0x007F_003F``. The interface specification gives the field.
+
+Outline
+-------
+
+We derive the outline as release 1.0's was derived, from a starting utilization of 53% of the
+placeable area (the core less the macros, their halos and the pin channels), with the
+floorplan script solving for the core. The grade and release 1.4 ran at 59.1% only because they
+kept release 1.0's outline.
+
+Release 1.4's scan netlist takes 9,754.0 um\ :sup:`2` of cells, and the wide RTL adds only the
+wider counts and two stores' access registers. Before synthesis we estimate:
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 70 20
+
+   "Item", "um\ :sup:`2`"
+   "placeable area, about 9,800 / 0.53", "18,490"
+   "macros, 1,556 + 8 x 702 + 4 x 2,793", "18,340"
+   "halos and pin channels, release 1.4's 2,997 and about 900 for each new store", "4,800"
+   "core", "41,630"
+
+At 1.4:1 with the 2.16 um margin this is a core of about 241 x 172 um. The macros argue for no
+other ratio. Four stores of 84 um stacked two high need 172 um of height, and placed side by
+side at the north corners they need about 2 x 88 um of the north edge, which a 241 um core
+gives with room between them for the fetch buffer. A squarer core would make the bank row and
+the lane band shorter than the logic that feeds them, and a flatter one would leave no height
+for the band between the bank row and the stores. The solve's result on the synthesized
+netlist is frozen into the level's settings, and the floorplan check holds the layout to it.
+
+Floorplan
+---------
+
+The floorplan keeps release 1.4's arrangement and adds one store beside each of the two.
+
+* The bank row stays along the south edge, four mirrored pairs 158 um long, centred. Above it
+  the band of slot registers and row selects takes the banks' read data and the line-store
+  patch rows.
+* Each north corner holds a pair of stores flush with the north edge, both with their pins
+  towards the centre: the outer store at the edge, a 12 um column of logic, then the inner
+  store. The outer store's pins face that column, which holds its address, enable and tie
+  cells, and its read and write wires cross the inner store on M5 to M7, since the macros block
+  only M1 to M4. Stores 0 and 1 are the west pair (0 outer), stores 2 and 3 the east pair (3
+  outer).
+* The line-store read registers and the 4:1 select sit in the band below the pairs, near the
+  middle, so the paths from the four stores are about equal. The longest, from an outer
+  store's pins, runs about 90 um across and 70 um down, within the 140 ps of wire that the
+  budget above gives.
+* The fetch buffer sits at the north edge east of the west pair, under the west end of the
+  ``m_axi_r*`` pins, with fetch and reconstruction between it and the banks.
+* The lanes are the densest logic. Between the pairs there is less width than in release 1.4,
+  so the lanes spread over the whole band between the slot registers and the stores, where the
+  density cap of 80% stays on the centre.
+* The west pins keep release 1.0's order on M4 below the outer west store, and the north pins
+  spread over the whole north edge on M5 in release 1.0's order.
+
+Grid and bumps
+--------------
+
+Supply enters from bumps on a 50 um pitch over the new outline, VDD and VSS alternating, on
+M9, with the grade's upper straps (1 um spacing, four groups a bump pitch) and its grid below
+M8. The bump rule of the flow (whole 50 um cells centred on the die) gives 4 x 3 bumps on a
+die of about 245 x 176 um, as on release 1.0's die.
+
+The specification's macro figures for the 13 macros are 8 x 3.41 + 4 x 6.82 + 5.68 = 60.24 mW,
+13.64 mW above release 1.4's 46.60. With release 1.4's 65.20 mW of cells and SRAM Liberty power
+and a little for the new stores and the wider logic, we expect about 127 mW at the workload, 2.9
+W/mm\ :sup:`2` over a core of 0.0416 mm\ :sup:`2` against 3.5 on release 1.4. The current per
+bump rises by about 14% and the corners lie further from the nearest bump, so starting from
+release 1.4's 1.76% we expect about 2.0% to 2.2%. The drop is analysed on the first placement
+with the sign-off's method and the bumps file of the level, before routing, against 2.4% at the
+workload. If it lands above 2.2% we put a bump column more over the outline before routing.
+
+Power
+-----
+
+Release 1.4's measures stay: the gates of the line stores, the fetch buffer, the fetch unit's
+burst state and write word, the lanes' kernel copies and the engine's shadow registers. Every
+store has its own gate. On frames of up to 32 tiles the stores are accessed exactly as in
+release 1.4, spread over four macros in place of two, so their clock power does not change and
+only the two new macros' leakage (about 0.26 mW at the typical corner from the views) is added.
+
+A 4,096-pixel-wide workload streams the same tile rate, one tile per 512 cycles, with the same
+accesses per tile. Its power is therefore that of the level's sign-off workload, which the
+integration notes give from the sign-off run, and which stands as an estimate for 64-tile frames
+until a run of such a frame gives the figure.
+
+Review
+------
+
+The design review gives the rows of this section as W1 onwards.
