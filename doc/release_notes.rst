@@ -436,3 +436,39 @@ Open in release 1.4:
 * The grade's write-buffer wait miss stays its listed miss. A whole sign-off of the grade
   without the release bars runs the added bench under the name ``monviso_1g25``, where no row
   stands, and fails on it.
+
+Building, testing and CI
+========================
+
+Every target runs at the sign-off level that ``LEVEL`` names (``monviso`` by default). A level's
+period and port budgets are in ``signoff/LEVEL.toml`` and its flow settings in
+``flow/levels/LEVEL.mk``. The short name of a level in front of a target runs it there, so
+``make eco1-layout`` is ``make LEVEL=monviso_eco1 layout``. Release 1.0 builds in ``build/``, the
+other levels in folders of their own below it (``build/eco1/``, ``build/1g25/``).
+
+The test command is ``make ci``, which ``.ci/run`` calls after installing what it needs. It runs the
+sign-off command's function checks, the bench with its internal scoreboards, the four-state
+check on the RTL, the function and early checks of the patched levels, the layout through
+placement, equivalence, the early sign-off and the floorplan and scan check. Its 15 steps run in
+lanes side by side (``scripts/run_steps.py``, which ``make signoff`` uses as one lane), and it ends
+with a count of the steps passed, open and failed. A sign-off step whose failures are all rows of
+``signoff/pending`` counts as open and does not fail CI. The grade's function checks are open on
+its listed write-buffer wait miss, whose row stands under the name ``monviso_1g25-added``: the runs
+that judge the grade's added benches take ``-D added=-added`` (CI's function step and the
+release's added-bench step), and the grade's whole sign-off keeps its own name. On clean
+clones with an empty HOME and nothing else running, ``.ci/run`` took 19 minutes 11 seconds at
+``e71f061`` and 18 minutes 40 seconds at ``fc24f8a`` (the steps 1,115 s, the 1.4 lane the longest,
+its function step 836 s with the stall bench): 14 passed, 1 open (the grade), 0 failed both
+times. The later commits change comments and records only.
+
+``make signoff`` rebuilds every level from a clean checkout, runs its whole sign-off, collects
+its hand-off package with ``MANIFEST.txt`` (``build/handoff/``, or ``handoff/`` in the level's
+folder) and runs the project's own checks on the final layout (scan flush, four-state check,
+SLVT share, floorplan and chain check, clock report and view check). ``make release`` does the
+same with the release bars, where an open sign-off step counts as failed, and refuses a checkout
+with local changes. The release bars leave the added benches out, so the release runs them in a
+step of their own for each level that has them (``1g25-added-benches``, ``1g25_eco1-added-benches``,
+``1g25_lp-added-benches``: the coverage check without the release bars), which may end open on a
+listed miss. Without the release bars a whole sign-off of the grade runs its added bench under
+the name ``monviso_1g25``, where no row stands, and fails on that miss. Run it from a clone beside the project folder that holds the locked limits, or
+the lock check has nothing to compare (run r14).
