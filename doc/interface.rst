@@ -161,7 +161,7 @@ Registers
    "", "", "2", "ROW", "RW", "0", "enables IRQ_STATUS.ROW onto irq (release 1.1), and from release 1.3 on also its setting"
    "0x010", "BASE_LOW", "31:7", "base[31:7]", "RW", "0", "frame base, bits 6:0 read 0 (128-byte aligned)"
    "0x014", "BASE_HIGH", "7:0", "base[39:32]", "RW", "0", "frame base, upper bits"
-   "0x018", "GEOMETRY", "4:0", "width_tiles-1", "RW", "0", "TW = value + 1 (1 to 32)"
+   "0x018", "GEOMETRY", "5:0", "width_tiles-1", "RW", "0", "TW = value + 1 (1 to 64) from release 1.5; in releases 1.0 to 1.4 the field is bits 4:0 (TW 1 to 32) and bit 5 is reserved and reads 0"
    "", "", "22:16", "height_tiles-1", "RW", "0", "TH = value + 1 (1 to 128)"
    "0x01C", "AXI_ATTR", "3:0", "ARCACHE", "RW", "0x3", "ARCACHE of every burst"
    "", "", "6:4", "ARPROT", "RW", "0", "ARPROT of every burst"
@@ -284,8 +284,10 @@ TLAST beat of tile ty*TW + TW-1.
   a mark row that completes after ``hresetn`` rises sets ROW. From release 1.3 on it sets ROW
   only once IRQ_ENABLE.ROW, which the reset clears, has been written 1 again.
 
-GEOMETRY values give TW from 1 to 32 and TH from 1 to 128, so every register value
-is a legal frame.
+GEOMETRY values give TW from 1 to 64 (1 to 32 before release 1.5) and TH from 1 to 128, so
+every register value is a legal frame. Software of release 1.4 writes bit 5 as 0 and reads the
+same values from release 1.5 on. Software that wrote 1 to the reserved bit gets a frame 32
+tiles wider from release 1.5 on.
 
 Where requests meet
 ===================
