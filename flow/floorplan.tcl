@@ -85,7 +85,8 @@ proc find_macros {master_name path_pattern count} {
 }
 
 set banks [find_macros fakeram_256x64 *bank* 8]
-set line_stores [find_macros fakeram7_256x256 *line_store* 2]
+set line_store_count $::env(LINE_STORES)
+set line_stores [find_macros fakeram7_256x256 *line_store* $line_store_count]
 set fetch_buffer [find_macros fakeram7_64x256 *fetch_buffer* 1]
 
 set bank_master [$db findMaster fakeram_256x64]
@@ -151,11 +152,26 @@ proc plan_macros {core_w core_h} {
   set west_x1 [expr {$x0 + $line_w}]
   set east_x0 [snap_down [expr {$x1 - $line_w}] $macro_x_grid]
   lappend plan [list [lindex $line_stores 0] MY $x0 $y]
-  lappend plan [list [lindex $line_stores 1] R0 $east_x0 $y]
+  lappend plan [list [lindex $line_stores end] R0 $east_x0 $y]
   lappend blockages [list $west_x1 [expr {$y - $halo}] [expr {$west_x1 + $line_channel}] $y1]
   lappend blockages [list [expr {$east_x0 - $line_channel}] [expr {$y - $halo}] $east_x0 $y1]
   lappend blockages [list $x0 [expr {$y + $line_h}] [expr {$west_x1 + $halo}] $y1]
   lappend blockages [list [expr {$east_x0 - $halo}] [expr {$y + $line_h}] $x1 $y1]
+
+  # Four line stores: a second store on each side, beside the first, with a column of logic
+  # between them that the outer store's pins face. Stores 1 and 2 are the inner ones.
+  if {[llength $line_stores] == 4} {
+    set inner_x0 [snap_up [expr {$west_x1 + $line_channel + $line_column + $halo}] $macro_x_grid]
+    set west_x1 [expr {$inner_x0 + $line_w}]
+    lappend plan [list [lindex $line_stores 1] MY $inner_x0 $y]
+    lappend blockages [list $west_x1 [expr {$y - $halo}] [expr {$west_x1 + $line_channel}] $y1]
+    lappend blockages [list [expr {$inner_x0 - $halo}] [expr {$y + $line_h}] [expr {$west_x1 + $halo}] $y1]
+    set outer_x0 $east_x0
+    set east_x0 [snap_down [expr {$outer_x0 - $line_channel - $line_column - $halo - $line_w}] $macro_x_grid]
+    lappend plan [list [lindex $line_stores 2] R0 $east_x0 $y]
+    lappend blockages [list [expr {$east_x0 - $line_channel}] [expr {$y - $halo}] $east_x0 $y1]
+    lappend blockages [list [expr {$east_x0 - $halo}] [expr {$y + $line_h}] [expr {$east_x0 + $line_w + $halo}] $y1]
+  }
 
   # Fetch buffer: north edge east of the west line store, pins facing east; a column of logic
   # stays between them, so the line store's pins face logic over their whole height.
@@ -227,7 +243,7 @@ proc union_area {rects clip} {
 # OUTLINE
 # Solve for the core that holds the scan netlist at the target utilization over the placeable area
 # (core less macros, halos and pin channels), with the die at the set aspect ratio.
-set keepout_area [expr {2.0 * ($bank_w * $bank_h * 8 + $line_w * $line_h * 2 + $fetch_w * $fetch_h)}]
+set keepout_area [expr {2.0 * ($bank_w * $bank_h * 8 + $line_w * $line_h * $line_store_count + $fetch_w * $fetch_h)}]
 for {set iteration 0} {$iteration < 6} {incr iteration} {
   set core_area_needed [expr {$scan_area / $target_utilization + $keepout_area}]
   set linear [expr {2.0 * $core_margin * ($die_aspect - 1.0)}]
@@ -243,7 +259,7 @@ for {set iteration 0} {$iteration < 6} {incr iteration} {
 # FROZEN OUTLINE
 # The outline was fixed at RTL freeze. The solve above still runs, so the log shows the
 # utilization that the frozen core gives this netlist.
-if {[info exists ::env(CORE_WIDTH_UM)] && [info exists ::env(CORE_HEIGHT_UM)]} {
+if {[info exists ::env(CORE_WIDTH_UM)] && [info exists ::env(CORE_HEIGHT_UM)] && $::env(CORE_WIDTH_UM) ne ""} {
   puts [format "FLOORPLAN solved core %.3f x %.3f um, frozen core %.3f x %.3f um" \
     $core_w $core_h $::env(CORE_WIDTH_UM) $::env(CORE_HEIGHT_UM)]
   set core_w $::env(CORE_WIDTH_UM)
@@ -284,8 +300,8 @@ foreach rect $blockages {
 set lane_density_cap 80
 set slot_band 12.0
 set north_band 12.0
-set west_line [$block findInst [lindex $line_stores 0]]
-set east_line [$block findInst [lindex $line_stores 1]]
+set west_line [$block findInst [lindex $line_stores [expr {$line_store_count / 2 - 1}]]]
+set east_line [$block findInst [lindex $line_stores [expr {$line_store_count / 2}]]]
 set fetch_inst [$block findInst $fetch_buffer]
 set lane_x0 [expr {[microns [[$west_line getBBox] xMax]] + $line_channel + $halo}]
 set lane_x1 [expr {[microns [[$east_line getBBox] xMin]] - $line_channel - $halo}]
