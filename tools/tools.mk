@@ -100,6 +100,12 @@ $(EQUIV_PLACED_DIR)/equivalent: $(EQUIV_PLACED_DIR)/inputs.sha256
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_PLACED_IN)/stages
 	$(call equiv_run,$(EQUIV_PLACED_DIR),$(EQUIV_SCAN_OFF))
 
+# CONE COMPARISON
+# Hook of the ECO patch scripts: it compares two cone modules output by output and prints
+# "compared N" and a line "differs NAME" for each output that computes another function.
+CONE_PROVER_SCRIPT := tools/cone_check.py
+CONE_PROVER := python3 $(CONE_PROVER_SCRIPT) --checker $(EQUIV)
+
 # SIMULATION
 # Command lines of the simulation checks; each script fills in {filelist} and {top}
 SIM_NETLIST := $(SIM) sim -nospecify --threads 4 --seed 1 -f {filelist} --top {top}
