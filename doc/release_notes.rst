@@ -157,8 +157,12 @@ Closed in release 1.1:
   package of release 1.1 (``build/eco1/handoff/``).
 * The timing models of 1.1 give the ``rst_n`` setup arc as the flat bound counts it, and the
   view check compares it (within 0.2 ps at SS and FF on the ECO layout).
-* The patch computation proves the register cones of ``scripts/eco_patch.py`` with Yosys
-  (``tools/README.rst``).
+* The patch computation compares the register cones of ``scripts/eco_patch.py`` output by
+  output, and the registers whose data pins differ are the changed ones. After the release this
+  cone comparison moved from an open prover to the equivalence checker, which names every
+  differing pin and fails the step on an undecided one. It finds the same 10 changed registers
+  among the 429 data pins, and the patch, DEF and GDS of releases 1.1 and 1.3 came out byte for
+  byte the same (the tools notes, Cone comparison).
 * Make targets of the level. ``make eco1-layout`` runs the ECO of release 1.1 alone,
   ``make eco1-patch-paths`` times the paths through its new cells, and ``make eco1-ir-report``
   (with ``IR_RUN="..."``) renews the IR report from a sign-off run of the level.

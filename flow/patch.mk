@@ -42,19 +42,20 @@ $(PATCH_DIR)/start.v: $(PATCH_DIR)/start.sha256
 
 $(PATCH_DIR)/patch.sha256: $(START_NETLIST) $(NETLIST) $(PATCH_DIR)/start.v FORCE
 	$(call write_stamp,sha256sum $(START_NETLIST) $(NETLIST) $(PATCH_DIR)/start.v scripts/eco_patch.py \
-	    scripts/eco_spares.py $(SYNTH_DIR)/liberty.txt; echo $(LAYOUT))
+	    scripts/eco_spares.py $(CONE_PROVER_SCRIPT) $(SYNTH_DIR)/liberty.txt; echo $(LAYOUT))
 
 ifeq ($(LAYOUT),metal)
 # The fix is one gate input of the start's logic that takes its old value gated by a signal of the
 # new logic, built from the nearest free spare gates and proved by the cone comparison
 $(PATCH_DIR)/patch.tcl: $(PATCH_DIR)/patch.sha256
 	python3 scripts/eco_spares.py --old $(START_NETLIST) --new $(NETLIST) --layout $(PATCH_DIR)/start.v \
-	    --def $(START_DEF) --lef $(LEF_FILES) --liberty $(SYNTH_DIR)/liberty.txt --scope $(ECO_SCOPE) \
-	    --out $(PATCH_DIR)
+	    --def $(START_DEF) --lef $(LEF_FILES) --liberty $(SYNTH_DIR)/liberty.txt --prover "$(CONE_PROVER)" \
+	    --scope $(ECO_SCOPE) --out $(PATCH_DIR)
 else
 $(PATCH_DIR)/patch.tcl: $(PATCH_DIR)/patch.sha256
 	python3 scripts/eco_patch.py --old $(START_NETLIST) --new $(NETLIST) --layout $(PATCH_DIR)/start.v \
-	    --lef $(LEF_FILES) --liberty $(SYNTH_DIR)/liberty.txt --scope $(ECO_SCOPE) --out $(PATCH_DIR)
+	    --lef $(LEF_FILES) --liberty $(SYNTH_DIR)/liberty.txt --prover "$(CONE_PROVER)" --scope $(ECO_SCOPE) \
+	    --out $(PATCH_DIR)
 	python3 scripts/eco_frozen.py --cells $(PATCH_DIR)/cells.txt --registers $(PATCH_DIR)/registers.txt \
 	    --start $(START_DEF) --out $(PATCH_DIR)/frozen.toml
 endif

@@ -216,7 +216,7 @@ def data_pins(netlist, register):
                   if pin not in CLOCK_PINS and netlist.directions[master][pin] == "INPUT")
 
 
-def changed_registers(old, new, candidates, liberty_files, work):
+def changed_registers(old, new, candidates, liberty_files, work, prover):
     """Registers whose data pins compute another function of the boundary in the new netlist."""
     outputs_old, outputs_new = [], []
     for register in sorted(candidates):
@@ -234,28 +234,33 @@ def changed_registers(old, new, candidates, liberty_files, work):
     text_new = cone_module(new, "gate", outputs_new, inputs)
     (work / "cones_old.v").write_text(text_old)
     (work / "cones_new.v").write_text(text_new)
-    script = [f"read_liberty -ignore_miss_func {path}" for path in liberty_files]
-    script += ["read_verilog cones_old.v", "read_verilog cones_new.v", "hierarchy -check", "flatten",
-               "equiv_make gold gate equiv", "hierarchy -top equiv", "equiv_simple", "equiv_status"]
-    (work / "cones.ys").write_text("\n".join(script) + "\n")
-    result = subprocess.run(["yosys", "-q", "-l", "cones.log", "-s", "cones.ys"], cwd=work,
-                            capture_output=True, text=True, env={"TMPDIR": "/tmp", "PATH": "/usr/local/bin:/usr/bin:/bin"})
-    log = (work / "cones.log").read_text() if (work / "cones.log").exists() else ""
+
+    # The prover compares the two modules output by output and prints "compared N" and a line
+    # "differs NAME" for each output that computes another function
+    command = [*prover.split(), "--gold", str(work / "cones_old.v"), "--gold-top", "gold",
+               "--gate", str(work / "cones_new.v"), "--gate-top", "gate", "--work", str(work / "cones")]
+    command += [f"--lib={path}" for path in liberty_files]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True)
+    except OSError as error:
+        raise PatchError(f"the cone comparison did not start: {error}")
     if result.returncode != 0:
-        raise PatchError(f"the cone comparison failed: {result.stderr.strip()[-400:]}")
-    match = re.search(r"Found (\d+) \$equiv cells in equiv:\s*\n\s*Of those cells (\d+) are proven and (\d+) are unproven", log)
-    if not match:
-        raise PatchError("the cone comparison printed no status")
-    unproven = re.findall(r"Unproven \$equiv \S+: \\?(\S+) \\?(\S+)", log)
+        message = result.stderr.strip()[-400:] or f"exit {result.returncode}"
+        raise PatchError(f"the cone comparison failed: {message}")
     names = {sanitize(name): name for name, _ in outputs_new}
-    changed = set()
-    for gold, _ in unproven:
-        base = gold[:-5] if gold.endswith("_gold") else gold
-        if base not in names:
-            raise PatchError(f"the cone comparison names an unknown point {gold}")
-        changed.add(names[base].rsplit("/", 1)[0])
-    if int(match.group(3)) != len(unproven) or int(match.group(1)) != len(outputs_new):
-        raise PatchError("the cone comparison's counts do not add up")
+    compared, changed = None, set()
+    for line in result.stdout.splitlines():
+        words = line.split()
+        if len(words) == 2 and words[0] == "compared" and words[1].isdigit() and compared is None:
+            compared = int(words[1])
+        elif len(words) == 2 and words[0] == "differs":
+            if words[1] not in names:
+                raise PatchError(f"the cone comparison names an unknown point {words[1]}")
+            changed.add(names[words[1]].rsplit("/", 1)[0])
+        else:
+            raise PatchError(f"the cone comparison printed an unparsed line: {line[:200]}")
+    if compared != len(outputs_new):
+        raise PatchError(f"the cone comparison compared {compared} of {len(outputs_new)} points")
     return changed
 
 
@@ -284,6 +289,7 @@ def main():
     parser.add_argument("--layout", required=True, help="netlist written from the routed database")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", required=True, help="file that lists the synthesis libraries")
+    parser.add_argument("--prover", required=True, help="command that compares two cone modules")
     parser.add_argument("--scope", nargs="+", required=True, help="instance prefixes of the changed modules")
     parser.add_argument("--scan-master", default="SDFHx1_ASAP7_75t_R")
     parser.add_argument("--out", required=True)
@@ -292,7 +298,7 @@ def main():
     work = Path(args.out)
     work.mkdir(parents=True, exist_ok=True)
     directions = read_directions(args.lef)
-    # The macros' views have bus groups that the cone comparison can't read, and no cone holds a macro
+    # No cone holds a macro, so the macros' views are left out
     liberty_files = [path for path in Path(args.liberty).read_text().split() if not Path(path).name.startswith("fakeram")]
     old, new, layout = Netlist(args.old), Netlist(args.new), Netlist(args.layout)
     for netlist in (old, new, layout):
@@ -316,7 +322,7 @@ def main():
             raise PatchError(f"port {port} differs between the netlists")
 
     candidates = {name for name in old_registers & new_registers if in_scope(name)}
-    changed = changed_registers(old, new, candidates, liberty_files, work)
+    changed = changed_registers(old, new, candidates, liberty_files, work, args.prover)
 
     # GATES TO COPY
     patched = sorted(changed) + added

@@ -142,6 +142,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF, for the places of cells")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", required=True, help="file that lists the synthesis libraries")
+    parser.add_argument("--prover", required=True, help="command that compares two cone modules")
     parser.add_argument("--scope", nargs="+", required=True, help="instance prefixes of the changed modules")
     parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--out", required=True)
@@ -162,7 +163,7 @@ def main():
     if new.registers() != old.registers():
         raise PatchError("the change adds or removes registers, which spare gates alone can't build")
     candidates = {name for name in old.registers() if in_scope(name)}
-    changed = sorted(eco_patch.changed_registers(old, new, candidates, liberty_files, work))
+    changed = sorted(eco_patch.changed_registers(old, new, candidates, liberty_files, work, args.prover))
     if not changed:
         raise PatchError("no register changes its function")
     print(f"SPARES changed registers: {' '.join(changed)}")
@@ -331,7 +332,7 @@ def main():
     checked_registers = {point[1] for point in endpoints(layout, gate) if point[0] == "register"} | set(changed)
     proof = work / "proof"
     proof.mkdir(exist_ok=True)
-    differing = eco_patch.changed_registers(patched, new, checked_registers, liberty_files, proof)
+    differing = eco_patch.changed_registers(patched, new, checked_registers, liberty_files, proof, args.prover)
     if differing:
         raise PatchError(f"the fix leaves registers unlike the new netlist: {sorted(differing)[:5]}")
     print(f"SPARES proof: {len(checked_registers)} registers behind the fix equal the new netlist")
