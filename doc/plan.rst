@@ -1454,17 +1454,24 @@ The schedule of reads and writes is release 1.4's:
   four cycles and is idle in the other three.
 * The stencil writes a tile's bottom patches during its last output row (c = 29), one a beat as
   rows 28 to 31 pass through the slot registers, and patch 0 of a first-column tile from the
-  side register. That row reads no line-store patch, so a write never meets a read of the same
-  tile, and a patch is rewritten only after its last read.
+  side register. A patch is rewritten only after its last read.
+* A write reaches the store's pins five cycles after its beat issues, so the last writes of a
+  tile can meet the first line-store reads of the next tile's row c = -2, or the side-register
+  load. Release 1.4 holds a line-store beat, or the load, in a cycle in which a write of a patch
+  of the same parity reaches the pins, because its two stores were split by parity. We keep that
+  rule unchanged. With four stores it holds a beat in a few cycles in which the stores would
+  not collide, but it keeps every beat of a frame of up to 32 tiles in release 1.4's cycle. The
+  rule covers every pair of accesses to one store, since stores 0 and 2 hold the even patches
+  and stores 1 and 3 the odd ones. In the 12 runs of release 1.4's bench it never holds a beat,
+  and in a frame of 64 by 3 tiles it held one beat once.
 * The first row of a first-column tile loads its side register in the idle read cycle at the
-  end of the last row of the tile before it. The load reads patch 0 of tile column 0, which is
-  in store 0. In the same row the last write of the tile before goes to patch 16(TW-1)+15, which
-  is in store 3, and the last write to store 0 lies three beats earlier. The load therefore
-  always finds store 0 idle, as it found it idle among two stores.
+  end of the last row of the tile before it. The load reads patch 0 of tile column 0, in store
+  0, under the same rule.
 
 The first-column prefetch of word 0 for rows c+3 >= 0 reads the banks and is unchanged. The
-side-register load is the only line-store read outside a line-store row, and it now takes one
-of store 0's idle cycles without a further condition.
+side-register load is the only line-store read outside a line-store row. With four stores each
+store is idle in three of four cycles of a line-store row, and the load, like every write,
+falls into such idle cycles unless the parity rule holds it.
 
 Each store keeps its own clock gate, enabled by its registered chip enable, so a store is
 clocked only in the cycles in which it is read or written, as in release 1.4. Its test enable
@@ -1497,6 +1504,19 @@ bits.
 The bank read path keeps its structure and the bank row keeps its length of 158 um. At 800 ps
 its budget of 571 ps (see Bank read path) leaves 202 ps of the 773. Both budgets rest on the
 typical-only SRAM model and are estimates.
+
+Throughput of wide frames
+-------------------------
+
+The schedule is unchanged, so a tile still takes 512 cycles in the steady state. The first
+output row of a frame waits for three drained tiles (see Tile scheduler), and the 30-row first
+tile row gains 32 cycles a tile on reconstruction. From 45 tiles wide this gain exceeds the
+lead of 3 x 512 = 1,536 cycles before the first tile row ends, so the stencil catches up with
+reconstruction there and waits once, 4 to 8 cycles at the start of tile row 1. The four bank
+slots allow no larger lead. The bench's figure over the interior tile rows therefore reads 512
+up to 44 tiles and slightly more from 45 tiles on in a frame of three tile rows (512.125 at 64
+tiles), and 512.000 in every tile row from the second interior one on. The wait costs latency
+once a frame and no throughput.
 
 Widths
 ------
