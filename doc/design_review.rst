@@ -9,7 +9,9 @@ and the specification's ECO section (E1 to E9), or by working cases through the 
 with only the requirements, the interface and the grade's section (G1 to G4), or by working
 cases through the metal-only fix of release 1.3 with only the requirements, the interface and
 its section (M1 to M8), or by working cases through the power recovery of release 1.4 with only
-the requirements and the plan (P1 to P5), with its fix and the run that covers it. Coverage states the result of
+the requirements and the plan (P1 to P5), or by working cases through the wide frames of
+release 1.5 with only the requirements and the plan (W1 to W10), with its fix and the run that
+covers it. Coverage states the result of
 the latest bench run.
 
 .. list-table::
@@ -261,3 +263,53 @@ the latest bench run.
      - note
      - It is judged at the tree against the tree's checkpoint, with a setup margin of 30 ps and then 10 ps.
      - r36: the repair took its changes back at both margins (no cell changed), so the level does not use the stage
+   * - W1 bumps on the new outline
+     - The flow's rule gives 4 x 3 bumps on a die 245 um wide, with bare strips of 23 um at the west and east edges, and a corner 100 um from the nearest bump of the other rail against 85 um. The plan's estimate of 2.0% to 2.2% was low, and its remedy, one more bump column, needs a die of at least 250 um after the outline was fixed.
+     - serious
+     - We keep the rule, which is the fewest bumps that the SoC's grid can give the block, and judge the drop at that alignment. The flow's placement estimate, run on release 1.4 too, reads 1.36% against 1.12% on VDD, about 1.9% to 2.1% at sign-off. The lever is the grid below M8, not the outline.
+     - The level's placement estimate (r45) and the sign-off's ir check
+   * - W2 row mark at TW over 32
+     - The row mark's count of TLAST beats in a tile row is 5 bits wide. At TW = 64 it never reaches 63, so ROW never sets, or, truncated, it sets 32 tiles early.
+     - major
+     - The count is 6 bits in the RTL patch and the width table lists it.
+     - The bench's row-mark run in a wide frame (wide/tests.patch)
+   * - W3 power density
+     - 127 mW over a core of 0.0416 mm2 is 3.05 W/mm2, not 2.9, which was a die figure set against release 1.4's core figure.
+     - minor
+     - Both on core area: 3.08 against 3.46 W/mm2.
+     - Text
+   * - W4 derived widths
+     - The width table left out the block-row stride (14 bits), the frame's coded size (23 bits), the tile and beat counts of a frame, and counts that hold TW itself (7 bits).
+     - minor
+     - The section lists them and says which counters wrap and why that is safe.
+     - Frames of 64 tiles in the bench (wide/tests.patch)
+   * - W5 outline argument
+     - The plan derived the height from stores stacked two high, while its floorplan puts them side by side.
+     - minor
+     - The ratio is derived from the chosen arrangement: the north edge holds the two pairs and the fetch buffer, the height a store, the bank row and a 41 um band.
+     - Text; the floorplan log of r45
+   * - W6 ports over the store pairs
+     - Spread over 241 um, the AR pins lie over the west pair and the stream pins over the east pair, so the stream master can't sit under its pins as in release 1.4, and the plan placed neither it nor the AR registers.
+     - minor
+     - The section places the port registers below the pairs and in the columns beside the inner stores, with up to 90 um of M5 to their pins (about 15 ps).
+     - The port budgets and port skew at sign-off
+   * - W7 pin positions
+     - With the same 276 pins over 241 um every north pin moves, the last by 27.5 um, while the interface's ports were placed for release 1.0.
+     - minor
+     - Release 1.5's interface is placed to the new positions, in the same order, which the hand-off LEF and pin file give.
+     - The view check of the hand-off package
+   * - W8 side-register load gate
+     - The section could be read as letting the side-register load go without release 1.4's condition that block row 0 of the new tile is drained, which a slow memory would break.
+     - minor
+     - The section states the condition, which the RTL keeps.
+     - The bench's slow-memory and stall runs
+   * - W9 side-register load at TW = 1
+     - At TW = 1 the tile before writes patch 0 from its side register, which the load then reads, and the plan did not show the order.
+     - note
+     - The write issues with the first beat of row c = 29 and reaches the store five cycles later, the load after beat 15.
+     - The bench's frames one tile wide with three tile rows or more
+   * - W10 crossing layer
+     - The plan routed the outer store's wires over the inner store on M5 to M7, but M5 and M7 are vertical.
+     - note
+     - M6 carries them: 384 wires against 1,312 tracks less the straps.
+     - Global routing of the level (r45)

@@ -1465,8 +1465,12 @@ The schedule of reads and writes is release 1.4's:
   and stores 1 and 3 the odd ones. In the 12 runs of release 1.4's bench it never holds a beat,
   and in a frame of 64 by 3 tiles it held one beat once.
 * The first row of a first-column tile loads its side register in the idle read cycle at the
-  end of the last row of the tile before it. The load reads patch 0 of tile column 0, in store
-  0, under the same rule.
+  end of the last row of the tile before it, and only once the new tile's block row 0 is
+  drained, as in release 1.4. The load reads patch 0 of tile column 0, in store 0, under the
+  same parity rule. At TW = 1 the tile before is the same column. Its write of patch 0 from the
+  side register issues with the first beat of its row c = 29 and reaches store 0 five cycles
+  later, while the load issues in the idle cycle after beat 15, so the load reads the patch
+  after it is written.
 
 The first-column prefetch of word 0 for rows c+3 >= 0 reads the banks and is unchanged. The
 side-register load is the only line-store read outside a line-store row. With four stores each
@@ -1531,14 +1535,19 @@ The width field of GEOMETRY grows to bits 5:0, and every count of tile columns g
    "GEOMETRY width field, ``config_width_minus_one``, engine shadow", "5 bits", "6 bits"
    "``cfg_width_tiles`` (TW, 1 to 64)", "6 bits", "7 bits"
    "tile column of fetch, reconstruction and stencil control", "5 bits", "6 bits"
+   "tile column of the row mark's count of TLAST beats (engine)", "5 bits", "6 bits"
    "line-store patch index (tile column, word)", "9 bits", "10 bits"
    "line-store address", "8 bits", "8 bits"
    "``MAX_WIDTH_TILES``", "32", "64"
 
-The fetch unit's block-row stride is TW x 128 bytes, at most 8,192, and a frame of 64 by 128
-tiles takes 8 MiB of coded data, well inside the 40-bit address. The row mark counts tile rows
-and the tile scheduler counts tiles of one tile row, so neither needs a wider count than its
-tile-column term.
+Counts that hold TW itself take 7 bits, and the widths derived from TW grow by one bit each:
+the block-row stride of TW x 128 bytes reaches 8,192 (14 bits), a frame of 64 by 128 tiles
+takes 8 MiB of coded data (23 bits of offset, well inside the 40-bit address), 8,192 tiles and
+2\ :sup:`22` beats. The fetch address is computed from the 7-bit ``cfg_width_tiles`` in 40 bits.
+The row mark counts tile rows with a 6-bit tile column, so ROW sets at the end of the mark row
+at every width. The counters that wrap (tiles issued and released, block rows issued, freed
+and drained) take only differences modulo their width, which the number of tiles in flight
+bounds, not TW.
 
 GEOMETRY's reset value stays 0. Bit 5 was reserved and read 0, and release 1.4's software
 writes it 0 because TW was at most 32, so that software sees the same frames and reads the same
@@ -1566,13 +1575,17 @@ wider counts and two stores' access registers. Before synthesis we estimate:
    "halos and pin channels, release 1.4's 2,997 and about 900 for each new store", "4,800"
    "core", "41,630"
 
-At 1.4:1 with the 2.16 um margin this is a core of about 241 x 172 um. The macros argue for no
-other ratio. Four stores of 84 um stacked two high need 172 um of height, and placed side by
-side at the north corners they need about 2 x 88 um of the north edge, which a 241 um core
-gives with room between them for the fetch buffer. A squarer core would make the bank row and
-the lane band shorter than the logic that feeds them, and a flatter one would leave no height
-for the band between the bank row and the stores. The solve's result on the synthesized
-netlist is frozen into the level's settings, and the floorplan check holds the layout to it.
+At 1.4:1 with the 2.16 um margin this is a core of about 241 x 172 um. The arrangement below
+argues for no other ratio. Across the north edge the two store pairs take 2 x 87 um and the
+fetch buffer with its column about 50 um, which a 241 um core holds with a column of about
+56 um for logic between them. In height the stores take 84 um and their halo 2, the bank row
+42 and its halo 2, which leaves a band of about 41 um between them for the slot registers and
+the lanes. A squarer core would squeeze the north edge, and a flatter one the band. The
+floorplan script solved the core on the level's first netlist (55,166 cells, 9,755.1
+um\ :sup:`2` of scan cells) as 241.110 x 171.180 um inside the 2.16 um margin, die 245.430 x
+175.500 um (1.40:1, 43,073 um\ :sup:`2`), at 52.8% of a placeable area of 18,462.6
+um\ :sup:`2`. That outline is fixed with the RTL in the level's settings, and the floorplan
+check holds the layout to it.
 
 Floorplan
 ---------
@@ -1585,8 +1598,9 @@ The floorplan keeps release 1.4's arrangement and adds one store beside each of 
 * Each north corner holds a pair of stores flush with the north edge, both with their pins
   towards the centre: the outer store at the edge, a 12 um column of logic, then the inner
   store. The outer store's pins face that column, which holds its address, enable and tie
-  cells, and its read and write wires cross the inner store on M5 to M7, since the macros block
-  only M1 to M4. Stores 0 and 1 are the west pair (0 outer), stores 2 and 3 the east pair (3
+  cells, and its read and write wires cross the inner store on M6, the horizontal layer above
+  the macros' blockages on M1 to M4. The 384 data wires of one store need 384 of the 1,312 M6
+  tracks over the 84 um height, less the grid's M6 straps. Stores 0 and 1 are the west pair (0 outer), stores 2 and 3 the east pair (3
   outer).
 * The line-store read registers and the 4:1 select sit in the band below the pairs, near the
   middle, so the paths from the four stores are about equal. The longest, from an outer
@@ -1597,25 +1611,36 @@ The floorplan keeps release 1.4's arrangement and adds one store beside each of 
 * The lanes are the densest logic. Between the pairs there is less width than in release 1.4,
   so the lanes spread over the whole band between the slot registers and the stores, where the
   density cap of 80% stays on the centre.
-* The west pins keep release 1.0's order on M4 below the outer west store, and the north pins
-  spread over the whole north edge on M5 in release 1.0's order.
+* The north pins spread over the whole north edge on M5 in release 1.0's order, so they lie
+  over the store pairs as well. The AR pins fall over the west pair and the stream pins over
+  the east pair. The AR and stream port registers sit below the pairs and in the columns beside
+  the inner stores, and their wires run on M5 over the stores, about 90 um at most, which costs
+  about 15 ps of RC within the port budgets. The stream master's FIFO sits below the east pair.
+* Every pin moves by the new step (0.876 um in place of 0.776 um on the north edge), so the
+  abutting interface is placed to release 1.5's positions, which the hand-off's LEF and pin
+  file give. The west pins keep release 1.0's order on M4 below the outer west store.
 
 Grid and bumps
 --------------
 
 Supply enters from bumps on a 50 um pitch over the new outline, VDD and VSS alternating, on
 M9, with the grade's upper straps (1 um spacing, four groups a bump pitch) and its grid below
-M8. The bump rule of the flow (whole 50 um cells centred on the die) gives 4 x 3 bumps on a
-die of about 245 x 176 um, as on release 1.0's die.
+M8. The bump rule of the flow counts whole 50 um cells centred on the die, which is the fewest
+bumps that the SoC's grid can put over the block wherever it is placed. It gives 4 x 3 bumps on
+the die of 245.430 x 175.500 um, as on release 1.0's die, with bare strips of about 23 um at the
+west and east edges. We keep that rule, so the drop is judged at the worst alignment.
 
 The specification's macro figures for the 13 macros are 8 x 3.41 + 4 x 6.82 + 5.68 = 60.24 mW,
 13.64 mW above release 1.4's 46.60. With release 1.4's 65.20 mW of cells and SRAM Liberty power
-and a little for the new stores and the wider logic, we expect about 127 mW at the workload, 2.9
-W/mm\ :sup:`2` over a core of 0.0416 mm\ :sup:`2` against 3.5 on release 1.4. The current per
-bump rises by about 14% and the corners lie further from the nearest bump, so starting from
-release 1.4's 1.76% we expect about 2.0% to 2.2%. The drop is analysed on the first placement
-with the sign-off's method and the bumps file of the level, before routing, against 2.4% at the
-workload. If it lands above 2.2% we put a bump column more over the outline before routing.
+and a little for the new stores and the wider logic, we expect about 127 mW at the workload,
+3.08 W/mm\ :sup:`2` over the core of 0.0413 mm\ :sup:`2` against 3.46 on release 1.4's core.
+The current per bump rises by about 14% and the corners lie further from the nearest bump, so
+starting from release 1.4's 1.76% we expect 2.0% to 2.4%. The drop is analysed on the first
+placement, before routing, with the flow's estimate (typical corner, an activity of 0.2 on every
+net, the macros at full rate), which we ran on release 1.4's placement too. It reads 1.36% on
+VDD and 1.25% on VSS for the level against 1.12% and 1.26% on release 1.4, whose sign-off read
+1.76%. Scaled by the worse rail, the level should read about 1.9% to 2.1% at sign-off, inside
+2.4%. Should it not, the grid below M8 is the lever, since the outline is fixed.
 
 Power
 -----
