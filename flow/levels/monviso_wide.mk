@@ -10,11 +10,12 @@ PORT_REFERENCE := $(TOP)_1g25_lp
 PORT_COMPARE_RUNS := tests/stall_run.toml
 
 # LAYOUT
-# A new outline, solved for 53% of the placeable area with four line stores
+# A new outline, solved by the floorplan script for 53% of the placeable area with four line
+# stores on the level's first netlist (52.8%, die 245.430 x 175.500 um), and fixed with the RTL
 LAYOUT := full
 CORE_UTILIZATION := 53
-CORE_WIDTH_UM :=
-CORE_HEIGHT_UM :=
+CORE_WIDTH_UM := 241.110
+CORE_HEIGHT_UM := 171.180
 LINE_STORES := 4
 PLACE_DENSITY := 0.70
 PLACE_REPAIR_SETUP := 2
