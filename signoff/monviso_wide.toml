@@ -1,4 +1,4 @@
-include = ["signoff/monviso_wide.limits.toml"]
+include = ["signoff/monviso_wide.limits.toml", "signoff/monviso_wide_bumps.toml"]
 design = "build/wide/design.json"
 patience = 3
 
