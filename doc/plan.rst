@@ -1606,11 +1606,18 @@ The floorplan keeps release 1.4's arrangement and adds one store beside each of 
   middle, so the paths from the four stores are about equal. The longest, from an outer
   store's pins, runs about 90 um across and 70 um down, within the 140 ps of wire that the
   budget above gives.
-* The fetch buffer sits at the north edge east of the west pair, under the west end of the
-  ``m_axi_r*`` pins, with fetch and reconstruction between it and the banks.
+* The fetch buffer sits east of the west pair under the ``m_axi_r*`` pins, level with the
+  stores' lower edge, not at the north edge. Between the pairs only a strip of about 6 um lies
+  east of its pin channel, and with the buffer at the north edge all its 512 data wires left the
+  channel at its south end, where global routing found six places over capacity (r45). Lowered,
+  the channel opens to the north as well, where the fetch unit takes the R data from the pins
+  above, and to the south towards reconstruction.
 * The lanes are the densest logic. Between the pairs there is less width than in release 1.4,
-  so the lanes spread over the whole band between the slot registers and the stores, where the
-  density cap of 80% stays on the centre.
+  so the lanes spread over the whole band between the slot registers and the stores, and the
+  density cap of 80% covers that band and the centre column. The four stores' read data meet in
+  the line-store select in the centre just below the stores, where global routing found M2 one
+  track short in two places at 80% (r45), so the centre column below the fetch buffer, down to
+  the slot registers, takes a cap of 70%.
 * The north pins spread over the whole north edge on M5 in release 1.0's order, so they lie
   over the store pairs as well. The AR pins fall over the west pair and the stream pins over
   the east pair. The AR and stream port registers sit below the pairs and in the columns beside

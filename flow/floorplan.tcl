@@ -161,6 +161,7 @@ proc plan_macros {core_w core_h} {
   # Four line stores: a second store on each side, beside the first, with a column of logic
   # between them that the outer store's pins face. Stores 1 and 2 are the inner ones.
   if {[llength $line_stores] == 4} {
+    set store_y $y
     set inner_x0 [snap_up [expr {$west_x1 + $line_channel + $line_column + $halo}] $macro_x_grid]
     set west_x1 [expr {$inner_x0 + $line_w}]
     lappend plan [list [lindex $line_stores 1] MY $inner_x0 $y]
@@ -176,6 +177,16 @@ proc plan_macros {core_w core_h} {
   # Fetch buffer: north edge east of the west line store, pins facing east; a column of logic
   # stays between them, so the line store's pins face logic over their whole height.
   set x [snap_up [expr {$west_x1 + $line_channel + $line_column + $halo}] $macro_x_grid]
+  if {[llength $line_stores] == 4} {
+    # Between the store pairs only a narrow strip lies east of its pins, so the buffer sits
+    # halfway down the stores: its pin channel then opens to the north too, where the fetch unit
+    # takes the read data from the pins above, and to the south towards reconstruction, with
+    # logic at both ends before the lane band.
+    set y [snap_down [expr {$store_y + ($line_h - $fetch_h) / 2.0}] $macro_y_grid]
+    lappend plan [list $fetch_buffer MY $x $y]
+    lappend blockages [list [expr {$x + $fetch_w}] [expr {$y - $halo}] [expr {$x + $fetch_w + $fetch_channel}] [expr {$y + $fetch_h + $halo}]]
+    return [list $plan $blockages]
+  }
   set y [snap_down [expr {$y1 - $fetch_h}] $macro_y_grid]
   lappend plan [list $fetch_buffer MY $x $y]
   lappend blockages [list [expr {$x + $fetch_w}] [expr {$y - $halo}] [expr {$x + $fetch_w + $fetch_channel}] $y1]
@@ -309,8 +320,23 @@ set lane_y0 [expr {$core_margin + $bank_h + $slot_band}]
 set lane_y1 [expr {$core_margin + $core_h - $north_band}]
 set fetch_x1 [expr {[microns [[$fetch_inst getBBox] xMax]] + $fetch_channel + $halo}]
 set fetch_y0 [expr {[microns [[$fetch_inst getBBox] yMin]] - $halo}]
-create_blockage -region [list $lane_x0 $lane_y0 $lane_x1 $fetch_y0] -max_density $lane_density_cap
-create_blockage -region [list $fetch_x1 $fetch_y0 $lane_x1 $lane_y1] -max_density $lane_density_cap
+if {$line_store_count == 4} {
+  # The lanes spread over the whole band below the store pairs, so the cap covers that band and
+  # the centre column around the fetch buffer. The four stores' read data meet in the line-store
+  # select in the centre below the stores, where global routing found M2 one track short at 80%,
+  # so the centre column below the fetch buffer takes a cap of 70%.
+  set select_density_cap 70
+  set store_y0 [expr {[microns [[$west_line getBBox] yMin]] - $halo}]
+  set fetch_y1 [expr {[microns [[$fetch_inst getBBox] yMax]] + $halo}]
+  create_blockage -region [list $core_margin $lane_y0 $lane_x0 $store_y0] -max_density $lane_density_cap
+  create_blockage -region [list $lane_x0 $lane_y0 $lane_x1 $fetch_y0] -max_density $select_density_cap
+  create_blockage -region [list $lane_x1 $lane_y0 [expr {$core_margin + $core_w}] $store_y0] -max_density $lane_density_cap
+  create_blockage -region [list $fetch_x1 $fetch_y0 $lane_x1 $fetch_y1] -max_density $lane_density_cap
+  create_blockage -region [list $lane_x0 $fetch_y1 $lane_x1 $lane_y1] -max_density $lane_density_cap
+} else {
+  create_blockage -region [list $lane_x0 $lane_y0 $lane_x1 $fetch_y0] -max_density $lane_density_cap
+  create_blockage -region [list $fetch_x1 $fetch_y0 $lane_x1 $lane_y1] -max_density $lane_density_cap
+}
 
 # ROWS AND TAPS
 # Rows are cut at the halos and at the channel blockages, and pieces too short for a tap are
