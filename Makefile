@@ -223,12 +223,15 @@ write-buffer-model: $(DESIGN)
 # clock edge, because the bench's own checks pass a design that answers a cycle late. A level adds
 # runs of its own benches with PORT_COMPARE_RUNS (configurations that list them as added benches).
 PORT_REFERENCE ?= $(TOP)_1g25_eco1
+# Register bits that the level adds and the reference reads as 0 (NAME:OFFSET:BIT). A read of such a
+# register after a write that set the bit may differ in that bit alone, and the compare names it.
+PORT_COMPARE_NEW_BITS ?= $(if $(filter $(TOP)_wide,$(LEVEL)),GEOMETRY:0x018:5)
 
 port-compare: $(DESIGN)
 	+@$(MAKE) --no-print-directory LEVEL=$(PORT_REFERENCE) source
 	python3 scripts/port_compare.py --reference $(call level_dir,$(PORT_REFERENCE))/design.json --design $(DESIGN) \
 	    --extra-bench signoff/$(PORT_REFERENCE).toml $(addprefix --extra-bench ,$(PORT_COMPARE_RUNS)) \
-	    --out $(CHECKS_DIR)/port_compare --sim "$(SIM_RTL)"
+	    $(addprefix --new-bit ,$(PORT_COMPARE_NEW_BITS)) --out $(CHECKS_DIR)/port_compare --sim "$(SIM_RTL)"
 
 # The cycles in which release 1.3 first offers each AR request of its workload run and each
 # stream beat of its stall run, from the port compare's reference traces, which the level's bench

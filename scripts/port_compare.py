@@ -1,8 +1,14 @@
 #!/usr/bin/env python3
 """Runs every bench run on two designs with a trace of the top's ports bound in, and compares the
-two traces cycle by cycle at every rising edge of clk and hclk."""
+two traces cycle by cycle at every rising edge of clk and hclk.
+
+A register bit that only the design has (--new-bit) may make s_ahb_hrdata differ in that bit alone,
+after a read of its register whose latest write set it. Each such read is named with its hclk cycle
+and the write, and any other difference still fails the run."""
 
 import argparse
+import bisect
+import difflib
 import json
 import re
 import sys
@@ -99,19 +105,152 @@ def read_trace(path):
     return changes, lengths
 
 
-def first_difference(reference, design, ports):
-    """The first cycle at which a port differs, as (cycle, time, [(port, reference, design)])."""
+# NEW REGISTER BITS
+READ_DATA = "s_ahb_hrdata"
+
+
+def new_bit(text):
+    """NAME:OFFSET:BIT, as GEOMETRY:0x018:5"""
+    try:
+        name, offset, bit = text.split(":")
+        return name, int(offset, 0), int(bit)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"{text} is not NAME:OFFSET:BIT")
+
+
+def number(value):
+    """A traced hex value as an integer, None where it holds x or z."""
+    try:
+        return int(value, 16)
+    except (TypeError, ValueError):
+        return None
+
+
+def difference_text(cycle, time, ports):
+    when = f"{float(time):.3f} ns" if time is not None else "a cycle that neither trace records"
+    return f"{cycle} ({when}): " + ", ".join(
+        f"{port} {value_a} against {value_b}" for port, value_a, value_b in ports[:4]) + (
+        f" and {len(ports) - 4} more ports" if len(ports) > 4 else "")
+
+
+def compare_hclk(reference, design, length, ports, new_bits):
+    """Every hclk cycle of the two traces, with the AHB transfers decoded from the reference's ports.
+    A transfer is taken at the edge after a cycle with HSEL, HTRANS[1] and HREADY at 1 while hresetn
+    is 1, and a legal one is a word at an aligned address. A read loads s_ahb_hrdata at that edge,
+    and a write takes the HWDATA of the last cycle of its data phase, the first from the next one
+    with HREADYOUT at 1. Returns the reads with an allowed difference, keyed by their load cycle, the
+    allowed value pairs at the cycles that either trace records, and the first other difference as
+    (cycle, time, [(port, reference, design)]) or None."""
+    named = {}
+    allowed_at = {}
     held = ({}, {})
+    previous = held[0]
+    differing = set()
+    bits_set = {}                        # (offset, bit) -> hclk cycle of the write that set it
+    write = None                         # register offset of a write in its data phase
+    allowed = 0                          # bits of s_ahb_hrdata that may differ until the next load
+    load = None                          # (load cycle, [(name, offset, bit)]) of a read that may differ
+    for cycle in range(length):
+        # the edge of this cycle acts on the values held after the edge before
+        if cycle > 0:
+            if number(previous.get("hresetn")) != 1:
+                bits_set.clear()
+                write = None
+                allowed = 0
+                load = None
+            else:
+                if write is not None and number(previous.get("s_ahb_hreadyout")) == 1:
+                    data = number(previous.get("s_ahb_hwdata"))
+                    for _, offset, bit in new_bits:
+                        if offset == write:
+                            if data is not None and data >> bit & 1:
+                                bits_set[(offset, bit)] = cycle
+                            else:
+                                bits_set.pop((offset, bit), None)
+                    write = None
+                trans = number(previous.get("s_ahb_htrans"))
+                if (number(previous.get("s_ahb_hsel")) == 1 and trans is not None and trans & 2
+                        and number(previous.get("s_ahb_hready")) == 1):
+                    address = number(previous.get("s_ahb_haddr"))
+                    legal = number(previous.get("s_ahb_hsize")) == 2 and address is not None and address & 3 == 0
+                    if legal and number(previous.get("s_ahb_hwrite")) == 1:
+                        write = address
+                    elif legal and number(previous.get("s_ahb_hwrite")) == 0:
+                        found = [(name, offset, bit) for name, offset, bit in new_bits
+                                 if offset == address and (offset, bit) in bits_set]
+                        allowed = sum(1 << bit for _, _, bit in found)
+                        load = (cycle, found) if found else None
+
+        changed = set()
+        for side, trace in enumerate((reference, design)):
+            values = trace.get(cycle, ("", {}))[1]
+            held[side].update(values)
+            changed |= values.keys()
+        for port in changed:
+            if held[0].get(port) != held[1].get(port):
+                differing.add(port)
+            else:
+                differing.discard(port)
+        if not differing:
+            continue
+
+        time = (reference.get(cycle) or design.get(cycle) or (None,))[0]
+        values = (held[0].get(READ_DATA), held[1].get(READ_DATA))
+        value_a, value_b = (number(value) for value in values)
+        if differing == {READ_DATA} and load and value_a is not None and value_b is not None \
+                and (value_a ^ value_b) & ~allowed == 0 and value_b & (value_a ^ value_b) == value_a ^ value_b:
+            entry = named.setdefault(load[0], {"first": cycle, "time": time, "last": cycle, "values": values,
+                                               "found": load[1], "clk": 0,
+                                               "writes": [bits_set[(offset, bit)] for _, offset, bit in load[1]]})
+            entry["last"] = cycle
+            if cycle in reference or cycle in design:
+                allowed_at[cycle] = (values, load[0])
+            continue
+        return named, allowed_at, (cycle, time, [(port, held[0].get(port), held[1].get(port)) for port in ports
+                                                 if held[0].get(port) != held[1].get(port)])
+    return named, allowed_at, None
+
+
+def failure_lines(reference_log, design_log, top, bench_files):
+    """The lines that the design's log adds to the reference's and that are not the bench's own
+    failure reports: its check lines (ERROR and a space), its BENCH FAIL line and the simulator's
+    report of the bench's $error, which names a bench file, with its time and scope line."""
+    report = re.compile(r"^ERROR: (" + "|".join(re.escape(path) for path in bench_files) + r"):\d+: ")
+    scope = re.compile(rf"^\s+Time: .*Scope: {re.escape(top)}\b")
+    added = [line[2:] for line in difflib.ndiff(reference_log.splitlines(), design_log.splitlines())
+             if line.startswith("+ ")]
+    return [line for line in added if not (line.startswith("ERROR ") or line.startswith("BENCH FAIL ")
+                                           or report.match(line) or scope.match(line))]
+
+
+def compare_clk(reference, design, ports, hclk_times, allowed_at, named):
+    """The change points of the clk traces. s_ahb_hrdata is an hclk register, so at a clk edge it holds
+    what it held after the last hclk edge at or before it, and it may differ there only as it did in
+    that hclk cycle. Returns the first other difference or None."""
+    held = ({}, {})
+    differing = set()
+    times = [time for time, _ in hclk_times]
     for cycle in sorted(reference.keys() | design.keys()):
         changed = set()
         for side, trace in enumerate((reference, design)):
             values = trace.get(cycle, ("", {}))[1]
             held[side].update(values)
             changed |= values.keys()
-        if any(held[0].get(port) != held[1].get(port) for port in changed):
-            time = (reference.get(cycle) or design.get(cycle))[0]
-            return cycle, time, [(port, held[0].get(port), held[1].get(port)) for port in ports
-                                 if held[0].get(port) != held[1].get(port)]
+        for port in changed:
+            if held[0].get(port) != held[1].get(port):
+                differing.add(port)
+            else:
+                differing.discard(port)
+        if not differing:
+            continue
+        time = (reference.get(cycle) or design.get(cycle))[0]
+        if differing == {READ_DATA}:
+            index = bisect.bisect_right(times, float(time)) - 1
+            found = allowed_at.get(hclk_times[index][1]) if index >= 0 else None
+            if found and found[0] == (held[0][READ_DATA], held[1][READ_DATA]):
+                named[found[1]]["clk"] += 1
+                continue
+        return cycle, time, [(port, held[0].get(port), held[1].get(port)) for port in ports if port in differing]
     return None
 
 
@@ -125,6 +264,10 @@ def main():
     parser.add_argument("--sim", required=True, help="simulator command with {filelist} and {top}")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each run")
+    parser.add_argument("--new-bit", metavar="NAME:OFFSET:BIT", type=new_bit, action="append", default=[],
+                        help="a register bit that the design has and the reference reads as 0; may be given "
+                             "more than once. The runs then take +keep_going, so that the reference's bench runs "
+                             "to its end on the design where it checks the old read mask.")
     parser.add_argument("--jobs", type=int, default=1, help="runs at a time")
     args = parser.parse_args()
 
@@ -172,58 +315,93 @@ def main():
                               for index, name in enumerate(names))
             trace.write_text(TRACE.format(count=len(names), names=", ".join(f'"{name}"' for name in names),
                                           reads=reads, bench=top))
-            runs += [(run_name(top, plusargs, named_by_top), top, plusargs, lists) for plusargs in bench["plusargs"]]
+            runs += [(run_name(top, plusargs, named_by_top), top, plusargs, lists, bench["files"])
+                     for plusargs in bench["plusargs"]]
 
     # RUNS
     def run(name, top, plusargs, filelist):
         side = filelist.parent
         trace = side / f"{name}.trace"
         trace.unlink(missing_ok=True)
-        text, status = simulate(args.sim, filelist, top, f"{plusargs} +port_trace={trace}", args.timeout)
+        more = " +keep_going" if args.new_bit else ""
+        text, status = simulate(args.sim, filelist, top, f"{plusargs}{more} +port_trace={trace}", args.timeout)
         (side / f"{name}.log").write_text(text)
         passed = status == 0 and PASS_LINE.search(text) is not None
-        return passed, status, read_trace(trace)
+        return passed, status, read_trace(trace), text
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = [[pool.submit(run, name, top, plusargs, filelist) for filelist in lists]
-                   for name, top, plusargs, lists in runs]
+                   for name, top, plusargs, lists, _ in runs]
 
     # COMPARISON
     failed = 0
-    for (name, top, plusargs, lists), futures in zip(runs, results):
+    named_runs = 0
+    for (name, top, plusargs, lists, bench_files), futures in zip(runs, results):
         outcome = [future.result() for future in futures]
         problems = []
-        for side, (passed, status, (changes, lengths)) in zip(("reference", "design"), outcome):
-            if not passed:
-                problems.append(f"{side} did not end with BENCH PASS (exit {status})")
+        for side, (passed, status, (changes, lengths), _) in zip(("reference", "design"), outcome):
             if changes is None or not lengths or not all(lengths.values()):
                 problems.append(f"{side} wrote no complete trace")
-        traces = [trace for _, _, trace in outcome]
+        traces = [trace for _, _, trace, _ in outcome]
         differences = []
+        named = {}
         if all(changes is not None and lengths for changes, lengths in traces):
             if traces[0][1] != traces[1][1]:
                 problems.append("trace lengths differ: " + ", ".join(
                     f"{side} {lengths['c']} clk and {lengths['h']} hclk cycles"
                     for side, (_, lengths) in zip(("reference", "design"), traces)))
-            for clock, clock_name in CLOCKS.items():
-                found = first_difference(traces[0][0][clock], traces[1][0][clock], names)
-                if found:
-                    differences.append((float(found[1]), clock_name, found))
+            hclk = [changes["h"] for changes, _ in traces]
+            named, allowed_at, found = compare_hclk(hclk[0], hclk[1], min(traces[0][1]["h"], traces[1][1]["h"]),
+                                                    names, args.new_bit)
+            if found:
+                differences.append((float(found[1] or "inf"), "hclk", found))
+            hclk_times = sorted((float(trace.get(cycle)[0]), cycle) for trace in hclk for cycle in trace)
+            found = compare_clk(traces[0][0]["c"], traces[1][0]["c"], names, hclk_times, allowed_at, named)
+            if found:
+                differences.append((float(found[1]), "clk", found))
+
+        # A design that differs only in named reads may fail the reference's check of the old read
+        # mask, and only there, because the bench sees nothing but the ports.
+        if not outcome[0][0]:
+            problems.append(f"reference did not end with BENCH PASS (exit {outcome[0][1]})")
+        if not outcome[1][0]:
+            errors = [line for line in outcome[1][3].splitlines() if line.startswith("ERROR ")]
+            others = failure_lines(outcome[0][3], outcome[1][3], top, bench_files)
+            if named and not differences and not problems and not others \
+                    and re.search(r"^BENCH FAIL\b", outcome[1][3], re.M):
+                print(f"note: {top} {plusargs}: the design ends with BENCH FAIL on the reference's bench, "
+                      f"{len(errors)} ERROR lines, the first: {errors[0] if errors else 'none'}")
+            else:
+                problems.append(f"design did not end with BENCH PASS (exit {outcome[1][1]})"
+                                + (f", with lines other than the bench's checks: {others[0]}" if others else ""))
+
         if problems or differences:
             failed += 1
             if not differences and traces[0][1] and traces[0][1] == traces[1][1]:
-                problems.append(f"traces identical over {traces[0][1]['c']} clk and {traces[0][1]['h']} hclk cycles")
+                problems.append(f"traces identical over {traces[0][1]['c']} clk and {traces[0][1]['h']} hclk cycles"
+                                + (f" apart from {len(named)} named reads" if named else ""))
             print(f"FAIL {top} {plusargs}: " + "; ".join(problems or ["traces differ"]))
-            for time, clock_name, (cycle, _, ports) in sorted(differences):
-                shown = ", ".join(f"{port} {value_a} against {value_b}" for port, value_a, value_b in ports[:4])
-                more = f" and {len(ports) - 4} more ports" if len(ports) > 4 else ""
-                print(f"  first difference at {clock_name} cycle {cycle} ({time:.3f} ns): {shown}{more}")
+            for _, clock_name, (cycle, found_time, ports) in sorted(differences):
+                print(f"  first difference at {clock_name} cycle {difference_text(cycle, found_time, ports)}")
         else:
             lengths = traces[0][1]
-            print(f"PASS {top} {plusargs}: identical over {lengths['c']} clk and {lengths['h']} hclk cycles")
+            if named:
+                named_runs += 1
+                print(f"PASS {top} {plusargs}: identical over {lengths['c']} clk and {lengths['h']} hclk cycles "
+                      f"apart from {len(named)} named reads")
+            else:
+                print(f"PASS {top} {plusargs}: identical over {lengths['c']} clk and {lengths['h']} hclk cycles")
+        for load, entry in sorted(named.items()):
+            value_a, value_b = entry["values"]
+            bits = ", ".join(f"{register} ({offset:#05x}) bit {bit}, set by the write that ended at hclk cycle {write}"
+                             for (register, offset, bit), write in zip(entry["found"], entry["writes"]))
+            when = f" ({float(entry['time']):.3f} ns)" if entry["time"] is not None else ""
+            print(f"  named difference at hclk cycle {entry['first']}{when} to "
+                  f"{entry['last']}, and at {entry['clk']} clk change points: {READ_DATA} {value_a} against {value_b}, "
+                  f"the read loaded at hclk cycle {load} of {bits}, which the reference reads as 0")
 
-    print(f"port compare of {args.design} against {args.reference}: {len(runs) - failed} runs identical, "
-          f"{failed} failed")
+    print(f"port compare of {args.design} against {args.reference}: {len(runs) - failed} runs identical"
+          + (f" ({named_runs} apart from named reads)" if args.new_bit else "") + f", {failed} failed")
     return 1 if failed else 0
 
 
