@@ -89,7 +89,7 @@ include flow/route.mk
 endif
 include flow/handoff.mk
 
-.PHONY: synth equiv equiv-placed early count ci ci-function ci-layout ci-early FORCE
+.PHONY: synth equiv equiv-placed early count ci ci-function ci-released ci-layout ci-early FORCE
 .PHONY: release signoff signoff-layout signoff-run scan-flush xcheck xcheck-rtl vt-share-final check-final clock-final
 .PHONY: check-views bench-probes write-buffer-model port-compare added-benches valid-cycles
 
@@ -137,6 +137,9 @@ SIGNOFF_THREADS := 8
 # Settings of a level's runs that judge its added benches, from its flow/levels file
 ADDED_BENCH_DEFINES ?=
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+# Released levels, whose sources and patches are locked, run without mutants in CI; the release
+# run draws their mutants with the release bars.
+RELEASED_CHECKS := lock,design,bench,coverage
 CI_EARLY_INPUT ?= $(NETLIST)
 
 # CI lanes
@@ -144,20 +147,21 @@ CI_EARLY_INPUT ?= $(NETLIST)
 # The lanes keep near the 15 cores. Synthesis, the router and equivalence take 8 threads while
 # the layout lane places, and the simulator takes 4. Two lanes start beside the layout, release
 # 1.3's with the RTL simulations first, and four more when the layout's equivalence has ended, in
-# the cores that it leaves. Release 1.3's function checks take longest, so its lane has 4
-# threads and the top level's function checks 2. The steps of a patched level stay in one lane,
-# because two makes of one level rewrite the same stamps.
+# the cores that it leaves. Only the level in work, the wide-frame level, runs its mutants, in a
+# lane of 4 threads; the released levels run their bench and coverage. The steps of a patched
+# level stay in one lane, because two makes of one level rewrite the same stamps.
 CI_LAYOUT := ci-layout
 CI_PLACED_STEPS := equiv-placed ci-early check_scan
 CI_LANE_LAYOUT := $(CI_LAYOUT) equiv-placed
-CI_LANE_1G25_ECO1 := bench-probes xcheck-rtl ci-1g25_eco1-function:4 ci-1g25_eco1-early:4
-CI_LANE_GRADE := ci-1g25-function:3 ci-1g25-early:3
+CI_LANE_1G25_ECO1 := bench-probes xcheck-rtl ci-1g25_eco1-released:4 ci-1g25_eco1-early:4
+CI_LANE_GRADE := ci-1g25-released:3 ci-1g25-early:3
+CI_LANE_WIDE := wide-xcheck-rtl ci-wide-function:4 ci-wide-early:3
 CI_LANE_PLACED := ci-early:3 check_scan
-CI_LANE_TOP := ci-function:2
-CI_LANE_ECO1 := ci-eco1-function:3 ci-eco1-early:3
-CI_LANE_LP := ci-1g25_lp-function:3 ci-1g25_lp-early:3
+CI_LANE_TOP := ci-released:2
+CI_LANE_ECO1 := ci-eco1-released:2 ci-eco1-early:2
+CI_LANE_LP := ci-1g25_lp-released:3 ci-1g25_lp-early:3
 CI_LANES_BESIDE := CI_LANE_1G25_ECO1 CI_LANE_GRADE
-CI_LANES_AFTER := CI_LANE_PLACED CI_LANE_TOP CI_LANE_ECO1 CI_LANE_LP
+CI_LANES_AFTER := CI_LANE_WIDE CI_LANE_PLACED CI_LANE_TOP CI_LANE_ECO1 CI_LANE_LP
 
 # Steps of the lanes $(3) with the layout steps $(1) and the steps $(2) that read the layout, each
 # result line headed $(4), the logs in $(BUILD)/$(5). A step without a level's short name runs at
@@ -185,6 +189,9 @@ ci:
 
 ci-function: $(DESIGN)
 	$(call signoff_check,--only $(FUNCTION_CHECKS) $(ADDED_BENCH_DEFINES),$(BUILD)/signoff/ci_$(LEVEL)_function)
+
+ci-released: $(DESIGN)
+	$(call signoff_check,--only $(RELEASED_CHECKS) $(ADDED_BENCH_DEFINES),$(BUILD)/signoff/ci_$(LEVEL)_released)
 
 ci-layout: $(PNR_DIR)/2_stitch.odb
 
@@ -225,7 +232,7 @@ write-buffer-model: $(DESIGN)
 PORT_REFERENCE ?= $(TOP)_1g25_eco1
 # Register bits that the level adds and the reference reads as 0 (NAME:OFFSET:BIT). A read of such a
 # register after a write that set the bit may differ in that bit alone, and the compare names it.
-PORT_COMPARE_NEW_BITS ?= $(if $(filter $(TOP)_wide,$(LEVEL)),GEOMETRY:0x018:5)
+PORT_COMPARE_NEW_BITS ?=
 
 port-compare: $(DESIGN)
 	+@$(MAKE) --no-print-directory LEVEL=$(PORT_REFERENCE) source

@@ -5,8 +5,10 @@ PATCHES := eco/rtl.patch eco/tests.patch grade/rtl.patch eco/row_irq_rtl.patch e
            eco/write_buffer_wait.patch eco/survivor_tests.patch tests/write_buffer_frames.patch lp/rtl.patch lp/tests.patch \
            lp/ar_timing_tests.patch lp/stall_timing_tests.patch $(wildcard wide/rtl.patch wide/tests.patch)
 
-# The port compare holds every bench run to release 1.4's
+# The port compare holds every bench run to release 1.4's, where only a read of GEOMETRY's
+# bit 5 after a write that set it may differ
 PORT_REFERENCE := $(TOP)_1g25_lp
+PORT_COMPARE_NEW_BITS := GEOMETRY:0x018:5
 PORT_COMPARE_RUNS := tests/stall_run.toml
 
 # LAYOUT
