@@ -84,3 +84,21 @@ monviso_eco1,setup_slack_ns,0.023346
 monviso_eco1,synth_cells,48827
 monviso_eco1,timed_endpoints,53501
 monviso_eco1,wire_length_um,503127
+monviso_wide,bench_cycles,17977
+monviso_wide,bench_steady_end_ns,10991.2
+monviso_wide,bench_steady_start_ns,4437.6
+monviso_wide,bench_tile_cycles,512
+monviso_wide,bench_tile_cycles_w64,512.125
+monviso_wide,cell_area_um2,10654.7
+monviso_wide,core_area_um2,41273.2
+monviso_wide,die_area_um2,43073
+monviso_wide,excepted_endpoints,2738
+monviso_wide,exceptions,16
+monviso_wide,hold_slack_ns,0.003266
+monviso_wide,max_delays_ns,5.8
+monviso_wide,period_ns,0.8
+monviso_wide,power_mw,126.753
+monviso_wide,setup_slack_ns,0.018343
+monviso_wide,synth_cells,55166
+monviso_wide,timed_endpoints,62137
+monviso_wide,wire_length_um,605791
