@@ -51,8 +51,6 @@ WORK_SIGNALS = [
      "row words written into the banks"),
     ("window banks", [f"u_stencil_engine.window.gen_bank[{b}].bank.memory.ce_in" for b in range(8)], False,
      "mean", "SRAM enabled, mean of eight banks"),
-    ("line stores and seam", [f"u_stencil_engine.window.line_store_access.gen_store[{s}].store.memory.ce_in"
-                              for s in range(2)], False, "mean", "SRAM enabled, mean of two stores"),
     ("stencil lanes", [f"u_stencil_engine.stencil.gen_lane[{lane}].lane.stage_valid[0]$_SDFF_PP0_.QN"
                        for lane in range(4)], True, "mean", "first lane stage valid, mean of four lanes"),
     ("stream out", ["m_axis_tvalid"], False, "mean", "stream beat offered (TVALID)"),
@@ -214,9 +212,16 @@ def main():
                          f"{figures['power_mw']:.3f}")
 
     # USEFUL CYCLES
+    # The line stores are counted from the netlist: two up to release 1.4, four in the wide level.
     activity = read_activity(activity_file)
+    stores = sorted(name for name, cell, _ in instances if cell == "fakeram7_256x256")
+    if not stores:
+        raise SystemExit("power_breakdown: no line store among the instances")
+    store_enables = [f"{name}.ce_in" for name in stores]
+    work_signals = WORK_SIGNALS + [("line stores and seam", store_enables, False, "mean",
+                                    f"SRAM enabled, mean of {len(stores)} stores")]
     work = {}
-    for unit, signals, low, combine, meaning in WORK_SIGNALS:
+    for unit, signals, low, combine, meaning in work_signals:
         missing = [signal for signal in signals if signal not in activity]
         if missing:
             raise SystemExit(f"power_breakdown: no activity for {missing[0]}")
@@ -235,6 +240,17 @@ def main():
         lines.append(f"{unit:24}" + "".join(f"{row[kind]:9.2f}" for kind in KINDS) + f"{sum(row.values()):9.2f}  {cycles}")
     sums = {kind: sum(table[unit][kind] for unit in table) for kind in KINDS}
     lines.append(f"{'total':24}" + "".join(f"{sums[kind]:9.2f}" for kind in KINDS) + f"{total:9.2f}")
+    lines.append("")
+
+    # MACROS ONE BY ONE
+    lines.append(f"{'macro':70}{'ram acc':>9}{'ram fig':>9}{'leak':>9}  enabled in 512 cycles")
+    for name, cell, (internal, switching, leakage, _) in sorted(instances):
+        if MACRO.match(cell):
+            enable = f"{name}.ce_in"
+            if enable not in activity:
+                raise SystemExit(f"power_breakdown: no activity for {enable}")
+            lines.append(f"{name:70}{internal + switching:9.2f}{macro_mw[cell]:9.2f}{leakage:9.3f}  "
+                         f"{TILE_CYCLES * activity[enable]:5.0f}")
     lines.append("")
     lines.append(("Figures: " if args.estimate else "Sign-off figures: ") + ", ".join(f"{key} {value:.2f}" for key, value in sorted(figures.items())
                                                   if key.endswith("_mw")))
