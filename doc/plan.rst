@@ -1585,7 +1585,8 @@ floorplan script solved the core on the level's first netlist (55,166 cells, 9,7
 um\ :sup:`2` of scan cells) as 241.110 x 171.180 um inside the 2.16 um margin, die 245.430 x
 175.500 um (1.40:1, 43,073 um\ :sup:`2`), at 52.8% of a placeable area of 18,462.6
 um\ :sup:`2`. That outline is fixed with the RTL in the level's settings, and the floorplan
-check holds the layout to it.
+check holds the layout to it. With the fetch buffer lowered (see Floorplan) the keep-outs grew
+by 30 um\ :sup:`2`, and the start reads 52.9% of 18,432.8 um\ :sup:`2`.
 
 Floorplan
 ---------

@@ -45,3 +45,4 @@ r43,c65e626,function,,,,,,,,port-level test for release 1.0 control survivor 107
 r44,c65e626,release,16.0,0,4.0,0,0,10562,55575,release run at 638fb51 (make release on a clean clone with empty HOME; 8922 s): five levels SIGNOFF PASS --release (29/31/29/31/29) with own checks passed; layouts of all five byte for byte as r40; added benches: 1.3 and 1.4 passed and the grade open on its listed miss; 47 passed 1 open 0 failed; 1.4 control mutants 18 of 20 by its own bench at the release; stall run passed on the final netlist by hand
 r45,b2e1187,route,14.3,0,5.7,0,0,,55166,wide-frame level monviso_wide first layout: outline solved 241.110 x 171.180 um core at 52.8%; global routing 6 then 4 then 2 places over capacity at the fetch buffer's pin channel and the line-store select; fetch buffer halfway down the store pairs and lane cap over the band with 70% in the centre: 0 places; detailed route 0 violations; flow timing
 r46,b2e1187,function,,,,,,,,wide-frame RTL and tests on monviso_wide: 12 of 12 bench runs and the added benches pass (six wide tests fail on release 1.4's RTL); lines 100% branches 98.7%; mutants default 30 of 30 control 20 of 20 (18 by own bench); seed 1 26/30 16/20; seed 2 29/30 17/20; seed 3 29/30 19/20; port compare 22 of 22 identical with two named GEOMETRY bit 5 reads; tile_cycles_w64 512.125
+r47,b2e1187,signoff,18.3,0,3.3,0,0,10655,55166,monviso_wide whole sign-off at 92a4abc: SIGNOFF PASS with --record (28 passed); first run without --record failed only record; own checks passed (scan flush 16 chains, four-state, SLVT 12.9%, floorplan 52.9%, clock report, views); 126.75 mW; IR 1.80%; setup +18.3 ps SS, hold +3.3 ps FF; 13 macros, die 245.430 x 175.500 um

@@ -13,7 +13,7 @@ PORT_COMPARE_RUNS := tests/stall_run.toml
 
 # LAYOUT
 # A new outline, solved by the floorplan script for 53% of the placeable area with four line
-# stores on the level's first netlist (52.8%, die 245.430 x 175.500 um), and fixed with the RTL
+# stores on the level's first netlist (die 245.430 x 175.500 um), and fixed with the RTL
 LAYOUT := full
 CORE_UTILIZATION := 53
 CORE_WIDTH_UM := 241.110
