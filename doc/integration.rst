@@ -985,3 +985,70 @@ The package of release 1.4 (``build/1g25_lp/handoff/``, made by the release run 
    "``monviso_slow.lib``", "923,454", "``53884afd24dad12d``"
    "``monviso_fast.lib``", "936,910", "``8e88bdd06353d39e``"
    "``scan_chains.txt``", "1,262,921", "``094d9644a1041f4b``"
+
+Release 1.5: wide frames (level signed off, release not yet made)
+=================================================================
+
+Release 1.5 takes frames of 1 to 64 tiles wide (up to 4,096 pixels) with four line stores, on
+an outline of its own. The sign-off level is ``monviso_wide``, built in ``build/wide``. It signed
+off as a level (r47); the release run over all levels has not been made, so these notes give the
+level's figures and its package as ``make wide-signoff`` builds it.
+
+Outline and pins
+----------------
+
+The die is 245.430 x 175.500 um (43,073 um\ :sup:`2`, 1.40:1), the core 241.110 x 171.180 um
+inside a 2.16 um margin. The block carries 13 SRAM macros: the fetch buffer, eight window banks
+and four line stores. The 401 pins keep release 1.0's order and edges. The 276 AXI and stream
+pins lie on M5 along the whole north edge, from x = 2.16 to 243.27 um, so every north pin moves
+against release 1.4 (the step grows from about 0.78 to 0.88 um), and the abutting interface must
+be placed to release 1.5's positions. The 125 west pins lie on M4 from y = 86.56 um down to 2.16
+um, below the west store pair. ``pin_order.csv`` and the LEF of the package give every position.
+
+Supply and IR
+-------------
+
+The bump plan is 4 x 3 bumps on a 50 um pitch, centred on the die, VDD and VSS alternating on
+M9, with release 1.2's M8 and M9 straps. The sign-off's static drop at the workload is 1.80% on
+VDD (12.59 mV) and 1.79% on VSS, against the limit of 2.4%. The macro figures for IR are the
+specification's, 60.24 mW for the 13 macros.
+
+What software sees
+------------------
+
+GEOMETRY's width field is bits 5:0 (TW = value + 1, 1 to 64), and the register reads back bit 5.
+Its reset value stays 0. Software of release 1.4 writes bit 5 as 0 and sees the same frames and
+values, cycle for cycle at the ports for frames of up to 32 tiles. A frame of TW tiles takes
+TW x 128 bytes per block row and 8 MiB at 64 by 128 tiles. Throughput stays one tile per 512
+cycles. From 45 tiles wide a frame waits once, about 8 cycles, at the start of its second tile
+row, which adds latency and no throughput (512.125 cycles per tile over the one interior row of a
+64 by 3 frame).
+
+Power for the SoC budget
+------------------------
+
+The level draws 126.75 mW on the sign-off's workload (release 1.4's frame at full rate, 800 ps,
+typical corner): 60.24 mW are the specification's fixed figures for the 13 SRAMs, 23.15 mW the
+SRAM views' own Liberty power, both estimates, and 43.36 mW the standard cells with the clock
+tree (6.96 mW of clock network). A 4,096-pixel-wide frame streams the same tile rate with the
+same SRAM accesses per tile, so the SoC budget should carry 126.8 mW for the block at full rate
+on such a frame. That figure is an estimate: no power run of a 64-tile frame was made.
+
+The package
+-----------
+
+The package in ``build/wide/handoff/`` holds the same files as release 1.4's, with its
+``MANIFEST.txt``. The main files as built for r47, before the release run:
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   "File", "Size (bytes)", "sha256, first 16 digits"
+   "``monviso.gds``", "124,537,616", "``c38847c15572c7af``"
+   "``monviso.lef``", "68,422", "``573d47c549ebbe33``"
+   "``monviso.v``", "22,587,745", "``7ffc992814a10afd``"
+   "``monviso.sdc``", "174,991", "``52d30c3201c42dcd``"
+   "``monviso_slow.lib``", "944,454", "``67e69a1370e7a5e6``"
+   "``monviso_fast.lib``", "954,402", "``5da9d7f8d5d6a54a``"
+   "``scan_chains.txt``", "1,265,597", "``0b1f4a4026ab36bf``"

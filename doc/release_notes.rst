@@ -441,6 +441,58 @@ Open in release 1.4:
   without the release bars runs the added bench under the name ``monviso_1g25``, where no row
   stands, and fails on it.
 
+Release 1.5 (in work)
+=====================
+
+Release 1.5 is a derivative of release 1.4 for frames of 1 to 64 tiles wide (up to 4,096
+pixels), the level ``monviso_wide``, a new base from RTL on its own outline. Its RTL patch
+(``wide/rtl.patch``) widens GEOMETRY's width field to bits 5:0 and every count of tile columns,
+and holds 1,024 patches in four line stores (13 macros), patch p in store p[1:0] at address
+p[9:2], each store behind its own clock gate. Release 1.4's power measures, the 800 ps clock, the
+port budgets, the ports and their order, the grid's limits and the spare islands stay, and frames
+of up to 32 tiles keep release 1.4's function cycle for cycle at the ports (r46). The plan's
+section "Release 1.5: wide frames" derives the outline, the floorplan, the grid and the budgets,
+and its review rows are W1 to W10. The level's locked limits are the grade's without outline or
+power goal.
+
+The level signed off (r47, ``--record``): SIGNOFF PASS, 28 checks, with the project's own checks
+passed. Die 245.430 x 175.500 um (core 241.110 x 171.180 um, 52.9% of the placeable area),
+setup +18.3 ps at SS and hold +3.3 ps at FF, IR 1.80%, 126.75 mW at the workload, of which 60.24
+mW are the specification's fixed macro figures (estimates). Its routed layout:
+
+.. image:: layout_wide.png
+
+The release itself, one ``make release`` over six levels at one commit, has not been run, so
+release 1.5 is not made and its hand-off package is the one that ``make wide-signoff`` builds.
+
+Closed so far:
+
+* The lock of the level's limits, the plan's section with its review (W1 to W10), the interface
+  specification's GEOMETRY, and the floorplan script's placement of four stores.
+* The RTL patch and the test patch with six wide tests in the level's own bench (frames of 33, 63
+  and 64 tiles, the edges of a 4,096-pixel frame, a kernel change, the row mark, random TREADY,
+  an AXI error and an engine reset, GEOMETRY's bit 5), coverage 100% and 98.7%, mutants on the
+  default draw and seeds 1 to 3 above the bars, the port compare against release 1.4 with two
+  named reads of GEOMETRY's bit 5 (r46).
+* The layout with no congested place at global routing and no router violation (r45), and the
+  sign-off with its figures against release 1.4 (r47).
+* Review finding a: the README is short, and its detail is in these notes. Finding b: the cone
+  comparison of the ECO patch scripts runs through the team's equivalence checker from
+  ``tools/``, with releases 1.1 and 1.3 byte for byte.
+* CI runs the level's four-state check, function checks with mutants and early check. The
+  released levels run bench and coverage in CI, and their mutants in the release run.
+
+Open in release 1.5:
+
+* The release run over six levels, its record and the hand-off package of the release.
+* A 64-tile frame reads 512.125 cycles per tile over its one interior tile row: from 45 tiles the
+  stencil catches up with reconstruction in the first tile row and waits once, 8 cycles, at tile
+  row 1. The steady rate is 512 (r46). The power of a 4,096-pixel frame is an estimate, taken
+  from the workload's.
+* A hand-made mutant that holds reconstruction's read tile column to 5 bits shows at the ports
+  only through R beats that were never requested, which AXI forbids; it has no test (r46).
+* Bench and coverage were not run under seeds 1 to 3, and the added benches not at gate level.
+
 Building, testing and CI
 ========================
 

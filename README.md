@@ -16,30 +16,30 @@ frame and starts it. The block is flat in ASAP7.
 - **1.3** `monviso_1g25_eco1`, metal-only fix on 1.2 (one spare NOR2): r31, `793ecbe`.
 - **1.4** `monviso_1g25_lp`, power recovery of 1.2: r40, `99fe6d4`; made again by r44 at
   `638fb51`, every layout byte for byte.
-- **1.5** `monviso_wide`, frames up to 64 tiles wide with four line stores on a new outline:
-  in work, not signed off.
+- **1.5** `monviso_wide`, frames up to 64 tiles wide with four line stores (13 macros) on a new
+  outline: the level gave SIGNOFF PASS in r47 at `92a4abc`; the release run is not made yet.
 
 Each release's sign-off, figures, closed and open items, and the CI and build notes are in
 `doc/release_notes.rst`; runs and records are in `runs/`.
 
-| Target | Limit (1.0-1.1 / 1.2-1.5) | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 |
+| Target | Limit (1.0-1.1 / 1.2-1.5) | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 (level, r47) |
 |---|---|---|---|---|---|---|---|
-| Setup at SS, func / shift | 909 / 800 ps | +23.3 / +532.9 ps | +23.3 / +531.7 | +19.1 / +480.6 | as 1.2 | +16.0 / +481.8 | open |
-| Hold at FF / SS | >= 0 | +6.4 / +16.7 ps | +6.3 / +17.0 | +5.2 / +26.8 | as 1.2 | +4.0 / +19.2 | open |
-| Port budgets (AXI, stream, AHB) | 40% / 45% / 1 ns | met | met | met | met | met | open |
-| Throughput | 512 cycles a tile | 512.0 | 512.0 | 512.0 | 512.0 | 512.0 | open |
-| SLVT share | <= 32% | 8.5% | 8.6% | 7.6% | 7.6% | 11.1% | open |
-| Static IR at the workload | <= 2.4% | 1.98% | 1.99% | 1.77% | 1.77% | 1.76% | open |
-| Power at the workload | 116.0 mW (1.4 goal) | 101.68 mW | 101.75 | 122.17 | 122.17 | 111.80 | open |
-| Start utilization, placeable | 53% | 52.4% | as 1.0 | 59.1% (1.0 outline) | as 1.2 | as 1.2 | open |
-| Outline | about 1.4:1 | 217.7 x 155.5 um | as 1.0 | as 1.0 | as 1.0 | as 1.0 | open |
-| DRC / LVS | kit deck | 0 / pass | 0 / pass | 0 / pass | 0 / pass | 0 / pass | open |
-| Coverage lines, branches | 90% | 100%, 99.1% | same | same | same | 100%, 98.7% | open |
-| Mutants all / control | 85% / 70% | 100% / 90% | same | 100% / 90% | 100% / 85% | 100% / 90% | open |
-| Cells | 102,000 ceiling | 48,371 | 48,827 | 55,387 | 55,525 | 55,575 | open |
+| Setup at SS, func / shift | 909 / 800 ps | +23.3 / +532.9 ps | +23.3 / +531.7 | +19.1 / +480.6 | as 1.2 | +16.0 / +481.8 | +18.3 / +417.4 |
+| Hold at FF / SS | >= 0 | +6.4 / +16.7 ps | +6.3 / +17.0 | +5.2 / +26.8 | as 1.2 | +4.0 / +19.2 | +3.3 / +16.4 |
+| Port budgets (AXI, stream, AHB) | 40% / 45% / 1 ns | met | met | met | met | met | met |
+| Throughput | 512 cycles a tile | 512.0 | 512.0 | 512.0 | 512.0 | 512.0 | 512.0; 512.125 at 64 x 3 tiles |
+| SLVT share | <= 32% | 8.5% | 8.6% | 7.6% | 7.6% | 11.1% | 12.9% |
+| Static IR at the workload | <= 2.4% | 1.98% | 1.99% | 1.77% | 1.77% | 1.76% | 1.80% |
+| Power at the workload | 116.0 mW (1.4 goal) | 101.68 mW | 101.75 | 122.17 | 122.17 | 111.80 | 126.75 (no goal) |
+| Start utilization, placeable | 53% | 52.4% | as 1.0 | 59.1% (1.0 outline) | as 1.2 | as 1.2 | 52.9% |
+| Outline | about 1.4:1 | 217.7 x 155.5 um | as 1.0 | as 1.0 | as 1.0 | as 1.0 | 245.4 x 175.5 um |
+| DRC / LVS | kit deck | 0 / pass | 0 / pass | 0 / pass | 0 / pass | 0 / pass | 0 / pass |
+| Coverage lines, branches | 90% | 100%, 99.1% | same | same | same | 100%, 98.7% | 100%, 98.7% |
+| Mutants all / control | 85% / 70% | 100% / 90% | same | 100% / 90% | 100% / 85% | 100% / 90% | 100% / 90% |
+| Cells | 102,000 ceiling | 48,371 | 48,827 | 55,387 | 55,525 | 55,575 | 55,166 |
 
 Figures of 1.0 to 1.4 come from their sign-off and release runs (r15, r19, r24, r25, r29, r31,
-r38, r40, r44) at the commits named above. SRAM parts of power and IR rest on typical-only views
+r38, r40, r44) at the commits named above, and 1.5's from the level's sign-off r47 at `92a4abc`. SRAM parts of power and IR rest on typical-only views
 and are estimates.
 
 ## Open
@@ -55,7 +55,9 @@ and are estimates.
   survivors.
 - From 1.3: the fewest masks of a metal-only fix, the three M4 cases and the rtl check's
   random-cycle points.
-- 1.5: the whole level (RTL, tests, layout, sign-off and release) is in work.
+- 1.5: the release run over six levels and its package are not made. A 64-tile frame waits
+  once for reconstruction (512.125 cycles a tile over one interior row); its power is an
+  estimate. One hand-made mutant (reconstruction's read column at 5 bits) has no test.
 
 ## Build and test
 
