@@ -503,19 +503,22 @@ period and port budgets are in ``signoff/LEVEL.toml`` and its flow settings in
 other levels in folders of their own below it (``build/eco1/``, ``build/1g25/``).
 
 The test command is ``make ci``, which ``.ci/run`` calls after installing what it needs. It runs the
-sign-off command's function checks, the bench with its internal scoreboards, the four-state
-check on the RTL, the function and early checks of the patched levels, the layout through
-placement, equivalence, the early sign-off and the floorplan and scan check. Its 15 steps run in
-lanes side by side (``scripts/run_steps.py``, which ``make signoff`` uses as one lane), and it ends
-with a count of the steps passed, open and failed. A sign-off step whose failures are all rows of
+four-state check on the RTL, the bench with its internal scoreboards, the layout through
+placement, equivalence, the early sign-off and the floorplan and scan check of release 1.0, the
+early checks of every patched level, the function checks with mutants of the level in work (the
+wide-frame level) and its four-state check, and the bench and coverage of the released levels,
+whose mutants the release run draws. Its 18 steps run in lanes side by side
+(``scripts/run_steps.py``, which ``make signoff`` uses as one lane), and it ends with a count of
+the steps passed, open and failed. A sign-off step whose failures are all rows of
 ``signoff/pending`` counts as open and does not fail CI. The grade's function checks are open on
 its listed write-buffer wait miss, whose row stands under the name ``monviso_1g25-added``: the runs
-that judge the grade's added benches take ``-D added=-added`` (CI's function step and the
-release's added-bench step), and the grade's whole sign-off keeps its own name. On clean
-clones with an empty HOME and nothing else running, ``.ci/run`` took 19 minutes 11 seconds at
-``e71f061`` and 18 minutes 40 seconds at ``fc24f8a`` (the steps 1,115 s, the 1.4 lane the longest,
-its function step 836 s with the stall bench): 14 passed, 1 open (the grade), 0 failed both
-times. The later commits change comments and records only.
+that judge the grade's added benches take ``-D added=-added`` (CI's step and the release's
+added-bench step), and the grade's whole sign-off keeps its own name. On a clean clone of
+``e6d7fc7`` with an empty HOME and nothing else running, ``.ci/run`` took 15 minutes 49 seconds
+(the steps 943 s, the wide-frame lane the longest, its function step 636 s at 8 threads): 17
+passed, 1 open (the grade), 0 failed (r48). The clone lay away from the project folder that holds
+the locked limits, so its lock checks read not applicable. A run at ``e8df2ff`` with the wide
+lane after the layout took 20 minutes 51 seconds, which the lane order then cut.
 
 ``make signoff`` rebuilds every level from a clean checkout, runs its whole sign-off, collects
 its hand-off package with ``MANIFEST.txt`` (``build/handoff/``, or ``handoff/`` in the level's

@@ -46,3 +46,4 @@ r44,c65e626,release,16.0,0,4.0,0,0,10562,55575,release run at 638fb51 (make rele
 r45,b2e1187,route,14.3,0,5.7,0,0,,55166,wide-frame level monviso_wide first layout: outline solved 241.110 x 171.180 um core at 52.8%; global routing 6 then 4 then 2 places over capacity at the fetch buffer's pin channel and the line-store select; fetch buffer halfway down the store pairs and lane cap over the band with 70% in the centre: 0 places; detailed route 0 violations; flow timing
 r46,b2e1187,function,,,,,,,,wide-frame RTL and tests on monviso_wide: 12 of 12 bench runs and the added benches pass (six wide tests fail on release 1.4's RTL); lines 100% branches 98.7%; mutants default 30 of 30 control 20 of 20 (18 by own bench); seed 1 26/30 16/20; seed 2 29/30 17/20; seed 3 29/30 19/20; port compare 22 of 22 identical with two named GEOMETRY bit 5 reads; tile_cycles_w64 512.125
 r47,b2e1187,signoff,18.3,0,3.3,0,0,10655,55166,monviso_wide whole sign-off at 92a4abc: SIGNOFF PASS with --record (28 passed); first run without --record failed only record; own checks passed (scan flush 16 chains, four-state, SLVT 12.9%, floorplan 52.9%, clock report, views); 126.75 mW; IR 1.80%; setup +18.3 ps SS, hold +3.3 ps FF; 13 macros, die 245.430 x 175.500 um
+r48,e6d7fc7,ci,,,,,,,,CI on a clean clone of e6d7fc7 with an empty HOME on an idle machine: 15 min 49 s (steps 943 s), 17 passed 1 open (grade) 0 failed; the wide lane (early 305 s then function with mutants 636 s at 8 threads) the longest; at e8df2ff with the wide lane after the layout 20 min 51 s (1246 s)
