@@ -74,3 +74,12 @@ The workload is release 1.4's frame, not a 4,096-pixel one. A 64-tile frame take
 per tile at the same tile rate, so its power is taken as this figure, as an estimate.
 
 Not run: a power run on a 64-tile frame, the added benches at gate level.
+
+Released layouts with the changed floorplan script
+--------------------------------------------------
+
+The floorplan script and the flow's settings now place four stores for the wide level. On a
+clean clone of ``e6d7fc7``, ``make 1g25_lp-final`` rebuilt release 1.4's layout from RTL in 4
+minutes: its DEF (``c54c0f78``) and GDS (``f5f42128``) are byte for byte as released. Releases
+1.1 and 1.3 came out byte for byte with the new cone comparison before the floorplan change; the
+other levels were not rebuilt here, and the release run will judge all of them.
