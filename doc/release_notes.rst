@@ -492,6 +492,8 @@ Open in release 1.5:
 * A hand-made mutant that holds reconstruction's read tile column to 5 bits shows at the ports
   only through R beats that were never requested, which AXI forbids; it has no test (r46).
 * Bench and coverage were not run under seeds 1 to 3, and the added benches not at gate level.
+* The internal scoreboards of ``make bench-probes`` hold the width in 6 bits, so they do not
+  read a 64-tile frame; they were not widened, and CI runs them on release 1.0 only.
 
 Building, testing and CI
 ========================
