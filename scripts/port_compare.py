@@ -181,16 +181,7 @@ def compare_hclk(reference, design, length, ports, new_bits):
                         allowed = sum(1 << bit for _, _, bit in found)
                         load = (cycle, found) if found else None
 
-        changed = set()
-        for side, trace in enumerate((reference, design)):
-            values = trace.get(cycle, ("", {}))[1]
-            held[side].update(values)
-            changed |= values.keys()
-        for port in changed:
-            if held[0].get(port) != held[1].get(port):
-                differing.add(port)
-            else:
-                differing.discard(port)
+        advance(reference, design, cycle, held, differing)
         if not differing:
             continue
 
@@ -209,6 +200,21 @@ def compare_hclk(reference, design, length, ports, new_bits):
         return named, allowed_at, (cycle, time, [(port, held[0].get(port), held[1].get(port)) for port in ports
                                                  if held[0].get(port) != held[1].get(port)])
     return named, allowed_at, None
+
+
+def advance(reference, design, cycle, held, differing):
+    """Applies both traces' changes at a cycle to the held port values and the set of ports that
+    differ."""
+    changed = set()
+    for side, trace in enumerate((reference, design)):
+        values = trace.get(cycle, ("", {}))[1]
+        held[side].update(values)
+        changed |= values.keys()
+    for port in changed:
+        if held[0].get(port) != held[1].get(port):
+            differing.add(port)
+        else:
+            differing.discard(port)
 
 
 def failure_lines(reference_log, design_log, top, bench_files):
@@ -231,16 +237,7 @@ def compare_clk(reference, design, ports, hclk_times, allowed_at, named):
     differing = set()
     times = [time for time, _ in hclk_times]
     for cycle in sorted(reference.keys() | design.keys()):
-        changed = set()
-        for side, trace in enumerate((reference, design)):
-            values = trace.get(cycle, ("", {}))[1]
-            held[side].update(values)
-            changed |= values.keys()
-        for port in changed:
-            if held[0].get(port) != held[1].get(port):
-                differing.add(port)
-            else:
-                differing.discard(port)
+        advance(reference, design, cycle, held, differing)
         if not differing:
             continue
         time = (reference.get(cycle) or design.get(cycle))[0]
