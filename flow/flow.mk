@@ -112,8 +112,14 @@ $(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_place.sha256
 	grep -h "^PLACE\|GRT-0096\|^Total " $(PNR_LOGS)/2_place.log
 
 # STATIC IR ON THE PLACED DESIGN
-$(PNR_REPORTS)/ir_placed.rpt: $(PNR_DIR)/2_place.odb flow/ir_placed.tcl
-	$(call pnr_run,flow/ir_placed.tcl,$(PNR_DIR)/2_place.odb,ir_placed)
+# Macros take the level's full-rate figures from its limits.
+$(PNR_REPORTS)/ir_placed.sha256: $(PNR_DIR)/2_place.odb FORCE
+	$(call write_stamp,sha256sum $(PNR_DIR)/2_place.odb flow/ir_placed.tcl $(PNR_DIR)/bumps.csv; \
+	    python3 scripts/level_vars.py $(SIGNOFF_CONFIG) --macro-power)
+
+$(PNR_REPORTS)/ir_placed.rpt: $(PNR_REPORTS)/ir_placed.sha256
+	$(call pnr_run,flow/ir_placed.tcl,$(PNR_DIR)/2_place.odb,ir_placed,\
+	    MACRO_POWER_MW="$$(python3 scripts/level_vars.py $(SIGNOFF_CONFIG) --macro-power)")
 	cat $@
 
 # FEED POINTS OF THE SIGN-OFF IR CHECK

@@ -31,14 +31,19 @@ estimate_parasitics -placement
 # activity for a datapath. Macros take their full-rate figures.
 set_power_activity -global -activity 0.2
 set block [ord::get_db_block]
-set macro_power {fakeram_256x64 0.003 fakeram7_256x256 0.006 fakeram7_64x256 0.005}
+set macro_power_mw $::env(MACRO_POWER_MW)
 set macro_total 0.0
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $macro_power $master]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
-    set macro_total [expr {$macro_total + [dict get $macro_power $master]}]
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
   }
+  if {![dict exists $macro_power_mw [$master getName]]} {
+    error "no full-rate power for macro [$master getName] in the level's limits"
+  }
+  set power [expr {[dict get $macro_power_mw [$master getName]] / 1000.0}]
+  set_pdnsim_inst_power -inst [$inst getName] -power $power
+  set macro_total [expr {$macro_total + $power}]
 }
 report_power > $reports_dir/ir_placed_power.rpt
 
