@@ -225,6 +225,10 @@ def main():
         reached = endpoints(layout, gate)
         if any(point[0] == "port" for point in reached):
             continue
+        # A gate that reaches a pin which the synthesized register lacks (a scan input of the
+        # stitch) would change the scan path, so it is not a place for the fix
+        if any(point[0] == "register" and point[2] not in new.instances[point[1]][1] for point in reached):
+            continue
         checked = sorted(reached | set(changed_points))
         targets = [reference(point) for point in checked]
         for pin in sorted(pins):
