@@ -4,7 +4,7 @@ BUILD := build
 # LEVEL
 # Each sign-off level has its configuration in signoff/LEVEL.toml and its flow settings in
 # flow/levels/LEVEL.mk. The top level builds in build/, a level TOP_NAME in build/NAME.
-LEVELS := $(TOP) $(TOP)_eco1 $(TOP)_1g25 $(TOP)_1g25_eco1 $(TOP)_1g25_lp $(TOP)_wide
+LEVELS := $(TOP) $(TOP)_eco1 $(TOP)_1g25 $(TOP)_1g25_eco1 $(TOP)_1g25_lp $(TOP)_1g25_lp_eco1 $(TOP)_wide
 LEVEL ?= $(TOP)
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error unknown level $(LEVEL), not one of $(LEVELS))

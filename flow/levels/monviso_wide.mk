@@ -1,9 +1,11 @@
 # SOURCES
 # The wide-frame derivative applies on top of release 1.4's patches, which stay as released. Its
-# test patch widens the reference model and the level's bench to 64 tiles.
+# test patch widens the reference model and the level's bench to 64 tiles. The start fix and its
+# bench test come last, as on the repair level of the 1.25 GHz grade.
 PATCHES := eco/rtl.patch eco/tests.patch grade/rtl.patch eco/row_irq_rtl.patch eco/row_irq_tests.patch \
            eco/write_buffer_wait.patch eco/survivor_tests.patch tests/write_buffer_frames.patch lp/rtl.patch lp/tests.patch \
-           lp/ar_timing_tests.patch lp/stall_timing_tests.patch $(wildcard wide/rtl.patch wide/tests.patch)
+           lp/ar_timing_tests.patch lp/stall_timing_tests.patch $(wildcard wide/rtl.patch wide/tests.patch) \
+           eco/start_reset_rtl.patch $(wildcard eco/start_reset_tests.patch)
 
 # The port compare holds every bench run to release 1.4's, where only a read of GEOMETRY's
 # bit 5 after a write that set it may differ
