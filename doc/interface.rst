@@ -87,7 +87,8 @@ address is::
    ARADDR = BASE + ((8*ty + br)*16*TW + 16*tx)*8
 
 Every burst is 128 bytes at a 128-byte aligned address, so it never crosses a 4 KB
-boundary. Each burst is issued exactly once, in order of n.
+boundary. Each burst is issued exactly once, in order of n. The frame must lie inside the
+40-bit address space (BASE + 1,024*TW*TH at most 2^40).
 
 * ARID is 0, so responses return in order. ARLEN is 7, ARSIZE 4, ARBURST INCR and
   ARLOCK 0.
@@ -97,6 +98,9 @@ boundary. Each burst is issued exactly once, in order of n.
   is full.
 * An RRESP other than OKAY sets STATUS.AXI_ERROR once for the frame (and
   IRQ_STATUS.ERROR). The data of that beat is used, so the frame completes.
+  STATUS.AXI_ERROR and IRQ_STATUS.ERROR set from the third ``hclk`` edge after the second
+  ``clk`` edge after the edge that accepts the beat, or after the third where the beat waits
+  one cycle for the fetch-buffer port.
 * RID is not used. RLAST is checked by an assertion and not used for data.
 
 The burst for a block row is issued only while the fetch buffer has room, so a slow
@@ -131,7 +135,9 @@ BUSY transfers get a zero-wait OKAY and do nothing.
 
 * Only HSIZE = 2 with HADDR[1:0] = 0 is accepted. Any other size, or a misaligned
   address, gets a two-cycle ERROR response (HREADYOUT 0 and HRESP 1, then HREADYOUT
-  1 and HRESP 1) and nothing is written.
+  1 and HRESP 1) and nothing is written. The ERROR starts in the first data-phase cycle,
+  with no wait state before it, also at CONTROL and at BASE_LOW to ROW_MARK while a start
+  is pending.
 * Reads never wait. A write to CONTROL takes one wait state, because the ERROR for a
   start during an engine reset depends on HWDATA, which arrives in the data phase.
   Other writes complete without wait states, except a write to BASE_LOW to ROW_MARK
@@ -186,7 +192,7 @@ Interrupts
 ==========
 
 ``irq`` is 1 while any bit of IRQ_STATUS AND IRQ_ENABLE is 1. It is a registered
-output and follows those bits one ``hclk`` cycle later at most.
+output and follows those bits exactly one ``hclk`` cycle later.
 
 From release 1.3 on, a row event sets IRQ_STATUS.ROW only at an ``hclk`` edge at which the
 IRQ_ENABLE.ROW register already holds 1. The event arrives at one edge (section Row mark gives
@@ -199,8 +205,9 @@ sets at every mark row, enabled or not, and IRQ_ENABLE.ROW gates only ``irq``.
 The table gives the outcome from release 1.3 on wherever the rule meets another request. The
 edge is the ``hclk`` edge at which the row event arrives, and a write takes effect at the edge
 that ends its data phase. Section Row mark lets the event arrive at the third or the fourth
-edge after the beat, so for a write of IRQ_ENABLE whose data phase ends at the third edge the
-outcome is free: the event may meet the old value or the new one.
+edge after the ``clk`` edge at which it leaves the engine, so for a write of IRQ_ENABLE whose
+data phase ends at the third edge the outcome is free: the event may meet the old value or the
+new one.
 
 Two kinds of older software see a difference. A driver of release 1.0 that writes ones to the
 unused bits of IRQ_ENABLE enables ROW, and with the reset MARK of 0 it then reads ROW and gets
@@ -225,7 +232,9 @@ ROW and, if it does not want ``irq``, leave the interrupt masked at the SoC.
 Start and completion
 ====================
 
-A write of 1 to CONTROL.START is judged in this order:
+A START (a write of 1 to CONTROL.START) is judged at the edge that ends its wait state, where
+HWDATA is sampled, and the pending flag, or START_ERROR and IRQ_STATUS.ERROR, are set at that
+edge. The checks come in this order:
 
 1. If STATUS.ENGINE_RESET is 1, the transfer gets the two-cycle ERROR response and
    nothing else changes.
@@ -239,20 +248,21 @@ BUSY is the pending flag OR the synchronized engine busy OR the synchronized sta
 acknowledge. The acknowledge term covers the cycle in which the pending flag has
 cleared but the engine busy level, which crosses through its own synchronizer, has
 not yet arrived. The pending flag is also the start request level that crosses to
-``clk``. It clears when the engine has captured and validated the configuration (a
-few cycles of each clock) or when STATUS.ENGINE_RESET is seen, so a start that an
-engine reset dropped never leaves the request high. A write to BASE_LOW to ROW_MARK while the
-start is pending gets wait states (HREADYOUT 0) until the pending flag clears, then
-completes. Reads, and writes to STATUS, IRQ_STATUS and IRQ_ENABLE, never wait.
+``clk``. It clears when the engine has captured and validated the configuration (at the
+third ``hclk`` edge after the seventh ``clk`` edge after the edge that judges the START) or
+when STATUS.ENGINE_RESET is seen, so a start that an engine reset dropped never leaves the
+request high. A write to BASE_LOW to ROW_MARK while the start is pending gets wait states
+(HREADYOUT 0) until the pending flag clears, then completes. Reads, and writes to STATUS,
+IRQ_STATUS and IRQ_ENABLE, never wait.
 
 The frame uses the configuration captured at its start. Configuration writes while it
 runs change only the registers and take effect at the next start.
 
 STATUS.DONE and IRQ_STATUS.DONE set when the last beat of the frame has been
-accepted on the stream and that event has crossed to ``hclk``, a few cycles later.
-BUSY and DONE cross separately, so the order in which BUSY falls and DONE sets is
-free within two ``hclk`` cycles. Software waits for DONE or the interrupt, not for
-BUSY alone.
+accepted on the stream and that event has crossed to ``hclk`` (section Row mark gives the
+timing). BUSY and DONE cross separately. BUSY falls and DONE sets at the same ``hclk`` edge
+or one edge apart, in either order, so a START written after a read that returned DONE is
+accepted. Software waits for DONE or the interrupt, not for BUSY alone.
 
 Row mark
 ========
@@ -269,8 +279,8 @@ TLAST beat of tile ty*TW + TW-1.
   and the event has crossed to ``hclk``. A MARK of TH or more never sets it. In releases 1.1
   and 1.2 every mark row sets it, and from release 1.3 on only one whose event arrives while
   IRQ_ENABLE.ROW is 1 (section Interrupts).
-* The row event leaves the engine two ``clk`` edges after the edge that accepts the beat.
-  IRQ_STATUS.ROW is set from the third ``hclk`` edge after that, or the fourth where the
+* The row event leaves the engine at the first ``clk`` edge after the edge that accepts the
+  beat. IRQ_STATUS.ROW is set from the third ``hclk`` edge after that, or the fourth where the
   synchronizer's first stage resolves late, and a read whose address phase ends at that
   edge returns it. ``irq`` follows one ``hclk`` cycle later. DONE has the same timing
   from the last beat of the frame.
@@ -311,7 +321,7 @@ them changes the data.
    "IRQ_ENABLE write and a row event at one ``hclk`` edge (from release 1.3)", "The value that IRQ_ENABLE.ROW held before the edge decides, so a write of 1 drops the event and a write of 0 lets ROW set (section Interrupts)."
    "last beat of the mark row accepted and an engine reset within a few cycles", "ROW may or may not be set, depending on whether the row event crossed before the reset cleared it. From release 1.3 on it is never set while IRQ_ENABLE.ROW is 0."
    "write followed directly by a read of the same register", "The read returns the written value."
-   "end of a frame and the next start", "A start is accepted only once BUSY reads 0. BUSY falling and DONE setting come in either order within two ``hclk`` cycles."
+   "end of a frame and the next start", "A start is accepted only once BUSY reads 0. BUSY falls and DONE sets at the same ``hclk`` edge or one edge apart, in either order, so a START written after a read that returned DONE is accepted."
    "last beat accepted and an engine reset within a few cycles", "DONE may or may not be set, depending on whether the done event crossed before the reset cleared it."
 
 Resets
@@ -324,15 +334,18 @@ Engine reset alone
 
 From the first ``clk`` edge after ``rst_n`` falls until the engine reset ends (two
 ``clk`` edges after ``rst_n`` rises), ARVALID, RREADY and TVALID are 0. ``clk`` must run
-during the reset.
+during the reset. ``rst_n`` needs no minimum low time. A pulse shorter than one ``clk`` cycle
+also resets the engine until two ``clk`` edges after ``rst_n`` rises.
 
 * The frame in progress stops, and all engine state is cleared. It gives no DONE and no further ROW.
 * AXI drops outstanding reads only when both ends reset, so the network interface must
   be reset with the engine. Read data that arrives after the engine reset without it
   is outside this specification.
-* The registers keep their values. STATUS.ENGINE_RESET reads 1 from shortly after
-  ``rst_n`` falls until the end of the reset has crossed to ``hclk``, and BUSY reads 0
-  once the engine's busy level has crossed.
+* The registers keep their values, and BUSY reads 0 once the engine's busy level has
+  crossed. STATUS.ENGINE_RESET reads 1 from the third ``hclk`` edge after the first ``clk``
+  edge after ``rst_n`` falls. It reads 0 again from the third ``hclk`` edge after the later
+  of the eighth ``clk`` edge after the engine reset ends and the third ``clk`` edge after the
+  ``hclk`` edge at which it first read 1.
 * A start pending when the reset is seen is dropped, with no frame and no DONE. A
   configuration write held in wait states completes.
 * A START written while ENGINE_RESET reads 1 gets ERROR. Once it reads 0, the next
@@ -356,5 +369,7 @@ is ignored. A transfer in progress when ``hresetn`` falls is abandoned.
   the live engine state.
 * From release 1.3 on, IRQ_ENABLE.ROW is 0 after the reset, so the frame in progress sets ROW at
   its mark row only if software enables ROW again first (section Interrupts).
-* If ``hresetn`` is asserted while the engine captures a start, the engine discards the
-  capture and no frame starts.
+* An ``hresetn`` first sampled low within three ``clk`` cycles after the edge that judges a
+  START drops it, with no frame. One first sampled low six ``clk`` cycles or more after that
+  edge lets the frame run with the configuration written before the START. In between,
+  either may happen.

@@ -429,9 +429,10 @@ Fetch latency
 
 The fetch unit may issue the burst for block row n while n minus the freed block
 rows is below 16 and fewer than 8 bursts are outstanding. Reconstruction consumes a
-block row every 64 cycles, so 8 outstanding bursts cover a read latency of up to
-8*64 = 512 cycles (about 465 ns) at full rate. A longer latency slows the frame but
-never corrupts it, because every consumer waits on a count.
+block row every 64 cycles, so 8 outstanding bursts cover a read latency, from the AR
+handshake to the first R beat with the eight beats back to back, of up to 8*64 = 512 cycles
+at full rate (about 465 ns at 909 ps and 410 ns at 800 ps). A longer latency slows the frame
+but never corrupts it, because every consumer waits on a count.
 
 Clocks, resets and modes
 ========================
@@ -865,9 +866,9 @@ data path.
   compared with the captured width) and tile rows in ``tile_row`` (7 bits). Both counters
   clear at the frame start and in engine reset. When the last tile of row
   ``shadow_row_mark`` is accepted, ``row_req`` rises.
-* ``row_req`` rises two ``clk`` edges after the edge that accepts the beat, on the same
-  edge as ``done_req`` for the last row of a frame. ``tile_accepted`` registers the accepted
-  TLAST beat as ``frame_done`` registers the frame's last beat, and ``row_req`` and
+* ``row_req`` rises at the first ``clk`` edge after the edge that accepts the beat, on the
+  same edge as ``done_req`` for the last row of a frame. ``tile_accepted`` registers the
+  accepted TLAST beat as ``frame_done`` registers the frame's last beat, and ``row_req`` and
   ``done_req`` follow those two registers. A MARK of TH or more never matches, since
   ``tile_row`` stops at TH-1 within a frame.
 
