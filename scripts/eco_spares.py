@@ -134,6 +134,20 @@ def read_places(def_path):
     return places
 
 
+def read_wiring_layers(def_path, names):
+    """Routing layers of the wires of the named nets in a routed DEF."""
+    text = Path(def_path).read_text()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        raise PatchError(f"{def_path}: no NETS section")
+    layers = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", section.group(1), re.S | re.M):
+        name = match.group(1).replace("\\", "")
+        if name in names:
+            layers[name] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", match.group(2)))
+    return layers
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="synthesized netlist of the routed database")
@@ -145,6 +159,7 @@ def main():
     parser.add_argument("--prover", required=True, help="command that compares two cone modules")
     parser.add_argument("--scope", nargs="+", required=True, help="instance prefixes of the changed modules")
     parser.add_argument("--spare-prefix", default="spare_")
+    parser.add_argument("--top-layer", default="M4", help="highest layer on which the fix reroutes its nets")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -274,6 +289,20 @@ def main():
             spares[eco_patch.function_of(master)].append((name, master, island))
     places = read_places(args.def_path)
     truth = [(v, x) for v in (0, 1) for x in (0, 1)]
+    for gate, pin, name, x_net, operation, inverted in fixes:
+        print(f"SPARES candidate {gate}/{pin} <- {operation} of {name}{' inverted' if inverted else ''}")
+
+    # The touched nets lose their wires and are routed again up to the top layer, so a fix whose
+    # nets have wires above it would change the layers that stay frozen
+    top = int(args.top_layer.lstrip("M"))
+    candidate_nets = set()
+    for gate, pin, _, x_net, _, _ in fixes:
+        for net in (layout.instances[gate][1][pin], x_net):
+            candidate_nets |= {net, *polarities(net)[0], *polarities(net)[1]}
+    candidate_nets |= {f"{args.spare_prefix}{island}_low" for kind in spares for _, _, island in spares[kind]}
+    wiring_layers = read_wiring_layers(args.def_path, candidate_nets)
+    low_enough = lambda *nets: all(int(layer[1:]) <= top for net in nets if net
+                                   for layer in wiring_layers.get(net, ()))
 
     options = []
     for gate, pin, name, x_net, operation, inverted in fixes:
@@ -294,16 +323,20 @@ def main():
                         inverters.append(("a", v_net))
                     if b_net is None:
                         inverters.append(("b", x_net))
+                    if not low_enough(v_net, a_net, b_net, *(source for _, source in inverters)):
+                        continue
                     for spare, master, island in spares.get(kind, []):
                         free_inverters = [s for s in spares.get("INV", []) if s[2] == island][:len(inverters)]
                         if len(free_inverters) < len(inverters):
+                            continue
+                        if not low_enough(f"{args.spare_prefix}{island}_low"):
                             continue
                         place = places[spare]
                         distance = abs(place[0] - centre[0]) + abs(place[1] - centre[1])
                         options.append((1 + len(inverters), distance, spare, master, kind, a_net, b_net,
                                         list(zip(inverters, free_inverters)), gate, pin, v_net, x_net, name))
     if not options:
-        raise PatchError("no free spare gates build any of the fixes")
+        raise PatchError(f"no free spare gates build any of the fixes with its nets up to {args.top_layer}")
     options.sort(key=lambda option: (option[0], option[1], option[2]))
     count, distance, spare, master, kind, a_net, b_net, inverters, gate, pin, v_net, x_net, name = options[0]
     print(f"SPARES fix at {gate}/{pin}: {kind} {spare} ({master}), {count} spare cells, "
