@@ -146,11 +146,11 @@ CI_EARLY_INPUT ?= $(NETLIST)
 # A lane runs its steps one after another, and STEP:N gives the step's sign-off run N threads.
 # The lanes keep near the 15 cores. Synthesis, the router and equivalence take 8 threads while
 # the layout lane places, and the simulator takes 4. Three lanes start beside the layout: the
-# wide-frame level's, release 1.3's with the RTL simulations first, and the grade's. Four more
-# start when the layout's equivalence has ended, in the cores that it leaves. Only the level in
-# work, the wide-frame level, runs its mutants, and its function checks take 8 threads because
-# they take longest and the other lanes have ended by then (r48). The released levels run their
-# bench and coverage. The steps of a patched level stay in one lane, because two makes of one
+# wide-frame level's, release 1.3's with the RTL simulations first, and the grade's. Five more
+# start when the layout's equivalence has ended, in the cores that it leaves. Only the levels in
+# work, the wide-frame level and the grade's start fix, run their mutants. The wide level's
+# function checks take 8 threads because they take longest and the other lanes have ended by
+# then (r48). The released levels run their bench and coverage. The steps of a patched level stay in one lane, because two makes of one
 # level rewrite the same stamps.
 CI_LAYOUT := ci-layout
 CI_PLACED_STEPS := equiv-placed ci-early check_scan
@@ -162,8 +162,9 @@ CI_LANE_PLACED := ci-early:3 check_scan
 CI_LANE_TOP := ci-released:2
 CI_LANE_ECO1 := ci-eco1-released:2 ci-eco1-early:2
 CI_LANE_LP := ci-1g25_lp-released:3 ci-1g25_lp-early:3
+CI_LANE_LP_ECO1 := ci-1g25_lp_eco1-function:4 ci-1g25_lp_eco1-early:3
 CI_LANES_BESIDE := CI_LANE_WIDE CI_LANE_1G25_ECO1 CI_LANE_GRADE
-CI_LANES_AFTER := CI_LANE_PLACED CI_LANE_TOP CI_LANE_ECO1 CI_LANE_LP
+CI_LANES_AFTER := CI_LANE_PLACED CI_LANE_TOP CI_LANE_ECO1 CI_LANE_LP CI_LANE_LP_ECO1
 
 # Steps of the lanes $(3) with the layout steps $(1) and the steps $(2) that read the layout, each
 # result line headed $(4), the logs in $(BUILD)/$(5). A step without a level's short name runs at
