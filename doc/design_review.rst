@@ -266,7 +266,7 @@ the latest bench run.
    * - W1 bumps on the new outline
      - The flow's rule gives 4 x 3 bumps on a die 245 um wide, with bare strips of 23 um at the west and east edges, and a corner 100 um from the nearest bump of the other rail against 85 um. The plan's estimate of 2.0% to 2.2% was low, and its remedy, one more bump column, needs a die of at least 250 um after the outline was fixed.
      - serious
-     - We keep the rule, which is the fewest bumps that the SoC's grid can give the block, and judge the drop at that alignment. The flow's placement estimate, run on release 1.4 too, reads 1.36% against 1.12% on VDD, about 1.9% to 2.1% at sign-off. The lever is the grid below M8, not the outline.
+     - We keep the rule, which is the fewest bumps that the SoC's grid can give the block, and judge the drop at that alignment. The flow's placement estimate with the limits' macro figures, run on release 1.4 too, reads 1.32% against 1.31% on VSS, the worse rail, about 1.8% at sign-off. The lever is the grid below M8, not the outline.
      - The level's placement estimate (r45) and the sign-off's ir check
    * - W2 row mark at TW over 32
      - The row mark's count of TLAST beats in a tile row is 5 bits wide. At TW = 64 it never reaches 63, so ROW never sets, or, truncated, it sets 32 tiles early.
