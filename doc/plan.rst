@@ -494,7 +494,9 @@ Start (hclk to clk):
   hide every later start.
 * On a rising edge of the synchronized ``start_req`` the engine copies the
   configuration registers into shadow registers. The registers are static then,
-  because configuration writes wait while ``pending`` is set.
+  because configuration writes wait while ``pending`` is set. From release 1.5 on the engine
+  takes the edge only while ``engine_reset_flag`` is 0 (see Release 1.5, Start across a short
+  engine reset).
 * The engine then validates the capture for 4 ``clk`` cycles. If the synchronized
   ``start_req`` is still 1, the frame starts and ``start_ack`` rises. If it fell (an
   AHB reset during the capture), the capture is discarded and no frame starts.
@@ -1646,10 +1648,11 @@ and a little for the new stores and the wider logic, we expect about 127 mW at t
 The current per bump rises by about 14% and the corners lie further from the nearest bump, so
 starting from release 1.4's 1.76% we expect 2.0% to 2.4%. The drop is analysed on the first
 placement, before routing, with the flow's estimate (typical corner, an activity of 0.2 on every
-net, the macros at full rate), which we ran on release 1.4's placement too. It reads 1.36% on
-VDD and 1.25% on VSS for the level against 1.12% and 1.26% on release 1.4, whose sign-off read
-1.76%. Scaled by the worse rail, the level should read about 1.9% to 2.1% at sign-off, inside
-2.4%. Should it not, the grid below M8 is the lever, since the outline is fixed.
+net, each macro at its figure from the limits), which we ran on release 1.4's placement too. On
+the level's final floorplan it reads 1.26% on VDD and 1.32% on VSS, with 60.2 mW of macros,
+against 1.16% and 1.31% on release 1.4 with 46.6 mW, whose sign-off read 1.76%. Scaled by the
+worse rail, the level should read about 1.8% at sign-off, inside 2.4%. Should it not, the grid
+below M8 is the lever, since the outline is fixed.
 
 Power
 -----
@@ -1664,6 +1667,50 @@ A 4,096-pixel-wide workload streams the same tile rate, one tile per 512 cycles,
 accesses per tile. Its power is therefore that of the level's sign-off workload, which the
 integration notes give from the sign-off run, and which stands as an estimate for 64-tile frames
 until a run of such a frame gives the figure.
+
+Start across a short engine reset
+---------------------------------
+
+The interface specification drops a start that is pending when an engine reset is seen
+(section Resets). ``pending`` clears on ``hclk`` at the edge at which the synchronized
+``engine_reset_flag`` is first 1, and that clear must cross back to ``clk``. A reset shorter
+than this round trip can end before the synchronized ``start_req`` rises, and the engine's
+edge detector then sees a rise after the reset, captures and validates it, and runs the frame.
+A START judged just before ``rst_n`` falls behaves the same when the pulse is shorter than one
+``clk`` cycle.
+
+The engine therefore captures no start while ``engine_reset_flag`` is 1. The flag rises with
+``rst``, stays up for 8 ``clk`` cycles after it and then until the synchronized
+``engine_reset_ack`` is 1. ``hclk`` raises ``engine_reset_ack`` at the same edge at which it
+clears ``pending``, and both cross through two flops, so the synchronized request has fallen
+by the cycle in which the flag falls. A request that rises while the flag is up therefore
+belongs to a start that the reset drops, and a START written once ENGINE_RESET reads 0 rises
+after the flag has fallen and is taken. A capture already under validation is cleared by
+``rst``, and the edge register loads the high request during the reset, so no rise is left
+over. The change is ``eco/start_reset_rtl.patch``, one more term of the capture condition,
+which make applies after the other patches, with the bench test of ``eco/start_reset_tests.patch``.
+
+The same RTL carries the fix to the 1.25 GHz grade as the level ``monviso_1g25_lp_eco1``, a
+metal-only change on release 1.4's routed database with release 1.4's limits, as release 1.3
+was made on release 1.2's:
+
+* The cone comparison finds 175 registers of the engine whose function changes, all behind the
+  capture term (shadow registers, their clock gate's enable, the validation state). Six single
+  gate inputs fix them all, each taking its old value ANDed with the flag's inverse, all on the
+  two gates that build the capture term. The cone comparison proves the chosen fix for the 179
+  registers behind its gate.
+* The input nearest to a free spare NOR2, the busy flag's input of the AND2, has wires on M5,
+  and the stage routes a touched net again as a whole on M2 to M4, which would change M5 and
+  V4. The patch script therefore takes no fix whose nets have wires above M4. It takes the
+  synchronized request's input of the AND4, so the fix is ``D = start_req_sync AND NOT
+  engine_reset_flag``, one NOR2 of the request's QN and the flag (``spare_38_gate1``, 5.8 um
+  from the centre of the nets that it joins).
+* Five nets are routed again, on M2 to M4, and V1 to M4 change (six masks), with every cell,
+  its place and the fill as released and V4 upwards unchanged. The mask list of the hand-off
+  gives the shapes.
+* The new path runs from the flag register through the NOR2 into the capture term, inside one
+  ``clk`` cycle like the path that it joins. ``make 1g25_lp_eco1-patch-paths`` reports the
+  worst setup and hold through the NOR2 and the rerouted nets.
 
 Review
 ------
