@@ -47,8 +47,8 @@ Without the fix the run fails at its first bad case::
 Of the 63 failing cases, 59 run the dropped frame (ARVALID and bursts; the reported case reads
 all 8 bursts and STATUS 0x11), and 4 (1.6 and 2.4 ns low, falling 2.5 and 2.2 ns before the edge,
 phase 0.537) only capture the dropped start's AR attributes, which the level's existing check of
-``lp/tests.patch`` catches. No case failed with the rise of ``rst_n`` after the judging edge by
-more than 0.4 ns, and none with a pulse of 2.4 ns at phase 0.537 ran a frame.
+``lp/tests.patch`` catches. No case failed with ``rst_n`` falling more than 0.4 ns after the judging
+edge, and none with a pulse of 2.4 ns at phase 0.537 ran a frame.
 
 Not covered: a reset after validation has ended (a real frame that is then stopped, which
 ``reset_engine`` already runs), differences between the two synchronizers' resolution (RTL
