@@ -89,16 +89,16 @@ monviso_wide,bench_steady_end_ns,10991.2
 monviso_wide,bench_steady_start_ns,4437.6
 monviso_wide,bench_tile_cycles,512
 monviso_wide,bench_tile_cycles_w64,512.125
-monviso_wide,cell_area_um2,10654.7
+monviso_wide,cell_area_um2,10729.8
 monviso_wide,core_area_um2,41273.2
 monviso_wide,die_area_um2,43073
 monviso_wide,excepted_endpoints,2738
 monviso_wide,exceptions,16
-monviso_wide,hold_slack_ns,0.003266
+monviso_wide,hold_slack_ns,0.005904
 monviso_wide,max_delays_ns,5.8
 monviso_wide,period_ns,0.8
-monviso_wide,power_mw,126.753
-monviso_wide,setup_slack_ns,0.018343
-monviso_wide,synth_cells,55166
+monviso_wide,power_mw,126.745
+monviso_wide,setup_slack_ns,0.022513
+monviso_wide,synth_cells,55551
 monviso_wide,timed_endpoints,62137
-monviso_wide,wire_length_um,605791
+monviso_wide,wire_length_um,595969
