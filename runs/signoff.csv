@@ -67,6 +67,23 @@ monviso_1g25_lp,setup_slack_ns,0.01603
 monviso_1g25_lp,synth_cells,55575
 monviso_1g25_lp,timed_endpoints,61189
 monviso_1g25_lp,wire_length_um,519266
+monviso_1g25_lp_eco1,bench_cycles,17977
+monviso_1g25_lp_eco1,bench_steady_end_ns,10991.2
+monviso_1g25_lp_eco1,bench_steady_start_ns,4437.6
+monviso_1g25_lp_eco1,bench_tile_cycles,512
+monviso_1g25_lp_eco1,cell_area_um2,10561.5
+monviso_1g25_lp_eco1,core_area_um2,32267.3
+monviso_1g25_lp_eco1,die_area_um2,33861.1
+monviso_1g25_lp_eco1,excepted_endpoints,2708
+monviso_1g25_lp_eco1,exceptions,16
+monviso_1g25_lp_eco1,hold_slack_ns,0.004007
+monviso_1g25_lp_eco1,max_delays_ns,5.8
+monviso_1g25_lp_eco1,period_ns,0.8
+monviso_1g25_lp_eco1,power_mw,111.799
+monviso_1g25_lp_eco1,setup_slack_ns,0.01603
+monviso_1g25_lp_eco1,synth_cells,55266
+monviso_1g25_lp_eco1,timed_endpoints,61189
+monviso_1g25_lp_eco1,wire_length_um,519340
 monviso_eco1,bench_cycles,17976
 monviso_eco1,bench_steady_end_ns,12489.7
 monviso_eco1,bench_steady_start_ns,5043.1
