@@ -40,8 +40,10 @@ IR_MAP_DIR ?= $(LEVEL_DIR)/ir_map
 HANDOFF_VIEW_FILES := $(TOP).lef $(TOP).v $(TOP).sdc \
                       $(foreach corner,slow fast,$(TOP)_$(corner).lib $(TOP)_$(corner).spef $(TOP)_views_$(corner).sdc)
 IR_RUN ?= make signoff at commit $(shell git rev-parse --short HEAD 2>/dev/null)
+# A level without locked limits of its own names the file that its configuration includes
+LIMITS_FILE ?= signoff/$(LEVEL).limits.toml
 IR_REPORT_OPTIONS = --ir $(IR_DIR) --def $(FINAL_DEF) --bumps $(BUMPS) \
-                    --limits signoff/$(LEVEL).limits.toml --sources $(BUMPS_SOURCES) \
+                    --limits $(LIMITS_FILE) --sources $(BUMPS_SOURCES) \
                     --lef $(foreach ram,$(MACROS),$(PLATFORM_DIR)/lef/$(ram).lef) --run "$(IR_RUN)"
 HANDOFF_COPIES := $(PIN_ORDER) $(SCAN_CHAINS) $(IR_MAP_DIR)/ir_report.txt $(IR_MAP_DIR)/ir_report.rst \
                   $(foreach net,VDD VSS,$(IR_MAP_DIR)/$(net)_ir_map.png $(IR_MAP_DIR)/$(net)_ir_map.txt) \

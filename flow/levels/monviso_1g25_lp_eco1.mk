@@ -16,3 +16,8 @@ LAYOUT := metal
 START_LEVEL := $(TOP)_1g25_lp
 ECO_NAME := metal
 ECO_SCOPE := u_control.
+
+# SIGN-OFF
+# Release 1.4's limits and feed points, which the sign-off configuration includes
+LIMITS_FILE := signoff/$(TOP)_1g25_lp.limits.toml
+BUMPS_SOURCES := signoff/$(TOP)_1g25_bumps.toml
