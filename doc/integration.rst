@@ -990,8 +990,9 @@ Release 1.5: wide frames (level signed off, release not yet made)
 =================================================================
 
 Release 1.5 takes frames of 1 to 64 tiles wide (up to 4,096 pixels) with four line stores, on
-an outline of its own. The sign-off level is ``monviso_wide``, built in ``build/wide``. It signed
-off as a level (r47); the release run over all levels has not been made, so these notes give the
+an outline of its own, and carries the start fix of section Release 1.5: start fix of the
+1.25 GHz grade. The sign-off level is ``monviso_wide``, built in ``build/wide``. It signed off as
+a level (r52); the release run over all levels has not been made, so these notes give the
 level's figures and its package as ``make wide-signoff`` builds it.
 
 Outline and pins
@@ -1009,8 +1010,8 @@ Supply and IR
 -------------
 
 The bump plan is 4 x 3 bumps on a 50 um pitch, centred on the die, VDD and VSS alternating on
-M9, with release 1.2's M8 and M9 straps. The sign-off's static drop at the workload is 1.80% on
-VDD (12.59 mV) and 1.79% on VSS, against the limit of 2.4%. The macro figures for IR are the
+M9, with release 1.2's M8 and M9 straps. The sign-off's static drop at the workload is 1.81% on
+VDD (12.64 mV) and 1.81% on VSS (12.69 mV), against the limit of 2.4%. The macro figures for IR are the
 specification's, 60.24 mW for the 13 macros.
 
 What software sees
@@ -1027,10 +1028,10 @@ row, which adds latency and no throughput (512.125 cycles per tile over the one 
 Power for the SoC budget
 ------------------------
 
-The level draws 126.75 mW on the sign-off's workload (release 1.4's frame at full rate, 800 ps,
+The level draws 126.74 mW on the sign-off's workload (release 1.4's frame at full rate, 800 ps,
 typical corner): 60.24 mW are the specification's fixed figures for the 13 SRAMs, 23.15 mW the
-SRAM views' own Liberty power, both estimates, and 43.36 mW the standard cells with the clock
-tree (6.96 mW of clock network). A 4,096-pixel-wide frame streams the same tile rate with the
+SRAM views' own Liberty power, both estimates, and 43.35 mW the standard cells with the clock
+tree (7.14 mW of clock network). A 4,096-pixel-wide frame streams the same tile rate with the
 same SRAM accesses per tile, so the SoC budget should carry 126.8 mW for the block at full rate
 on such a frame. That figure is an estimate: no power run of a 64-tile frame was made.
 
@@ -1038,17 +1039,86 @@ The package
 -----------
 
 The package in ``build/wide/handoff/`` holds the same files as release 1.4's, with its
-``MANIFEST.txt``. The main files as built for r47, before the release run:
+``MANIFEST.txt``. The main files as built for r52, before the release run:
 
 .. csv-table::
    :header-rows: 1
    :widths: 30 25 45
 
    "File", "Size (bytes)", "sha256, first 16 digits"
-   "``monviso.gds``", "124,537,616", "``c38847c15572c7af``"
+   "``monviso.gds``", "123,424,872", "``f4634e23182f69d3``"
    "``monviso.lef``", "68,422", "``573d47c549ebbe33``"
-   "``monviso.v``", "22,587,745", "``7ffc992814a10afd``"
-   "``monviso.sdc``", "174,991", "``52d30c3201c42dcd``"
-   "``monviso_slow.lib``", "944,454", "``67e69a1370e7a5e6``"
-   "``monviso_fast.lib``", "954,402", "``5da9d7f8d5d6a54a``"
-   "``scan_chains.txt``", "1,265,597", "``0b1f4a4026ab36bf``"
+   "``monviso.v``", "22,606,929", "``2c8a4a7c7f0d37c0``"
+   "``monviso.sdc``", "163,975", "``9360dcb53e646951``"
+   "``monviso_slow.lib``", "943,227", "``8da8a3312d8a3d81``"
+   "``monviso_fast.lib``", "960,767", "``075c9e5efa289a30``"
+   "``scan_chains.txt``", "1,265,597", "``f3c16704aee3e31d``"
+
+Release 1.5: start fix of the 1.25 GHz grade
+============================================
+
+Release 1.5 carries one function fix to the 1.25 GHz grade, made in metal only on the masks of
+release 1.4. A START judged while a short engine reset was still crossing to ``hclk`` got OKAY
+and ran its frame on releases 1.0 to 1.4, and the next START was refused. With the fix the
+engine drops such a start, with no AR request, no beat and no DONE, and the next START once
+STATUS.ENGINE_RESET reads 0 runs its frame, as the interface specification, section Resets,
+requires. Nothing else changes at the ports. The sign-off level is ``monviso_1g25_lp_eco1``,
+built in ``build/1g25_lp_eco1``. It signed off as a level (r53); the release run has not been
+made.
+
+Software on releases 1.0 to 1.4 should not write START from the time it has the engine reset
+asserted until STATUS.ENGINE_RESET has read 1 and then 0. The fault was seen with ``rst_n``
+pulses of up to three ``clk`` cycles (release notes, erratum).
+
+What the top keeps
+------------------
+
+Everything that section Release 1.4 lists stays: the outline, the 401 pins with their order,
+the obstruction, the M9 straps, the clocks and budgets, the bump plan, the scan chains and the
+spare islands other than the one gate taken. The cells, their places and the fill are those of
+release 1.4, and only V1, M2, V2, M3, V3 and M4 differ in the GDS, which the mask list of the
+package names with its shape counts. Five nets were routed again, all in the engine's control
+area. Timing and power are those of release 1.4 to the reported digit, and the worst static
+drop reads 12.32 mV against 12.33 mV. As for release 1.3,
+a top must take every view from this package, because the netlist differs in the NOR2's
+connections and the SPEF and models come from this database's own extraction.
+
+Sign-off figures
+----------------
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   "Figure", "Release 1.4 (r38)", "Release 1.5 grade fix (r53)"
+   "setup, func SS / FF", "+16.0 / +239.0 ps", "+16.0 / +239.0 ps"
+   "hold, func FF / SS", "+4.0 / +19.2 ps", "+4.0 / +19.2 ps"
+   "slack through the fix, setup SS / hold FF", "", "+74.9 / +41.3 ps"
+   "power at the workload", "111.80 mW", "111.80 mW"
+   "static IR drop, worst rail", "12.33 mV (1.76%)", "12.32 mV (1.76%), VDD"
+   "cells added, removed, moved, resized", "", "0, 0, 0, 0"
+   "nets routed again", "", "5"
+   "masks changed", "", "V1, M2, V2, M3, V3, M4"
+
+The spare NOR2 taken is ``spare_38_gate1`` at about (46.1, 95.6) um, and the new path runs from
+the engine reset flag through it into the capture term and on to the shadow registers' clock
+gate enable, within ``clk``. The slack through the fix is the worst over the NOR2 and the
+rerouted nets (``make 1g25_lp_eco1-patch-paths``); its hold figure is a scan input on a
+rerouted net. The view check passed on the models of this level.
+
+The package in ``build/1g25_lp_eco1/handoff/`` holds the same files as release 1.4's and
+``mask_list.rst``. Its main files as built for r53, before the release run:
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   "File", "Size (bytes)", "sha256, first 16 digits"
+   "``monviso.gds``", "116,857,412", "``a7d40233d4d1f5d1``"
+   "``monviso.lef``", "68,276", "``ac113ef6a77b5ee7``"
+   "``monviso.v``", "22,522,712", "``476c9ef750c3df39``"
+   "``monviso.sdc``", "177,439", "``9c13c683ac73a474``"
+   "``monviso_slow.lib``", "924,930", "``130c473c01cd4bbf``"
+   "``monviso_fast.lib``", "940,356", "``69ceebccd4ffcdaf``"
+   "``scan_chains.txt``", "1,262,921", "``094d9644a1041f4b``"
+   "``mask_list.rst``", "3,555", "``d3d048f05b7dfed6``"

@@ -444,47 +444,90 @@ Open in release 1.4:
 Release 1.5 (in work)
 =====================
 
-Release 1.5 is a derivative of release 1.4 for frames of 1 to 64 tiles wide (up to 4,096
-pixels), the level ``monviso_wide``, a new base from RTL on its own outline. Its RTL patch
-(``wide/rtl.patch``) widens GEOMETRY's width field to bits 5:0 and every count of tile columns,
-and holds 1,024 patches in four line stores (13 macros), patch p in store p[1:0] at address
-p[9:2], each store behind its own clock gate. Release 1.4's power measures, the 800 ps clock, the
-port budgets, the ports and their order, the grid's limits and the spare islands stay, and frames
-of up to 32 tiles keep release 1.4's function cycle for cycle at the ports (r46). The plan's
-section "Release 1.5: wide frames" derives the outline, the floorplan, the grid and the budgets,
-and its review rows are W1 to W10. The level's locked limits are the grade's without outline or
-power goal.
+Release 1.5 has two levels, each signed off on its own. Both carry the start fix below.
 
-The level signed off (r47, ``--record``): SIGNOFF PASS, 28 checks, with the project's own checks
-passed. Die 245.430 x 175.500 um (core 241.110 x 171.180 um, 52.9% of the placeable area),
-setup +18.3 ps at SS and hold +3.3 ps at FF, IR 1.80%, 126.75 mW at the workload, of which 60.24
-mW are the specification's fixed macro figures (estimates). Its routed layout:
+* ``monviso_wide``, a derivative of release 1.4 for frames of 1 to 64 tiles wide (up to 4,096
+  pixels), a new base from RTL on its own outline. Its RTL patch (``wide/rtl.patch``) widens
+  GEOMETRY's width field to bits 5:0 and every count of tile columns, and holds 1,024 patches in
+  four line stores (13 macros), patch p in store p[1:0] at address p[9:2], each store behind its
+  own clock gate. Release 1.4's power measures, the 800 ps clock, the port budgets, the ports and
+  their order, the grid's limits and the spare islands stay, and frames of up to 32 tiles keep
+  release 1.4's function cycle for cycle at the ports (r46). The plan's section "Release 1.5:
+  wide frames" derives the outline, the floorplan, the grid and the budgets, and its review rows
+  are W1 to W10. The level's locked limits are the grade's without outline or power goal.
+* ``monviso_1g25_lp_eco1``, release 1.4 with the start fix made in metal only on release 1.4's
+  routed database, under release 1.4's limits. One spare NOR2 is taken, five nets are routed
+  again on M2 to M4, and V1, M2, V2, M3, V3 and M4 change; every cell, its place, the fill and V4
+  upwards stay as released (r50).
+
+The start fix (``eco/start_reset_rtl.patch``): the engine captures no start while its reset
+flag is up. Before it, a START judged while a short engine reset was still crossing to ``hclk``
+got OKAY and ran its frame, which the interface specification drops (section Resets), and the
+next START was refused with START_ERROR. The plan's section "Release 1.5: wide frames", Start
+across a short engine reset, gives the reason that the fix drops exactly those starts. The
+bench test ``start_reset_short`` (``eco/start_reset_tests.patch``) sweeps 180 cases of pulse
+width and phase and fails 63 of them without the fix (r51).
+
+Erratum of releases 1.0 to 1.4: they have the fault that the start fix removes. The sweep of
+r51 saw it with ``rst_n`` pulses of up to three ``clk`` cycles and a START judged from 0.4 ns
+before to at least 2.5 ns after the falling edge, the end of the sweep. Software on those
+releases should not write START from the time it has the engine reset asserted until
+STATUS.ENGINE_RESET has read 1 and then 0.
+
+Sign-off of the levels, each a whole run with ``--record`` (figures in ``runs/signoff.csv``):
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   "Figure", "``monviso_wide`` (r52)", "``monviso_1g25_lp_eco1`` (r53)"
+   "verdict", "SIGNOFF PASS, 28 checks", "SIGNOFF PASS, 30 checks"
+   "setup func SS / FF", "+22.5 / +249.7 ps", "+16.0 / +239.0 ps"
+   "setup shift SS / FF", "+397.6 / +611.8 ps", "+481.8 / +652.5 ps"
+   "hold func FF / SS", "+5.9 / +25.7 ps", "+4.0 / +19.2 ps"
+   "static IR, worst rail", "1.81%", "1.76%"
+   "power at the workload", "126.74 mW (60.24 mW fixed macro figures)", "111.80 mW"
+   "cells after synthesis", "55,551", "55,266 (layout: release 1.4's cells)"
+   "frozen, cells added/removed/moved/resized, nets rerouted", "", "17 of 17; 0/0/0/0; 5"
+   "coverage lines, branches", "100%, 98.7%", "100%, 98.7%"
+   "mutants all, control (own bench)", "100%, 90%", "100%, 90%"
+
+The wide level's routed layout:
 
 .. image:: layout_wide.png
 
-The release itself, one ``make release`` over six levels at one commit, has not been run, so
-release 1.5 is not made and its hand-off package is the one that ``make wide-signoff`` builds.
+The release itself, one ``make release`` over seven levels at one commit, has not been run, so
+release 1.5 is not made and its hand-off packages are the ones that ``make wide-signoff`` and
+``make 1g25_lp_eco1-signoff`` build.
 
 Closed so far:
 
-* The lock of the level's limits, the plan's section with its review (W1 to W10), the interface
-  specification's GEOMETRY, and the floorplan script's placement of four stores.
-* The RTL patch and the test patch with six wide tests in the level's own bench (frames of 33, 63
-  and 64 tiles, the edges of a 4,096-pixel frame, a kernel change, the row mark, random TREADY,
-  an AXI error and an engine reset, GEOMETRY's bit 5), coverage 100% and 98.7%, mutants on the
-  default draw and seeds 1 to 3 above the bars, the port compare against release 1.4 with two
-  named reads of GEOMETRY's bit 5 (r46).
-* The layout with no congested place at global routing and no router violation (r45), and the
-  sign-off with its figures against release 1.4 (r47).
+* The lock of the wide level's limits, the plan's section with its review (W1 to W10), the
+  interface specification's GEOMETRY, and the floorplan script's placement of four stores.
+* The wide RTL patch and its test patch with six wide tests in the level's own bench (frames of
+  33, 63 and 64 tiles, the edges of a 4,096-pixel frame, a kernel change, the row mark, random
+  TREADY, an AXI error and an engine reset, GEOMETRY's bit 5), mutants on the default draw and
+  seeds 1 to 3 above the bars, the port compare against release 1.4 with two named reads of
+  GEOMETRY's bit 5 (r46).
+* The start fix, its test, the grade's metal-only level and the wide level's new layout with no
+  congested place at global routing and no router violation (r50, r51), and both levels'
+  sign-offs with the project's own checks passed (r52, r53). The port compare against release
+  1.4 gives every run of release 1.4's bench identical on the grade's level.
+* The placement IR estimate takes each level's macro figures from its limits (r49).
+* The interface specification states the row and done event latency, the ERROR and START
+  timing, ``irq``, the AXI error latency, ENGINE_RESET, the pending flag, BUSY against DONE,
+  the reset width, the address space and the AHB reset window at the ports, and the plan the
+  read latency's points and figures.
 * Review finding a: the README is short, and its detail is in these notes. Finding b: the cone
   comparison of the ECO patch scripts runs through the team's equivalence checker from
   ``tools/``, with releases 1.1 and 1.3 byte for byte.
-* CI runs the level's four-state check, function checks with mutants and early check. The
-  released levels run bench and coverage in CI, and their mutants in the release run.
+* CI runs the four-state check of the wide level, and the function checks with mutants and the
+  early check of both levels in work. The released levels run bench and coverage in CI, and
+  their mutants in the release run.
 
 Open in release 1.5:
 
-* The release run over six levels, its record and the hand-off package of the release.
+* The release run over seven levels, its record and the hand-off packages of the release.
 * A 64-tile frame reads 512.125 cycles per tile over its one interior tile row: from 45 tiles the
   stencil catches up with reconstruction in the first tile row and waits once, 8 cycles, at tile
   row 1. The steady rate is 512 (r46). The power of a 4,096-pixel frame is an estimate, taken
@@ -494,6 +537,11 @@ Open in release 1.5:
 * Bench and coverage were not run under seeds 1 to 3, and the added benches not at gate level.
 * The internal scoreboards of ``make bench-probes`` hold the width in 6 bits, so they do not
   read a 64-tile frame; they were not widened, and CI runs them on release 1.0 only.
+* The start fix's test runs in RTL simulation (and at gate level in the sign-off's gatesim)
+  over 180 cases with an idle engine and the default memory. The two synchronizers' resolution
+  in different cycles, a busy engine or slow memory during the short reset, and ``rst_n`` edges
+  closer than 13 ps to a ``clk`` edge are not tested. The fewest masks of the metal fix were not
+  sought: a fix with nets on M2 and M3 alone exists (r50).
 
 Building, testing and CI
 ========================
