@@ -542,6 +542,9 @@ Open in release 1.5:
   in different cycles, a busy engine or slow memory during the short reset, and ``rst_n`` edges
   closer than 13 ps to a ``clk`` edge are not tested. The fewest masks of the metal fix were not
   sought: a fix with nets on M2 and M3 alone exists (r50).
+* Found in r53: the IR report in release 1.3's package describes distances to release 1.0's
+  feed points, because that level names no feed points of its own for the report. Its sign-off
+  IR check read the grade's points and stands. Release 1.3 is left as released.
 
 Building, testing and CI
 ========================
