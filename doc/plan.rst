@@ -1712,6 +1712,13 @@ was made on release 1.2's:
   ``clk`` cycle like the path that it joins. ``make 1g25_lp_eco1-patch-paths`` reports the
   worst setup and hold through the NOR2 and the rerouted nets.
 
+The bench test ``start_reset_short`` runs inside ``reset_engine``, since the bench has its twelve
+runs. It writes START so that the edge that judges it falls from 2.5 ns before to 2.5 ns after
+the falling edge of ``rst_n``, in 0.3 ns steps, with ``rst_n`` low for 0.15 ns to three ``clk``
+cycles, at both phases of ``hclk`` against ``clk``, and checks for no AR request, no beat, no
+DONE and no BUSY once ENGINE_RESET has read 1, and for a next START that runs its frame. The port
+compare against release 1.4 holds every other run to release 1.4's ports.
+
 Review
 ------
 
