@@ -558,18 +558,20 @@ other levels in folders of their own below it (``build/eco1/``, ``build/1g25/``)
 The test command is ``make ci``, which ``.ci/run`` calls after installing what it needs. It runs the
 four-state check on the RTL, the bench with its internal scoreboards, the layout through
 placement, equivalence, the early sign-off and the floorplan and scan check of release 1.0, the
-early checks of every patched level, the function checks with mutants of the level in work (the
-wide-frame level) and its four-state check, and the bench and coverage of the released levels,
-whose mutants the release run draws. Its 18 steps run in lanes side by side
+early checks of every patched level, the function checks with mutants of the levels in work
+(the wide-frame level and the grade's start-fix level), the wide level's four-state check, and
+the bench and coverage of the released levels,
+whose mutants the release run draws. Its 20 steps run in lanes side by side
 (``scripts/run_steps.py``, which ``make signoff`` uses as one lane), and it ends with a count of
 the steps passed, open and failed. A sign-off step whose failures are all rows of
 ``signoff/pending`` counts as open and does not fail CI. The grade's function checks are open on
 its listed write-buffer wait miss, whose row stands under the name ``monviso_1g25-added``: the runs
 that judge the grade's added benches take ``-D added=-added`` (CI's step and the release's
 added-bench step), and the grade's whole sign-off keeps its own name. On a clean clone of
-``e6d7fc7`` with an empty HOME and nothing else running, ``.ci/run`` took 15 minutes 49 seconds
-(the steps 943 s, the wide-frame lane the longest, its function step 636 s at 8 threads): 17
-passed, 1 open (the grade), 0 failed (r48). The clone lay away from the project folder that holds
+``43f05d5`` with an empty HOME and nothing else running, ``.ci/run`` took 10 minutes 20 seconds
+(the steps 616 s, the lane of the grade's start-fix level the longest, its function step 464 s):
+19 passed, 1 open (the grade), 0 failed (r54). At ``e6d7fc7``, before that level, it took 15
+minutes 49 seconds with 17 passed (r48). The clone lay away from the project folder that holds
 the locked limits, so its lock checks read not applicable. A run at ``e8df2ff`` with the wide
 lane after the layout took 20 minutes 51 seconds, which the lane order then cut.
 

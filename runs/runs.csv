@@ -47,3 +47,9 @@ r45,b2e1187,route,14.3,0,5.7,0,0,,55166,wide-frame level monviso_wide first layo
 r46,b2e1187,function,,,,,,,,wide-frame RTL and tests on monviso_wide: 12 of 12 bench runs and the added benches pass (six wide tests fail on release 1.4's RTL); lines 100% branches 98.7%; mutants default 30 of 30 control 20 of 20 (18 by own bench); seed 1 26/30 16/20; seed 2 29/30 17/20; seed 3 29/30 19/20; port compare 22 of 22 identical with two named GEOMETRY bit 5 reads; tile_cycles_w64 512.125
 r47,b2e1187,signoff,18.3,0,3.3,0,0,10655,55166,monviso_wide whole sign-off at 92a4abc: SIGNOFF PASS with --record (28 passed); first run without --record failed only record; own checks passed (scan flush 16 chains, four-state, SLVT 12.9%, floorplan 52.9%, clock report, views); 126.75 mW; IR 1.80%; setup +18.3 ps SS, hold +3.3 ps FF; 13 macros, die 245.430 x 175.500 um
 r48,e6d7fc7,ci,,,,,,,,CI on a clean clone of e6d7fc7 with an empty HOME on an idle machine: 15 min 49 s (steps 943 s), 17 passed 1 open (grade) 0 failed; the wide lane (early 305 s then function with mutants 636 s at 8 threads) the longest; at e8df2ff with the wide lane after the layout 20 min 51 s (1246 s)
+r49,c26a33d,placement,,,,,,,,placement IR estimate with each level's macro figures from its limits: release 1.4 1.16% VDD 1.31% VSS (46.6 mW of macros; 1.12% and 1.26% with 41.0 mW); wide level 1.26% and 1.32% (60.2 mW); about 1.8% at sign-off by the worse rail
+r50,c26a33d,eco,16.0,0,4.0,0,0,10562,55266,start fix: grade's metal-only level on release 1.4 (scan-input pins skipped; a fix with M5 wires failed frozen 2 of 17 and is now refused; one NOR2 at the AND4 of the capture term; 5 nets; V1 to M4); wide level laid out again (no overflow; 0 violations; +22.5 ps setup)
+r51,c26a33d,function,,,,,,,,bench test start_reset_short inside reset_engine: 180 cases of pulse width 0.15 to 2.4 ns and phase; passes on both levels with the fix; 63 fail without it (59 run the dropped frame); coverage unchanged at 100% and 98.7%
+r52,c26a33d,signoff,22.5,0,5.9,0,0,10730,55551,monviso_wide whole sign-off with --record at 9cf34bb: SIGNOFF PASS (28 passed); IR 1.81%; 126.74 mW; own checks passed; port compare 22 of 22 against release 1.4 with named reads of GEOMETRY bit 5
+r53,c26a33d,signoff,16.0,0,4.0,0,0,10562,55266,monviso_1g25_lp_eco1 whole sign-off with --record at 4662af9: SIGNOFF PASS (30 passed); frozen 17 of 17; 0 cells changed; 5 nets; 111.80 mW; setup through the fix +74.9 ps; port compare 22 of 22 identical to release 1.4
+r54,c26a33d,ci,,,,,,,,CI on a clean clone of 43f05d5 with an empty HOME on an idle machine: 10 min 20 s (steps 616 s); 19 passed 1 open (grade) 0 failed; the grade's start-fix lane (function with mutants 464 s) the longest
