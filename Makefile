@@ -147,22 +147,22 @@ CI_EARLY_INPUT ?= $(NETLIST)
 # The lanes keep near the 15 cores. Synthesis, the router and equivalence take 8 threads while
 # the layout lane places, and the simulator takes 4. Three lanes start beside the layout: the
 # wide-frame level's, release 1.3's with the RTL simulations first, and the grade's. Five more
-# start when the layout's equivalence has ended, in the cores that it leaves. Only the levels in
-# work, the wide-frame level and the grade's start fix, run their mutants. The wide level's
-# function checks take 8 threads because they take longest and the other lanes have ended by
-# then (r48). The released levels run their bench and coverage. The steps of a patched level stay in one lane, because two makes of one
-# level rewrite the same stamps.
+# start when the layout's equivalence has ended, in the cores that it leaves. Every level is
+# released, so each runs its bench and coverage, and the release run draws the mutants; a level
+# in work runs its function checks with mutants (ci-LEVEL-function) in its lane instead. The
+# steps of a patched level stay in one lane, because two makes of one level rewrite the same
+# stamps.
 CI_LAYOUT := ci-layout
 CI_PLACED_STEPS := equiv-placed ci-early check_scan
 CI_LANE_LAYOUT := $(CI_LAYOUT) equiv-placed
 CI_LANE_1G25_ECO1 := bench-probes xcheck-rtl ci-1g25_eco1-released:4 ci-1g25_eco1-early:4
 CI_LANE_GRADE := ci-1g25-released:3 ci-1g25-early:3
-CI_LANE_WIDE := wide-xcheck-rtl ci-wide-early:3 ci-wide-function:8
+CI_LANE_WIDE := wide-xcheck-rtl ci-wide-early:3 ci-wide-released:4
 CI_LANE_PLACED := ci-early:3 check_scan
 CI_LANE_TOP := ci-released:2
 CI_LANE_ECO1 := ci-eco1-released:2 ci-eco1-early:2
 CI_LANE_LP := ci-1g25_lp-released:3 ci-1g25_lp-early:3
-CI_LANE_LP_ECO1 := ci-1g25_lp_eco1-function:4 ci-1g25_lp_eco1-early:3
+CI_LANE_LP_ECO1 := ci-1g25_lp_eco1-released:4 ci-1g25_lp_eco1-early:3
 CI_LANES_BESIDE := CI_LANE_WIDE CI_LANE_1G25_ECO1 CI_LANE_GRADE
 CI_LANES_AFTER := CI_LANE_PLACED CI_LANE_TOP CI_LANE_ECO1 CI_LANE_LP CI_LANE_LP_ECO1
 
