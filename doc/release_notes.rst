@@ -22,6 +22,9 @@ are patches in ``eco/`` and ``grade/`` that make applies to copies of the source
    "1.1", "``monviso_eco1``", "1.1 GHz", "functional ECO on the 1.0 database (row-mark interrupt)", "48,827", "run r19, commit ``bce8511``"
    "1.2", "``monviso_1g25``", "1.25 GHz (800 ps)", "new base from RTL, with the function of 1.1", "55,387", "run r25, commit ``8f3dd23`` (one own check at ``5155607``)"
    "1.3", "``monviso_1g25_eco1``", "1.25 GHz (800 ps)", "metal-only fix on the 1.2 database", "55,525", "run r31, commit ``793ecbe``"
+   "1.4", "``monviso_1g25_lp``", "1.25 GHz (800 ps)", "new base from RTL, power recovery of 1.3", "55,575", "run r40, commit ``99fe6d4`` (again r44, ``638fb51``)"
+   "1.5", "``monviso_wide``", "1.25 GHz (800 ps)", "new base from RTL, frames up to 64 tiles, start fix", "55,551", "run r55, commit ``0e7a7e6``"
+   "1.5", "``monviso_1g25_lp_eco1``", "1.25 GHz (800 ps)", "metal-only start fix on the 1.4 database", "55,266", "run r55, commit ``0e7a7e6``"
 
 A level is signed off only by SIGNOFF PASS of the sign-off command. ``make release`` refuses a
 checkout with local changes. We run it from a clone beside the project folder that holds the
@@ -441,10 +444,11 @@ Open in release 1.4:
   without the release bars runs the added bench under the name ``monviso_1g25``, where no row
   stands, and fails on it.
 
-Release 1.5 (in work)
-=====================
+Release 1.5
+===========
 
-Release 1.5 has two levels, each signed off on its own. Both carry the start fix below.
+Release 1.5 is commit ``0e7a7e6``, released by run r55. It has two levels, and both carry the
+start fix below.
 
 * ``monviso_wide``, a derivative of release 1.4 for frames of 1 to 64 tiles wide (up to 4,096
   pixels), a new base from RTL on its own outline. Its RTL patch (``wide/rtl.patch``) widens
@@ -496,11 +500,15 @@ The wide level's routed layout:
 
 .. image:: layout_wide.png
 
-The release itself, one ``make release`` over seven levels at one commit, has not been run, so
-release 1.5 is not made and its hand-off packages are the ones that ``make wide-signoff`` and
-``make 1g25_lp_eco1-signoff`` build.
+Run r55 made the release: one ``make release`` on a clean clone of ``0e7a7e6`` with an empty
+HOME gave SIGNOFF PASS with the release bars on all seven levels, with the layouts of releases
+1.0 to 1.4 byte for byte as released and those of the two new levels and their hand-off
+packages as in r52 and r53, and every level's own checks passed. The added-bench steps of 1.3,
+1.4 and the two new levels passed, and the grade's ended open on its listed miss (67 steps
+passed, 1 open, 0 failed, in 8,124 s). The packages are ``build/wide/handoff/`` and
+``build/1g25_lp_eco1/handoff/``.
 
-Closed so far:
+Closed in release 1.5:
 
 * The lock of the wide level's limits, the plan's section with its review (W1 to W10), the
   interface specification's GEOMETRY, and the floorplan script's placement of four stores.
@@ -521,13 +529,12 @@ Closed so far:
 * Review finding a: the README is short, and its detail is in these notes. Finding b: the cone
   comparison of the ECO patch scripts runs through the team's equivalence checker from
   ``tools/``, with releases 1.1 and 1.3 byte for byte.
-* CI runs the four-state check of the wide level, and the function checks with mutants and the
-  early check of both levels in work. The released levels run bench and coverage in CI, and
-  their mutants in the release run.
+* CI runs the four-state check of the wide level and the early check of both new levels. All
+  levels are released, so CI runs their bench and coverage, and the release run their mutants.
+* The release run over seven levels, its record (r55) and the hand-off packages.
 
 Open in release 1.5:
 
-* The release run over seven levels, its record and the hand-off packages of the release.
 * A 64-tile frame reads 512.125 cycles per tile over its one interior tile row: from 45 tiles the
   stencil catches up with reconstruction in the first tile row and waits once, 8 cycles, at tile
   row 1. The steady rate is 512 (r46). The power of a 4,096-pixel frame is an estimate, taken
@@ -558,10 +565,9 @@ other levels in folders of their own below it (``build/eco1/``, ``build/1g25/``)
 The test command is ``make ci``, which ``.ci/run`` calls after installing what it needs. It runs the
 four-state check on the RTL, the bench with its internal scoreboards, the layout through
 placement, equivalence, the early sign-off and the floorplan and scan check of release 1.0, the
-early checks of every patched level, the function checks with mutants of the levels in work
-(the wide-frame level and the grade's start-fix level), the wide level's four-state check, and
-the bench and coverage of the released levels,
-whose mutants the release run draws. Its 20 steps run in lanes side by side
+early checks of every patched level, the wide level's four-state check, and the bench and
+coverage of every level, whose mutants the release run draws. While a level is in work, CI runs
+its mutants too. Its 20 steps run in lanes side by side
 (``scripts/run_steps.py``, which ``make signoff`` uses as one lane), and it ends with a count of
 the steps passed, open and failed. A sign-off step whose failures are all rows of
 ``signoff/pending`` counts as open and does not fail CI. The grade's function checks are open on

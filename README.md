@@ -16,17 +16,18 @@ frame and starts it. The block is flat in ASAP7.
 - **1.3** `monviso_1g25_eco1`, metal-only fix on 1.2 (one spare NOR2): r31, `793ecbe`.
 - **1.4** `monviso_1g25_lp`, power recovery of 1.2: r40, `99fe6d4`; made again by r44 at
   `638fb51`, every layout byte for byte.
-- **1.5** (in work) two levels, each signed off with SIGNOFF PASS; the release run is not made:
+- **1.5** two levels, released by r55 at `0e7a7e6` (one `make release` over all seven levels,
+  1.0 to 1.4 byte for byte):
   - `monviso_wide`, frames up to 64 tiles wide with four line stores (13 macros) on a new
-    outline, with the start fix below: r52.
+    outline, with the start fix below.
   - `monviso_1g25_lp_eco1`, release 1.4 with the start fix in metal only (one spare NOR2, V1 to
-    M4): r53. The engine no longer runs the frame of a START that a short engine reset must
-    drop; releases 1.0 to 1.4 do (release notes, erratum).
+    M4). The engine no longer runs the frame of a START that a short engine reset must drop;
+    releases 1.0 to 1.4 do (release notes, erratum).
 
 Each release's sign-off, figures, closed and open items, and the CI and build notes are in
 `doc/release_notes.rst`; runs and records are in `runs/`.
 
-| Target | Limit (1.0-1.1 / 1.2-1.5) | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 wide (r52) | 1.5 grade fix (r53) |
+| Target | Limit (1.0-1.1 / 1.2-1.5) | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 wide | 1.5 grade fix |
 |---|---|---|---|---|---|---|---|---|
 | Setup at SS, func / shift | 909 / 800 ps | +23.3 / +532.9 ps | +23.3 / +531.7 | +19.1 / +480.6 | as 1.2 | +16.0 / +481.8 | +22.5 / +397.6 | as 1.4 |
 | Hold at FF / SS | >= 0 | +6.4 / +16.7 ps | +6.3 / +17.0 | +5.2 / +26.8 | as 1.2 | +4.0 / +19.2 | +5.9 / +25.7 | as 1.4 |
@@ -39,14 +40,14 @@ Each release's sign-off, figures, closed and open items, and the CI and build no
 | Outline | about 1.4:1 | 217.7 x 155.5 um | as 1.0 | as 1.0 | as 1.0 | as 1.0 | 245.4 x 175.5 um | as 1.0 |
 | DRC / LVS | kit deck | 0 / pass | 0 / pass | 0 / pass | 0 / pass | 0 / pass | 0 / pass | 0 / pass |
 | Coverage lines, branches | 90% | 100%, 99.1% | same | same | same | 100%, 98.7% | 100%, 98.7% | 100%, 98.7% |
-| Mutants all / control | 85% / 70% | 100% / 90% | same | 100% / 90% | 100% / 85% | 100% / 90% | 100% / 90% | 100% / 90% |
+| Mutants all / control | 85% / 70% | 100% / 90% | same | 100% / 90% (85% in r55) | 100% / 85% | 100% / 90% | 100% / 90% | 100% / 90% |
 | Cells | 102,000 ceiling | 48,371 | 48,827 | 55,387 | 55,525 | 55,575 | 55,551 | 55,266 |
 
 Figures of 1.0 to 1.4 come from their sign-off and release runs (r15, r19, r24, r25, r29, r31,
-r38, r40, r44) at the commits named above, and 1.5's from the levels' sign-offs r52 and r53 at
-`9cf34bb` and `4662af9` (the commits between change no input of either level). SRAM parts of
-power and IR rest on typical-only views and are estimates. A metal-only level's cell count is
-its patched RTL's synthesis; its layout keeps the cells of the release that it patches.
+r38, r40, r44) at the commits named above, and 1.5's from the levels' sign-offs r52 and r53 and
+the release run r55, which gave the same figures at `0e7a7e6`. SRAM parts of power and IR rest
+on typical-only views and are estimates. A metal-only level's cell count is its patched RTL's
+synthesis; its layout keeps the cells of the release that it patches.
 
 ## Open
 
@@ -61,11 +62,12 @@ its patched RTL's synthesis; its layout keeps the cells of the release that it p
   survivors.
 - From 1.3: the fewest masks of a metal-only fix, the three M4 cases and the rtl check's
   random-cycle points.
-- 1.5: the release run over seven levels and its packages are not made. A 64-tile frame waits
-  once for reconstruction (512.125 cycles a tile over one interior row); its power is an
-  estimate. One hand-made mutant (reconstruction's read column at 5 bits) has no test. The
-  start fix's test sweeps 180 pulse and phase cases in RTL simulation; the synchronizers' own
-  resolution and a busy engine during the short reset are not tested.
+- 1.3: the IR report of its package measures distances to release 1.0's feed points; its
+  sign-off IR check read the grade's and stands.
+- 1.5: a 64-tile frame waits once for reconstruction (512.125 cycles a tile over one interior
+  row); its power is an estimate. One hand-made mutant (reconstruction's read column at 5 bits)
+  has no test. The start fix's test sweeps 180 pulse and phase cases in RTL simulation; the
+  synchronizers' own resolution and a busy engine during the short reset are not tested.
 
 ## Build and test
 
