@@ -986,14 +986,13 @@ The package of release 1.4 (``build/1g25_lp/handoff/``, made by the release run 
    "``monviso_fast.lib``", "936,910", "``8e88bdd06353d39e``"
    "``scan_chains.txt``", "1,262,921", "``094d9644a1041f4b``"
 
-Release 1.5: wide frames (level signed off, release not yet made)
-=================================================================
+Release 1.5: wide frames
+========================
 
 Release 1.5 takes frames of 1 to 64 tiles wide (up to 4,096 pixels) with four line stores, on
 an outline of its own, and carries the start fix of section Release 1.5: start fix of the
 1.25 GHz grade. The sign-off level is ``monviso_wide``, built in ``build/wide``. It signed off as
-a level (r52); the release run over all levels has not been made, so these notes give the
-level's figures and its package as ``make wide-signoff`` builds it.
+a level (r52) and was released by run r55 at ``0e7a7e6`` with the same figures.
 
 Outline and pins
 ----------------
@@ -1039,7 +1038,8 @@ The package
 -----------
 
 The package in ``build/wide/handoff/`` holds the same files as release 1.4's, with its
-``MANIFEST.txt``. The main files as built for r52, before the release run:
+``MANIFEST.txt``. Its main files, made by the release run r55 at ``0e7a7e6``, the same bytes as
+in r52:
 
 .. csv-table::
    :header-rows: 1
@@ -1063,8 +1063,8 @@ and ran its frame on releases 1.0 to 1.4, and the next START was refused. With t
 engine drops such a start, with no AR request, no beat and no DONE, and the next START once
 STATUS.ENGINE_RESET reads 0 runs its frame, as the interface specification, section Resets,
 requires. Nothing else changes at the ports. The sign-off level is ``monviso_1g25_lp_eco1``,
-built in ``build/1g25_lp_eco1``. It signed off as a level (r53); the release run has not been
-made.
+built in ``build/1g25_lp_eco1``. It signed off as a level (r53) and was released by run r55 at
+``0e7a7e6`` with the same figures.
 
 Software on releases 1.0 to 1.4 should not write START from the time it has the engine reset
 asserted until STATUS.ENGINE_RESET has read 1 and then 0. The fault was seen with ``rst_n``
@@ -1107,7 +1107,8 @@ rerouted nets (``make 1g25_lp_eco1-patch-paths``); its hold figure is a scan inp
 rerouted net. The view check passed on the models of this level.
 
 The package in ``build/1g25_lp_eco1/handoff/`` holds the same files as release 1.4's and
-``mask_list.rst``. Its main files as built for r53, before the release run:
+``mask_list.rst``. Its main files, made by the release run r55 at ``0e7a7e6``, the same bytes as
+in r53:
 
 .. csv-table::
    :header-rows: 1
