@@ -574,10 +574,11 @@ the steps passed, open and failed. A sign-off step whose failures are all rows o
 its listed write-buffer wait miss, whose row stands under the name ``monviso_1g25-added``: the runs
 that judge the grade's added benches take ``-D added=-added`` (CI's step and the release's
 added-bench step), and the grade's whole sign-off keeps its own name. On a clean clone of
-``43f05d5`` with an empty HOME and nothing else running, ``.ci/run`` took 10 minutes 20 seconds
-(the steps 616 s, the lane of the grade's start-fix level the longest, its function step 464 s):
-19 passed, 1 open (the grade), 0 failed (r54). At ``e6d7fc7``, before that level, it took 15
-minutes 49 seconds with 17 passed (r48). The clone lay away from the project folder that holds
+``529a74d`` with an empty HOME and nothing else running, with every level released, ``.ci/run``
+took 8 minutes 30 seconds (the steps 506 s): 19 passed, 1 open (the grade), 0 failed (r56). At
+``43f05d5``, with the two levels of release 1.5 still in work and running their mutants, it took
+10 minutes 20 seconds (r54), and at ``e6d7fc7``, before the grade's start-fix level, 15 minutes
+49 seconds with 17 passed (r48). The clone lay away from the project folder that holds
 the locked limits, so its lock checks read not applicable. A run at ``e8df2ff`` with the wide
 lane after the layout took 20 minutes 51 seconds, which the lane order then cut.
 

@@ -54,3 +54,4 @@ r52,c26a33d,signoff,22.5,0,5.9,0,0,10730,55551,monviso_wide whole sign-off with 
 r53,c26a33d,signoff,16.0,0,4.0,0,0,10562,55266,monviso_1g25_lp_eco1 whole sign-off with --record at 4662af9: SIGNOFF PASS (30 passed); frozen 17 of 17; 0 cells changed; 5 nets; 111.80 mW; setup through the fix +74.9 ps; port compare 22 of 22 identical to release 1.4
 r54,c26a33d,ci,,,,,,,,CI on a clean clone of 43f05d5 with an empty HOME on an idle machine: 10 min 20 s (steps 616 s); 19 passed 1 open (grade) 0 failed; the grade's start-fix lane (function with mutants 464 s) the longest
 r55,c26a33d,release,22.5,0,5.9,0,0,10730,55551,release 1.5: make release on a clean clone of 0e7a7e6 with an empty HOME (8124 s): seven levels SIGNOFF PASS --release (29/31/29/31/29/31/29 checks) with own checks passed; 1.0 to 1.4 byte for byte; the two new levels and their packages as r52 and r53; 67 passed 1 open (grade's listed miss) 0 failed
+r56,c26a33d,ci,,,,,,,,CI on a clean clone of 529a74d with an empty HOME on an idle machine after release 1.5 (every level in the released lanes): 8 min 30 s (steps 506 s); 19 passed 1 open (grade) 0 failed
