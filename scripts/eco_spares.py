@@ -123,9 +123,8 @@ def endpoints(netlist, gate):
 
 
 # PLACES
-def read_places(def_path):
+def read_places(def_path, text):
     places = {}
-    text = Path(def_path).read_text()
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not section:
         raise PatchError(f"{def_path}: no COMPONENTS section")
@@ -134,9 +133,8 @@ def read_places(def_path):
     return places
 
 
-def read_wiring_layers(def_path, names):
+def read_wiring_layers(def_path, text, names):
     """Routing layers of the wires of the named nets in a routed DEF."""
-    text = Path(def_path).read_text()
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     if not section:
         raise PatchError(f"{def_path}: no NETS section")
@@ -287,7 +285,8 @@ def main():
         outputs = [net for pin, net in pins.items() if directions[master][pin] == "OUTPUT"]
         if inputs and all(net == tie for net in inputs) and not outputs:
             spares[eco_patch.function_of(master)].append((name, master, island))
-    places = read_places(args.def_path)
+    def_text = Path(args.def_path).read_text()
+    places = read_places(args.def_path, def_text)
     truth = [(v, x) for v in (0, 1) for x in (0, 1)]
     for gate, pin, name, x_net, operation, inverted in fixes:
         print(f"SPARES candidate {gate}/{pin} <- {operation} of {name}{' inverted' if inverted else ''}")
@@ -298,9 +297,10 @@ def main():
     candidate_nets = set()
     for gate, pin, _, x_net, _, _ in fixes:
         for net in (layout.instances[gate][1][pin], x_net):
-            candidate_nets |= {net, *polarities(net)[0], *polarities(net)[1]}
+            same, inverted_nets = polarities(net).values()
+            candidate_nets |= {*same, *inverted_nets}
     candidate_nets |= {f"{args.spare_prefix}{island}_low" for kind in spares for _, _, island in spares[kind]}
-    wiring_layers = read_wiring_layers(args.def_path, candidate_nets)
+    wiring_layers = read_wiring_layers(args.def_path, def_text, candidate_nets)
     low_enough = lambda *nets: all(int(layer[1:]) <= top for net in nets if net
                                    for layer in wiring_layers.get(net, ()))
 

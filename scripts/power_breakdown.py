@@ -4,8 +4,9 @@ import argparse
 import json
 import re
 import sys
-import tomllib
 from pathlib import Path
+
+import level_vars
 
 # UNITS
 # The first pattern that matches an instance name decides its unit. Clock tree buffers carry
@@ -144,10 +145,7 @@ def main():
     instance_file = run / "instances.tsv" if args.estimate else run / "power" / "instances.tsv"
 
     # FIXED MACRO FIGURES
-    macro_mw = {}
-    config = tomllib.loads(Path(args.config).read_text())
-    for include in config.get("include", []):
-        macro_mw.update(tomllib.loads(Path(include).read_text()).get("power", {}).get("macro_mw", {}))
+    macro_mw = level_vars.macro_power(args.config)
     if not macro_mw:
         raise SystemExit(f"power_breakdown: no power.macro_mw in {args.config} or its includes")
 
