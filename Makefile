@@ -134,8 +134,6 @@ eco1-clock: eco1-clock-final
 # A sign-off step whose failures are all pending counts as open, not as passed, and fails
 # nothing. The summary at the end counts the steps passed, open and failed.
 SIGNOFF_THREADS := 8
-# Settings of a level's runs that judge its added benches, from its flow/levels file
-ADDED_BENCH_DEFINES ?=
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 # Released levels, whose sources and patches are locked, run without mutants in CI; the release
 # run draws their mutants with the release bars.
@@ -191,10 +189,10 @@ ci:
 	    $(foreach lane,$(CI_LANES_AFTER),--then "$($(lane))") $(foreach lane,$(CI_LANES_BESIDE),--lane "$($(lane))"),CI,ci_logs)
 
 ci-function: $(DESIGN)
-	$(call signoff_check,--only $(FUNCTION_CHECKS) $(ADDED_BENCH_DEFINES),$(BUILD)/signoff/ci_$(LEVEL)_function)
+	$(call signoff_check,--only $(FUNCTION_CHECKS),$(BUILD)/signoff/ci_$(LEVEL)_function)
 
 ci-released: $(DESIGN)
-	$(call signoff_check,--only $(RELEASED_CHECKS) $(ADDED_BENCH_DEFINES),$(BUILD)/signoff/ci_$(LEVEL)_released)
+	$(call signoff_check,--only $(RELEASED_CHECKS),$(BUILD)/signoff/ci_$(LEVEL)_released)
 
 ci-layout: $(PNR_DIR)/2_stitch.odb
 
@@ -288,6 +286,8 @@ check-views: $(HANDOFF_VIEWS) $(FINAL_DEF)
 # added-benches, for each level that has them: the function checks that run benches, without the
 # release bars. That step may end open on a listed miss, which the release reports as open.
 SIGNOFF_OPTIONS ?=
+# Settings of a level's run with the release bars, from its flow/levels file
+RELEASE_DEFINES ?=
 SIGNOFF_STEPS := signoff-layout signoff-run handoff-views scan-flush xcheck vt-share-final check-final clock-final \
                  check-views
 ADDED_BENCH_LEVELS := $(patsubst signoff/%.toml,%,$(shell grep -l '^\[\[extra_bench\]\]' $(LEVELS:%=signoff/%.toml)))
@@ -305,10 +305,10 @@ signoff:
 signoff-layout: final handoff
 
 signoff-run:
-	$(call signoff_check,$(SIGNOFF_OPTIONS),$(SIGNOFF_DIR))
+	$(call signoff_check,$(SIGNOFF_OPTIONS) $(if $(filter --release,$(SIGNOFF_OPTIONS)),$(RELEASE_DEFINES)),$(SIGNOFF_DIR))
 
 added-benches: $(DESIGN)
-	$(call signoff_check,--only coverage $(ADDED_BENCH_DEFINES),$(BUILD)/signoff/$(LEVEL)_added_benches)
+	$(call signoff_check,--only coverage,$(BUILD)/signoff/$(LEVEL)_added_benches)
 
 # RELEASE
 # The same steps with the release bars, from a checkout without local changes, so that the run

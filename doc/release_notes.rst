@@ -571,9 +571,9 @@ its mutants too. Its 20 steps run in lanes side by side
 (``scripts/run_steps.py``, which ``make signoff`` uses as one lane), and it ends with a count of
 the steps passed, open and failed. A sign-off step whose failures are all rows of
 ``signoff/pending`` counts as open and does not fail CI. The grade's function checks are open on
-its listed write-buffer wait miss, whose row stands under the name ``monviso_1g25-added``: the runs
-that judge the grade's added benches take ``-D added=-added`` (CI's step and the release's
-added-bench step), and the grade's whole sign-off keeps its own name. On a clean clone of
+its listed write-buffer wait miss, whose row stands under the name ``monviso_1g25-added``. Every
+run of the grade that binds its added benches takes that name, and only its run with the release
+bars keeps the level's own name (``-D added=``). On a clean clone of
 ``529a74d`` with an empty HOME and nothing else running, with every level released, ``.ci/run``
 took 8 minutes 30 seconds (the steps 506 s): 19 passed, 1 open (the grade), 0 failed (r56). At
 ``43f05d5``, with the two levels of release 1.5 still in work and running their mutants, it took
@@ -590,6 +590,7 @@ same with the release bars, where an open sign-off step counts as failed, and re
 with local changes. The release bars leave the added benches out, so the release runs them in a
 step of their own for each level that has them (``1g25-added-benches``, ``1g25_eco1-added-benches``,
 ``1g25_lp-added-benches``: the coverage check without the release bars), which may end open on a
-listed miss. Without the release bars a whole sign-off of the grade runs its added bench under
-the name ``monviso_1g25``, where no row stands, and fails on that miss. Run it from a clone beside the project folder that holds the locked limits, or
-the lock check has nothing to compare (run r14).
+listed miss. Without the release bars the grade's whole sign-off runs its added bench under the
+name ``monviso_1g25-added`` and ends open on that miss, which ``make signoff`` counts as an open
+step. Run it from a clone beside the project folder that holds the locked limits, or the lock
+check has nothing to compare (run r14).

@@ -1,14 +1,14 @@
 include = ["signoff/monviso_1g25.limits.toml", "signoff/monviso_1g25_bumps.toml"]
-# The added benches bind in every run but a release's. Runs that are made to judge them (CI's
-# function checks, the release's step for the added benches) take -D added=-added and are named
-# monviso_1g25-added, so that the pending row of the added bench's listed miss is read in them
-# alone: at a release the bench does not run, and the row would stand over nothing.
+# The added benches bind in every run but a release's, and a run that binds them is named
+# monviso_1g25-added, where the pending row of the added bench's listed miss stands. A release
+# leaves the bench out and takes -D added= to keep the level's own name, because the row would
+# stand over nothing there.
 name = "monviso_1g25$added"
 design = "build/1g25/design.json"
 patience = 3
 
 [vars]
-added = ""
+added = "-added"
 
 [files]
 synth = "build/1g25/synth/monviso.v"

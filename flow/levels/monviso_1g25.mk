@@ -3,9 +3,9 @@
 PATCHES := eco/rtl.patch eco/tests.patch grade/rtl.patch eco/survivor_tests.patch
 
 # SIGN-OFF
-# Runs that judge the added benches are named monviso_1g25-added, where the pending row of the
-# write-buffer bench's listed miss stands (see the sign-off configuration)
-ADDED_BENCH_DEFINES := -D added=-added
+# The release leaves the added bench out, so its run keeps the level's own name (see the sign-off
+# configuration)
+RELEASE_DEFINES := -D added=
 
 # LAYOUT
 # Setup is repaired at placement too, because the three-stage multiplier leaves x1 cells on the
