@@ -33,6 +33,23 @@ monviso_1g25,setup_slack_ns,0.019119
 monviso_1g25,synth_cells,55387
 monviso_1g25,timed_endpoints,61151
 monviso_1g25,wire_length_um,521269
+monviso_1g25-added,bench_cycles,17977
+monviso_1g25-added,bench_steady_end_ns,10991.2
+monviso_1g25-added,bench_steady_start_ns,4437.6
+monviso_1g25-added,bench_tile_cycles,512
+monviso_1g25-added,cell_area_um2,10557.1
+monviso_1g25-added,core_area_um2,32267.3
+monviso_1g25-added,die_area_um2,33861.1
+monviso_1g25-added,excepted_endpoints,2696
+monviso_1g25-added,exceptions,16
+monviso_1g25-added,hold_slack_ns,0.005214
+monviso_1g25-added,max_delays_ns,5.8
+monviso_1g25-added,period_ns,0.8
+monviso_1g25-added,power_mw,122.167
+monviso_1g25-added,setup_slack_ns,0.019119
+monviso_1g25-added,synth_cells,55387
+monviso_1g25-added,timed_endpoints,61151
+monviso_1g25-added,wire_length_um,521269
 monviso_1g25_eco1,bench_cycles,17977
 monviso_1g25_eco1,bench_steady_end_ns,10991.2
 monviso_1g25_eco1,bench_steady_start_ns,4437.6
