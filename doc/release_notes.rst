@@ -592,5 +592,8 @@ step of their own for each level that has them (``1g25-added-benches``, ``1g25_e
 ``1g25_lp-added-benches``: the coverage check without the release bars), which may end open on a
 listed miss. Without the release bars the grade's whole sign-off runs its added bench under the
 name ``monviso_1g25-added`` and ends open on that miss, which ``make signoff`` counts as an open
-step. Run it from a clone beside the project folder that holds the locked limits, or the lock
+step. Its record check reads the figures recorded under that name, which equal the level's own.
+A ``make signoff`` on a clean clone of ``f83e905`` gave SIGNOFF PASS on the six other levels,
+with every level's own checks passed and the layouts of release 1.5 byte for byte, and the
+grade's step, run again once its figures were recorded, ended open (r57). Run it from a clone beside the project folder that holds the locked limits, or the lock
 check has nothing to compare (run r14).

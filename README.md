@@ -52,7 +52,8 @@ synthesis; its layout keeps the cells of the release that it patches.
 ## Open
 
 - 1.2 keeps its listed miss: the added write-buffer bench's wait assertion (11 cycles against
-  10, no data error; mended in 1.3).
+  10, no data error; the bound is 12 from 1.3 on). `make signoff` counts the grade's step as
+  open on it (r57).
 - 1.4: the power recovery stage is unused; global routing lets three congested places through
   to the detailed router.
 - 1.4: the stall test of control survivor 107 rests on one searched frame; at a release the
