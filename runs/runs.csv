@@ -56,3 +56,4 @@ r54,c26a33d,ci,,,,,,,,CI on a clean clone of 43f05d5 with an empty HOME on an id
 r55,c26a33d,release,22.5,0,5.9,0,0,10730,55551,release 1.5: make release on a clean clone of 0e7a7e6 with an empty HOME (8124 s): seven levels SIGNOFF PASS --release (29/31/29/31/29/31/29 checks) with own checks passed; 1.0 to 1.4 byte for byte; the two new levels and their packages as r52 and r53; 67 passed 1 open (grade's listed miss) 0 failed
 r56,c26a33d,ci,,,,,,,,CI on a clean clone of 529a74d with an empty HOME on an idle machine after release 1.5 (every level in the released lanes): 8 min 30 s (steps 506 s); 19 passed 1 open (grade) 0 failed
 r57,c26a33d,signoff,19.1,0,5.2,0,0,10557,55387,make signoff on a clean clone of f83e905 with an empty HOME (13176 s): six levels SIGNOFF PASS; grade FAIL on record (no row under monviso_1g25-added) with coverage open on its listed miss; 62 passed 0 open 1 failed; 7 layouts byte for byte as release 1.5; after recording the grade's figures (467a19c) its step reads SIGNOFF OPEN 28 passed open: coverage
+r58,c26a33d,ci,,,,,,,,CI on a clean clone of 675be30 with an empty HOME: 14 min 46 s (steps 880 s); 19 passed 1 open (grade) 0 failed
