@@ -595,5 +595,6 @@ name ``monviso_1g25-added`` and ends open on that miss, which ``make signoff`` c
 step. Its record check reads the figures recorded under that name, which equal the level's own.
 A ``make signoff`` on a clean clone of ``f83e905`` gave SIGNOFF PASS on the six other levels,
 with every level's own checks passed and the layouts of release 1.5 byte for byte, and the
-grade's step, run again once its figures were recorded, ended open (r57). Run it from a clone beside the project folder that holds the locked limits, or the lock
-check has nothing to compare (run r14).
+grade's step, run again once its figures were recorded, ended open (r57). Run it from a clone
+beside the project folder that holds the locked limits, or the lock check has nothing to compare
+(run r14).
